@@ -1,0 +1,26 @@
+# Talakmau-LHT sign-off configuration
+include = "signoff/lht.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lht/synth.v"
+def = "build/lht/6_final.def"
+gds = "build/lht/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lht_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lht_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement"

@@ -279,9 +279,13 @@ where ``w_k`` is 1 if it lost its bank once and 0 otherwise (it never loses
 twice). The response is in cycle ``s_k + 2``. A lookup that neither waited
 nor queued behind one that did returns in cycle ``t_k + 3``, a latency of 3.
 
-``lkN_req_ready`` is 1 when the pipe is enabled (CTRL bit N), the block is
-ready, the input buffer will have room, and for pipe 1 no drain hold is in
-force (see Bank arbitration). It comes from a register. A pipe that is
+``lkN_req_ready`` comes from a register. It is 1 in a cycle when, at the
+start of that cycle, the pipe is enabled (CTRL bit N), the block is ready,
+the pipe holds at most one lookup that has not won its bank (its head), and
+for pipe 1 no drain hold is in force (see Bank arbitration). A lookup that
+loses its bank therefore costs its pipe one cycle of ready when a second
+lookup is already queued behind it. A write to CTRL acts on the readies from
+the cycle after the core clock edge at which it is made. A pipe that is
 disabled finishes the lookups that it holds.
 
 Bank arbitration
@@ -306,11 +310,10 @@ A lookup that loses searches the overlay again in the next cycle, together
 with its bank read, and wins then. No lookup waits more than one cycle.
 
 Drain hold. Two lookup streams on one bank above the mark could keep drain 0
-from its bank for good. When the block is above the mark and drain 0 has
-existed without being granted in two consecutive cycles, ``lk1_req_ready`` is
-0 from the next cycle until drain 0 is granted or the block is no longer
-above the mark. Pipe 1 then empties, and drain 0 wins against the next new
-lookup 0 by rule 3.
+from its bank for good. ``lk1_req_ready`` is therefore 0 in every cycle
+before which, in each of the two previous cycles, the block was above the
+mark and drain 0 existed without being granted. Pipe 1 then empties, and
+drain 0 wins against the next new lookup 0 by rule 3.
 
 Each cycle, the conflict counter adds the number of lookups that lost their
 bank (0, 1 or 2).
@@ -368,8 +371,11 @@ Offset  Name       Access Reset       Fields
                                       23:16 bu_inflight
 ======= ========== ====== =========== =====================================
 
-Unused bits read 0. A write to CONFLICTS or SQUASHED loads the written value,
-and the counter then counts on from it. A counter stops at 0xFFFFFFFF. A
+Unused bits read 0. The counters add the events of cycle t at the end of
+cycle t+1, counted when their enable was 1 in cycle t. A write to CONFLICTS
+or SQUASHED loads the written value, and the events that would have been
+added at the same edge are lost. The counter then counts on from the written
+value. A counter stops at 0xFFFFFFFF. A
 counter with its enable at 0 holds its value. An error bit is set in the
 cycle of its event and cleared by writing 1 to it; an event in the same
 cycle as the clearing write wins. Other offsets below 0x1000 read 0 and

@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix now
+in the specification (or the reason for none) and the test or run that covers
+it. Bench runs are named by their ``+test`` plusarg. Run results are in
+``runs/`` and the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A mispredict squashes entries 21 to 30, but an update built on a
+       wrong-path lookup arrives a cycle later, is allocated as tag 21 and
+       later drains into its bank.
+     - high
+     - Every update carries an epoch. The block advances its epoch on each
+       accepted mispredict and drops updates of another epoch, counting them
+       as squashed.
+     - ``mispredict`` run (updates one to three cycles after ``mp_valid``),
+       random runs, bu_inflight checked every cycle
+   * - DR-2
+     - Above the mark, drains to bank 3 beat a lookup to bank 3 every cycle,
+       or lookup 1 loses twice in a row to lookup 0 after a drain won.
+     - high
+     - The four arbitration rules: a lookup that lost wins next, and a drain
+       above the mark beats only a single lookup that has not waited.
+     - ``conflicts`` run, and the latency assertion in every run
+   * - DR-3
+     - A lookup queued behind one that waited returns a cycle late although
+       it met no conflict of its own.
+     - medium
+     - The latency rule counts waits of the lookup and of those ahead of it.
+       lookup_latency_cycles counts only lookups with no such wait.
+     - ``conflicts`` run, latency assertion, the goal on
+       lookup_latency_cycles
+   * - DR-4
+     - A mispredict moves the alloc pointer back, so a late mispredict with a
+       stale tag names a new, live entry.
+     - medium
+     - Stale tags are not recognised. The branch unit never names a squashed
+       entry (bench assertion). A tag that names no speculative entry is
+       ignored and sets BAD_MP_TAG.
+     - ``mispredict`` and ``limits`` runs (free, retired and reused tags,
+       error bits read over AHB-Lite)
+   * - DR-5
+     - At depth 48 a slot of 50 passes a circular range check. A retirement
+       of two with one speculative entry retires a free slot.
+     - high
+     - A tag with a slot of D or more, or naming no speculative entry, is
+       ignored. Retirement is clamped. Both set sticky error bits.
+     - ``limits`` run, and the depth sweep script at 48, 64 and 80
+   * - DR-6
+     - ``rst_n`` falls during the wait states of an access, and the slave
+       waits for ever.
+     - high
+     - A core-ready bit crosses to the fabric side. The slave answers ERROR
+       while it is low and ends a waiting access with ERROR when it falls.
+     - ``core_reset`` run
+   * - DR-7
+     - With a synchronizer on the fabric reset, the first access after its
+       release meets registers still in reset.
+     - high
+     - ``ahb_hresetn`` is used directly as a synchronous reset and timed as
+       an AHB-Lite input.
+     - ``fabric_reset`` run (access in the first hclk cycle after release)
+   * - DR-8
+     - A fabric reset clears the bridge's held fields while the core side
+       samples them.
+     - medium
+     - The held fields have no reset and load only when a new request rises
+       while the acknowledgement is low.
+     - RTL assertion on the held fields, ``fabric_reset`` run
+   * - DR-9
+     - The one-cycle overlay search needs about 1,140 ps in RVT against
+       about 900 ps available.
+     - critical
+     - Compact fenced overlay under the merge, LVT base, SLVT only on the
+       search and pick within the 25% cap, depth 48 as the fallback.
+     - First placement run, with the hit-register slack and SLVT share
+   * - DR-10
+     - A west pin at 44 um lies inside bank 0 after the shrink raises the
+       macro row by 4.32 um.
+     - high
+     - East and west pins lie in the upper 20 um of their edges, at least
+       5 um above the shrunk macro row.
+     - Floorplan check in CI on both outlines, and the pin comparison
+   * - DR-11
+     - The size ceiling of 100,000 cells with the factor 1.5 admits 150,000.
+     - high
+     - Not adopted. Synthesis settings alone move the count by half. The size
+       is held by choosing OVERLAY_DEPTH at the first synthesis.
+     - Cell counts at synthesis and placement in the runs table
+   * - DR-12
+     - Adding 2.5 mW per SRAM to the view's own 2.55 mW counts it twice.
+     - medium
+     - No figure is added. SRAM clock pins are never gated.
+     - Sign-off power and IR checks
+   * - DR-13
+     - A throughput minimum of 5.94 passes a design that stalls every port
+       one cycle in a hundred.
+     - medium
+     - The goal is 6.0, measured after the queue has filled.
+     - A planted fault that stalls the ports one cycle in a hundred must
+       fail the goal
+   * - DR-14
+     - If port 1's tag depended on ``up0_valid``, an input-to-output path of
+       226 ps would cross the north edge.
+     - medium
+     - Port 1 carries an update only with port 0, so both tags come from
+       registers.
+     - Bench assertion that ``up1_valid`` implies ``up0_valid``, and the
+       timing report (no input-to-``up1_tag`` path)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Above the mark, both pipes keep looking up rows in the bank of the
+       oldest retired entry. Each cycle one lookup has waited and wins by
+       rule 1, so the drain never wins, the queue fills and the update
+       readies stay low for as long as the lookups go on.
+     - high
+     - Drain hold: when drain 0 has gone ungranted for two cycles above the
+       mark, ``lk1_req_ready`` is held low until it is granted. Pipe 1
+       empties and the drain then beats a new lookup 0 by rule 3.
+     - ``conflicts`` run (two streams on the drain's bank), pipeline model
+   * - DR-16
+     - With separate update readies, one free slot accepts A on port 0 while
+       B waits on port 1. The predictor then offers C on port 0, and C is
+       allocated ahead of the older B.
+     - high
+     - Both readies come from one register, set when at least two slots are
+       free, so a pair is taken together or not at all.
+     - ``limits`` run (full queue), update-pair assertion, random runs
+   * - DR-17
+     - A two-bit epoch wraps after four mispredicts accepted before the
+       first redirect reaches the predictor, and a wrong-path update is
+       admitted.
+     - high
+     - The epoch is $clog2(D + 1) bits. While the predictor lags, no entry is
+       allocated and each mispredict names an older entry, so at most D can
+       come before it catches up.
+     - ``mispredict`` run (five mispredicts before the redirect), ports model
+   * - DR-18
+     - A stale update on port 0 beside a current one on port 1: port 0's is
+       dropped and port 1's would take tag P+1 while slot P stays empty.
+     - medium
+     - Port 1 is allocated only when port 0 is allocated in the same cycle.
+       The predictor must give both updates of a cycle the same epoch
+       (bench assertion).
+     - ``mispredict`` run (stale update held on port 0), epoch assertion
+   * - DR-19
+     - A one-cycle fabric reset during an access, then an access in the first
+       hclk cycle after: the old acknowledgement completes the new access and
+       the handshake runs one behind, returning old read data.
+     - high
+     - After a fabric reset the slave keeps the bridge request low for six
+       hclk cycles, so an old acknowledgement has risen and fallen first.
+     - ``fabric_reset`` run (one-cycle reset mid-access)

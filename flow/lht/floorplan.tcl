@@ -1,0 +1,285 @@
+# Talakmau-LHT floorplan
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Plan figures
+set target_utilization 0.50
+set aspect_ratio 4.0
+set shrink_strip_share 0.06
+set macro_halo 1.0
+set channel_density 0.60
+set hold_buffers_per_input 5
+set overlay_density 0.75
+set north_band_density 0.60
+set south_band_height 5.0
+set pin_window_height 20.0
+set pin_clearance_shrunk 5.0
+set overlay_patterns {u_overlay.*}
+set north_band_patterns {u_lookup*}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc is_physical_only {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+                || [string match DECAP* [$master getName]] || [string match FILL* [$master getName]]}]
+}
+
+# Cell area as planned, every flop but the kept ones counted as a scan flop
+proc planned_cell_area {insts scan_master keep_patterns} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical_only $master]} {
+      continue
+    }
+    if {[scan_is_flop $master] && ![scan_matches [$inst getName] $keep_patterns]} {
+      set master $scan_master
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}
+
+# Find the site and the macros
+foreach lib [$db getLibs] {
+  set site_object [$lib findSite $site]
+  if {$site_object ne "NULL" && $site_object ne ""} {
+    break
+  }
+}
+set site_width [um [$site_object getWidth]]
+set row_height [um [$site_object getHeight]]
+set scan_master [$db findMaster $scan_cell]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    regexp {\[(\d+)\\?\]} [$inst getName] -> bank
+    lappend macros [list $bank $inst]
+  }
+}
+set macros [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
+if {[llength $macros] != 8} {
+  error "floorplan: expected eight SRAM banks, found [llength $macros]"
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set macro_area [expr {8 * $macro_width * $macro_height}]
+
+# Size the core from the cell area
+set cell_area [planned_cell_area [$block getInsts] $scan_master $scan_keep_plain]
+set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+set full_rows [expr {int([snap_up [expr {sqrt($core_area / $aspect_ratio) / $row_height}] 2])}]
+set full_height [expr {$full_rows * $row_height}]
+set core_width [snap_up [expr {$core_area / $full_height}] $site_width]
+
+# Take the shrink strip off the south edge
+set strip_rows [expr {int([snap_up [expr {$shrink_strip_share * $full_height / $row_height}] 2])}]
+set strip_height [expr {$strip_rows * $row_height}]
+if {$config eq "lht_shrink"} {
+  set core_height [expr {$full_height - $strip_height}]
+  set chip_offset $strip_height
+} else {
+  set core_height $full_height
+  set chip_offset 0.0
+}
+puts [format "floorplan: cell area %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows), strip %d rows (%.2f um)" \
+  $cell_area $macro_area $core_width $core_height [expr {round($core_height / $row_height)}] $strip_rows $strip_height]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Size each pair's channel from the logic at the SRAM inputs
+set macro_inputs 0
+foreach mterm [$macro_master getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "clk"} {
+    incr macro_inputs
+  }
+}
+set select_area [master_area [$db findMaster AO22x1_ASAP7_75t_L]]
+set hold_area [master_area [$db findMaster $hold_buffer_cell]]
+set input_area [expr {[master_area $scan_master] + $select_area + $hold_buffers_per_input * $hold_area}]
+set channel_logic [expr {2 * $macro_inputs * $input_area / $channel_density}]
+set channel_width [snap_up [expr {$channel_logic / $macro_height + 2 * $macro_halo}] $site_width]
+set pair_width [expr {2 * $macro_width + $channel_width + $site_width}]
+puts [format "floorplan: %d inputs a bank, channel %.2f um, pair %.2f um" $macro_inputs $channel_width $pair_width]
+if {2 * $pair_width > $core_width / 3.0} {
+  error "floorplan: two pairs ([expr {2 * $pair_width}] um) do not fit in a third of the width"
+}
+
+# Place the banks in mirrored pairs, two pairs at each end, pin edges facing across each channel
+set x0 0.0
+set x1 [snap_up [expr {$x0 + $macro_width + $channel_width}] $site_width]
+set x2 [snap_up [expr {$x1 + $macro_width}] $site_width]
+set x3 [snap_up [expr {$x2 + $macro_width + $channel_width}] $site_width]
+set x7 [snap_down [expr {$core_width - $macro_width}] $site_width]
+set x6 [snap_down [expr {$x7 - $channel_width - $macro_width}] $site_width]
+set x5 [snap_down [expr {$x6 - $macro_width}] $site_width]
+set x4 [snap_down [expr {$x5 - $channel_width - $macro_width}] $site_width]
+foreach bank {0 1 2 3 4 5 6 7} orientation {MY R0 MY R0 MY R0 MY R0} {
+  place_macro -macro_name [[lindex $macros $bank] getName] -location [list [set x$bank] 0] \
+    -orientation $orientation -exact
+}
+
+# Keep cells off the macros and their halos
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [dbu $macro_halo]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  $inst setPlacementStatus FIRM
+}
+
+# Insert taps and build the grid
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+source $flow_root/lib/pdn.tcl
+
+# Place the pins by interface and edge
+set middle [expr {$core_width / 2.0}]
+set third [expr {$core_width / 3.0}]
+set macro_top [expr {$macro_height + $macro_halo}]
+set side_bottom [expr {max($full_height - $pin_window_height,
+                           $macro_top + $strip_height + $pin_clearance_shrunk) - $chip_offset}]
+set side_top [expr {$core_height - 1.0}]
+set north_west [get_ports -quiet {lk0_* up0_*}]
+set north_east [get_ports -quiet {lk1_* up1_*}]
+set south [get_ports -quiet {mp_* rt_* bu_*}]
+set west [get_ports -quiet {ahb_* hclk}]
+set east [get_ports -quiet {scan_*}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$middle - 0.48}] $core_height] \
+  -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$middle + 0.48}] $core_height] \
+  -force_to_die_boundary
+set_io_pin_constraint -pin_names $north_west -region top:[format %.3f 2.0]-[format %.3f [expr {$middle - 2.0}]]
+set_io_pin_constraint -pin_names $north_east -region top:[format %.3f [expr {$middle + 2.0}]]-[format %.3f [expr {$core_width - 2.0}]]
+set_io_pin_constraint -pin_names $south -region bottom:[format %.3f $third]-[format %.3f [expr {2 * $third}]]
+set_io_pin_constraint -pin_names $west -region left:[format %.3f $side_bottom]-[format %.3f $side_top]
+set_io_pin_constraint -pin_names $east -region right:[format %.3f $side_bottom]-[format %.3f $side_top]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+
+# Collect a group: named cells and the logic that feeds only them
+proc group_cells {patterns scan_master keep_patterns} {
+  set inside [dict create]
+  set work {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[scan_matches [$inst getName] $patterns] && ![[$inst getMaster] isBlock]} {
+      dict set inside $inst 1
+      lappend work $inst
+    }
+  }
+  while {[llength $work] > 0} {
+    set next {}
+    foreach inst $work {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          set driver [$source getInst]
+          if {![$source isOutputSignal] || [dict exists $inside $driver]} {
+            continue
+          }
+          set master [$driver getMaster]
+          if {[$master isBlock] || [scan_is_flop $master] || [string match ICG* [$master getName]]} {
+            continue
+          }
+          set contained 1
+          foreach output [$driver getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {$load ne $output && ![dict exists $inside [$load getInst]]} {
+                set contained 0
+                break
+              }
+            }
+            if {[llength [[$output getNet] getBTerms]] > 0} {
+              set contained 0
+            }
+          }
+          if {$contained} {
+            dict set inside $driver 1
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set work $next
+  }
+  set cells [dict keys $inside]
+  set area [planned_cell_area $cells $scan_master $keep_patterns]
+  return [list $cells $area]
+}
+
+proc make_region {name boxes cells} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    puts [format "floorplan: region %s box {%s}" $name [join [lmap value $box {format %.2f $value}] " "]]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts "floorplan: region $name holds [llength $cells] cells"
+}
+
+# Fence the lookup logic in the north band
+lassign [group_cells $north_band_patterns $scan_master $scan_keep_plain] north_cells north_area
+set band_height [snap_up [expr {max(5.0, $north_area / ($north_band_density * $core_width / 2.0))}] $row_height]
+set band_bottom [expr {$core_height - $band_height}]
+make_region north_band [list [list [snap_down [expr {$core_width / 4.0}] $site_width] $band_bottom \
+  [snap_down [expr {3.0 * $core_width / 4.0}] $site_width] $core_height]] $north_cells
+
+# Fence the overlay entries as one array under the merge, widened over the inner banks when the middle third is too small
+lassign [group_cells $overlay_patterns $scan_master $scan_keep_plain] overlay_cells overlay_area
+set fence_area [expr {$overlay_area / $overlay_density}]
+set fence_bottom [snap_up $south_band_height $row_height]
+set core_left [snap_up [expr {$x3 + $macro_width + $macro_halo}] $site_width]
+set core_right [snap_down [expr {$x4 - $macro_halo}] $site_width]
+set fence_boxes [list [list $core_left $fence_bottom $core_right $band_bottom]]
+set core_fence_area [expr {($core_right - $core_left) * ($band_bottom - $fence_bottom)}]
+if {$core_fence_area < $fence_area} {
+  set wing_bottom [snap_up $macro_top $row_height]
+  set wing_width [snap_up [expr {($fence_area - $core_fence_area) / (2.0 * ($band_bottom - $wing_bottom))}] $site_width]
+  lappend fence_boxes [list [expr {$core_left - $wing_width}] $wing_bottom $core_left $band_bottom] \
+    [list $core_right $wing_bottom [expr {$core_right + $wing_width}] $band_bottom]
+}
+make_region overlay $fence_boxes $overlay_cells
+set fence_total 0.0
+foreach box $fence_boxes {
+  lassign $box x0 y0 x1 y1
+  set fence_total [expr {$fence_total + ($x1 - $x0) * ($y1 - $y0)}]
+}
+puts [format "floorplan: overlay %.1f um2 in %.1f um2 (%.0f%%)" $overlay_area $fence_total \
+  [expr {100.0 * $overlay_area / $fence_total}]]

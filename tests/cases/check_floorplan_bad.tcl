@@ -1,0 +1,28 @@
+# Floorplan faults the check must catch
+
+set block [ord::get_db_block]
+
+# Move a west pin down into the macro row
+place_pin -pin_name ahb_hwrite -layer M4 -location {0 30}
+
+# Turn the second bank so that its pins face away from the channel
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [$inst getName]
+  }
+}
+set inst [$block findInst [lindex [lsort $banks] 1]]
+$inst setPlacementStatus PLACED
+$inst setOrient MY
+$inst setPlacementStatus FIRM
+
+# Cut a chain at one scan input
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+    puts "check case: cutting the chain at [$inst getName]"
+    $scan_input disconnect
+    break
+  }
+}

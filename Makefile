@@ -1,0 +1,140 @@
+# Talakmau-LHT build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+CONFIG ?= lht
+BUILD ?= build/$(CONFIG)
+NETLIST_BUILD ?= build/lht
+NUM_THREADS ?= 4
+
+TOP := lht
+CLOCKS := clk hclk
+SCAN_OUTPUTS := scan_out
+
+# Libraries at the slow corner; synthesis takes LVT as base and SLVT where timing needs it
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THRESHOLDS ?= LVT SLVT
+LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Sources
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/lht_func.sdc constraints/lht_common.sdc constraints/lht_shift.sdc
+FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
+
+include tools/tools.mk
+
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+.PHONY: all synth equiv equiv-place floorplan place model bench ci-flow ci signoff clean FORCE
+
+all: place
+
+# Rewrite a stamp only when the hash of its inputs or of the settings ($1) changes
+define update-stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Synthesis
+
+synth: $(NETLIST_BUILD)/synth.v
+
+$(NETLIST_BUILD)/stamps/synth: design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call update-stamp,$(THRESHOLDS) $(PLATFORM_DIR))
+
+$(NETLIST_BUILD)/synth.v: $(NETLIST_BUILD)/stamps/synth
+	@echo "synth: $(TOP) at the slow corner with $(THRESHOLDS)"
+	@mkdir -p $(NETLIST_BUILD)/logs
+	@rm -f $@
+	@LHT_BUILD=$(NETLIST_BUILD) LHT_PLATFORM=$(PLATFORM_DIR) LHT_THRESHOLDS="$(THRESHOLDS)" \
+		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=constraints/lht_func.sdc \
+		$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) 2>&1 | tee $(NETLIST_BUILD)/logs/synth.log
+	@echo "synth: writing $(NETLIST_BUILD)/synth.sdc"
+	@awk '/^source .*lht_common\.sdc/ { while ((getline line < "constraints/lht_common.sdc") > 0) print line; next } { print }' \
+		constraints/lht_func.sdc > $(NETLIST_BUILD)/synth.sdc
+
+# Equivalence of a netlist ($1) with the RTL, in the working folder $2, which
+# must be a real path with the inputs one folder below it
+
+define run-equiv
+@echo "equiv: $1 against the RTL"
+@rm -rf $2
+@mkdir -p $2/inputs
+@$(call equiv-reference,$2/inputs/ref.v)
+@$(call equiv-candidate,$1,$2/inputs/net.v)
+@cp -r $(NETLIST_BUILD)/stages $2/inputs/stages
+@$(call equiv-job,$2/job.yaml)
+@cd $$(cd $2 && pwd -P) && $(EQUIV) --config job.yaml $(EQUIV_FLAGS) 2>&1 | tee run.log
+endef
+
+equiv: $(NETLIST_BUILD)/equiv/synth/pass
+
+$(NETLIST_BUILD)/equiv/synth/pass: $(NETLIST_BUILD)/synth.v $(EQUIV_JOB)
+	$(call run-equiv,$<,$(@D))
+	@touch $@
+
+equiv-place: $(BUILD)/equiv/place/pass
+
+$(BUILD)/equiv/place/pass: $(BUILD)/3_place.v $(NETLIST_BUILD)/synth.v $(EQUIV_JOB)
+	$(call run-equiv,$<,$(@D))
+	@touch $@
+
+# Layout stages, each reading the database of the one before
+
+define run-stage
+@echo "$1: $(CONFIG)"
+@mkdir -p $(LOGS)
+@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) \
+	LHT_NETLIST=$(NETLIST_BUILD)/synth.v LHT_SDC=$(NETLIST_BUILD)/synth.sdc \
+	$(PNR) $(PNR_FLAGS) flow/stages/$1.tcl 2>&1 | tee $(LOGS)/$1.log
+endef
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/floorplan: $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc flow/stages/floorplan.tcl $(FLOW_FILES) FORCE
+	$(call update-stamp,$(CONFIG))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run-stage,floorplan)
+
+place: $(BUILD)/3_place.odb
+
+$(STAMPS)/place: $(BUILD)/2_floorplan.odb flow/stages/place.tcl $(FLOW_FILES) FORCE
+	$(call update-stamp,$(CONFIG))
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(STAMPS)/place
+	$(call run-stage,place)
+
+# Flow for CI, from synthesis through placement
+
+ci-flow: place equiv-place
+	@echo "ci-flow: searching the layout logs of $(CONFIG)"
+	@if grep -E -H '$(PNR_FAULTS)' $(LOGS)/floorplan.log $(LOGS)/place.log $$(ls $(BUILD)/reports/* 2>/dev/null); then \
+		echo "ci-flow: failed on the lines above"; exit 1; fi
+	@echo "ci-flow: early sign-off of the placed design"
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
+	@echo "ci-flow: passed"
+
+ci: bench ci-flow
+
+# Sign-off, testbench and models
+
+bench:
+	signoff run signoff/lht.toml --only lock,design,bench --out build/signoff-bench
+
+model:
+	model/run.sh
+
+signoff: place equiv
+	signoff run signoff/lht.toml --out build/signoff/lht
+
+clean:
+	rm -rf $(BUILD) build/signoff-bench

@@ -177,3 +177,40 @@ Second review
      - After a fabric reset the slave keeps the bridge request low for six
        hclk cycles, so an old acknowledgement has risen and fallen first.
      - ``fabric_reset`` run (one-cycle reset mid-access)
+
+Model checking
+--------------
+
+The overlay's ordering rules were model-checked at three entries and two
+banks (see ``model/README.rst``). Two faults of the specification were found
+and fixed, and each counterexample became a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Two branches of one fetch block mispredict, the younger first, and
+       both name the same entry. The bound of D mispredicts before the
+       predictor catches up no longer holds, and at three entries the epoch
+       of $clog2(D + 1) bits wraps and admits a wrong-path update.
+     - high
+     - An entry is named at most once per branch of its fetch block (four).
+       The epoch is $clog2(4D + 1) bits, 9 at D = 66.
+     - Ports model (``tests/cases/model_epoch_wrap.txt``), ``mispredicts``
+       run
+   * - DR-21
+     - With HWM at D - 1 or more, the queue can hold D - 1 entries with the
+       update readies low while the block is not above the mark. A lookup
+       stream on drain 0's bank then keeps it from draining for good, since
+       the drain hold acts only above the mark.
+     - medium
+     - HWM stores at most D - 2, so the block is above the mark whenever the
+       update readies are low.
+     - Pipeline model (``tests/cases/model_mark_starve.txt``), ``limits``
+       run (HWM write clamped)

@@ -13,11 +13,11 @@ The block has one parameter.
 ============== ======= ===== =================================================
 Parameter      Default Range Meaning
 ============== ======= ===== =================================================
-OVERLAY_DEPTH  64      48-80 overlay entries (D below)
+OVERLAY_DEPTH  66      48-80 overlay entries (D below)
 ============== ======= ===== =================================================
 
-Derived widths: ``TAG_W = $clog2(D) + 1``, ``EPOCH_W = $clog2(D + 1)`` and
-``COUNT_W = $clog2(D + 1)``. For D = 64 these are 7, 7 and 7.
+Derived widths: ``TAG_W = $clog2(D) + 1``, ``EPOCH_W = $clog2(4 * D + 1)``
+and ``COUNT_W = $clog2(D + 1)``. For D = 66 these are 8, 9 and 7.
 
 Conventions
 -----------
@@ -172,10 +172,12 @@ An update whose ``upN_epoch`` differs from the block's epoch in the cycle of
 its transfer is dropped and counted as squashed.
 
 The width makes a wrap impossible. While the predictor's epoch lags the
-block's, every update that it sends is dropped, so no entry is allocated,
-and every further mispredict names an older speculative entry than the one
-before. At most D mispredicts can therefore be accepted before the predictor
-catches up, and EPOCH_W bits count D + 1 values.
+block's, every update that it sends is dropped, so no entry is allocated.
+Every further mispredict then names the same entry as the one before or an
+older one. An entry is named at most once for each of the four branches of
+its fetch block, whose histories share its row, so at most 4D mispredicts can
+be accepted before the predictor catches up, and EPOCH_W bits count 4D + 1
+values.
 
 Update ports
 ~~~~~~~~~~~~
@@ -216,8 +218,10 @@ speculative entry at the start of the cycle. Then, at the end of the cycle:
 - the epoch adds one,
 - the squashed counter adds the squashed entries and dropped updates.
 
-A mispredict whose tag names no speculative entry (a slot of D or more, a
-retired entry or a free slot) is ignored and sets error bit 0. The updates of
+The branch unit names an entry at most once for each branch of its fetch
+block, four times at most, the younger branches first. A mispredict whose
+tag names no speculative entry (a slot of D or more, a retired entry or a
+free slot) is ignored and sets error bit 0. The updates of
 that cycle are then handled as if no mispredict were present. The branch unit
 must never name a squashed entry. It flushes its own younger branches on a
 mispredict, so a tag that was squashed and later reused names a new entry.
@@ -226,16 +230,17 @@ Retirement
 ~~~~~~~~~~
 
 ``rt_valid`` with ``bu_ready`` retires the oldest one entry, or two with
-``rt_two``, of the speculative entries left after any mispredict of the same
-cycle. If fewer are speculative, only those are retired and error bit 1 is
+``rt_two``, of the entries that were speculative at the start of the cycle
+and are left after any mispredict of the same cycle. Updates taken in the
+same cycle are never retired in it. If fewer are speculative, only those are retired and error bit 1 is
 set. Retirement moves the retire pointer only; the entry stays valid and
 visible to lookups until it drains.
 
 Drain
 ~~~~~
 
-The two oldest retired entries are the drain candidates (drain 0 at head,
-drain 1 after it). A drain writes the entry's whole row to its bank at the
+The two oldest entries that were retired at the start of the cycle are the
+drain candidates (drain 0 at head, drain 1 after it). A drain writes the entry's whole row to its bank at the
 entry's index. The entry leaves the overlay at the clock edge at which the
 bank captures the write, never earlier. Drain 1 writes only in a cycle in
 which drain 0 writes, so entries leave in age order. Two drains to one bank
@@ -302,7 +307,8 @@ start of the cycle. Each bank grants in this order.
    lookup 1.
 3. Above the mark, a drain wins over a single lookup that has not waited.
    If both lookups want the drain's bank and neither has waited, lookup 0
-   wins, and lookup 1 and the drain wait.
+   wins, and lookup 1 and the drain wait. Two lookups on a bank without a
+   drain go to lookup 0 whatever the mark.
 4. Drain 0 goes before drain 1, and drain 1 is considered only in a cycle in
    which drain 0 is granted.
 
@@ -361,7 +367,7 @@ Offset  Name       Access Reset       Fields
 ======= ========== ====== =========== =====================================
 0x000   CTRL       RW     0x0000001F  0 LK0_EN, 1 LK1_EN, 2 SEARCH_EN,
                                       3 CONFLICT_CNT_EN, 4 SQUASH_CNT_EN
-0x004   HWM        RW     D - 8       7:0 high-water mark
+0x004   HWM        RW     D - 8       7:0 high-water mark, at most D - 2
 0x008   ERROR      RW1C   0           0 BAD_MP_TAG, 1 OVER_RETIRE,
                                       2 UP1_ALONE
 0x00C   CONFLICTS  RW     0           31:0 bank conflicts, saturating
@@ -371,7 +377,9 @@ Offset  Name       Access Reset       Fields
                                       23:16 bu_inflight
 ======= ========== ====== =========== =====================================
 
-Unused bits read 0. The counters add the events of cycle t at the end of
+Unused bits read 0. A write of more than D - 2 to HWM stores D - 2, so
+that the queue is above the mark whenever the update readies are low and the
+drain hold can act. The counters add the events of cycle t at the end of
 cycle t+1, counted when their enable was 1 in cycle t. A write to CONFLICTS
 or SQUASHED loads the written value, and the events that would have been
 added at the same edge are lost. The counter then counts on from the written

@@ -2,10 +2,13 @@
 include = "signoff/lht.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/lht"
+
 [files]
 synth = "build/lht/synth.v"
-def = "build/lht/6_final.def"
-gds = "build/lht/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -22,6 +22,9 @@ PNR_FAULTS := unconstrained endpoint|\[WARNING STA-[0-9]+\].*(not found|does not
 # Simulation
 SIM_FLAGS :=
 
+# Gate-level runs: FILELIST TOP SEED [PLUSARG...], from X with cell timing off
+SIM_GATES := tools/simulate_gates.sh
+
 # Equivalence: reference from the RTL, job from the template
 EQUIV_JOB := tools/eqcheck.job.in
 EQUIV_FLAGS :=

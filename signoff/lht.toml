@@ -27,3 +27,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement"
+
+# The goal on ops_per_cycle is not a check that signoff plants faults against,
+# so the workload run, whose figure the goal reads, must fail instead.
+[[fault]]
+patch = "tests/faults/stall_one_in_hundred.patch"
+fails = "bench:run/test=workload"

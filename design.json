@@ -62,7 +62,8 @@
       "+test=fabric_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=rewrites"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,7 +10,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/depth_sweep}
 depths=${DEPTHS:-"48 64 80"}
-tests=${TESTS:-"conflicts mispredicts limits registers random"}
+tests=${TESTS:-"conflicts mispredicts limits registers core_reset rewrites random"}
 period=1.111
 threads=${THREADS:-4}
 

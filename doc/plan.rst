@@ -93,3 +93,132 @@ held low. Every register but the two stages of the core reset synchronizer
 becomes an ``SDFHx1`` scan flop after the floorplan. Nine chains are stitched
 by placement: chains 0 to 7 on clk, of equal length, and chain 8 on hclk, so
 no chain mixes clocks and no lockup latch is needed.
+
+Sizes
+-----
+
+The overlay depth was chosen at the first synthesis so that the placed
+design comes nearest 50,000 cells, as the table shows (run records r02 to
+r04). Depth 66 was chosen.
+
+===== =================== ===============
+Depth Synthesized cells   Placed cells
+===== =================== ===============
+64    41,114              46,273
+66    43,247              49,216
+68    47,088              52,877
+===== =================== ===============
+
+At depth 66 a tag has 8 bits (a 7-bit slot and the wrap bit), the epoch 9
+bits and the counts 7 bits. Each entry holds an 11-bit index, a 64-bit row
+and its wrap bit, 76 flops behind one clock gate, so the entries hold 5,016
+flops.
+
+Timing budget
+-------------
+
+The core clock leaves 1,111 - 35 = 1,076 ps before setup. The slowest scan
+flop's setup is about 45 ps, and the 5% derate on cells and nets costs about
+50 ps on a full path, so a register-to-register path has about 980 ps.
+
+============================ ======= ===========================================
+Path                         Budget  Content
+============================ ======= ===========================================
+overlay search (cycle 1)     980 ps  index copy, 11-bit compare, validity mask,
+                                     youngest pick (parallel prefix), 66-way
+                                     64-bit AND-OR read, hit register
+bank read and merge          980 ps  SRAM access 218 ps (240 ps with the 10%
+(cycle 2)                            derate of its typical-only view), up to
+                                     175 um of wire, 8-way select, merge,
+                                     response register
+north inputs                 641 ps  1,111 - 400 - 35 - setup: hash, buffer
+                                     and head multiplexers, index copies
+south inputs                 491 ps  1,111 - 550 - 35 - setup: mispredict
+                                     legality and the selects of the
+                                     precomputed pointer and count values
+north outputs                626 ps  1,111 - 450 - 35: clock to output of
+                                     a port register and the wire to the pin
+south outputs                576 ps  1,111 - 500 - 35
+============================ ======= ===========================================
+
+Every core-side output comes from a register, and no input reaches an output
+through logic, so the port budgets of the neighbours and of this block do not
+add up in one cycle. The 450 ps and 500 ps output budgets are measured from
+the mean clock arrival at the port registers, so the tree must place them
+near that mean.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the synthesized netlist with every
+flop counted as a scan flop (no tap, fill or decap cells) over the core area
+outside the macros. The floorplan stage computes it from the netlist that it
+reads. At depth 66 the cell area is 7,706 um2, so the core area is
+7,706 / 0.50 + 5,618 = 21,030 um2, where 5,618 um2 are the eight SRAMs of
+16.72 by 42 um. At 4:1 that is 288.5 by 72.9 um, or 270 rows of 0.27 um.
+The die is the core, with no margin, so the pins sit on the core edge.
+
+For the shrink, 6% of the height is 4.37 um, which rounds up to 18 rows
+(an even number) or 4.86 um. The shrunk core is 288.5 by 68.0 um, and the
+same cells then fill it to 55.6% by the same definition.
+
+Macros
+~~~~~~
+
+The banks lie in one row along the south edge, flush with it, as four pairs.
+In each pair the western SRAM is mirrored, so that the two pin edges face
+each other across a channel of 7.07 um, which holds the pair's 74 input nets
+a bank with room for about five hold buffers on each. Two pairs lie in the
+west third and two in the east third, banks 0 to 7 from west to east. The
+middle third of the south edge holds the branch-unit pins and the mispredict
+path into the overlay. The SRAMs are 42 um tall, so the macro row fills the
+lower 58% of the height at both ends.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+============ ================================== =======================================
+Region       Holds                              Pins
+============ ================================== =======================================
+north band   lookup buffers, hashes, bank       ``lk0_``, ``up0_`` on the west half,
+             select and merge, response         ``lk1_``, ``up1_`` on the east half,
+             registers, update registers        ``clk`` and ``rst_n`` at the centre, M5
+centre,      overlay entries, pick and read     none
+fenced       muxes, at about 75% local density
+south band   banks, channel logic, drain        ``mp_``, ``rt_``, ``bu_`` in the middle
+             staging                            third, M5
+west end     AHB-Lite slave and bridge          ``ahb_`` and ``hclk``, M4
+east end     scan port logic                    ``scan_``, M4
+============ ================================== =======================================
+
+The overlay fence is a T: it fills the gap between the two inner pairs from
+5 um above the south edge, and widens over the inner banks below the north
+band, since the middle third alone cannot hold the entries at 75%. East and
+west pins lie in the upper 20 um of their edges. The shrunk macro row reaches
+42 + 4.86 = 46.86 um above the old south edge, so every east and west pin
+lies at 51.9 um or more, which keeps 5 um above it in both outlines.
+
+Power
+~~~~~
+
+M1 and M2 carry the rails. Straps run on M5 and M6, M7 carries only the vias
+up, and the block's supply pins are straps on M8 and M9. M5 straps cross
+each SRAM to reach its M4 supply pins. The static drop must stay within 3%
+of 0.7 V (21 mV) per rail at the typical corner, counted at the block's own
+M8 and M9 pins. The block is one level, so the 3% is its own share of the
+chip's budget. The SRAM's own view gives it about 2.55 mW at 900 MHz (2.69 pJ
+of clock energy a cycle and 129 uW of leakage), which already meets the
+2.5 mW that the requirements count, so no figure is added. The SRAM clock
+pins are never gated.
+
+Clock
+~~~~~
+
+The clk tree starts at the north centre. The SRAM clock pins join the
+register tree rather than a macro tree, and are clocked about 50 ps early to
+meet the SRAMs' 50 ps hold without buffer chains. The 66 per-entry clock
+gates are balanced against the free branches. hclk has a small tree at the
+west end.

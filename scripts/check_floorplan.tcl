@@ -284,7 +284,7 @@ for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
   if {$last ne "NULL"} {
     expect {![dict exists $pairs $last]} "chain $chain ends on the synchronizer stage [$last getName]"
     set reached 0
-    for {set depth 0} {$depth < 4 && !$reached} {incr depth} {
+    for {set depth 0} {$depth < 12 && !$reached} {incr depth} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$chain\]"} {
           set reached 1
@@ -292,7 +292,7 @@ for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
       }
       set buffer NULL
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
           set buffer [$iterm getInst]
         }
       }

@@ -32,7 +32,7 @@ include tools/tools.mk
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth equiv equiv-place floorplan place model bench ci-flow ci signoff clean FORCE
+.PHONY: all synth equiv equiv-place floorplan place cts route eco finish model bench ci-flow ci signoff clean FORCE
 
 all: place
 
@@ -97,9 +97,12 @@ define run-stage
 	$(PNR) $(PNR_FLAGS) flow/stages/$1.tcl 2>&1 | tee $(LOGS)/$1.log
 endef
 
+# The clock and ECO scripts of a configuration are read only by their own stages
+STAGE_FILES := $(filter-out flow/$(CONFIG)/clock.tcl flow/$(CONFIG)/eco.tcl,$(FLOW_FILES))
+
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(STAMPS)/floorplan: $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc flow/stages/floorplan.tcl $(FLOW_FILES) FORCE
+$(STAMPS)/floorplan: $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc flow/stages/floorplan.tcl $(STAGE_FILES) FORCE
 	$(call update-stamp,$(CONFIG))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -107,11 +110,65 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 
 place: $(BUILD)/3_place.odb
 
-$(STAMPS)/place: $(BUILD)/2_floorplan.odb flow/stages/place.tcl $(FLOW_FILES) FORCE
+$(STAMPS)/place: $(BUILD)/2_floorplan.odb flow/stages/place.tcl $(STAGE_FILES) FORCE
 	$(call update-stamp,$(CONFIG))
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(STAMPS)/place
 	$(call run-stage,place)
+
+cts: $(BUILD)/4_cts.odb
+
+$(STAMPS)/cts: $(BUILD)/3_place.odb flow/stages/cts.tcl flow/$(CONFIG)/clock.tcl $(STAGE_FILES) FORCE
+	$(call update-stamp,$(CONFIG))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run-stage,cts)
+
+route: $(BUILD)/5_route.odb
+
+$(STAMPS)/route: $(BUILD)/4_cts.odb flow/stages/route.tcl $(STAGE_FILES) FORCE
+	$(call update-stamp,$(CONFIG))
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(call run-stage,route)
+
+# The ECO stage reads the parasitics of a sign-off run in ECO_SIGNOFF when they
+# are newer than the routed database
+ECO_SIGNOFF ?= $(BUILD)/signoff
+
+eco: $(BUILD)/5_eco.odb
+
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/$(CONFIG)/eco.tcl $(STAGE_FILES) \
+		$(wildcard $(ECO_SIGNOFF)/parasitics/*.spef) FORCE
+	$(call update-stamp,$(CONFIG) $(ECO_SIGNOFF))
+
+$(BUILD)/5_eco.odb: export LHT_SIGNOFF = $(ECO_SIGNOFF)
+$(BUILD)/5_eco.odb: $(STAMPS)/eco
+	$(call run-stage,eco)
+
+finish: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+$(STAMPS)/finish: $(BUILD)/5_eco.odb flow/stages/finish.tcl $(STAGE_FILES) FORCE
+	$(call update-stamp,$(CONFIG))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
+	$(call run-stage,finish)
+
+# Merge the kit's cell layouts into the routed layout, and draw it
+PYTHON_EXE ?= python3
+
+$(STAMPS)/gds: $(BUILD)/6_final.def scripts/merge_gds.py FORCE
+	$(call update-stamp,$(PLATFORM_DIR))
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds
+	@echo "gds: merging the cell layouts into $@"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/6_final.def --platform $(PLATFORM_DIR) --out $@ \
+		2>&1 | tee $(LOGS)/gds.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
+	@echo "picture: drawing $@"
+	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 
 # Flow for CI, from synthesis through placement
 
@@ -119,6 +176,9 @@ ci-flow: place equiv-place
 	@echo "ci-flow: searching the layout logs of $(CONFIG)"
 	@if grep -E -H '$(PNR_FAULTS)' $(LOGS)/floorplan.log $(LOGS)/place.log $$(ls $(BUILD)/reports/* 2>/dev/null); then \
 		echo "ci-flow: failed on the lines above"; exit 1; fi
+	@echo "ci-flow: floorplan, scan and threshold targets"
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl 2>&1 | tee $(LOGS)/slvt_share.log
 	@echo "ci-flow: early sign-off of the placed design"
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 	@echo "ci-flow: passed"
@@ -128,13 +188,27 @@ ci: bench ci-flow
 # Sign-off, testbench and models
 
 bench:
-	signoff run signoff/lht.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/lht.toml --only lock,design,bench,mutants --out build/signoff-bench
 
 model:
 	model/run.sh
 
 signoff: place equiv
 	signoff run signoff/lht.toml --out build/signoff/lht
+
+# Own checks of the netlist: scan shift and four-state reset simulations
+.PHONY: checks scan-shift xstate
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_place.v)
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_ENV = LHT_BUILD=$(BUILD) LHT_SIMULATE=$(SIM_GATES) SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" NUM_THREADS=$(NUM_THREADS)
+
+checks: scan-shift xstate
+
+scan-shift:
+	$(CHECK_ENV) scripts/scan_shift_sim.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift
+
+xstate:
+	$(CHECK_ENV) scripts/xstate_sim.sh $(CHECK_NETLIST) $(CHECK_DIR)/xstate
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench

@@ -1,0 +1,144 @@
+Runs
+====
+
+Each row is one layout run of the lht configuration. Slack is at the SS
+corner with 5% derates and the constraints' uncertainty. Placement runs time
+with ideal clocks and estimated wires. Hold at placement is with ideal clocks
+and means little until the clock tree exists. Cell area counts standard cells
+without taps or fill. A record of each run that decided something follows
+the table.
+
+=== ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
+Run RTL commit   Depth Stage     WNS (ps)  TNS (ps)   Hold    Overflow DRC   Area um2  Cells
+=== ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
+r01 aa53606      64    placement -191.0    -14,077    +33.0   not run  n/r   6,196 (1) 35,055
+r02 1266b93      64    placement -11.8     -19.3      n/k     not run  n/r   7,490     46,273
+r03 1266b93 (2)  68    placement -27.7     -160.4     +30.0   not run  n/r   8,087     52,877
+r04 1266b93 (2)  66    placement -191.2    -10,963    n/k     not run  n/r   7,775     49,216
+r05 (3)          66    placement -68.3     -1,155.5   n/k     not run  n/r   n/k       n/k
+r06 b9c12ee      66    placement -66.1     -1,050.7   +28.8   not run  n/r   7,783     48,206
+r07 b9c12ee (4)  66    placement -107.4    -2,764.6   +28.9   not run  n/r   7,842     48,201
+r08 68cbbb4      66    placement -15.6     -283.6     +33.1   not run  n/r   8,140     50,068
+=== ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
+
+n/r: not reached. n/k: not kept (the build folder was overwritten before the
+figure was read).
+
+1. r01 gives the planned cell area with scan flops from the synthesized
+   netlist, and the synthesized cell count.
+2. The committed RTL with the depth parameter changed for the run.
+3. The search-index copies of b9c12ee, without its epoch and HWM changes.
+4. With ``repair_timing -setup`` added to the placement stage.
+
+r01: first placement, drain reads into the far banks
+----------------------------------------------------
+
+The first placement of the full netlist (depth 64, 35,055 synthesized
+cells) missed by 191 ps. Every one of the worst paths ran from an overlay
+entry's index or row through the 64:1 drain read, the bank arbiter's bank
+compare and grant, and the bank write-data multiplexer to the farthest SRAM
+pins::
+
+  Startpoint: u_overlay.g_entry[35].u_entry.index_q[1]
+  Endpoint: u_banks.bank[1].sram.macro
+    ... u_banks.bank[1].sram.macro/wd_in[30] (fakeram_256x64)   1217.0
+                            -191.0   slack (VIOLATED)
+
+The drain read alone took about 500 ps. The fix stages the two drain
+candidates in registers, loaded every cycle from the slots at head+0 to
+head+3, with a bypass for an entry that a mispredict rewrites at the same
+edge, and a last select by the number of drains granted. Behaviour at the
+ports is unchanged (the testbench gives identical transcripts before and
+after at depths 48, 64, 77 and 80). The fix cost about 6,000 cells. r02
+placed the same depth at -11.8 ps.
+
+.. image:: r01_place.png
+
+r02 to r04: choice of the overlay depth
+---------------------------------------
+
+The plan sets OVERLAY_DEPTH from the first synthesis so that the placed
+design comes nearest 50,000 cells. Synthesis gave 41,114 cells at depth 64,
+43,247 at 66, 47,088 at 68, 48,206 at 72 and 51,844 at 80. Placement added
+about 5,000 cells of repair and scan-enable buffers.
+
+===== ============ ============
+Depth Synthesized  Placed
+===== ============ ============
+64    41,114       46,273
+66    43,247       49,216
+68    47,088       52,877
+===== ============ ============
+
+Depth 66 comes nearest and was chosen. The jump from 66 to 68 is larger
+than the step from 64 to 66, since the tag grows from 7 to 8 bits past 64
+entries and every pointer, compare and mask widens with it.
+
+r04 placed depth 66 at -191 ps, with every failing path in the overlay
+search::
+
+  Startpoint: u_lookup1.head_index[2]
+  Endpoint: u_overlay.s1_row_q[62]
+    u_lookup1.head_index[2]/QN   fanout 21        67.5
+    rebuffer850/Y (INVx2)        fanout 22       217.1
+    ...
+    _47016_/A2 (AO33x2)                          461.8
+                            -191.2   slack (VIOLATED)
+
+The head index register in the lookup pipe fed all 66 entries' compares,
+and the broadcast took about 400 ps before the first compare gate.
+
+.. image:: r03_place.png
+
+r05 to r07: search-index copies
+-------------------------------
+
+Each search now reads one of six registered copies of the head index, kept
+in the overlay beside its group of eleven entries and loaded from the head
+register's next value. r05 placed the search at -8.7 ps. The worst paths
+moved to the update ports' epoch check into the allocation counts, at
+-68.3 ps. r06 adds the wider epoch and the HWM limit from model checking
+and misses by 66.1 ps, now from ``lk1_req_addr`` through the index hash
+into the copies, behind a NOR2x1 that drives 28 fF at 353 ps of slew.
+
+r07 added ``repair_timing -setup`` to the placement stage, so that placed
+timing judges the netlist rather than unsized drivers. The result was
+-107.4 ps, on a path from ``up1_valid`` through the squash count, which
+synthesis had built as a ripple of full adders::
+
+  Startpoint: up1_valid (input port clocked by clk)
+  Endpoint: u_regs.squash_pending[7]
+    _52128_/SN (FAx1_ASAP7_75t_SL)  ...  _52193_/SN   1056.3
+                            -107.4   slack (VIOLATED)
+
+Three families of paths (update-port inputs into the counts, mispredict
+inputs into the pointers, and lookup addresses into the index copies) lie
+within a few percent of the period, and placement noise decides which one
+fails. They are being restructured in the RTL behind their late signals
+rather than sized in the layout.
+
+.. image:: r06_place.png
+
+r08: restructured late paths
+----------------------------
+
+The overlay now holds every mask that a mispredict changes both with and
+without it, picked by a registered accept flag, forms its counts from
+registers for each number of allocations, drains and retirements, and sends
+the squash count out in two parts that the registers add a cycle later. The
+late port inputs only select. Placed at depth 66, the worst slack is
+-15.6 ps, the search registers have +38.4 ps, and no family of paths leads
+by more than a few picoseconds::
+
+  worst slack -15.6 ps
+  total negative slack -283.6 ps
+  worst slack on hclk 925.1 ps
+  worst slack into the overlay search registers 38.4 ps
+
+The early sign-off of this placement passed its constraint, exception, sdc
+and tap checks in both modes. A synthesis margin of 60 ps on the core clock
+was tried on the same RTL and placed at -83.1 ps with 3,700 more cells, so
+it was not kept. The layout holds 50,068 placed cells with 2,108 SLVT cells
+(4.2%).
+
+.. image:: r08_place.png

@@ -179,6 +179,11 @@ ci-flow: place equiv-place
 	@echo "ci-flow: floorplan, scan and threshold targets"
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl 2>&1 | tee $(LOGS)/slvt_share.log
+	@echo "ci-flow: the floorplan check must fail on a damaged copy"
+	@if LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_EDIT=tests/cases/check_floorplan_bad.tcl \
+		$(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "ci-flow: the floorplan check passed a damaged layout"; exit 1; fi
+	@grep -E '^check: (MISS|FAIL)' $(LOGS)/check_floorplan_bad.log
 	@echo "ci-flow: early sign-off of the placed design"
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 	@echo "ci-flow: passed"

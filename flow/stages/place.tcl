@@ -25,9 +25,11 @@ unset_dont_touch $scan_enable_net
 scan_stitch $scan_chains_core $scan_clock_core $scan_clock_fabric $scan_keep_plain \
   $synchronizer_patterns $scan_enable_buffer_cell 24
 
-# Repair and legalize
+# Repair slew, load and setup before legalizing, so that placed timing
+# judges the netlist rather than unsized drivers on long wires
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -41,6 +43,10 @@ set search_pins [get_pins -quiet [lmap pattern $search_endpoints {string cat $pa
 if {[llength $search_pins] > 0} {
   report_checks -path_delay max -to $search_pins -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/3_place_search.rpt
 }
+# Show that no input reaches the update tags, which must come from registers
+report_checks -path_delay max -from [all_inputs] -to [get_ports {up0_tag* up1_tag*}] -digits 1 \
+  > $report_dir/3_place_update_tags.rpt
+
 set summary [open $report_dir/3_place_summary.rpt w]
 puts $summary "worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 puts $summary "total negative slack [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps"

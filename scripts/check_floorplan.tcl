@@ -284,22 +284,22 @@ for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
   if {$last ne "NULL"} {
     expect {![dict exists $pairs $last]} "chain $chain ends on the synchronizer stage [$last getName]"
     set reached 0
-    for {set depth 0} {$depth < 12 && !$reached} {incr depth} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set reached 1
+    set front [list $net]
+    for {set depth 0} {$depth < 12 && !$reached && [llength $front] > 0} {incr depth} {
+      set next_front {}
+      foreach front_net $front {
+        foreach bterm [$front_net getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            set reached 1
+          }
+        }
+        foreach iterm [$front_net getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend next_front [[[$iterm getInst] findITerm Y] getNet]
+          }
         }
       }
-      set buffer NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-          set buffer [$iterm getInst]
-        }
-      }
-      if {$buffer eq "NULL"} {
-        break
-      }
-      set net [[$buffer findITerm Y] getNet]
+      set front $next_front
     }
     expect {$reached} "chain $chain does not reach scan_out\[$chain\]"
   }

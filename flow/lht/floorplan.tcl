@@ -9,6 +9,7 @@ set target_utilization 0.50
 set aspect_ratio 4.0
 set shrink_strip_share 0.06
 set macro_halo 1.0
+set macro_spacing 0.5
 set channel_density 0.60
 set hold_buffers_per_input 5
 set overlay_density 0.75
@@ -130,13 +131,15 @@ if {2 * $pair_width > $core_width / 3.0} {
 }
 
 # Place the banks in mirrored pairs, two pairs at each end, pin edges facing across each channel
+# Neighbouring pairs stand apart, since the SRAMs' M4 shapes reach their
+# outer edges and broke the spacing rule where two of them touched.
 set x0 0.0
 set x1 [snap_up [expr {$x0 + $macro_width + $channel_width}] $site_width]
-set x2 [snap_up [expr {$x1 + $macro_width}] $site_width]
+set x2 [snap_up [expr {$x1 + $macro_width + $macro_spacing}] $site_width]
 set x3 [snap_up [expr {$x2 + $macro_width + $channel_width}] $site_width]
 set x7 [snap_down [expr {$core_width - $macro_width}] $site_width]
 set x6 [snap_down [expr {$x7 - $channel_width - $macro_width}] $site_width]
-set x5 [snap_down [expr {$x6 - $macro_width}] $site_width]
+set x5 [snap_down [expr {$x6 - $macro_width - $macro_spacing}] $site_width]
 set x4 [snap_down [expr {$x5 - $channel_width - $macro_width}] $site_width]
 foreach bank {0 1 2 3 4 5 6 7} orientation {MY R0 MY R0 MY R0 MY R0} {
   place_macro -macro_name [[lindex $macros $bank] getName] -location [list [set x$bank] 0] \

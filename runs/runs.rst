@@ -19,6 +19,7 @@ r05 (3)          66    placement -68.3     -1,155.5   n/k     not run  n/r   n/k
 r06 b9c12ee      66    placement -66.1     -1,050.7   +28.8   not run  n/r   7,783     48,206
 r07 b9c12ee (4)  66    placement -107.4    -2,764.6   +28.9   not run  n/r   7,842     48,201
 r08 68cbbb4      66    placement -15.6     -283.6     +33.1   not run  n/r   8,140     50,068
+r09 68cbbb4 (5)  66    placement +8.0      0.0        +30.3   not run  n/r   8,162     50,049
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -29,6 +30,7 @@ figure was read).
 2. The committed RTL with the depth parameter changed for the run.
 3. The search-index copies of b9c12ee, without its epoch and HWM changes.
 4. With ``repair_timing -setup`` added to the placement stage.
+5. Flow of 1ab4df9: the SRAM pairs 0.5 um apart.
 
 r01: first placement, drain reads into the far banks
 ----------------------------------------------------
@@ -142,3 +144,29 @@ it was not kept. The layout holds 50,068 placed cells with 2,108 SLVT cells
 (4.2%).
 
 .. image:: r08_place.png
+
+r09: placed timing met
+----------------------
+
+A first routing of r08's predecessor in a scratch build left M4 spacing
+violations along the whole height where banks 1 and 2, and 5 and 6, stood
+back to back::
+
+  violation type: Metal Spacing
+    srcs: inst:u_banks.bank\[1\].sram.macro inst:u_banks.bank\[2\].sram.macro
+    bbox = (40.5340, 0.0000) - (40.5540, 42.0000) on Layer M4
+
+The SRAMs' M4 shapes reach their outer edges, so the pairs now stand 0.5 um
+apart. The same RTL then placed with positive slack everywhere::
+
+  worst slack 8.0 ps
+  total negative slack 0.0 ps
+  worst slack on hclk 936.9 ps
+  worst slack into the overlay search registers 25.2 ps
+
+Hold with ideal clocks is +30.3 ps, the SLVT share 4.3%, and no path runs
+from an input to ``up0_tag`` or ``up1_tag`` ("No paths found."), which the
+review asked of the update tags. The floorplan check passes, and fails with
+ten misses on its damaged copy.
+
+.. image:: r09_place.png

@@ -10,16 +10,16 @@ slave on its own clock holds the enables and the conflict and squash
 counters. The block sustains two lookups, two updates and two retirements a
 cycle, and returns a lookup in 3 cycles.
 
-![Placed layout, run r08](runs/r08_place.png)
+![Placed layout, run r09](runs/r09_place.png)
 
-The picture is the placed layout of run r08: the eight banks in mirrored
+The picture is the placed layout of run r09: the eight banks in mirrored
 pairs along the south edge, the overlay fenced in the centre, the lookup
 logic along the north edge.
 
 ## Status
 
-The figures below come from commit 68cbbb4 (RTL, flow) and the runs named in
-the table. The design is **not signed off**: no whole sign-off run has been
+The figures below come from the runs named in the table; the RTL is that of
+commit 68cbbb4 and the flow that of 1ab4df9. The design is **not signed off**: no whole sign-off run has been
 made yet, and the layout has not been taken past placement in the committed
 flow.
 
@@ -27,14 +27,14 @@ flow.
 |---|---|---|---|
 | Sustained operations a cycle | at least 6.0 | 6 | bench, workload run, daf9cc7 |
 | Lookup latency without conflict | at most 4 cycles | 3 | bench, workload run, daf9cc7 |
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1,111 ps | WNS -15.6 ps placed, ideal clocks | run r08, 68cbbb4 |
-| Fabric clock | 2,500 ps | WNS +925 ps placed | run r08, 68cbbb4 |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1,111 ps | WNS +8.0 ps placed, ideal clocks | run r09, 1ab4df9 |
+| Fabric clock | 2,500 ps | WNS +937 ps placed | run r09, 1ab4df9 |
 | Hold at FF | met | not measured (no clock tree yet) | open |
-| Planned size | about 50,000 cells | 43,859 synthesized, 50,068 placed | run r08, 68cbbb4 |
-| Size ceiling | 150,000 synthesized (1.5 x 100,000) | 43,859 | run r08 |
-| Utilization, plan's definition | 50% | 50.0% | floorplan check, r08 |
-| SLVT share | at most 25% of cells | 4.2% | own count, r08 |
-| Outline | about 4:1 | 288.5 x 72.9 um | floorplan, r08 |
+| Planned size | about 50,000 cells | 43,859 synthesized, 50,049 placed | run r09, 1ab4df9 |
+| Size ceiling | 150,000 synthesized (1.5 x 100,000) | 43,859 | run r09 |
+| Utilization, plan's definition | 50% | 50.0% | floorplan check, r09 |
+| SLVT share | at most 25% of cells | 4.3% | own count, r09 |
+| Outline | about 4:1 | 288.5 x 72.9 um | floorplan, r09 |
 | Signals on M1 to M7, supply on M8, M9 | | grid built, not routed | open |
 | Static IR drop | 3% per rail | not run | open |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants, daf9cc7 |

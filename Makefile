@@ -134,7 +134,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 # The ECO stage reads the parasitics of a sign-off run in ECO_SIGNOFF when they
 # are newer than the routed database
-ECO_SIGNOFF ?= $(BUILD)/signoff
+ECO_SIGNOFF ?= build/signoff/$(CONFIG)
 
 eco: $(BUILD)/5_eco.odb
 

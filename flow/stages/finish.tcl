@@ -1,0 +1,51 @@
+# Finishing stage
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+
+# Read the routed design at the slow and fast corners
+define_corners slow fast
+foreach liberty $liberty_files {
+  read_liberty -corner slow $liberty
+  read_liberty -corner fast [string map {_SS_ _FF_} $liberty]
+}
+read_db $build_dir/5_eco.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# Fill every gap in the rows and tie the fillers to the supplies. The fillers
+# of every threshold are offered, because the placer matches each gap's
+# implant to its neighbours.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# Write the final views before extraction, which drops the router's patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# Time the final layout on extracted parasitics, setup at the slow corner and hold at the fast one
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "finish: extraction refused the layout ($message), estimating from the global routes"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $build_dir/6_final.spef
+  read_spef -corner slow $build_dir/6_final.spef
+  read_spef -corner fast $build_dir/6_final.spef
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} \
+  -digits 1 > $report_dir/6_final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
+report_clock_skew -digits 1 > $report_dir/6_final_skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/6_final_skew.rpt
+report_clock_latency -digits 1 > $report_dir/6_final_latency.rpt
+
+# Summarize
+report_worst_slack -max -digits 1 > $report_dir/6_final_summary.rpt
+report_tns -digits 1 >> $report_dir/6_final_summary.rpt
+report_worst_slack -min -digits 1 >> $report_dir/6_final_summary.rpt
+report_design_area >> $report_dir/6_final_summary.rpt
+puts [read [set file [open $report_dir/6_final_summary.rpt]]][close $file]

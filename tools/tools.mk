@@ -14,6 +14,11 @@ SYNTH_FLAGS :=
 # Place and route, one stage script a run
 PNR_FLAGS := -exit -no_splash -threads $(NUM_THREADS)
 
+# Limits of the clock tree builder of its own: clock pin slew under the 60 ps
+# that sign-off allows at TT, and skew within the 5% of the period that port
+# registers may stand from the mean arrival
+CTS_FLAGS := -max_slew 45 -max_skew 40
+
 # Messages of the layout stages that fail CI: an unconstrained endpoint, a
 # constraint that matches nothing, an illegal placement or macro, and a supply
 # that is not connected

@@ -93,7 +93,7 @@ define run-stage
 @echo "$1: $(CONFIG)"
 @mkdir -p $(LOGS)
 @LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) \
-	LHT_NETLIST=$(NETLIST_BUILD)/synth.v LHT_SDC=$(NETLIST_BUILD)/synth.sdc \
+	LHT_NETLIST=$(NETLIST_BUILD)/synth.v LHT_SDC=$(NETLIST_BUILD)/synth.sdc LHT_CTS_FLAGS="$(CTS_FLAGS)" \
 	$(PNR) $(PNR_FLAGS) flow/stages/$1.tcl 2>&1 | tee $(LOGS)/$1.log
 endef
 
@@ -119,7 +119,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(STAMPS)/place
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb flow/stages/cts.tcl flow/$(CONFIG)/clock.tcl $(STAGE_FILES) FORCE
-	$(call update-stamp,$(CONFIG))
+	$(call update-stamp,$(CONFIG) $(CTS_FLAGS))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run-stage,cts)

@@ -25,6 +25,12 @@ unset_dont_touch $scan_enable_net
 scan_stitch $scan_chains_core $scan_clock_core $scan_clock_fabric $scan_keep_plain \
   $synchronizer_patterns $scan_enable_buffer_cell 24
 
+# Buffer the ports, so that each switching port meets a cell at the edge.
+# Ports under case analysis get no buffer from buffer_ports.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports scan_mode]] \
+  -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
+
 # Repair slew, load and setup before legalizing, so that placed timing
 # judges the netlist rather than unsized drivers on long wires
 estimate_parasitics -placement

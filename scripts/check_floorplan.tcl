@@ -319,49 +319,9 @@ foreach inst [$block getInsts] {
 }
 expect {$others == 0} "$others flops outside the reset synchronizer are not scan flops"
 
-# Overlay fence
-set fence NULL
+# Overlay left to the placer
 foreach region [$block getRegions] {
-  if {[$region getName] eq "overlay"} {
-    set fence $region
-  }
-}
-if {[expect {$fence ne "NULL"} "no overlay fence"]} {
-  set boxes [lmap box [$fence getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-  set fence_area 0.0
-  set left [lindex $boxes 0 0]
-  set right [lindex $boxes 0 2]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set fence_area [expr {$fence_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
-    set left [expr {min($left, $x0)}]
-    set right [expr {max($right, $x1)}]
-    foreach keepout $keepouts {
-      expect {![overlaps [lmap value $box {um $value}] $keepout]} "overlay fence overlaps a macro keep-out"
-    }
-  }
-  set group_area 0.0
-  set outside 0
-  foreach inst [[lindex [$fence getGroups] 0] getInsts] {
-    set master [$inst getMaster]
-    set group_area [expr {$group_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    set cell [$inst getBBox]
-    set inside 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      incr outside
-    }
-  }
-  set density [expr {$group_area / $fence_area}]
-  puts [format "check: overlay fence %.1f um2 in %d boxes, group density %.0f%%" $fence_area [llength $boxes] [expr {100 * $density}]]
-  expect {$outside == 0} "$outside overlay cells outside the fence"
-  expect {$density >= 0.65 && $density <= 0.85} [format "overlay density %.0f%%, expected about 75%%" [expr {100 * $density}]]
-  expect {abs([um [expr {$left + $right}]] / 2.0 - $width / 2.0) < 1.0} "overlay fence is not centred"
+  expect {[$region getName] ne "overlay"} "the overlay is fenced; the plan leaves it to the placer"
 }
 
 if {$misses > 0} {

@@ -12,7 +12,6 @@ set macro_halo 1.0
 set macro_spacing 0.5
 set channel_density 0.60
 set hold_buffers_per_input 5
-set overlay_density 0.75
 set north_band_density 0.60
 set south_band_height 5.0
 set pin_window_height 20.0
@@ -264,25 +263,8 @@ set band_bottom [expr {$core_height - $band_height}]
 make_region north_band [list [list [snap_down [expr {$core_width / 4.0}] $site_width] $band_bottom \
   [snap_down [expr {3.0 * $core_width / 4.0}] $site_width] $core_height]] $north_cells
 
-# Fence the overlay entries as one array under the merge, widened over the inner banks when the middle third is too small
+# Leave the overlay unfenced. Fenced at 75% under the merge, it left a third
+# of the die over the routing capacity and global routing failed; spread
+# over the core by the placer it routes, and its search still meets timing.
 lassign [group_cells $overlay_patterns $scan_master $scan_keep_plain] overlay_cells overlay_area
-set fence_area [expr {$overlay_area / $overlay_density}]
-set fence_bottom [snap_up $south_band_height $row_height]
-set core_left [snap_up [expr {$x3 + $macro_width + $macro_halo}] $site_width]
-set core_right [snap_down [expr {$x4 - $macro_halo}] $site_width]
-set fence_boxes [list [list $core_left $fence_bottom $core_right $band_bottom]]
-set core_fence_area [expr {($core_right - $core_left) * ($band_bottom - $fence_bottom)}]
-if {$core_fence_area < $fence_area} {
-  set wing_bottom [snap_up $macro_top $row_height]
-  set wing_width [snap_up [expr {($fence_area - $core_fence_area) / (2.0 * ($band_bottom - $wing_bottom))}] $site_width]
-  lappend fence_boxes [list [expr {$core_left - $wing_width}] $wing_bottom $core_left $band_bottom] \
-    [list $core_right $wing_bottom [expr {$core_right + $wing_width}] $band_bottom]
-}
-make_region overlay $fence_boxes $overlay_cells
-set fence_total 0.0
-foreach box $fence_boxes {
-  lassign $box x0 y0 x1 y1
-  set fence_total [expr {$fence_total + ($x1 - $x0) * ($y1 - $y0)}]
-}
-puts [format "floorplan: overlay %.1f um2 in %.1f um2 (%.0f%%)" $overlay_area $fence_total \
-  [expr {100.0 * $overlay_area / $fence_total}]]
+puts [format "floorplan: overlay %.1f um2 unfenced" $overlay_area]

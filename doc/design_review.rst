@@ -85,9 +85,12 @@ First review
      - The one-cycle overlay search needs about 1,140 ps in RVT against
        about 900 ps available.
      - critical
-     - Compact fenced overlay under the merge, LVT base, SLVT only on the
-       search and pick within the 25% cap, depth 48 as the fallback.
-     - First placement run, with the hit-register slack and SLVT share
+     - LVT base, SLVT only where repair needs it within the 25% cap, six
+       copies of the search index beside the entries, depth 48 as the
+       fallback. The planned fence at 75% local density was dropped after
+       it left a third of the die over the routing capacity.
+     - Placement runs r01 to r09 and routed run r12, with the hit-register
+       slack and SLVT share
    * - DR-10
      - A west pin at 44 um lies inside bank 0 after the shrink raises the
        macro row by 4.32 um.

@@ -186,17 +186,22 @@ Region       Holds                              Pins
 north band   lookup buffers, hashes, bank       ``lk0_``, ``up0_`` on the west half,
              select and merge, response         ``lk1_``, ``up1_`` on the east half,
              registers, update registers        ``clk`` and ``rst_n`` at the centre, M5
-centre,      overlay entries, pick and read     none
-fenced       muxes, at about 75% local density
+centre and   overlay entries, pick and read     none
+wings        muxes, placed without a fence
 south band   banks, channel logic, drain        ``mp_``, ``rt_``, ``bu_`` in the middle
              staging                            third, M5
 west end     AHB-Lite slave and bridge          ``ahb_`` and ``hclk``, M4
 east end     scan port logic                    ``scan_``, M4
 ============ ================================== =======================================
 
-The overlay fence is a T: it fills the gap between the two inner pairs from
-5 um above the south edge, and widens over the inner banks below the north
-band, since the middle third alone cannot hold the entries at 75%. East and
+The plan first fenced the overlay as one compact array at about 75% local
+density under the merge. The middle third could not hold it, so the fence
+became a T over the inner banks, and at that density a third of the die
+asked for more routing than the layers give: global routing failed once the
+ports were buffered (run records r10 to r12). The overlay is now left to the
+placer, which spreads it over the centre and the space above the banks. Its
+search then still meets timing, with +44.6 ps placed, because the search
+index is copied into six registers beside the entries' groups. East and
 west pins lie in the upper 20 um of their edges. The shrunk macro row reaches
 42 + 4.86 = 46.86 um above the old south edge, so every east and west pin
 lies at 51.9 um or more, which keeps 5 um above it in both outlines.

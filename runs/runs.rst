@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one layout run of the lht configuration. Slack is at the SS
-corner with 5% derates and the constraints' uncertainty. Placement runs time
+corner with 5% derates and the constraints' uncertainty; for runs that reach
+GDS it is sign-off's, with extracted parasitics, and hold is at FF. Placement runs time
 with ideal clocks and estimated wires. Hold at placement is with ideal clocks
 and means little until the clock tree exists. Cell area counts standard cells
 without taps or fill. A record of each run that decided something follows
@@ -20,6 +21,9 @@ r06 b9c12ee      66    placement -66.1     -1,050.7   +28.8   not run  n/r   7,7
 r07 b9c12ee (4)  66    placement -107.4    -2,764.6   +28.9   not run  n/r   7,842     48,201
 r08 68cbbb4      66    placement -15.6     -283.6     +33.1   not run  n/r   8,140     50,068
 r09 68cbbb4 (5)  66    placement +8.0      0.0        +30.3   not run  n/r   8,162     50,049
+r10 68cbbb4 (5)  66    GDS       -402.9    -50,460    -148.2  0        8,891 n/k       n/k
+r11 68cbbb4 (6)  66    gl. route -14.2 (7) -157.6 (7) n/k     failed   n/r   n/k       n/k
+r12 68cbbb4 (8)  66    GDS       see r12   see r12    see r12 0        0     see r12   see r12
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -31,6 +35,10 @@ figure was read).
 3. The search-index copies of b9c12ee, without its epoch and HWM changes.
 4. With ``repair_timing -setup`` added to the placement stage.
 5. Flow of 1ab4df9: the SRAM pairs 0.5 um apart.
+6. Flow of 88cd2ea: port buffers at placement and slew and skew limits on
+   the clock tree.
+7. At placement; global routing then failed.
+8. Flow of 41f15f3: the overlay unfenced.
 
 r01: first placement, drain reads into the far banks
 ----------------------------------------------------
@@ -170,3 +178,76 @@ review asked of the update tags. The floorplan check passes, and fails with
 ten misses on its damaged copy.
 
 .. image:: r09_place.png
+
+r10: first full pass, congested
+-------------------------------
+
+r09's floorplan, with the overlay fenced at 75% local density, went through
+the clock tree, routing, ECO and finishing stages to GDS. Global routing
+warned that a third of the die asked for more than detailed routing could
+fill, and detailed routing stopped with 5,551 violations because the count
+fell too slowly::
+
+  [WARNING GRT-9012] 34% of the die asks for more than detailed routing can fill,
+    up to 143% near (68.4, 69.5) um.
+  [WARNING DRT-9910] 5551 violations are left after 7 rounds; this call does
+    not close the route.
+
+A whole sign-off run was started on this layout to see every class of
+violation once, and stopped after its timing, clock, routing and deck checks
+to free the machine for r12. It failed drc (M4 to M7 spacing and V4 to V6
+cut spacing in the congested centre), lvs (712 shorts), routing, parasitics
+(296 scan-enable nets partly routed), electrical (163 ports with no buffer,
+slew on 24 clock and scan-enable pins), clocks (clock-pin slew up to 115 ps
+at TT against 60, and 713 port registers more than 55.6 ps from the mean
+arrival), and slack::
+
+  fail setup/func/SS: -0.40289 ns, u_overlay.g_entry[6].u_entry.index_q[0] to
+    u_overlay.s0_row_q[24]; 699 of 14135 endpoints miss
+  fail hold/func/FF: -0.14821 ns, u_overlay.g_entry[19].u_entry.row_q[29] to
+    u_overlay.g_entry[6].u_entry.row_q[29]/SI; 358 of 14131 endpoints miss
+
+The ECO stage, rerouting around the router's violations, ended with 8,891.
+It passed lock, size, placement, design, grid, macros, bench, coverage,
+mutants, corners, constrained, exceptions, sdc, goals and faults. The flow
+fixes that followed were port buffers at placement (r11) and the limits on
+the tree's slew and skew. The worst hold paths are scan shifts between
+entries, which the routing mess had stretched.
+
+r11: port buffers, global routing fails
+---------------------------------------
+
+With buffers on the ports and the tree limits, placement reached -14.2 ps,
+but global routing then failed::
+
+  [WARNING GRT-9012] 40% of the die asks for more than detailed routing can
+    fill, up to 144% near (214.3, 67.3) um.
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The hot spot lay where the overlay fence's east wing meets the north band.
+Fences of 60% and 50% local density were tried at global routing and gave
+the same 28% of the die over capacity, because the fence then reached the
+die edges and covered the same area. Without the fence, global routing used
+36.8% of the tracks with 15.8% of the die above 100%, and no overflow.
+
+r12: overlay unfenced, routed clean
+-----------------------------------
+
+The overlay is left to the placer. The whole flow from floorplan to GDS took
+4.5 minutes, and detailed routing ended with no violation::
+
+  route: 0 violations after detailed routing
+  eco: 0 routing violations left
+
+============== ========= ========= =========
+Stage          WNS (ps)  TNS (ps)  Hold (ps)
+============== ========= ========= =========
+placement      +29.4     0.0       n/k
+clock tree     +5.0      0.0       +10.1
+global route   -20.6     -922.0    +10.3
+finish (est.)  -22.3     -459.2    +6.3
+============== ========= ========= =========
+
+The clock tree reaches the registers between 116 and 312 ps at SS.
+
+.. image:: r12_place.png

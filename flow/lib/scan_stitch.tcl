@@ -195,7 +195,7 @@ proc stitch_enable_tree {block port buffer_master fanout stripe} {
     for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
       set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
       set index [llength $drivers]
-      set buffer [odb::dbInst_create $block $buffer_master "scan_en_l${level}_$index"]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_l${level}_$index"]
       set net [odb::dbNet_create $block "scan_en_l${level}_$index"]
       set sum_x 0
       set sum_y 0

@@ -31,6 +31,14 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports scan_mode]] \
   -buffer_name scan_mode_port_buffer -net_name scan_mode_buffered
 
+# Keep every port's single buffer through later repairs, which may remove buffers
+foreach port [get_ports *] {
+  set cells [get_cells -quiet -of_objects [get_nets -quiet -of_objects $port]]
+  if {[llength $cells] == 1 && [string match BUF* [get_property $cells ref_name]]} {
+    set_dont_touch $cells
+  }
+}
+
 # Repair slew, load and setup before legalizing, so that placed timing
 # judges the netlist rather than unsized drivers on long wires
 estimate_parasitics -placement

@@ -31,6 +31,11 @@ set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max $core_budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
+# Core reset synchronizer
+# scan_mode selects rst_n past the synchronizer, so the release of its two
+# flops reaches no register in this mode, and their removal check is false.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.*/RESETN}]
+
 # Fabric ports and chain 8
 set_input_delay {*}$fabric -max $fabric_budget [get_ports -filter "direction == input" {ahb_* scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" {ahb_* scan_in[8]}]

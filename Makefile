@@ -193,13 +193,18 @@ ci: bench ci-flow
 # Sign-off, testbench and models
 
 bench:
-	signoff run signoff/lht.toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/lht.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 model:
 	model/run.sh
 
-signoff: place equiv
-	signoff run signoff/lht.toml --out build/signoff/lht
+# The whole sign-off: the layout to GDS, the command's checks, then the own
+# checks of the final netlist and layout
+signoff: finish equiv
+	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG)
+	$(MAKE) checks
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
 
 # Own checks of the netlist: scan shift and four-state reset simulations
 .PHONY: checks scan-shift xstate

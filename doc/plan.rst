@@ -227,3 +227,24 @@ register tree rather than a macro tree, and are clocked about 50 ps early to
 meet the SRAMs' 50 ps hold without buffer chains. The 66 per-entry clock
 gates are balanced against the free branches. hclk has a small tree at the
 west end.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 68cbbb4, after the first whole sign-off run of a
+routed layout (run record r12) called for no RTL change. Its synthesized
+netlist has 43,859 cells. With every flop counted as a scan flop, its cell
+area is 7,706 um2, which at 50% utilization and 4:1 gives the outline below.
+From here on an RTL change needs a reason from a report, a review or a
+failing test.
+
+============================ ===================
+Figure                       Value
+============================ ===================
+Cell area, plan's definition 7,706 um2
+Macro area                   5,618 um2
+Core and die                 288.52 x 72.90 um
+Die area                     21,033 um2
+Rows                         270
+Shrink strip                 18 rows, 4.86 um
+============================ ===================

@@ -23,7 +23,8 @@ r08 68cbbb4      66    placement -15.6     -283.6     +33.1   not run  n/r   8,1
 r09 68cbbb4 (5)  66    placement +8.0      0.0        +30.3   not run  n/r   8,162     50,049
 r10 68cbbb4 (5)  66    GDS       -402.9    -50,460    -148.2  0        8,891 n/k       n/k
 r11 68cbbb4 (6)  66    gl. route -14.2 (7) -157.6 (7) n/k     failed   n/r   n/k       n/k
-r12 68cbbb4 (8)  66    GDS       see r12   see r12    see r12 0        0     see r12   see r12
+r12 68cbbb4 (8)  66    GDS       +1.4      0.0        -31.7   0        0     8,845     n/k
+r13 68cbbb4 (9)  66    GDS       -1.6      -4.2       -3.2    0        0     n/k       n/k
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -39,6 +40,8 @@ figure was read).
    the clock tree.
 7. At placement; global routing then failed.
 8. Flow of 41f15f3: the overlay unfenced.
+9. Flow of d35fc80: port buffers kept through repair, scan-enable buffers
+   named apart from their nets. Figures before the ECO round.
 
 r01: first placement, drain reads into the far banks
 ----------------------------------------------------
@@ -250,4 +253,45 @@ finish (est.)  -22.3     -459.2    +6.3
 
 The clock tree reaches the registers between 116 and 312 ps at SS.
 
+The whole sign-off run of r12 took 31 minutes. Setup met at SS with
+extracted parasitics (+1.4 ps), and lvs, drc, routing, clocks, grid, macros,
+placement, bench, coverage, mutants, faults and goals passed. The hold
+column holds the worst removal miss, in shift mode at SS::
+
+  fail removal/shift/SS: -0.031721 ns, rst_n to u_reset_sync.first_stage/RESETN
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: mp_row[37]
+  fail SS: 156 of 58065 loaded nets have no or partial parasitics: scan_en_l0_0 ...
+  error run: yosys exited with 1: final.v: ERROR: Cannot add cell `\scan_en_l0_0'
+    because a signal with the same name was already created
+
+The scan-enable buffers that the stitch creates had the names of the nets
+they drive, which stopped every check that reads the final netlist (equiv,
+rtl, structure, crossings, gatesim, power and ir) and the parasitics check.
+Repair had also removed one port buffer. The fixes: the buffers are now
+named apart from their nets, port buffers are kept through repair, and the
+shift constraints cut the removal check at the synchronizer's own flops,
+which scan_mode bypasses.
+
 .. image:: r12_place.png
+
+r13: names fixed, ECO round
+---------------------------
+
+r13 runs the same netlist through the fixed flow, again with no routing
+violation. Its first sign-off run, stopped after the timing checks, passed
+equiv, rtl, lvs, electrical and parasitics, and found the last classes::
+
+  fail setup/func/SS: -0.00163 ns, mp_tag[2] to u_overlay.retire_q[3]/D;
+    4 of 14135 endpoints miss
+  fail hold/func/FF: -0.003242 ns, u_overlay.s1_index_copy[3][8]/QN to
+    u_overlay.g_entry[45].u_entry.index_q[3]/SI; 1 of 14131 endpoints miss
+  fail unread_input: 10 unread inputs: ahb_haddr[0], ahb_haddr[1],
+    ahb_hburst[0] ...
+  fail unlisted/func: 1953 crossings with no [[crossing]] entry
+
+The unread inputs are those that the specification ignores and are listed
+with that reason. The crossings fall into the bridge's three synchronizers,
+its held fields and read data, and the core reset, and are listed by scheme.
+The ECO stage then read sign-off's parasitics and repaired the layout on the
+routed database, and the final sign-off run judged the result (see the
+README and ``runs/signoff.csv``).

@@ -10,54 +10,62 @@ slave on its own clock holds the enables and the conflict and squash
 counters. The block sustains two lookups, two updates and two retirements a
 cycle, and returns a lookup in 3 cycles.
 
-![Placed layout, run r09](runs/r09_place.png)
+![Placed layout, run r12](runs/r12_place.png)
 
-The picture is the placed layout of run r09: the eight banks in mirrored
-pairs along the south edge, the overlay fenced in the centre, the lookup
-logic along the north edge.
+The picture is the placed layout of run r12: the eight banks in mirrored
+pairs along the south edge, the overlay spread over the centre and above the
+banks, the lookup logic in a band along the north edge.
 
 ## Status
 
-The figures below come from the runs named in the table; the RTL is that of
-commit 68cbbb4 and the flow that of 1ab4df9. The design is **not signed off**: no whole sign-off run has been
-made yet, and the layout has not been taken past placement in the committed
-flow.
+The design is **not signed off**. The last whole sign-off run (run r13, RTL
+of commit 68cbbb4, flow and constraints of commit d0ada2b) ends SIGNOFF OPEN: every check
+passes but setup at the slow corner, which misses by 2.0 ps on four
+endpoints of the mispredict port. That miss stands in `signoff/pending`.
+The RTL is frozen at 68cbbb4. The shrunk outline has not been started.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained operations a cycle | at least 6.0 | 6 | bench, workload run, daf9cc7 |
-| Lookup latency without conflict | at most 4 cycles | 3 | bench, workload run, daf9cc7 |
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1,111 ps | WNS +8.0 ps placed, ideal clocks | run r09, 1ab4df9 |
-| Fabric clock | 2,500 ps | WNS +937 ps placed | run r09, 1ab4df9 |
-| Hold at FF | met | not measured (no clock tree yet) | open |
-| Planned size | about 50,000 cells | 43,859 synthesized, 50,049 placed | run r09, 1ab4df9 |
-| Size ceiling | 150,000 synthesized (1.5 x 100,000) | 43,859 | run r09 |
-| Utilization, plan's definition | 50% | 50.0% | floorplan check, r09 |
-| SLVT share | at most 25% of cells | 4.3% | own count, r09 |
-| Outline | about 4:1 | 288.5 x 72.9 um | floorplan, r09 |
-| Signals on M1 to M7, supply on M8, M9 | | grid built, not routed | open |
-| Static IR drop | 3% per rail | not run | open |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants, daf9cc7 |
-| Coverage, lines and branches | 90% | 100%, 100% | signoff coverage, daf9cc7 |
+| Sustained operations a cycle | at least 6.0 | 6 | bench, workload run, r13 |
+| Lookup latency without conflict | at most 4 cycles | 3 | bench, workload run, r13 |
+| Core clock setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps | WNS -2.0 ps, 4 endpoints | sign-off, r13 |
+| Hold at SS, TT and FF, both modes | met | met | sign-off, r13 |
+| Fabric clock | 2,500 ps | met | sign-off, r13 |
+| Planned size | about 50,000 cells | 43,859 synthesized, 51,111 placed, 57,942 routed | r13 |
+| Size ceiling | 150,000 synthesized | 43,859 | sign-off size, r13 |
+| Utilization, plan's definition | 50% | 50.0% | floorplan check, r13 |
+| SLVT share | at most 25% of cells | 4.7% | own count, r13 |
+| Outline | about 4:1 | 288.5 x 72.9 um | floorplan, r13 |
+| Signals on M1 to M7, supply on M8, M9 | | met, no routing violation | sign-off routing, r13 |
+| DRC and LVS | clean | clean | sign-off, r13 |
+| Static IR drop | 3% per rail | see `runs/signoff.csv` | sign-off ir, r13 |
+| Clock pin slew, port register skew | 60 ps at TT, 5% of the period | met | sign-off clocks, r13 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants, r13 |
+| Coverage, lines and branches | 90% | 100%, 100% | sign-off coverage, r13 |
+| Scan shift through nine chains | all pass | pass | `make checks`, r13 |
+| No control output unknown after reset | none | none | `make checks`, r13 |
 | Second outline (shrink) | closes without relaxing a figure | not started | open |
 
 What is closed: the specification, the review table, the Murphi models of
-the overlay, the reference model and testbench, the RTL at full size, the
-constraints for func and shift, synthesis, the floorplan with its grid, scan
-insertion and placement, and the CI flow through placement.
+the overlay, the reference model and testbench, the RTL at full size and its
+freeze, the constraints for func and shift, synthesis, the floorplan and
+grid, scan, placement, clock trees, routing, the GDS and a whole sign-off
+run, and CI through placement.
 
-What is open: clock trees, routing, GDS and the whole sign-off run, power and
-IR drop, RTL freeze, and the shrunk outline. Open items with their figures
-stand in `signoff/pending`.
+What is open: the last 2.0 ps of setup at SS, the shrunk outline
+(lht_shrink), and the hand-off views beyond the GDS, netlist and DEF that
+the flow writes (LEF abstract, Liberty, SPEF and SDC per outline).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: testbench, mutants, synthesis through placement, checks |
+| `bash .ci/run` | CI: testbench, coverage, mutants, synthesis through placement, checks |
 | `make ci` | the test command that CI runs |
-| `make bench` | the sign-off testbench runs, Verilator |
+| `make bench` | the sign-off testbench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow, one stage at a time |
+| `make cts route eco finish` | clock trees, routing, ECO round and GDS |
+| `make signoff` | the whole flow to GDS, the sign-off command, then the own checks |
 | `make equiv`, `make equiv-place` | equivalence of the netlists with the RTL |
 | `make checks` | scan shift and four-state simulations of the latest netlist |
 | `make model` | the Murphi models (outside CI) |
@@ -66,12 +74,13 @@ stand in `signoff/pending`.
 The project needs the machine's `signoff` command, which is the sign-off of
 record, and the four team tools (synthesis, place and route, simulation and
 equivalence); `tools/README.rst` names them, their versions and which runs
-each step. Build results go to `build/`, which can be a link to a cache
-folder.
+each step. The clock-pin and port-register skew targets are measured by the
+sign-off command's clocks check, so the project has no script of its own for
+them. Build results go to `build/`, which can be a link to a cache folder.
 
 ## Documents
 
-- `doc/plan.rst`: the plan, with sizes, timing budget, floorplan and clocking
+- `doc/plan.rst`: the plan, with sizes, timing budget, floorplan, clocking and the RTL freeze
 - `doc/interface.rst`: the specification of every port and register
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `model/README.rst`: the overlay models and their findings

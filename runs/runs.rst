@@ -25,6 +25,7 @@ r10 68cbbb4 (5)  66    GDS       -402.9    -50,460    -148.2  0        8,891 n/k
 r11 68cbbb4 (6)  66    gl. route -14.2 (7) -157.6 (7) n/k     failed   n/r   n/k       n/k
 r12 68cbbb4 (8)  66    GDS       +1.4      0.0        -31.7   0        0     8,845     n/k
 r13 68cbbb4 (9)  66    GDS       -1.6      -4.2       -3.2    0        0     n/k       n/k
+r13 after ECO    66    GDS       -2.0      -5.6       +9.8    0        0     8,924     57,942
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -295,3 +296,33 @@ its held fields and read data, and the core reset, and are listed by scheme.
 The ECO stage then read sign-off's parasitics and repaired the layout on the
 routed database, and the final sign-off run judged the result (see the
 README and ``runs/signoff.csv``).
+
+The final sign-off run of r13, after the ECO round, took 43 minutes and ends
+SIGNOFF OPEN, with the one miss listed in ``signoff/pending``::
+
+  OPEN  slack        41 of 42 items passed
+    fail setup/func/SS: -0.001955 ns, mp_tag[2] to u_overlay.retire_q[3]/D;
+      4 of 14135 endpoints miss, by 0.00557 ns in all
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  SIGNOFF OPEN lht (not signed off): 28 passed; open: slack
+
+============================ ==========
+Figure                       Value
+============================ ==========
+power                        32.2 mW (SRAMs 20.8)
+static IR drop               1.10%, 7.7 mV
+clock latency, skew at SS    257 ps, 38.6 ps
+port register skew           22.3 ps
+clock pin slew               35.0 ps
+hold slack, worst corner     +9.8 ps
+placed cells, utilization    57,942, 69.5% with taps and macros
+============================ ==========
+
+The scan shift simulation passes through all nine chains of the final
+netlist, and the four-state simulation finds no control output unknown after
+either reset. The remaining setup miss lies on the mispredict legality path
+behind the south ports' 550 ps input budget. It was not pursued further
+because the session ended.
+
+.. image:: r12_final.png

@@ -29,7 +29,7 @@ The RTL is frozen at 68cbbb4. The shrunk outline has not been started.
 | Sustained operations a cycle | at least 6.0 | 6 | bench, workload run, r13 |
 | Lookup latency without conflict | at most 4 cycles | 3 | bench, workload run, r13 |
 | Core clock setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps | WNS -2.0 ps, 4 endpoints | sign-off, r13 |
-| Hold at SS, TT and FF, both modes | met | met | sign-off, r13 |
+| Hold at SS, TT and FF, both modes | met | +9.8 ps worst | sign-off, r13 |
 | Fabric clock | 2,500 ps | met | sign-off, r13 |
 | Planned size | about 50,000 cells | 43,859 synthesized, 51,111 placed, 57,942 routed | r13 |
 | Size ceiling | 150,000 synthesized | 43,859 | sign-off size, r13 |
@@ -38,8 +38,8 @@ The RTL is frozen at 68cbbb4. The shrunk outline has not been started.
 | Outline | about 4:1 | 288.5 x 72.9 um | floorplan, r13 |
 | Signals on M1 to M7, supply on M8, M9 | | met, no routing violation | sign-off routing, r13 |
 | DRC and LVS | clean | clean | sign-off, r13 |
-| Static IR drop | 3% per rail | see `runs/signoff.csv` | sign-off ir, r13 |
-| Clock pin slew, port register skew | 60 ps at TT, 5% of the period | met | sign-off clocks, r13 |
+| Static IR drop, at 32.2 mW | 3% per rail | 1.10% (7.7 mV) | sign-off ir and power, r13 |
+| Clock pin slew, port register skew | 60 ps at TT, 55.6 ps | 35.0 ps, 22.3 ps | sign-off clocks, r13 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants, r13 |
 | Coverage, lines and branches | 90% | 100%, 100% | sign-off coverage, r13 |
 | Scan shift through nine chains | all pass | pass | `make checks`, r13 |

@@ -322,7 +322,6 @@ placed cells, utilization    57,942, 69.5% with taps and macros
 The scan shift simulation passes through all nine chains of the final
 netlist, and the four-state simulation finds no control output unknown after
 either reset. The remaining setup miss lies on the mispredict legality path
-behind the south ports' 550 ps input budget. It was not pursued further
-because the session ended.
+behind the south ports' 550 ps input budget, and is the next work.
 
 .. image:: r12_final.png

@@ -150,7 +150,7 @@ begin
   return false;
 end;
 
--- branch unit helpers
+-- branch unit functions
 
 procedure retireLive(n: Count);
 begin

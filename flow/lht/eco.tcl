@@ -38,11 +38,4 @@ check_placement
 # Route the changed nets, then time them on fresh parasitics
 global_route -end_incremental
 detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  puts "eco: extraction refused the layout ($message), estimating from the global routes"
-  estimate_parasitics -global_routing
-} else {
-  write_spef $build_dir/5_eco.spef
-  read_spef -corner slow $build_dir/5_eco.spef
-  read_spef -corner fast $build_dir/5_eco.spef
-}
+annotate_corners eco $build_dir/5_eco.spef $platform_dir/rcx_patterns.rules

@@ -1,13 +1,10 @@
 # ECO stage
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+source $flow_root/lib/corners.tcl
 
 # Read the routed design at the slow and fast corners
-define_corners slow fast
-foreach liberty $liberty_files {
-  read_liberty -corner slow $liberty
-  read_liberty -corner fast [string map {_SS_ _FF_} $liberty]
-}
+read_corner_libraries $liberty_files
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -61,14 +58,7 @@ if {$slow_spef ne "" && $fast_spef ne "" && [file mtime $slow_spef] > [file mtim
   read_spef -corner fast $fast_spef
 } else {
   puts "eco: no sign-off parasitics newer than the routed database, extracting"
-  if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-    puts "eco: extraction refused the layout ($message), estimating from the global routes"
-    estimate_parasitics -global_routing
-  } else {
-    write_spef $build_dir/5_route.spef
-    read_spef -corner slow $build_dir/5_route.spef
-    read_spef -corner fast $build_dir/5_route.spef
-  }
+  annotate_corners eco $build_dir/5_route.spef $platform_dir/rcx_patterns.rules
 }
 
 # Report the misses before the ECO

@@ -1,13 +1,10 @@
 # Finishing stage
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+source $flow_root/lib/corners.tcl
 
 # Read the routed design at the slow and fast corners
-define_corners slow fast
-foreach liberty $liberty_files {
-  read_liberty -corner slow $liberty
-  read_liberty -corner fast [string map {_SS_ _FF_} $liberty]
-}
+read_corner_libraries $liberty_files
 read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -27,14 +24,7 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # Time the final layout on extracted parasitics, setup at the slow corner and hold at the fast one
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-  puts "finish: extraction refused the layout ($message), estimating from the global routes"
-  estimate_parasitics -global_routing
-} else {
-  write_spef $build_dir/6_final.spef
-  read_spef -corner slow $build_dir/6_final.spef
-  read_spef -corner fast $build_dir/6_final.spef
-}
+annotate_corners finish $build_dir/6_final.spef $platform_dir/rcx_patterns.rules
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} \
   -digits 1 > $report_dir/6_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/6_final_hold.rpt

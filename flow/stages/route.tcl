@@ -1,13 +1,10 @@
 # Routing stage
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+source $flow_root/lib/corners.tcl
 
 # Read the clock tree at the slow and fast corners
-define_corners slow fast
-foreach liberty $liberty_files {
-  read_liberty -corner slow $liberty
-  read_liberty -corner fast [string map {_SS_ _FF_} $liberty]
-}
+read_corner_libraries $liberty_files
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -132,17 +132,11 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb flow/stages/route.tcl $(STAGE_FILES) FORCE
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run-stage,route)
 
-# The ECO stage reads the parasitics of a sign-off run in ECO_SIGNOFF when they
-# are newer than the routed database
-ECO_SIGNOFF ?= build/signoff/$(CONFIG)
-
 eco: $(BUILD)/5_eco.odb
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/$(CONFIG)/eco.tcl $(STAGE_FILES) \
-		$(wildcard $(ECO_SIGNOFF)/parasitics/*.spef) FORCE
-	$(call update-stamp,$(CONFIG) $(ECO_SIGNOFF))
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/$(CONFIG)/eco.tcl $(STAGE_FILES) FORCE
+	$(call update-stamp,$(CONFIG))
 
-$(BUILD)/5_eco.odb: export LHT_SIGNOFF = $(ECO_SIGNOFF)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(call run-stage,eco)
 

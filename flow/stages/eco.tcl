@@ -46,20 +46,8 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# Take the parasitics of the last sign-off run when it read a layout made from
-# this routed database, and extract them here otherwise. A sign-off run that is
-# older than the database describes other wires.
-set signoff_dir [expr {[info exists ::env(LHT_SIGNOFF)] ? $::env(LHT_SIGNOFF) : "$build_dir/signoff"}]
-set slow_spef [lindex [glob -nocomplain $signoff_dir/parasitics/*SS*.spef] 0]
-set fast_spef [lindex [glob -nocomplain $signoff_dir/parasitics/*FF*.spef] 0]
-if {$slow_spef ne "" && $fast_spef ne "" && [file mtime $slow_spef] > [file mtime $build_dir/5_route.odb]} {
-  puts "eco: parasitics of $signoff_dir"
-  read_spef -corner slow $slow_spef
-  read_spef -corner fast $fast_spef
-} else {
-  puts "eco: no sign-off parasitics newer than the routed database, extracting"
-  annotate_corners eco $build_dir/5_route.spef $platform_dir/rcx_patterns.rules
-}
+# Time the routed layout on the flow's own extraction
+annotate_corners eco $build_dir/5_route.spef $platform_dir/rcx_patterns.rules
 
 # Report the misses before the ECO
 report_worst_slack -max -digits 1 > $report_dir/5_eco_summary.rpt
@@ -77,8 +65,8 @@ report_worst_slack -min -digits 1 >> $report_dir/5_eco_summary.rpt
 puts [read [set file [open $report_dir/5_eco_summary.rpt]]][close $file]
 
 # Count the routing violations left
-set drc_report [lindex [glob -nocomplain $report_dir/5_eco_drc.rpt $report_dir/5_route_drc.rpt] 0]
-set violations [regexp -all -line {^\s*violation type} [read [set file [open $drc_report]]]]
+drt::check_drc -output_file $report_dir/5_eco_drc.rpt
+set violations [regexp -all -line {^\s*violation type} [read [set file [open $report_dir/5_eco_drc.rpt]]]]
 close $file
 puts "eco: $violations routing violations left"
 

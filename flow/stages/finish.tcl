@@ -33,6 +33,13 @@ report_clock_skew -digits 1 > $report_dir/6_final_skew.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/6_final_skew.rpt
 report_clock_latency -digits 1 > $report_dir/6_final_latency.rpt
 
+# List the endpoints within 100 ps of failing setup, for the comparison with sign-off's extraction
+set endpoints [open $report_dir/6_final_endpoints.tsv w]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 -slack_max 100] {
+  puts $endpoints "[get_full_name [get_property $path endpoint]]\t[format %.2f [get_property $path slack]]"
+}
+close $endpoints
+
 # Summarize
 report_worst_slack -max -digits 1 > $report_dir/6_final_summary.rpt
 report_tns -digits 1 >> $report_dir/6_final_summary.rpt

@@ -28,6 +28,7 @@ SDC_FILES := constraints/lht_func.sdc constraints/lht_common.sdc constraints/lht
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
+include make/shrink.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -94,27 +95,32 @@ define run-stage
 @mkdir -p $(LOGS)
 @LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) \
 	LHT_NETLIST=$(NETLIST_BUILD)/synth.v LHT_SDC=$(NETLIST_BUILD)/synth.sdc LHT_CTS_FLAGS="$(CTS_FLAGS)" \
-	$(PNR) $(PNR_FLAGS) flow/stages/$1.tcl 2>&1 | tee $(LOGS)/$1.log
+	$(PNR) $(PNR_FLAGS) $(or $2,flow/stages/$1.tcl) 2>&1 | tee $(LOGS)/$1.log
 endef
 
 # The clock and ECO scripts of a configuration are read only by their own stages
 STAGE_FILES := $(filter-out flow/$(CONFIG)/clock.tcl flow/$(CONFIG)/eco.tcl,$(FLOW_FILES))
 
+# A configuration may bring its own floorplan and placement stages and inputs
+FLOORPLAN_STAGE ?= flow/stages/floorplan.tcl
+FLOORPLAN_INPUTS ?= $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc
+PLACE_STAGE ?= flow/stages/place.tcl
+
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(STAMPS)/floorplan: $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc flow/stages/floorplan.tcl $(STAGE_FILES) FORCE
+$(STAMPS)/floorplan: $(FLOORPLAN_INPUTS) $(FLOORPLAN_STAGE) $(STAGE_FILES) FORCE
 	$(call update-stamp,$(CONFIG))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
-	$(call run-stage,floorplan)
+	$(call run-stage,floorplan,$(FLOORPLAN_STAGE))
 
 place: $(BUILD)/3_place.odb
 
-$(STAMPS)/place: $(BUILD)/2_floorplan.odb flow/stages/place.tcl $(STAGE_FILES) FORCE
+$(STAMPS)/place: $(BUILD)/2_floorplan.odb $(PLACE_STAGE) $(STAGE_FILES) FORCE
 	$(call update-stamp,$(CONFIG))
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(STAMPS)/place
-	$(call run-stage,place)
+	$(call run-stage,place,$(PLACE_STAGE))
 
 cts: $(BUILD)/4_cts.odb
 
@@ -182,7 +188,7 @@ ci-flow: place equiv-place
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 	@echo "ci-flow: passed"
 
-ci: bench ci-flow
+ci: bench ci-flow ci-flow-shrink
 
 # Sign-off, testbench and models
 

@@ -221,7 +221,11 @@ foreach net {VDD VSS} {
   }
 }
 
-# Scan chains traced from scan_in to scan_out
+# Scan chains traced from scan_in to scan_out, through the buffers and
+# inverters that repair puts on them (the clock inverters too, since repair
+# takes CKINVDC cells for data)
+set chain_cells {^(BUF|INV|CKINV|HB)}
+
 proc scan_input_behind {net} {
   set found {}
   set nets [list $net]
@@ -235,7 +239,7 @@ proc scan_input_behind {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp $::chain_cells [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next $output
@@ -294,7 +298,7 @@ for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
           }
         }
         foreach iterm [$front_net getITerms] {
-          if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          if {[$iterm isInputSignal] && [regexp $chain_cells [[[$iterm getInst] getMaster] getName]]} {
             lappend next_front [[[$iterm getInst] findITerm Y] getNet]
           }
         }

@@ -1,0 +1,3 @@
+# Shrink clock trees
+
+source [file join $flow_root lht clock.tcl]

@@ -1,0 +1,3 @@
+# Shrink ECO
+
+source [file join $flow_root lht eco.tcl]

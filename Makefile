@@ -8,7 +8,7 @@ SHELL := /bin/bash
 CONFIG ?= lht
 BUILD ?= build/$(CONFIG)
 NETLIST_BUILD ?= build/lht
-NUM_THREADS ?= 4
+NUM_THREADS ?= 6
 
 TOP := lht
 CLOCKS := clk hclk
@@ -28,7 +28,7 @@ SDC_FILES := constraints/lht_func.sdc constraints/lht_common.sdc constraints/lht
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
-include make/shrink.mk
+include make/shrink.mk make/views.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -198,10 +198,19 @@ bench:
 model:
 	model/run.sh
 
-# The whole sign-off: the layout to GDS, the command's checks, then the own
-# checks of the final netlist and layout
-signoff: finish equiv
-	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG)
+# The whole sign-off of both outlines. Each is taken to GDS and its views,
+# judged by the sign-off command, and then by the own checks of its final
+# netlist and layout. SIGNOFF_FLAGS can add --record and --release.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-outline
+
+signoff:
+	$(MAKE) signoff-outline CONFIG=lht BUILD=build/lht
+	$(MAKE) signoff-outline CONFIG=lht_shrink BUILD=build/lht_shrink
+
+signoff-outline: finish equiv views
+	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl

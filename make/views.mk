@@ -1,0 +1,114 @@
+# views
+
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Largest difference between the timing model and the block, in ps
+VIEW_TOLERANCE ?= 2
+
+VIEW_ENV = LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_VIEWS=$(VIEWS)
+VIEW_LOGS = $(VIEWS)/logs
+VIEW_STAMPS := $(BUILD)/stamps
+
+# Fail on a tool's error line in a log ($1)
+define check-log
+@if grep -E -H '^\[ERROR|^Error|FAIL' $1; then echo "views: $1 has the errors above"; exit 1; fi
+endef
+
+.PHONY: views
+
+# Keep the stamps of pattern rules, which make would delete as intermediate files
+.SECONDARY: $(addprefix $(VIEW_STAMPS)/views-model-,$(VIEW_CORNERS)) $(addprefix $(VIEW_STAMPS)/views-sdc-,$(VIEW_MODES))
+
+views: $(VIEWS)/read_back.pass
+
+# Abstract, netlist and parasitics
+
+$(VIEW_STAMPS)/views-layout: $(BUILD)/6_final.odb scripts/views/layout.tcl scripts/views/abstract.py flow/lht/setup.tcl FORCE
+	$(call update-stamp,$(PLATFORM_DIR))
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(addprefix $(VIEWS)/$(TOP)_,$(addsuffix .spef,$(VIEW_CORNERS))) &: $(VIEW_STAMPS)/views-layout
+	@echo "views: abstract, netlist and parasitics of $(CONFIG)"
+	@mkdir -p $(VIEWS)/work $(VIEW_LOGS)
+	@$(VIEW_ENV) $(PNR) $(PNR_FLAGS) scripts/views/layout.tcl 2>&1 | tee $(VIEW_LOGS)/layout.log
+	$(call check-log,$(VIEW_LOGS)/layout.log)
+	@$(PYTHON_EXE) scripts/views/abstract.py --lef $(VIEWS)/work/abstract.lef --tech-lef $(TECH_LEF) \
+		--out $(VIEWS)/$(TOP).lef 2>&1 | tee $(VIEW_LOGS)/abstract.log
+	@echo "views: one set of extraction rules, so each corner gets the same parasitics"
+	@for corner in $(VIEW_CORNERS); do \
+		{ echo "// Corner $$corner. ASAP7 has one set of extraction rules, so every corner has these parasitics."; \
+		  cat $(VIEWS)/work/$(TOP).spef; } > $(VIEWS)/$(TOP)_$$corner.spef; \
+	done
+
+# Layout
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp -L $< $@
+
+# Constraints of each mode, written once the tree is built
+
+$(VIEW_STAMPS)/views-sdc-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_ss.spef $(SDC_FILES) scripts/views/constraints.tcl FORCE
+	$(call update-stamp,$(PLATFORM_DIR))
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_STAMPS)/views-sdc-%
+	@echo "views: constraints of the $* mode"
+	@$(VIEW_ENV) LHT_VIEW_MODE=$* $(PNR) $(PNR_FLAGS) scripts/views/constraints.tcl 2>&1 | tee $(VIEW_LOGS)/sdc_$*.log
+	$(call check-log,$(VIEW_LOGS)/sdc_$*.log)
+
+# Timing model of each corner, from the functional constraints without the
+# driving cells
+
+$(VIEWS)/work/func_model.sdc: constraints/lht_func.sdc constraints/lht_common.sdc
+	@mkdir -p $(@D)
+	@awk '/^source .*lht_common\.sdc/ { while ((getline line < "constraints/lht_common.sdc") > 0) \
+		if (line !~ /^set_driving_cell/) print line; next } { print }' $< > $@
+
+$(VIEW_STAMPS)/views-model-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc scripts/views/model.tcl FORCE
+	$(call update-stamp,$(PLATFORM_DIR))
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/work/block_%.txt &: $(VIEW_STAMPS)/views-model-%
+	@echo "views: timing model at $*"
+	@$(VIEW_ENV) LHT_VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) scripts/views/model.tcl 2>&1 | tee $(VIEW_LOGS)/model_$*.log
+	$(call check-log,$(VIEW_LOGS)/model_$*.log)
+
+# Read each view back once, and compare the models with the block
+
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v \
+	$(addsuffix .spef,$(addprefix _,$(VIEW_CORNERS))) \
+	$(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS))) \
+	$(addsuffix .sdc,$(addprefix _,$(VIEW_MODES))))
+
+$(VIEWS)/read_back.pass: $(VIEW_FILES) $(addprefix $(VIEWS)/work/block_,$(addsuffix .txt,$(VIEW_CORNERS))) \
+		scripts/views/read_back.tcl scripts/views/abstract_check.tcl scripts/views/compare.tcl scripts/views/gds_check.py
+	@rm -f $@
+	@echo "views: reading the abstract back"
+	@LHT_VIEWS=$(VIEWS) LHT_TECH_LEF=$(TECH_LEF) openroad -no_init -no_splash -exit scripts/views/abstract_check.tcl \
+		2>&1 | tee $(VIEW_LOGS)/read_lef.log
+	$(call check-log,$(VIEW_LOGS)/read_lef.log)
+	@echo "views: reading the layout back"
+	@$(PYTHON_EXE) scripts/views/gds_check.py --gds $(VIEWS)/$(TOP).gds --lef $(VIEWS)/$(TOP).lef --top $(TOP) \
+		2>&1 | tee $(VIEW_LOGS)/read_gds.log
+	@for mode in $(VIEW_MODES); do \
+		echo "views: reading the netlist, parasitics and $$mode constraints back"; \
+		LHT_VIEWS=$(VIEWS) LHT_VIEW_MODE=$$mode LHT_LIBERTY="$(LIBERTY)" sta -no_init -no_splash -exit -threads $(NUM_THREADS) \
+			scripts/views/read_back.tcl 2>&1 | tee $(VIEW_LOGS)/read_$$mode.log; \
+	done
+	$(call check-log,$(VIEW_LOGS)/read_func.log $(VIEW_LOGS)/read_shift.log)
+	@for corner in $(VIEW_CORNERS); do \
+		echo "views: timing model against the block at $$corner"; \
+		LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=$$corner LHT_BLOCK_CORNER=$$corner LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+			LHT_COMPARE_REPORT=$(VIEWS)/compare_$$corner.txt \
+			sta -no_init -no_splash -exit scripts/views/compare.tcl 2>&1 | tee $(VIEW_LOGS)/compare_$$corner.log; \
+	done
+	$(call check-log,$(addprefix $(VIEW_LOGS)/compare_,$(addsuffix .log,$(VIEW_CORNERS))))
+	@echo "views: the comparison must fail on the fast model against the slow block"
+	@if LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=ff LHT_BLOCK_CORNER=ss LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		LHT_COMPARE_REPORT=$(VIEWS)/work/compare_bad.txt \
+		sta -no_init -no_splash -exit scripts/views/compare.tcl > $(VIEW_LOGS)/compare_bad.log 2>&1; then \
+		echo "views: the comparison passed a model of the wrong corner"; exit 1; fi
+	@grep -E '^compare: FAIL' $(VIEW_LOGS)/compare_bad.log
+	@ls -l $(VIEW_FILES)
+	@touch $@

@@ -87,6 +87,19 @@ ASAP7's scan flops have none. The fabric reset ``ahb_hresetn`` is released by
 the fabric in step with ``hclk`` and is used directly. The effect of each
 reset alone is stated in the interface specification.
 
+The test bypass of the reset synchronizer selects between ``rst_n`` and the
+second stage with ``scan_mode``. Synthesis builds that multiplexer free of
+hazards, with a third, consensus term (``rst_n`` AND the second stage), so
+the netlist keeps a path from ``rst_n`` to the core registers that does not
+pass the synchronizer. In functional mode the consensus term can only be 1
+when the selected term is 1 as well, so it never changes the reset that the
+registers see: a release of ``rst_n`` reaches them only after the second
+stage has risen, two ``clk`` edges later. The crossings check cannot follow
+that argument and reads the term as an unsynchronized reset, so the sign-off
+configuration lists it as scheme "other" for the func mode, taken on this
+reason and not verified by the check. The bench's core_reset run tests a
+release of ``rst_n`` in mid-traffic.
+
 In the shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at
 10 ns, ``rst_n`` bypasses its synchronizer and every bank's chip enable is
 held low. Every register but the two stages of the core reset synchronizer

@@ -146,7 +146,7 @@ $(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/$(CONFIG)/eco.tcl $
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(call run-stage,eco)
 
-finish: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+finish: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_density.png
 
 $(STAMPS)/finish: $(BUILD)/5_eco.odb flow/stages/finish.tcl $(STAGE_FILES) FORCE
 	$(call update-stamp,$(CONFIG))
@@ -168,7 +168,12 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 $(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
 	@echo "picture: drawing $@"
 	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+		openroad -gui -exit -no_splash -threads 2 scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+$(BUILD)/6_density.png: $(BUILD)/6_final.def scripts/density_picture.tcl
+	@echo "picture: drawing $@"
+	@DENSITY_DEF=$(BUILD)/6_final.def DENSITY_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit -no_splash -threads 2 scripts/density_picture.tcl > $(LOGS)/density.log 2>&1
 
 # Flow for CI, from synthesis through placement
 

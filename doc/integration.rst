@@ -1,0 +1,254 @@
+Talakmau-LHT integration guide
+==============================
+
+Talakmau-LHT is the speculative local branch-history table of the core's
+front end. Every core carries one instance, with fetch and the direction
+predictor to its north and the branch unit to its south. It is a hard block
+in ASAP7 with a 900 MHz core clock, an AHB-Lite slave on a 400 MHz fabric
+clock, eight SRAM banks along its south edge and nine scan chains. The die is
+the core, with no margin, so every pin lies on the outline.
+
+Outlines
+--------
+
+The frozen design is laid out in two outlines of the same width.
+
+============== ================ ==========================================
+Outline        Size (um)        Stepping
+============== ================ ==========================================
+``lht``        288.52 x 72.90   first stepping
+``lht_shrink`` 288.52 x 68.04   the stepping in which the branch unit grows
+============== ================ ==========================================
+
+``lht_shrink`` is ``lht`` with 18 rows (4.86 um) taken off the south edge for
+the grown branch unit. It is an ECO on the final layout of ``lht`` and keeps
+the logic, the scan chains and their order, and the order of the pins on each
+edge. With both unrotated, the south-west corner of ``lht_shrink`` lies 4.86 um
+above that of ``lht`` in the chip frame. Every north, east and west pin then
+keeps its position and shape. Every south pin keeps its x-position and its
+order, and moves up by 4.86 um with the south edge.
+
+Both outlines deliver a cell named ``lht`` under the same file names, so each
+stepping takes the views of one outline only.
+
+Signal pins
+-----------
+
+The table gives the pins of each group and where they lie. An x-position is
+counted from the west edge, and a y-position from the south edge of ``lht``.
+In the frame of ``lht_shrink`` the east and west windows lie 4.86 um lower.
+
+=========== ======================== ===== ========================= ====== =======
+Edge        Group                    Layer Window (um)               Inputs Outputs
+=========== ======================== ===== ========================= ====== =======
+north       ``lk0_*``                M5    x 2.0 to 142.3            44     86
+north       ``up0_*``                M5    x 2.0 to 142.3            85     9
+north       ``clk``                  M5    x 143.8                   1      0
+north       ``rst_n``                M5    x 144.7                   1      0
+north       ``lk1_*``                M5    x 146.3 to 286.5          44     86
+north       ``up1_*``                M5    x 146.3 to 286.5          85     9
+south       ``mp_*``                 M5    x 96.2 to 192.3           73     0
+south       ``rt_*``                 M5    x 96.2 to 192.3           2      0
+south       ``bu_*``                 M5    x 96.2 to 192.3           0      16
+west        ``ahb_*``                M4    y 52.9 to 71.9            60     34
+west        ``hclk``                 M4    y 52.9 to 71.9            1      0
+east        ``scan_*``               M4    y 52.9 to 71.9            11     9
+all         total                                                    407    249
+=========== ======================== ===== ========================= ====== =======
+
+The counts hold for the overlay depth of 66 that the block is built with, at
+which a tag has 8 bits, an epoch 9 bits and a count 7 bits. The meaning of each
+port is given in the interface specification, section Ports. Every port, the
+clocks included, was closed with a ``BUFx2_ASAP7_75t_R`` as its driver and a
+load of 5 fF.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's M8 and M9 straps. The M8 straps run east to
+west, 1.6 um wide, with a VDD and a VSS strap in every 10.8 um. The M9 straps
+run north to south, 1.6 um wide, with a VDD and a VSS strap in every 21.6 um.
+M1 to M7 hold the block's own grid and no supply pin. The grid of each outline
+starts from its own south-west corner, so the M9 straps of the two outlines
+keep their x-positions, but the M8 straps of ``lht_shrink`` lie 4.86 um higher
+than those of ``lht``. Take the supply pins of each outline from its own
+abstract.
+
+The specification gives the block 3% of 0.7 V (21 mV) per rail of static IR
+drop at the typical corner, measured from its own M8 and M9 pins. This share
+adds to the drop of the chip's grid up to those pins, which the chip must
+budget on its own.
+
+Clocks and port budgets
+-----------------------
+
+========= ============================ ======================= =====================================
+Clock     Pin                          Frequency               Registers
+========= ============================ ======================= =====================================
+``clk``   north edge, centre, M5       900 MHz (1,111 ps)      core registers, SRAM clock pins,
+                                                               chains 0 to 7
+``hclk``  west edge, M4                400 MHz (2,500 ps)      AHB-Lite slave and its side of the
+                                                               bridge, chain 8
+========= ============================ ======================= =====================================
+
+The two clocks are asynchronous to each other. Every crossing between them
+passes a two-flop synchronizer or a held field inside the block, so declare
+them asynchronous at the top. The ``clk`` tree starts at its pin at the north
+centre and also drives the SRAM clock pins, which are never gated. ``hclk``
+has a small tree at the west end. The block was closed with a clock
+uncertainty of 35 ps for setup and 8 ps for hold on ``clk``, and 75 ps for
+both on ``hclk``.
+
+Each port budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. The functional constraints take that reference from
+the sign-off command's ``at_mean_arrival``. An input budget is the time after
+that arrival by which your logic must deliver the signal at the pin. An
+output budget is the time that your logic needs after the pin before the next
+arrival. The table gives the maximum budgets, and every minimum is 0 ps.
+
+================================================ ======== ============= =============
+Ports                                            Clock    Input         Output
+================================================ ======== ============= =============
+``lk0_*``, ``lk1_*``, ``up0_*``, ``up1_*``       ``clk``  400 ps        450 ps
+``mp_*``, ``rt_*``, ``bu_*``                     ``clk``  550 ps        500 ps
+``ahb_*``                                        ``hclk`` 1,250 ps      1,250 ps
+``scan_in[7:0]``, ``scan_out[7:0]``              ``clk``  444 ps        444 ps
+``scan_in[8]``, ``scan_out[8]``                  ``hclk`` 1,000 ps      1,000 ps
+``scan_en``, ``scan_mode``                       both     444, 1,000 ps
+every port, shift mode                           both     4,000 ps      4,000 ps
+================================================ ======== ============= =============
+
+The scan budgets are 40% of the period of their clock, and ``scan_en`` and
+``scan_mode`` are timed against both clocks. ``ahb_hresetn`` is timed as an
+AHB-Lite input. In functional mode ``rst_n`` is bounded by one
+``clk`` period and has no hold check, because it is asynchronous.
+
+Resets
+------
+
+=============== ======== ===================================================
+Reset           Clock    Behaviour
+=============== ======== ===================================================
+``rst_n``       ``clk``  core reset, active low, asserts asynchronously and
+                         is released through a two-stage synchronizer
+``ahb_hresetn`` ``hclk`` fabric reset, active low, released by the fabric in
+                         step with ``hclk`` and used directly
+=============== ======== ===================================================
+
+Every register but the two synchronizer stages resets synchronously, so the
+clock of each reset must run while the reset is low. The synchronizer holds
+the core in reset for two ``clk`` edges after ``rst_n`` rises.
+
+At power-up, hold both resets low with both clocks running, then release
+``ahb_hresetn`` and after it ``rst_n``, the order that the testbench uses.
+Neither reset needs the other, so either order works. After its release the
+core writes zeros to every word of the eight banks, one word a cycle for 256
+cycles, and is ready within 266 ``clk`` cycles of ``rst_n`` rising. Until then
+the lookup, update and branch-unit readies are 0, the ``mp_`` and ``rt_``
+inputs are ignored, and every AHB-Lite access ends with an ERROR response.
+
+Each reset can also be applied alone. ``rst_n`` alone empties the overlay and
+the pipes, returns every register and counter to its reset value and clears
+the banks again. Lookups in flight are lost, and an AHB-Lite access that waits
+for the core ends with ERROR. ``ahb_hresetn`` alone, for one or more ``hclk``
+cycles, resets the slave and its side of the bridge and leaves core traffic
+and the core registers untouched. An access in the first ``hclk`` cycle after
+the release is served within 22 ``hclk`` cycles. The interface specification,
+section Resets, states both cases in full.
+
+Scan and test mode
+------------------
+
+In functional mode tie ``scan_en`` and ``scan_mode`` to 0. Every flop but the
+two stages of the core reset synchronizer is an ``SDFHx1`` scan flop, stitched
+into nine chains by placement.
+
+===== =================================== ======== ==================================
+Chain Ports                               Clock    Flops
+===== =================================== ======== ==================================
+0-7   ``scan_in[7:0]``, ``scan_out[7:0]`` ``clk``  every ``clk`` flop, in lengths
+                                                   equal within one flop
+8     ``scan_in[8]``, ``scan_out[8]``     ``hclk`` every ``hclk`` flop
+===== =================================== ======== ==================================
+
+No chain mixes clocks, so no lockup latch is needed. Each link runs from a
+flop's inverted output ``QN`` to the next flop's scan input, so every flop
+inverts the shifted data, and a chain of odd length returns its input
+inverted. The placement stage of ``lht`` logs each chain's length in
+``build/lht/logs/place.log``, and ``lht_shrink`` keeps those chains.
+
+For shift, set ``scan_mode`` and ``scan_en`` to 1 and run both clocks at
+10 ns. ``scan_mode`` bypasses the core reset synchronizer, so ``rst_n`` acts
+directly, and holds every bank's chip enable low, so the banks are neither
+read nor written. ``scan_en`` opens every clock gate. The shift mode is the
+only test mode that the constraints time, so capture with ``scan_mode`` at 1
+and ``scan_en`` at 0 is not constrained by the block.
+
+Corners and estimates
+---------------------
+
+The block is timed at the kit's SS, TT and FF corners. Setup is closed at SS
+and hold at FF, and hold is also checked at SS and TT. Cell and net delays
+carry an on-chip-variation derate of 5% late and 5% early.
+
+The SRAM macro ``fakeram_256x64`` has a typical timing view only, which is
+used at every corner with a derate of 10% either way. Every path through a
+bank, the power figure and the IR-drop figure are therefore estimates. Measured
+results of each outline, with their run and commit, are in the README.
+
+Hand-off views
+--------------
+
+Build the views of an outline with ``make views CONFIG=lht`` or ``make views
+CONFIG=lht_shrink``. The target first brings the layout up to date and writes
+everything to ``build/<config>/views/``. The views are build outputs and are
+never committed. A view set is complete when ``read_back.pass`` is written.
+
+================================================== ===================================== ==========================================
+View                                               Content                               Read back with
+================================================== ===================================== ==========================================
+``lht.gds``                                        layout, with the kit's cells merged   KLayout, checked for one top cell ``lht``
+                                                                                         and a label for every abstract pin
+``lht.lef``                                        abstract                              OpenROAD with the kit's technology LEF,
+                                                                                         checked for supply pins on M8 and M9
+                                                                                         and obstructions on M1 to M7 only
+``lht.v``                                          flat netlist                          OpenSTA, linked with the SS libraries
+``lht_ss.spef``, ``lht_tt.spef``, ``lht_ff.spef``  parasitics per corner                 OpenSTA, checked that every driver with
+                                                                                         a load is annotated
+``lht_ss.lib``, ``lht_tt.lib``, ``lht_ff.lib``     timing model per corner, func mode    OpenSTA, compared with the block (below)
+``lht_func.sdc``, ``lht_shift.sdc``                constraints per mode                  OpenSTA, read alone with the netlist
+                                                                                         and the parasitics
+================================================== ===================================== ==========================================
+
+The abstract has its signal pins on M4 and M5 and its supply pins on M8 and M9.
+Its obstructions lie on M1 to M7 only, with each signal pin opened by one track
+on every side so that your router can reach it. The GDS holds the SRAM cell
+empty, because the kit has no layout of that macro. The netlist leaves out
+filler and tap cells, which only the GDS holds. ASAP7 has one set of extraction
+rules, so the three SPEF files carry the same parasitics. The constraints are
+plain SDC, with no sourced file and no ``at_mean_arrival``, and each port
+budget in them refers (as ``-reference_pin``) to the register nearest the mean
+clock arrival at SS. Each Liberty file holds the cell ``lht`` in a library
+named after its corner (``lht_ss``, ``lht_tt``, ``lht_ff``).
+
+Each timing model is written in a session that loads only its own corner,
+because with several corners loaded the fast model takes the slow
+clock-to-output. The models are made from the functional constraints without
+``set_driving_cell``, so that no driver of the block's own constraints is
+built into the arcs. Note these limits of the models:
+
+- They carry no clock uncertainty, which the top must add.
+- Their clock-to-output arcs leave out the 5% late derate, while their setup
+  arcs include it. Derate the output arcs at the top. At SS this adds about
+  18 to 27 ps.
+- They leave out exceptions with ``-through`` or ``-to``, so the false path
+  from ``rst_n`` to the registers behind the synchronizer is missing. Treat
+  ``rst_n`` at the top as the asynchronous reset that it is.
+
+The read-back compares the setup and the clock-to-output of each model at the
+two worst ports of the ``lk0_``, ``up0_``, ``mp_``, ``rt_``, ``bu_`` and
+``ahb_`` groups with the timing of the block at the same corner, with a 5 fF
+load and no driving cell. It fails on a difference of more than 2 ps, and it
+must fail when the fast model is compared with the slow block. It does not
+compare hold or early clock-to-output, other slews and loads, port-to-port
+arcs, ``rst_n``, the scan ports or the shift mode.

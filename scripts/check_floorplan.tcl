@@ -92,6 +92,12 @@ set macros [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
 expect {[llength $macros] == 8} "[llength $macros] SRAMs, expected 8"
 set keepouts {}
 set previous -1
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
+set m4_tracks [dict create]
+foreach y [$m4_grid getGridY] {
+  dict set m4_tracks $y 1
+}
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
 foreach inst $macros bank {0 1 2 3 4 5 6 7} {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -100,7 +106,24 @@ foreach inst $macros bank {0 1 2 3 4 5 6 7} {
   set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
   expect {[$inst getOrient] eq $orientation} "$name is [$inst getOrient], expected $orientation"
   expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is [$inst getPlacementStatus], not fixed"
-  expect {[$box yMin] == [$core yMin]} "$name is not flush with the south edge"
+  # The shrink raises the banks by under one M4 pitch, to keep their M4 pins on the chip's tracks
+  if {$config eq "lht_shrink"} {
+    expect {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $m4_pitch} \
+      "$name stands [um [expr {[$box yMin] - [$core yMin]}]] um above the south edge, an M4 pitch or more"
+  } else {
+    expect {[$box yMin] == [$core yMin]} "$name is not flush with the south edge"
+  }
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {![dict exists $m4_tracks [expr {([$pin yMin] + [$pin yMax]) / 2}]]} {
+      incr off_track
+    }
+  }
+  expect {$off_track == 0} "$name has $off_track signal pins off the M4 tracks"
   expect {$x0 > $previous} "$name is out of bank order"
   expect {$bank < 4 ? $x1 <= $width / 3.0 : $x0 >= 2.0 * $width / 3.0} "$name is not in its third of the width"
   expect {[$box xMin] % [[[lindex [$block getRows] 0] getSite] getWidth] == 0} "$name is off the site grid"
@@ -185,6 +208,15 @@ foreach bterm [$block getBTerms] {
     right {set at_edge [expr {abs($x - $width) < 0.5}]}
   }
   expect {$at_edge && $on_layer eq $layer} "pin $name at ($x, $y) on $on_layer, expected the $edge edge on $layer"
+  set grid [$block findTrackGrid [$box getTechLayer]]
+  if {$edge in {left right}} {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tracks [$grid getGridY]
+  } else {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set tracks [$grid getGridX]
+  }
+  expect {[lsearch -exact -integer $tracks $centre] >= 0} "pin $name at ($x, $y) is off the $on_layer tracks"
   if {$from ne ""} {
     expect {$x >= $from * $width && $x <= $to * $width} "pin $name at x $x um is outside its stretch of the $edge edge"
   } else {

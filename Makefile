@@ -211,8 +211,11 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-outline
 
 signoff:
-	$(MAKE) signoff-outline CONFIG=lht BUILD=build/lht
-	$(MAKE) signoff-outline CONFIG=lht_shrink BUILD=build/lht_shrink
+	@status=0; \
+	for config in lht lht_shrink; do \
+		$(MAKE) signoff-outline CONFIG=$$config BUILD=build/$$config || status=1; \
+	done; \
+	exit $$status
 
 signoff-outline: finish equiv views
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)

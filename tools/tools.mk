@@ -19,6 +19,9 @@ PNR_FLAGS := -exit -no_splash -threads $(NUM_THREADS)
 # registers may stand from the mean arrival
 CTS_FLAGS := -max_slew 45 -max_skew 40
 
+# Routed repair of the ECO stage, with the router's own command
+PNR_ROUTED_REPAIR := tools/routed_repair.tcl
+
 # Messages of the layout stages that fail CI: an unconstrained endpoint, a
 # constraint that matches nothing, an illegal placement or macro, and a supply
 # that is not connected

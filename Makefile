@@ -95,6 +95,7 @@ define run-stage
 @mkdir -p $(LOGS)
 @LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) \
 	LHT_NETLIST=$(NETLIST_BUILD)/synth.v LHT_SDC=$(NETLIST_BUILD)/synth.sdc LHT_CTS_FLAGS="$(CTS_FLAGS)" \
+	LHT_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
 	$(PNR) $(PNR_FLAGS) $(or $2,flow/stages/$1.tcl) 2>&1 | tee $(LOGS)/$1.log
 endef
 
@@ -140,7 +141,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 eco: $(BUILD)/5_eco.odb
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/$(CONFIG)/eco.tcl $(STAGE_FILES) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/$(CONFIG)/eco.tcl $(PNR_ROUTED_REPAIR) $(STAGE_FILES) FORCE
 	$(call update-stamp,$(CONFIG))
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco

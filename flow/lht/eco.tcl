@@ -1,9 +1,9 @@
 # Talakmau-LHT ECO
 
 # Repair timing and limits on the flow's own extraction of the routed
-# layout. Sign-off read every endpoint within 100 ps of failing between 0.3
-# and 10 ps better than this extraction (run record r14), so a small setup
-# margin here leaves sign-off with more.
+# layout. Sign-off read every endpoint within 100 ps of failing between 0
+# and 10 ps better than this extraction (run records r13 and r14), so a small
+# setup margin here leaves sign-off with more.
 set setup_margin 2.0
 set hold_margin 5.0
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -16,12 +16,11 @@ if {$setup_slack >= $setup_margin && $hold_slack >= 0 && $electrical == 0} {
   return
 }
 
-# Repair, route and extract in rounds, with the delay cells free for hold
+# Repair, route and extract in rounds, with the delay cells free for hold.
+# The router's own routed repair comes from the tool settings.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -droute_end_iter 64]
+source $::env(LHT_ROUTED_REPAIR)
 set_dont_use $delay_cells
 check_placement
 annotate_corners eco $build_dir/5_eco.spef $platform_dir/rcx_patterns.rules

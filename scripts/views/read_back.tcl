@@ -38,7 +38,7 @@ if {[catch {
   set text [read [set file [open $views_dir/${top}_$mode.sdc]]]
   close $file
   if {[regexp -line {^\s*source\s|at_mean_arrival} $text]} {
-    error "${top}_$mode.sdc still sources a file or calls the helper"
+    error "${top}_$mode.sdc still sources a file or calls at_mean_arrival"
   }
   read_sdc $views_dir/${top}_$mode.sdc
   puts "read_back: ${top}_$mode.sdc has [llength [all_clocks]] clocks"

@@ -217,3 +217,65 @@ and fixed, and each counterexample became a testbench case.
        update readies are low.
      - Pipeline model (``tests/cases/model_mark_starve.txt``), ``limits``
        run (HWM write clamped)
+
+Closure and the shrunk outline
+------------------------------
+
+These findings came from reading the runs of the closing layouts. Each is in
+a run record of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The ECO stage read the parasitics of an earlier sign-off run when
+       their file was newer than the routed database, so a clean build made
+       a different layout from the one signed off.
+     - high
+     - The ECO stage extracts the routed layout itself and repairs with a
+       setup margin of 2 ps, sized from a comparison of both extractions
+       endpoint by endpoint.
+     - Run records r14 and r15, ``scripts/slack_correlation.py``
+   * - DR-23
+     - The shrink strip of 4.86 um is no multiple of the 0.048 um M4 pitch.
+       East and west pins that keep their place on the chip then sit off the
+       shrunk block's M4 tracks, where ASAP7 allows no wire (121 routing
+       violations).
+     - high
+     - The shrunk block's M4 tracks lie on the chip's grid, and its banks
+       are raised by 0.036 um so that their M4 pins stay on track.
+     - Floorplan check (every port and bank pin on its tracks), run
+       records s00 and s01
+   * - DR-24
+     - The timing models' clock-to-output arcs leave out the 5% late
+       derate, which their setup arcs include, so they read an output 18 to
+       27 ps early at SS.
+     - medium
+     - None in the views. The integration guide tells you to derate the
+       output arcs at the top.
+     - ``make views`` comparison, which times the block's outputs without
+       the derate for that reason
+   * - DR-25
+     - The M8 supply straps of ``lht_shrink`` are built from its own south
+       edge, so they lie 4.86 um higher on the chip than lht's, while the
+       signal pins keep their places.
+     - low
+     - None. The integration guide states it, because a top grid joins the
+       two outlines' M8 straps at different heights.
+     - Integration guide, section on supplies
+   * - DR-26
+     - A bridge that serves a request already high when the core becomes
+       ready shows only if that request outlives a core reset, which needs
+       ``hclk`` stopped during a waiting access. AHB-Lite allows no such
+       stop.
+     - low
+     - None in the design. The bench stops ``hclk`` to test the rule of the
+       specification, and its notes say that under the protocol the fault
+       is not visible.
+     - ``core_reset`` run (stranded write)

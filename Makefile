@@ -166,12 +166,12 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 	@$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/6_final.def --platform $(PLATFORM_DIR) --out $@ \
 		2>&1 | tee $(LOGS)/gds.log
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
+$(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/layout_picture.tcl scripts/read_layout.tcl
 	@echo "picture: drawing $@"
 	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit -no_splash -threads 2 scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 
-$(BUILD)/6_density.png: $(BUILD)/6_final.def scripts/density_picture.tcl
+$(BUILD)/6_density.png: $(BUILD)/6_final.def scripts/density_picture.tcl scripts/read_layout.tcl
 	@echo "picture: drawing $@"
 	@DENSITY_DEF=$(BUILD)/6_final.def DENSITY_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit -no_splash -threads 2 scripts/density_picture.tcl > $(LOGS)/density.log 2>&1

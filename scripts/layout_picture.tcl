@@ -1,17 +1,8 @@
 # Layout picture by unit
 
 # Read the kit's views and the routed layout
-set platform_dir /opt/orfs/flow/platforms/asap7
-if {[info exists ::env(PLATFORM_DIR)]} {
-    set platform_dir $::env(PLATFORM_DIR)
-}
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor {L SL R} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeram_256x64.lef
-read_def $::env(LAYOUT_DEF)
-set block [ord::get_db_block]
+set layout_def $::env(LAYOUT_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Map units to highlight groups
 # OpenROAD's eight highlight colours are fixed: 0 green, 1 yellow, 2 cyan,

@@ -27,6 +27,7 @@ r12 68cbbb4 (8)  66    GDS       +1.4      0.0        -31.7   0        0     8,8
 r13 68cbbb4 (9)  66    GDS       -1.6      -4.2       -3.2    0        0     8,843     56,659
 r13 after ECO    66    GDS       -2.0      -5.6       +9.8    0        0     8,924     57,942
 r14 68cbbb4 (10) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
+r15 68cbbb4 (11) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -48,6 +49,8 @@ every figure of its row is read from that folder.
    of its routed database.
 10. Flow of 518c411: the ECO stage repairs on the flow's own extraction.
     Setup, hold and clocks from a sign-off run of the timing checks only.
+11. Flow of 3e1e375, from a clean checkout by ``make signoff``; a whole
+    sign-off run of each outline, which wrote ``runs/signoff.csv``.
 
 Rows for r11 give hold and area at the clock tree and placement, the last
 databases of that run. The runs of the shrunk outline have a table of their
@@ -419,9 +422,7 @@ estimates, since the SRAM has a typical view only. Not run on r14: the
 function, logic, layout and deck checks; the final runs r15 and s02 run
 them all.
 
-.. image:: r14_final.png
-
-.. image:: r14_density.png
+r14's layout is the same as r15's, whose pictures follow that record.
 
 Runs of the shrunk outline
 --------------------------
@@ -434,6 +435,7 @@ Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 s00 (1) r13        route     -4.5      +10.4   0        121   8,808     56,442
 s01     r14        GDS       +9.4      +6.4    0        0     8,782     56,505
+s02     r15        GDS       +9.4      +6.4    0        0     8,782     56,505
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 1. Slack of the flow on the global routes, before detailed routing.
@@ -460,3 +462,68 @@ goals could not be judged without the bench, which that run left out. The pin co
 place on the chip, 91 south pins moved up 4.86 um with the edge.
 
 .. image:: s01_final.png
+
+r15 and s02: both outlines signed off
+-------------------------------------
+
+r15 and s02 are the first whole sign-off runs of both outlines, on layouts
+that ``make signoff`` built from a clean checkout of commit 3e1e375 with an
+empty build folder. Its sign-off step stopped at once, because the sign-off
+command records figures only in a run of their own and the step had asked
+for ``--record`` and ``--release`` together::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff-outline`` with ``SIGNOFF_FLAGS=--record`` then ran the sign-off
+command and the own checks on each outline in the same checkout, without
+building anything again. Both end SIGNOFF PASS::
+
+  SIGNOFF PASS lht: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS lht_shrink: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The final DEF of r15 equals r14's byte for byte, and that of s02 equals
+s01's, so the ECO stage now builds the same layout from committed files.
+
+=========================== ==================== ====================
+Figure                      r15 (lht)            s02 (lht_shrink)
+=========================== ==================== ====================
+setup at SS, func           +8.1 ps              +9.4 ps
+hold, worst corner          +3.3 ps (FF)         +6.4 ps (FF)
+setup at SS, shift          +5,155 ps            +5,070 ps
+clock latency, skew at SS   257 ps, 38.5 ps      252 ps, 39.3 ps
+port register skew          22.3 ps              21.7 ps
+clock pin slew at TT        35.0 ps              32.6 ps
+power (estimate)            32.1 mW (SRAMs 20.8) 31.9 mW (SRAMs 20.8)
+static IR drop (estimate)   1.10%, 7.7 mV        0.75%, 5.3 mV
+die                         288.52 x 72.90 um    288.52 x 68.04 um
+cells, cell area            56,663, 8,843 um2    56,505, 8,782 um2
+utilization, plan; placed   50.0%; 57.4%         55.0%; 62.7%
+SLVT share                  4.8%                 6.1%
+mutants, coverage           30/30, 20/20; 100%   30/30, 20/20; 100%
+DRC, LVS, routing           clean                clean
+=========================== ==================== ====================
+
+Against lht's layout, the shrink added 6,937 cells, removed 7,095 (clock
+tree and hold buffers rebuilt), resized 5,388 and moved 49,569, and the
+frozen check passed on ports, logic and pin order. The own checks passed on
+both: the scan shift through all nine chains (830 or 831 flops on clk, 97 on
+hclk), the four-state simulation of both resets, the floorplan and scan
+check, the SLVT count, the pin comparison (656 pins, 91 south pins raised
+with the edge, none moved otherwise) and the views' read-back, where every
+timing model is within 0.4 ps of the block at the compared ports::
+
+  lk0_rsp_row[58]        clock_to_output      366.9     366.5        0.4        384.8
+  mp_tag[4]              setup                258.5     258.3        0.1        258.3
+  0 of 18 ports differ by more than 2 ps
+
+The power, IR drop and paths through the banks rest on the SRAM's typical
+views and are estimates. The shrink's M8 straps lie 4.86 um higher on the
+chip than lht's (see the integration guide).
+
+.. image:: r15_final.png
+
+.. image:: r15_density.png
+
+.. image:: s02_final.png
+
+.. image:: s02_density.png

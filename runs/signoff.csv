@@ -1,16 +1,31 @@
 name,figure,value
 lht,bench_lookup_latency_cycles,3
 lht,bench_ops_per_cycle,6
-lht,cell_area_um2,8923.66
+lht,cell_area_um2,8843.25
 lht,core_area_um2,21033.3
 lht,die_area_um2,21033.3
 lht,excepted_endpoints,2404
 lht,exceptions,12
-lht,hold_slack_ns,0.009794
+lht,hold_slack_ns,0.003298
 lht,max_delays_ns,13.611
 lht,period_ns,1.111
-lht,power_mw,32.1735
-lht,setup_slack_ns,-0.001955
+lht,power_mw,32.1463
+lht,setup_slack_ns,0.008117
 lht,synth_cells,43859
 lht,timed_endpoints,28763
-lht,wire_length_um,748828
+lht,wire_length_um,747893
+lht_shrink,bench_lookup_latency_cycles,3
+lht_shrink,bench_ops_per_cycle,6
+lht_shrink,cell_area_um2,8781.58
+lht_shrink,core_area_um2,19631
+lht_shrink,die_area_um2,19631
+lht_shrink,excepted_endpoints,2404
+lht_shrink,exceptions,12
+lht_shrink,hold_slack_ns,0.006369
+lht_shrink,max_delays_ns,13.611
+lht_shrink,period_ns,1.111
+lht_shrink,power_mw,31.9085
+lht_shrink,setup_slack_ns,0.009401
+lht_shrink,synth_cells,43859
+lht_shrink,timed_endpoints,28763
+lht_shrink,wire_length_um,723346

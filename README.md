@@ -10,62 +10,106 @@ slave on its own clock holds the enables and the conflict and squash
 counters. The block sustains two lookups, two updates and two retirements a
 cycle, and returns a lookup in 3 cycles.
 
-![Placed layout, run r12](runs/r12_place.png)
+![Routed layout of lht, run r15](runs/r15_final.png)
 
-The picture is the placed layout of run r12: the eight banks in mirrored
-pairs along the south edge, the overlay spread over the centre and above the
-banks, the lookup logic in a band along the north edge.
+The picture is the routed layout of lht in run r15: the eight banks (blue) in
+mirrored pairs along the south edge, the overlay entries (yellow) over the
+centre and above the banks, the overlay's pointers and pick and read logic
+(magenta), the lookup pipes (green) in a band under the north edge, the
+AHB-Lite slave and bridge (cyan) at the west end, and the clock tree down to
+the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (run r13, RTL
-of commit 68cbbb4, flow and constraints of commit d0ada2b) ends SIGNOFF OPEN: every check
-passes but setup at the slow corner, which misses by 2.0 ps on four
-endpoints of the mispredict port. That miss stands in `signoff/pending`.
-The RTL is frozen at 68cbbb4. The shrunk outline has not been started.
+Both outlines are **signed off**. Each ends SIGNOFF PASS in a whole
+sign-off run with nothing pending: runs r15 (lht) and s02 (lht_shrink), whose
+layouts `make signoff` built on a clean checkout of commit 3e1e375, and which
+wrote `runs/signoff.csv`. The RTL is frozen at 68cbbb4. Release 1.0 is the
+run of `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the
+commit that holds that record (runs r16 and s03); its result is given here
+when it has ended.
 
-| Target | Limit | Measured | Source |
+There are two outlines of the one frozen design. lht is the first outline,
+and lht_shrink is lht with 18 rows (4.86 um) taken off the south edge for a
+grown branch unit, built as a late change on lht's closing layout with the
+logic, scan order and pin order kept. The integration guide
+(`doc/integration.rst`) says which goes to which stepping.
+
+Figures marked (e) rest on the SRAM's typical-only timing and power views,
+so they are estimates: paths through the banks, the power and the IR drop.
+
+| Target | Limit | lht (r15) | lht_shrink (s02) |
 |---|---|---|---|
-| Sustained operations a cycle | at least 6.0 | 6 | bench, workload run, r13 |
-| Lookup latency without conflict | at most 4 cycles | 3 | bench, workload run, r13 |
-| Core clock setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps | WNS -2.0 ps, 4 endpoints | sign-off, r13 |
-| Hold at SS, TT and FF, both modes | met | +9.8 ps worst | sign-off, r13 |
-| Fabric clock | 2,500 ps | met | sign-off, r13 |
-| Planned size | about 50,000 cells | 43,859 synthesized, 51,111 placed, 57,942 routed | r13 |
-| Size ceiling | 150,000 synthesized | 43,859 | sign-off size, r13 |
-| Utilization, plan's definition | 50% | 50.0% | floorplan check, r13 |
-| SLVT share | at most 25% of cells | 4.7% | own count, r13 |
-| Outline | about 4:1 | 288.5 x 72.9 um | floorplan, r13 |
-| Signals on M1 to M7, supply on M8, M9 | | met, no routing violation | sign-off routing, r13 |
-| DRC and LVS | clean | clean | sign-off, r13 |
-| Static IR drop, at 32.2 mW | 3% per rail | 1.10% (7.7 mV) | sign-off ir and power, r13 |
-| Clock pin slew, port register skew | 60 ps at TT, 55.6 ps | 35.0 ps, 22.3 ps | sign-off clocks, r13 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off mutants, r13 |
-| Coverage, lines and branches | 90% | 100%, 100% | sign-off coverage, r13 |
-| Scan shift through nine chains | all pass | pass | `make checks`, r13 |
-| No control output unknown after reset | none | none | `make checks`, r13 |
-| Second outline (shrink) | closes without relaxing a figure | not started | open |
+| Sustained operations a cycle | at least 6.0 | 6 | 6 |
+| Lookup latency without conflict | at most 4 cycles | 3 | 3 |
+| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met | +8.1 ps (e) | +9.4 ps (e) |
+| Hold at SS, TT and FF, both modes | met | +3.3 ps at FF | +6.4 ps at FF |
+| Fabric clock and scan shift | 2,500 ps, 10 ns | met | met |
+| Outline (die area) | at most 21,100 um2; shrink 19,632 um2 | 288.52 x 72.90 um, 21,033 um2 | 288.52 x 68.04 um, 19,631 um2 |
+| Utilization, the plan's definition | 50%; shrink 55% | 50.0% | 55.0% |
+| Planned size | about 50,000 cells | 43,859 synthesized, 56,663 routed | 56,505 routed |
+| Size ceiling | 150,000 synthesized | 43,859 | 43,859 |
+| SLVT share | at most 25% of cells | 4.8% | 6.1% |
+| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean, 0 violations | clean, 0 violations |
+| Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) |
+| Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps |
+| Port register skew from the mean arrival | at most 55.6 ps | 22.3 ps | 21.7 ps |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
+| Logic, scan order and pin order kept from lht | frozen | | pass |
+| Pins in place on the chip, south pins in x and order | own check | | pass, 656 pins |
+| Scan shift through the nine chains | own check | pass | pass |
+| No control output unknown after reset | own check | pass | pass |
+| Floorplan, pins on track, scan targets | own check | pass | pass |
+| Hand-off views built and read back, models within 2 ps | own check | pass | pass |
 
-What is closed: the specification, the review table, the Murphi models of
-the overlay, the reference model and testbench, the RTL at full size and its
-freeze, the constraints for func and shift, synthesis, the floorplan and
-grid, scan, placement, clock trees, routing, the GDS and a whole sign-off
-run, and CI through placement.
+Every figure comes from the sign-off command's reports of runs r15 and s02
+(commit 3e1e375), or from the own checks that `make signoff` runs after it on
+the same layouts. The layout of r15 is the same, byte for byte, as that of
+run r14, whose record in `runs/runs.rst` shows how setup at SS was closed.
 
-What is open: the last 2.0 ps of setup at SS, the shrunk outline
-(lht_shrink), and the hand-off views beyond the GDS, netlist and DEF that
-the flow writes (LEF abstract, Liberty, SPEF and SDC per outline).
+What is closed: the specification and its review, the Murphi models, the
+reference model and testbench, the RTL and its freeze, constraints for func
+and shift, synthesis, floorplan, grid, scan, placement, clock trees, routing,
+the ECO stage, both outlines to GDS, the hand-off views of both, the
+integration guide, and CI from synthesis through placement of both outlines.
+
+What is open or weak, with its reason:
+
+- One crossing is taken on its reason: `rst_n` reaches the core registers
+  through the consensus term of the reset bypass multiplexer, which the
+  crossings check cannot follow. The plan (section Clocks, resets and modes)
+  says why it is safe; the sign-off configuration lists it as scheme other.
+- The mutant of the bridge's `request_before` register is caught only by a
+  test that stops `hclk` during a waiting access, which AHB-Lite does not
+  allow; under the protocol it is not visible (`tb/README.rst`).
+- The timing models' clock-to-output arcs leave out the 5% late derate,
+  which their setup arcs include; the integration guide tells you to derate
+  them at the top.
+- lht_shrink's M8 supply straps lie 4.86 um higher on the chip than lht's,
+  because its grid is built from its own south edge.
+- The four-state reset check leaves out `scan_out`, which in functional mode
+  carries each chain's last flop, often a data register without reset.
+- The planted stall fault fails the workload run rather than the goal on
+  operations a cycle, since the sign-off command plants no faults against
+  goals.
+- The port clock skew target has no script of the project's own; the
+  sign-off command's clocks check measures it.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: testbench, coverage, mutants, synthesis through placement, checks |
+| `bash .ci/run` | CI: testbench, coverage, mutants, synthesis through placement of both outlines, checks |
 | `make ci` | the test command that CI runs |
 | `make bench` | the sign-off testbench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow, one stage at a time |
-| `make cts route eco finish` | clock trees, routing, ECO round and GDS |
-| `make signoff` | the whole flow to GDS, the sign-off command, then the own checks |
+| `make cts route eco finish` | clock trees, routing, ECO round, GDS and pictures |
+| `make ... CONFIG=lht_shrink` | the same stages for the shrunk outline, from lht's closing layout |
+| `make views` | hand-off views of one outline: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make signoff` | both outlines to GDS and views, the sign-off command, then the own checks |
+| `make signoff SIGNOFF_FLAGS=--release` | the same, judged by the release bars |
+| `make compare-pins CONFIG=lht_shrink` | pins of the two outlines compared in the chip frame |
 | `make equiv`, `make equiv-place` | equivalence of the netlists with the RTL |
 | `make checks` | scan shift and four-state simulations of the latest netlist |
 | `make model` | the Murphi models (outside CI) |
@@ -74,14 +118,17 @@ the flow writes (LEF abstract, Liberty, SPEF and SDC per outline).
 The project needs the machine's `signoff` command, which is the sign-off of
 record, and the four team tools (synthesis, place and route, simulation and
 equivalence); `tools/README.rst` names them, their versions and which runs
-each step. The clock-pin and port-register skew targets are measured by the
-sign-off command's clocks check, so the project has no script of its own for
-them. Build results go to `build/`, which can be a link to a cache folder.
+each step. The pictures, the GDS merge and the views' read-back use OpenROAD,
+OpenSTA and KLayout. Build results go to `build/`, which can be a link to a
+cache folder. A whole `make signoff` takes about two hours on 15 cores.
 
 ## Documents
 
 - `doc/plan.rst`: the plan, with sizes, timing budget, floorplan, clocking and the RTL freeze
 - `doc/interface.rst`: the specification of every port and register
+- `doc/integration.rst`: the guide for chip integration, outlines, pins, supplies, clocks, resets, scan, corners and views
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `flow/README.rst`: the layout flow
+- `tb/README.rst`: the testbench and its notes
 - `model/README.rst`: the overlay models and their findings
 - `runs/runs.rst`: the table of runs and a record of each that decided something

@@ -28,6 +28,7 @@ r13 68cbbb4 (9)  66    GDS       -1.6      -4.2       -3.2    0        0     8,8
 r13 after ECO    66    GDS       -2.0      -5.6       +9.8    0        0     8,924     57,942
 r14 68cbbb4 (10) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r15 68cbbb4 (11) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
+r16 68cbbb4 (12) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -51,6 +52,8 @@ every figure of its row is read from that folder.
     Setup, hold and clocks from a sign-off run of the timing checks only.
 11. Flow of 3e1e375, from a clean checkout by ``make signoff``; a whole
     sign-off run of each outline, which wrote ``runs/signoff.csv``.
+12. Release 1.0, commit 9241b18: ``make signoff SIGNOFF_FLAGS=--release``
+    from a clean checkout.
 
 Rows for r11 give hold and area at the clock tree and placement, the last
 databases of that run. The runs of the shrunk outline have a table of their
@@ -436,6 +439,7 @@ Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
 s00 (1) r13        route     -4.5      +10.4   0        121   8,808     56,442
 s01     r14        GDS       +9.4      +6.4    0        0     8,782     56,505
 s02     r15        GDS       +9.4      +6.4    0        0     8,782     56,505
+s03     r16        GDS       +9.4      +6.4    0        0     8,782     56,505
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 1. Slack of the flow on the global routes, before detailed routing.
@@ -527,3 +531,24 @@ chip than lht's (see the integration guide).
 .. image:: s02_final.png
 
 .. image:: s02_density.png
+
+r16 and s03: release 1.0
+------------------------
+
+The release runs are one ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 9241b18, which holds the record of r15 and s02, with an
+empty build folder. It synthesized the RTL, took both outlines through the
+flow to GDS and views, ran the sign-off command with the release bars on
+each, and then the own checks. It took 92 minutes on 15 cores::
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS lht: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS lht_shrink: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both final DEFs equal those of r15 and s02 byte for byte, and every figure
+of the table of r15 and s02 holds for them. The own checks passed as
+there: scan shift through nine chains, the four-state simulation, the
+floorplan and scan check, the SLVT count (4.8% and 6.1%), the pin
+comparison, and the views' read-back with every timing model within 2 ps
+of the block (0 of 18 ports over at each corner).

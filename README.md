@@ -10,9 +10,9 @@ slave on its own clock holds the enables and the conflict and squash
 counters. The block sustains two lookups, two updates and two retirements a
 cycle, and returns a lookup in 3 cycles.
 
-![Routed layout of lht, run r15](runs/r15_final.png)
+![Routed layout of lht, runs r15 and r16](runs/r15_final.png)
 
-The picture is the routed layout of lht in run r15: the eight banks (blue) in
+The picture is the routed layout of lht in runs r15 and r16: the eight banks (blue) in
 mirrored pairs along the south edge, the overlay entries (yellow) over the
 centre and above the banks, the overlay's pointers and pick and read logic
 (magenta), the lookup pipes (green) in a band under the north edge, the
@@ -21,13 +21,14 @@ the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 ## Status
 
-Both outlines are **signed off**. Each ends SIGNOFF PASS in a whole
-sign-off run with nothing pending: runs r15 (lht) and s02 (lht_shrink), whose
-layouts `make signoff` built on a clean checkout of commit 3e1e375, and which
-wrote `runs/signoff.csv`. The RTL is frozen at 68cbbb4. Release 1.0 is the
-run of `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of the
-commit that holds that record (runs r16 and s03); its result is given here
-when it has ended.
+Both outlines are **signed off**, and this is **release 1.0**, built from
+commit 9241b18 (tag `v1.0`). One `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of that commit, with an empty build folder, took both
+outlines to GDS and views and ended SIGNOFF PASS for each in
+`signoff run --release` (runs r16 for lht and s03 for lht_shrink), with
+nothing pending and every own check passing. Its figures agree with the
+record of runs r15 and s02 in `runs/signoff.csv`, and its layouts are the
+same as theirs, byte for byte. The RTL is frozen at 68cbbb4.
 
 There are two outlines of the one frozen design. lht is the first outline,
 and lht_shrink is lht with 18 rows (4.86 um) taken off the south edge for a
@@ -38,7 +39,7 @@ logic, scan order and pin order kept. The integration guide
 Figures marked (e) rest on the SRAM's typical-only timing and power views,
 so they are estimates: paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r15) | lht_shrink (s02) |
+| Target | Limit | lht (r16) | lht_shrink (s03) |
 |---|---|---|---|
 | Sustained operations a cycle | at least 6.0 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 |
@@ -63,10 +64,11 @@ so they are estimates: paths through the banks, the power and the IR drop.
 | Floorplan, pins on track, scan targets | own check | pass | pass |
 | Hand-off views built and read back, models within 2 ps | own check | pass | pass |
 
-Every figure comes from the sign-off command's reports of runs r15 and s02
-(commit 3e1e375), or from the own checks that `make signoff` runs after it on
-the same layouts. The layout of r15 is the same, byte for byte, as that of
-run r14, whose record in `runs/runs.rst` shows how setup at SS was closed.
+Every figure comes from the sign-off command's reports of the release runs
+r16 and s03 (commit 9241b18), or from the own checks that `make signoff` ran
+after them on the same layouts. The layouts are those of runs r15 and s02
+(commit 3e1e375), and lht's is also that of run r14, whose record in
+`runs/runs.rst` shows how setup at SS was closed.
 
 What is closed: the specification and its review, the Murphi models, the
 reference model and testbench, the RTL and its freeze, constraints for func
@@ -120,7 +122,7 @@ record, and the four team tools (synthesis, place and route, simulation and
 equivalence); `tools/README.rst` names them, their versions and which runs
 each step. The pictures, the GDS merge and the views' read-back use OpenROAD,
 OpenSTA and KLayout. Build results go to `build/`, which can be a link to a
-cache folder. A whole `make signoff` takes about two hours on 15 cores.
+cache folder. A whole `make signoff` took 92 minutes on 15 cores.
 
 ## Documents
 

@@ -1,16 +1,12 @@
 # Shrink floorplan stage
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+source $flow_root/lib/read_design.tcl
 
 set start [expr {[info exists ::env(LHT_START)] ? $::env(LHT_START) : "$project_root/build/lht/6_final.odb"}]
 
 # Read the closing layout of lht
-foreach liberty $liberty_files {
-  read_liberty $liberty
-}
-read_db $start
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+read_stage_design $start -dont_use $dont_use_cells
 puts "shrink: starting from $start"
 
 set block [ord::get_db_block]

@@ -1,17 +1,12 @@
 # Shrink placement stage
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+source $flow_root/lib/read_design.tcl
 source $flow_root/lib/place_reports.tcl
 
 # Read the floorplan
-foreach liberty $liberty_files {
-  read_liberty $liberty
-}
-read_db $build_dir/2_floorplan.odb
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use [concat $dont_use_cells $dont_use_until_recovery]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_stage_design $build_dir/2_floorplan.odb -constraints ideal \
+  -dont_use [concat $dont_use_cells $dont_use_until_recovery] -routing_layers 1
 
 # Spread the squeezed cells from where they stand. The chains keep their
 # order, so the placer starts from lht's placement rather than afresh, and

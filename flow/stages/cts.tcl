@@ -2,13 +2,10 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/corners.tcl
+source $flow_root/lib/read_design.tcl
 
 # Read the placement at the slow and fast corners
-read_corner_libraries $liberty_files
-read_db $build_dir/3_place.odb
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_stage_design $build_dir/3_place.odb -corners both -constraints ideal -routing_layers 1
 
 # Build the trees and hang the SRAMs on them. The cells are kept out of use
 # only after the tree, because the tree builder moved logic cells by up to

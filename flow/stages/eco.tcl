@@ -2,16 +2,11 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/corners.tcl
+source $flow_root/lib/read_design.tcl
 
 # Read the routed design at the slow and fast corners
-read_corner_libraries $liberty_files
-read_db $build_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use [concat $dont_use_cells $dont_use_until_recovery]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_stage_design $build_dir/5_route.odb -corners both -constraints propagated \
+  -dont_use [concat $dont_use_cells $dont_use_until_recovery] -routing_layers 1
 
 # Route again the nets that the routing stage left with violations. Their
 # wires are destroyed first, because routing on from them kept the same

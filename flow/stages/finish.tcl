@@ -2,14 +2,10 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/corners.tcl
+source $flow_root/lib/read_design.tcl
 
 # Read the routed design at the slow and fast corners
-read_corner_libraries $liberty_files
-read_db $build_dir/5_eco.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+read_stage_design $build_dir/5_eco.odb -corners both -constraints propagated
 
 # Fill every gap in the rows and tie the fillers to the supplies. The fillers
 # of every threshold are offered, because the placer matches each gap's

@@ -1,20 +1,11 @@
 # Floorplan stage
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+source $flow_root/lib/read_design.tcl
 source $flow_root/lib/scan_swap.tcl
 
 # Read the design
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach liberty $liberty_files {
-  read_liberty $liberty
-}
-read_verilog $netlist
-link_design $top
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+read_stage_design $netlist -dont_use $dont_use_cells
 
 # Outline, macros, taps, grid, pins and regions
 source $flow_root/$config/floorplan.tcl

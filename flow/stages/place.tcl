@@ -1,19 +1,14 @@
 # Placement stage
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+source $flow_root/lib/read_design.tcl
 source $flow_root/lib/scan_swap.tcl
 source $flow_root/lib/scan_stitch.tcl
 source $flow_root/lib/place_reports.tcl
 
 # Read the floorplan
-foreach liberty $liberty_files {
-  read_liberty $liberty
-}
-read_db $build_dir/2_floorplan.odb
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_dont_use [concat $dont_use_cells $dont_use_until_recovery]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_stage_design $build_dir/2_floorplan.odb -constraints ideal \
+  -dont_use [concat $dont_use_cells $dont_use_until_recovery] -routing_layers 1
 
 # Place globally for the scan order, leaving the scan enable to its own tree
 set place_density 0.62

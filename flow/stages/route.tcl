@@ -2,18 +2,13 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/corners.tcl
+source $flow_root/lib/read_design.tcl
 
 # Read the clock tree at the slow and fast corners
-read_corner_libraries $liberty_files
-read_db $build_dir/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use [concat $dont_use_cells $dont_use_until_recovery]
+read_stage_design $build_dir/4_cts.odb -corners both -constraints propagated \
+  -dont_use [concat $dont_use_cells $dont_use_until_recovery] -routing_layers 1
 
 # Route globally on the signal layers, below the supply straps on M8 and M9
-set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $report_dir/5_route_congestion.rpt -verbose
 
 # Judge the global routes before detailed routing

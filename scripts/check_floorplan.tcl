@@ -43,6 +43,20 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# Tell whether the centre of a pin shape lies on a track of the layer, in y
+# for the horizontal tracks or in x for the vertical ones
+proc on_track {box layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$axis eq "y"} {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tracks [$grid getGridY]
+  } else {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set tracks [$grid getGridX]
+  }
+  return [expr {[lsearch -exact -integer $tracks $centre] >= 0}]
+}
+
 # Outline and utilization
 set core [$block getCoreArea]
 set width [um [$core dx]]
@@ -92,11 +106,8 @@ set macros [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
 expect {[llength $macros] == 8} "[llength $macros] SRAMs, expected 8"
 set keepouts {}
 set previous -1
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]]
-set m4_tracks [dict create]
-foreach y [$m4_grid getGridY] {
-  dict set m4_tracks $y 1
-}
+set m4 [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+set m4_grid [$block findTrackGrid $m4]
 set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
 foreach inst $macros bank {0 1 2 3 4 5 6 7} {
   set name [$inst getName]
@@ -118,8 +129,7 @@ foreach inst $macros bank {0 1 2 3 4 5 6 7} {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
-    set pin [$iterm getBBox]
-    if {![dict exists $m4_tracks [expr {([$pin yMin] + [$pin yMax]) / 2}]]} {
+    if {![on_track [$iterm getBBox] $m4 y]} {
       incr off_track
     }
   }
@@ -208,15 +218,8 @@ foreach bterm [$block getBTerms] {
     right {set at_edge [expr {abs($x - $width) < 0.5}]}
   }
   expect {$at_edge && $on_layer eq $layer} "pin $name at ($x, $y) on $on_layer, expected the $edge edge on $layer"
-  set grid [$block findTrackGrid [$box getTechLayer]]
-  if {$edge in {left right}} {
-    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    set tracks [$grid getGridY]
-  } else {
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set tracks [$grid getGridX]
-  }
-  expect {[lsearch -exact -integer $tracks $centre] >= 0} "pin $name at ($x, $y) is off the $on_layer tracks"
+  set axis [expr {$edge in {left right} ? "y" : "x"}]
+  expect {[on_track $box [$box getTechLayer] $axis]} "pin $name at ($x, $y) is off the $on_layer tracks"
   if {$from ne ""} {
     expect {$x >= $from * $width && $x <= $to * $width} "pin $name at x $x um is outside its stretch of the $edge edge"
   } else {

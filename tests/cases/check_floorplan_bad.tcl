@@ -26,3 +26,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Raise the seventh bank by one database unit, off the M4 tracks
+set inst [$block findInst [lindex [lsort $banks] 6]]
+lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
+$inst setLocation $x [expr {$y + 1}]
+$inst setPlacementStatus FIRM

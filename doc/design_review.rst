@@ -253,14 +253,22 @@ a run record of ``runs/``.
      - Floorplan check (every port and bank pin on its tracks), run
        records s00 and s01
    * - DR-24
-     - The timing models' clock-to-output arcs leave out the 5% late
-       derate, which their setup arcs include, so they read an output 18 to
-       27 ps early at SS.
-     - medium
-     - None in the views. The integration guide tells you to derate the
-       output arcs at the top.
-     - ``make views`` comparison, which times the block's outputs without
-       the derate for that reason
+     - The timing models' clock-to-output arcs leave out the 5% derates,
+       because the router's model writer times them (and its clock tree arcs)
+       without derates, whatever the derates name. At SS release 1.0's model
+       reads an output 11 to 31 ps early on its late arcs and 11 to 30 ps
+       late on its early ones, and its hold arcs fall up to 10.4 ps short
+       at five ``lk0_req_addr`` inputs. The read-back timed the block's
+       outputs without derate, and so agreed with the error.
+     - high
+     - ``scripts/views/model.tcl`` keeps the router's cell and pins and
+       times every arc of the ports, the clock tree arcs and ``rst_n``'s
+       checks in the block with its derates, at the slews and loads of the
+       router's tables (``tools/timing_model.tcl`` says why). The guide no
+       longer asks for a correction at the top.
+     - ``make views`` comparison (DR-28), which must fail on release 1.0's
+       model, written into ``views/work/lht_ss_router.lib``, with its late
+       clock-to-output arcs optimistic
    * - DR-25
      - The M8 supply straps of ``lht_shrink`` are built from its own south
        edge, so they lie 4.86 um higher on the chip than lht's, while the
@@ -279,3 +287,29 @@ a run record of ``runs/``.
        specification, and its notes say that under the protocol the fault
        is not visible.
      - ``core_reset`` run (stranded write)
+   * - DR-27
+     - The timing models give ``rst_n`` a setup of about 530 ps to ``clk``
+       at SS, from paths behind the synchronizer that the constraints take
+       as false, and no recovery or removal, and the guide asked the chip to
+       treat ``rst_n`` as asynchronous by hand.
+     - medium
+     - ``rst_n`` has ``recovery_rising`` and ``removal_rising`` arcs to
+       ``clk`` and no other: the checks of the two ``DFFASRHQNx1`` flops of
+       ``u_reset_sync`` on its rise, timed in the block with derates. The
+       guide says what they ask and when the chip may declare them false.
+     - ``make views`` comparison, which requires both arcs at ``rst_n`` at
+       every corner
+   * - DR-28
+     - The read-back compared only the setup and late clock-to-output of the
+       two worst ports of six groups, without ``lk1_``, ``up1_`` and
+       ``rst_n``, against outputs timed without derate, and allowed 2 ps
+       either way. An arc up to 2 ps optimistic, and any hold, early
+       clock-to-output or ``rst_n`` arc, passed unseen.
+     - medium
+     - Every arc of every port, late and early, at SS, TT and FF, against
+       the block timed with its derates as the model is used. The model may
+       be pessimistic by 0 to 2 ps and never optimistic. The comparison must
+       fail on the fast model against the slow block and on release 1.0's
+       model.
+     - ``make views`` (``views/compare_<corner>.txt``,
+       ``views/logs/compare_bad.log`` and ``compare_underated.log``)

@@ -121,7 +121,9 @@ every port, shift mode                           both     4,000 ps      4,000 ps
 The scan budgets are 40% of the period of their clock, and ``scan_en`` and
 ``scan_mode`` are timed against both clocks. ``ahb_hresetn`` is timed as an
 AHB-Lite input. In functional mode ``rst_n`` is bounded by one
-``clk`` period and has no hold check, because it is asynchronous.
+``clk`` period and has no hold check, because it is asynchronous. The timing
+models give it the recovery and removal of its synchronizer instead (see
+Hand-off views).
 
 Resets
 ------
@@ -231,24 +233,94 @@ budget in them refers (as ``-reference_pin``) to the register nearest the mean
 clock arrival at SS. Each Liberty file holds the cell ``lht`` in a library
 named after its corner (``lht_ss``, ``lht_tt``, ``lht_ff``).
 
-Each timing model is written in a session that loads only its own corner,
+Each timing model is made in a session that loads only its own corner,
 because with several corners loaded the fast model takes the slow
-clock-to-output. The models are made from the functional constraints without
+clock-to-output, and from the functional constraints without
 ``set_driving_cell``, so that no driver of the block's own constraints is
-built into the arcs. Note these limits of the models:
+built into the arcs. The router writes the model first (its
+``write_timing_model``), and its cell, pins, pin capacitances, limits, output
+slews, minimum periods and pulse widths are kept. Its other arcs are not
+delivered as it writes them: its clock-to-output and clock tree arcs leave
+out the timing derates, whatever the derates name, and some of its hold arcs
+fall short of the block's (``tools/timing_model.tcl``). So
+``scripts/views/model.tcl`` times each of these arcs in the block, with the
+block's derates, and writes the result in its place:
 
-- They carry no clock uncertainty, which the top must add.
-- Their clock-to-output arcs leave out the 5% late derate, while their setup
-  arcs include it. Derate the output arcs at the top. At SS this adds about
-  18 to 27 ps.
-- They leave out exceptions with ``-through`` or ``-to``, so the false path
-  from ``rst_n`` to the registers behind the synchronizer is missing. Treat
-  ``rst_n`` at the top as the asynchronous reset that it is.
+- the setup and hold of every input against its clock, for a rise and a
+  fall at the pin, on a grid of six clock slews by six input slews from 0 to
+  about 320 ps,
+- the late and the early clock-to-output of every output, for a rise and a
+  fall, on the six clock slews by the router's loads, to which the closing
+  load (5 fF and the pin's own capacitance) is added,
+- the latest late and the earliest early arrival of each clock at the
+  registers and banks (``max_clock_tree_path`` and ``min_clock_tree_path``),
+  on the six clock slews,
+- the recovery and removal of ``rst_n`` (below).
 
-The read-back compares the setup and the clock-to-output of each model at the
-two worst ports of the ``lk0_``, ``up0_``, ``mp_``, ``rt_``, ``bu_`` and
-``ahb_`` groups with the timing of the block at the same corner, with a 5 fF
-load and no driving cell. It fails on a difference of more than 2 ps, and it
-must fail when the fast model is compared with the slow block. It does not
-compare hold or early clock-to-output, other slews and loads, port-to-port
-arcs, ``rst_n``, the scan ports or the shift mode.
+Each time counts from the clock edge at the clock pin, and is rounded to
+0.001 ps toward pessimism: late arrivals and every check up, early arrivals
+down. The models carry no clock uncertainty, as any model: the top's own
+applies.
+
+``rst_n`` clears the two flops of the reset synchronizer ``u_reset_sync``
+(``DFFASRHQNx1``, with ``rst_n`` on their ``RESETN`` pins) at once, and in
+functional mode no other register takes it: the paths behind the
+synchronizer are false. So its arcs in the models are ``recovery_rising``
+and ``removal_rising`` to ``clk``, the checks of those two reset pins for a
+rising ``rst_n``, and it has no setup or hold arc. Its assertion has no
+check. For ``lht`` at SS, with no slews, they say that a rising ``rst_n``
+must not reach the pin from 188 to 233 ps after a rising ``clk``
+edge at the ``clk`` pin. Time them at the top where ``rst_n`` is released by
+logic on ``clk``. A release with no relation to ``clk`` is what the
+synchronizer is for: a release in that window may leave its first stage
+undecided, while the second still holds the reset and gives it a ``clk``
+cycle to settle, so the core leaves reset two or three ``clk`` edges after
+``rst_n`` rises. A chip that releases ``rst_n`` so may declare the two
+checks false. In shift mode ``scan_mode`` takes ``rst_n`` past the
+synchronizer; the models are of the functional mode only.
+
+The read-back compares every arc of each model with the block's derated
+timing, at each of SS, TT and FF, late and early arcs alike: the setup and
+hold of each input and the late and early clock-to-output of each output,
+for a rise and a fall, the recovery and removal of ``rst_n``, and the late
+and early clock latency of ``clk`` and ``hclk``. Every group that the chip
+uses (``lk0_``, ``lk1_``, ``up0_``, ``up1_``, ``mp_``, ``rt_``, ``bu_``,
+``ahb_`` and ``rst_n``) must have arcs, and the scan ports are compared too.
+The block is timed in the router as the model is used: each port's delay is
+0 against its clock at the clock pin, with no reference pin and no clock
+uncertainty, no slew at the pins and 5 fF on each output. OpenSTA reads the
+model alone, wraps it in a top with the block's ports and times it the same
+way. The pessimism of an arc is how much more the model asks or promises
+than the block: the model's value less the block's for setup, recovery,
+hold, removal and the late clock-to-output and clock latency, and the
+block's less the model's for the early clock-to-output and clock latency.
+Rounded to 0.01 ps, it must lie from 0 to 2 ps at every arc, so a model is
+never optimistic. The report of each corner is
+``views/compare_<corner>.txt``. The comparison must also fail on two damaged
+inputs: the fast model against the slow block, and release 1.0's model of
+SS, which the router writes into ``views/work/lht_ss_router.lib`` and in
+which it must find late clock-to-output arcs optimistic.
+
+The read-back leaves out:
+
+- slews and loads other than the closing ones. Every point of the tables is
+  timed in the block, but only the closing point is read back, and between
+  points the top interpolates.
+- the minimum period and pulse width of the clock pins, which the router
+  writes with the derates and with the block's clock uncertainty, and the
+  pin capacitances, output slews and limits, which it writes as they are.
+- ports without arcs: ``scan_en`` and ``scan_mode``, which are held at 0 in
+  functional mode, and ``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot`` and
+  ``ahb_htrans[0]``, which reach no register.
+- the shift mode, which has no model. Its constraints are read back alone.
+- the sign-off tool's timing. The block's side is the router's timer, which
+  also times the tables, so the comparison shows that each Liberty file, as
+  OpenSTA reads it, carries the router's derated timing of the block.
+  Timed once in OpenSTA from the netlist and SPEF (``lht`` at SS, a third
+  of the arcs, and one path in OpenROAD, which agreed), the block agrees
+  with the router within 0.05 ps at most arcs. At 17 arcs OpenSTA is 0.05
+  to 0.16 ps less kind than the model (a later late or a sooner early
+  clock-to-output, or more setup). At about 400 setup and hold arcs it asks
+  1 to 31 ps less than the router, which times some gates' arcs otherwise
+  (``AO32`` gates on the earliest path, for one), so there the models are
+  that much pessimistic against it.

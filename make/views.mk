@@ -5,8 +5,14 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Largest difference between the timing model and the block, in ps
+# Largest pessimism of the timing model against the block, in ps; it may never be optimistic
 VIEW_TOLERANCE ?= 2
+# Arcs compared at each corner: late (setup, recovery, the late clock-to-output
+# and clock latency) and early (hold, removal, the early ones)
+VIEW_COMPARE_ARCS ?= late early
+
+# The router's timing model writer, whose arcs model.tcl remakes
+VIEW_MODEL_TOOL := tools/timing_model.tcl
 
 VIEW_ENV = LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_VIEWS=$(VIEWS)
 VIEW_LOGS = $(VIEWS)/logs
@@ -20,7 +26,9 @@ endef
 .PHONY: views
 
 # Keep the stamps of pattern rules, which make would delete as intermediate files
-.SECONDARY: $(addprefix $(VIEW_STAMPS)/views-model-,$(VIEW_CORNERS)) $(addprefix $(VIEW_STAMPS)/views-sdc-,$(VIEW_MODES))
+.SECONDARY: $(addprefix $(VIEW_STAMPS)/views-model-,$(VIEW_CORNERS)) $(addprefix $(VIEW_STAMPS)/views-sdc-,$(VIEW_MODES)) \
+	$(addprefix $(VIEWS)/work/block_,$(addsuffix .txt,$(VIEW_CORNERS))) \
+	$(addprefix $(VIEWS)/work/$(TOP)_,$(addsuffix _router.lib,$(VIEW_CORNERS)))
 
 views: $(VIEWS)/read_back.pass
 
@@ -59,19 +67,24 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEW_STAMPS)/views-sdc-%
 	$(call check-log,$(VIEW_LOGS)/sdc_$*.log)
 
 # Timing model of each corner, from the functional constraints without the
-# driving cells
+# driving cells. The router writes the model as release 1.0 delivered it into
+# work/ (its clock-to-output arcs without the derates), and model.tcl makes
+# the views' model from it with every arc timed in the block with derates,
+# and the block's rows for the comparison.
 
 $(VIEWS)/work/func_model.sdc: constraints/lht_func.sdc constraints/lht_common.sdc
 	@mkdir -p $(@D)
 	@awk '/^source .*lht_common\.sdc/ { while ((getline line < "constraints/lht_common.sdc") > 0) \
 		if (line !~ /^set_driving_cell/) print line; next } { print }' $< > $@
 
-$(VIEW_STAMPS)/views-model-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc scripts/views/model.tcl FORCE
+$(VIEW_STAMPS)/views-model-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc \
+		scripts/views/model.tcl scripts/views/liberty.tcl $(VIEW_MODEL_TOOL) FORCE
 	$(call update-stamp,$(PLATFORM_DIR))
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/work/block_%.txt &: $(VIEW_STAMPS)/views-model-%
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/work/block_%.txt $(VIEWS)/work/$(TOP)_%_router.lib &: $(VIEW_STAMPS)/views-model-%
 	@echo "views: timing model at $*"
-	@$(VIEW_ENV) LHT_VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) scripts/views/model.tcl 2>&1 | tee $(VIEW_LOGS)/model_$*.log
+	@$(VIEW_ENV) LHT_VIEW_CORNER=$* LHT_TIMING_MODEL=$(VIEW_MODEL_TOOL) $(PNR) $(PNR_FLAGS) scripts/views/model.tcl \
+		2>&1 | tee $(VIEW_LOGS)/model_$*.log
 	$(call check-log,$(VIEW_LOGS)/model_$*.log)
 
 # Read each view back once, and compare the models with the block
@@ -82,6 +95,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v \
 	$(addsuffix .sdc,$(addprefix _,$(VIEW_MODES))))
 
 $(VIEWS)/read_back.pass: $(VIEW_FILES) $(addprefix $(VIEWS)/work/block_,$(addsuffix .txt,$(VIEW_CORNERS))) \
+		$(addprefix $(VIEWS)/work/$(TOP)_,$(addsuffix _router.lib,$(VIEW_CORNERS))) \
 		scripts/views/read_back.tcl scripts/views/abstract_check.tcl scripts/views/compare.tcl scripts/views/gds_check.py
 	@rm -f $@
 	@echo "views: reading the abstract back"
@@ -100,15 +114,26 @@ $(VIEWS)/read_back.pass: $(VIEW_FILES) $(addprefix $(VIEWS)/work/block_,$(addsuf
 	@for corner in $(VIEW_CORNERS); do \
 		echo "views: timing model against the block at $$corner"; \
 		LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=$$corner LHT_BLOCK_CORNER=$$corner LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
-			LHT_COMPARE_REPORT=$(VIEWS)/compare_$$corner.txt \
+			LHT_COMPARE_ARCS="$(VIEW_COMPARE_ARCS)" LHT_COMPARE_REPORT=$(VIEWS)/compare_$$corner.txt \
 			sta -no_init -no_splash -exit scripts/views/compare.tcl 2>&1 | tee $(VIEW_LOGS)/compare_$$corner.log; \
 	done
 	$(call check-log,$(addprefix $(VIEW_LOGS)/compare_,$(addsuffix .log,$(VIEW_CORNERS))))
 	@echo "views: the comparison must fail on the fast model against the slow block"
 	@if LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=ff LHT_BLOCK_CORNER=ss LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
-		LHT_COMPARE_REPORT=$(VIEWS)/work/compare_bad.txt \
+		LHT_COMPARE_ARCS=late LHT_COMPARE_REPORT=$(VIEWS)/work/compare_bad.txt \
 		sta -no_init -no_splash -exit scripts/views/compare.tcl > $(VIEW_LOGS)/compare_bad.log 2>&1; then \
 		echo "views: the comparison passed a model of the wrong corner"; exit 1; fi
 	@grep -E '^compare: FAIL' $(VIEW_LOGS)/compare_bad.log
+	@echo "views: the comparison must fail on the model of release 1.0, whose clock-to-output lacks the derates"
+	@if LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=ss LHT_BLOCK_CORNER=ss LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		LHT_MODEL_LIB=$(VIEWS)/work/$(TOP)_ss_router.lib LHT_COMPARE_ARCS="$(VIEW_COMPARE_ARCS)" \
+		LHT_COMPARE_REPORT=$(VIEWS)/work/compare_underated.txt \
+		sta -no_init -no_splash -exit scripts/views/compare.tcl > $(VIEW_LOGS)/compare_underated.log 2>&1; then \
+		echo "views: the comparison passed clock-to-output arcs without the derates"; exit 1; fi
+	@grep -E '^compare: FAIL' $(VIEW_LOGS)/compare_underated.log
+	@grep -q -E '^\S+ +max_clock_to_output .* optimistic$$' $(VIEWS)/work/compare_underated.txt || \
+		{ echo "views: the comparison missed the underated clock-to-output"; exit 1; }
+	@echo "views: $$(grep -c -E '^\S+ +max_clock_to_output .* optimistic$$' $(VIEWS)/work/compare_underated.txt)" \
+		"late clock-to-output arcs of release 1.0's model found optimistic"
 	@ls -l $(VIEW_FILES)
 	@touch $@

@@ -1,4 +1,15 @@
 # Timing model against the block
+#
+# Each row of work/block_<corner>.txt is an arc of the block at one port and
+# edge, timed with the block's derates at the closing condition (no slew at
+# the clock pins and ports, the closing load on outputs). The model is read
+# alone, wrapped in a top with the block's ports, and timed at the same
+# condition. The pessimism of an arc is how much more the model asks or
+# promises than the block: model - block for setup, recovery, hold, removal,
+# the late clock-to-output and the late clock latency, block - model for the
+# early clock-to-output and the early clock latency. An arc passes when its
+# pessimism, rounded to 0.01 ps, lies from 0 to the tolerance: the model is
+# never optimistic and at most that much pessimistic.
 
 set views_dir $::env(LHT_VIEWS)
 set model_corner $::env(LHT_MODEL_CORNER)
@@ -6,11 +17,38 @@ set block_corner $::env(LHT_BLOCK_CORNER)
 set tolerance $::env(LHT_VIEW_TOLERANCE)
 set report $::env(LHT_COMPARE_REPORT)
 set top lht
+set model_lib [expr {[info exists ::env(LHT_MODEL_LIB)] ? $::env(LHT_MODEL_LIB) : "$views_dir/${top}_$model_corner.lib"}]
+set kinds [expr {[info exists ::env(LHT_COMPARE_ARCS)] ? $::env(LHT_COMPARE_ARCS) : "late early"}]
+
+# Arcs of each kind, and the groups of ports that the chip uses
+set arcs_of_kind {
+  late {setup recovery max_clock_to_output max_clock_latency}
+  early {hold removal min_clock_to_output min_clock_latency}
+}
+set early_arrivals {min_clock_to_output min_clock_latency}
+set port_groups {lk0_ lk1_ up0_ up1_ mp_ rt_ bu_ ahb_ rst_n}
+
+proc port_group {port} {
+  if {[regexp {^([a-z]+[0-9]*_)} $port -> group] && $port ne "rst_n"} {
+    return $group
+  }
+  return $port
+}
 
 if {[catch {
-  read_liberty $views_dir/${top}_$model_corner.lib
-  set cell [get_lib_cells ${top}_$model_corner/$top]
-  puts "compare: read ${top}_$model_corner.lib, cell $top with [llength [get_lib_pins -of_objects $cell]] pins"
+  set arcs {}
+  foreach kind $kinds {
+    if {![dict exists $arcs_of_kind $kind]} {
+      error "unknown kind of arcs $kind"
+    }
+    lappend arcs {*}[dict get $arcs_of_kind $kind]
+  }
+  read_liberty $model_lib
+  set cell [get_lib_cells */$top]
+  if {[llength $cell] != 1} {
+    error "[file tail $model_lib] has no cell $top"
+  }
+  puts "compare: read [file tail $model_lib], cell $top with [llength [get_lib_pins -of_objects $cell]] pins"
 
   # Wrap the model in a top with the block's own ports
   set declarations {}
@@ -35,8 +73,7 @@ if {[catch {
   read_verilog $wrapper
   link_design model_top
 
-  # Read the block's rows and constrain the same ports. The clocks are
-  # propagated, or OpenSTA leaves out the model's clock tree paths.
+  # Read the block's rows of the compared kinds
   set rows {}
   set file [open $views_dir/work/block_$block_corner.txt]
   while {[gets $file line] >= 0} {
@@ -47,65 +84,142 @@ if {[catch {
     if {[llength $fields] != 6} {
       error "unparsed line in block_$block_corner.txt: $line"
     }
-    lappend rows $fields
-    set periods([lindex $fields 2]) [lindex $fields 3]
+    set periods([lindex $fields 3]) [lindex $fields 4]
+    if {[lindex $fields 1] in $arcs} {
+      lappend rows $fields
+    }
   }
   close $file
-  if {![llength $rows]} {
-    error "no ports in block_$block_corner.txt"
+  foreach group $port_groups {
+    if {![llength [lsearch -all -inline -glob -index 0 $rows ${group}*]]} {
+      error "block_$block_corner.txt has no $kinds arcs at $group"
+    }
   }
+
+  # Constrain the ports as the block's rows were timed. The clocks are
+  # propagated, or OpenSTA leaves out the model's clock tree paths.
   foreach {clock period} [array get periods] {
     create_clock -name $clock -period $period [get_ports $clock]
   }
   set_propagated_clock [all_clocks]
+  set constrained {}
   foreach row $rows {
-    lassign $row port arc clock
-    if {$arc eq "setup"} {
-      set_input_delay 0 -clock $clock [get_ports $port]
-    } else {
+    lassign $row port arc edge clock
+    if {[dict exists $constrained $port]} {
+      continue
+    }
+    dict set constrained $port 1
+    if {[string match *clock_to_output $arc]} {
       set_output_delay 0 -clock $clock [get_ports $port]
       set_load $output_load [get_ports $port]
+    } elseif {![string match *clock_latency $arc]} {
+      set_input_delay 0 -clock $clock [get_ports $port]
+    }
+  }
+
+  # The model's clock latency, from its clock tree arcs, as {clock {delay {edge latency}}}
+  set latencies {}
+  foreach clock [all_clocks] {
+    sta::with_output_to_variable text \
+      [list report_clock_latency -clock [get_name $clock] -include_internal_latency -digits 6]
+    foreach edge {rise fall} {
+      if {![regexp "$edge -> $edge\\s.*?\\n\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+)\\s+latency\\s*\\n" $text -> early late]} {
+        error "unparsed clock latency of [get_name $clock]: $text"
+      }
+      dict set latencies [get_name $clock] min $edge $early
+      dict set latencies [get_name $clock] max $edge $late
     }
   }
 
   # Compare
-  set lines [list "Model $model_corner against block $block_corner, in ps, tolerance $tolerance" ""]
-  lappend lines [format "%-22s %-16s %9s %9s %10s %12s" port arc model block difference "block (OCV)"]
-  set failures 0
+  set lines [list "Model [file tail $model_lib] against block $block_corner, in ps, $kinds arcs" \
+    "Pessimism: model - block, or block - model for [join $early_arrivals { and }]; pass from 0 to $tolerance" ""]
+  lappend lines [format "%-22s %-20s %-5s %10s %10s %10s" port arc edge model block pessimism]
+  set failures {}
+  set summary {}
   foreach row $rows {
-    lassign $row port arc clock period block derated
-    if {$arc eq "setup"} {
-      set path [find_timing_paths -from [get_ports $port] -path_delay max]
+    lassign $row port arc edge clock period block
+    if {[string match *clock_latency $arc]} {
+      set path latency
+    } elseif {[string match *clock_to_output $arc]} {
+      set delay [string range $arc 0 2]
+      set path [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay]
     } else {
-      set path [find_timing_paths -to [get_ports $port] -path_delay max]
+      set delay [expr {$arc in {setup recovery} ? "max" : "min"}]
+      set path [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay]
     }
+    set group [port_group $port]
     if {$path eq ""} {
-      error "the model has no $arc arc at $port"
-    }
-    set points [get_property $path points]
-    if {$arc eq "setup"} {
-      set model [expr {$period - [get_property [lindex $points 0] arrival] - [get_property $path slack]}]
+      set mark "  missing"
+      set model ""
+      set pessimism ""
+    } elseif {$path eq "latency"} {
+      set model [dict get $latencies $clock [string range $arc 0 2] $edge]
     } else {
-      set model [get_property [lindex $points end] arrival]
+      set points [get_property $path points]
+      set start [get_property [lindex $points 0] arrival]
+      switch $arc {
+        setup - recovery {
+          set model [expr {$period - $start - [get_property $path slack]}]
+        }
+        hold - removal {
+          set model [expr {$start - [get_property $path slack]}]
+        }
+        default {
+          set model [get_property [lindex $points end] arrival]
+        }
+      }
     }
-    set difference [expr {$model - $block}]
-    set mark ""
-    if {abs($difference) > $tolerance} {
-      set mark "  over"
-      incr failures
+    if {$path ne ""} {
+      set pessimism [expr {round(100.0 * ($arc in $early_arrivals ? $block - $model : $model - $block)) / 100.0}]
+      set mark ""
+      if {$pessimism < 0} {
+        set mark "  optimistic"
+      } elseif {$pessimism > $tolerance} {
+        set mark "  over"
+      }
+      dict lappend summary "$group $arc" $pessimism
+      set model [format %.2f $model]
+      set pessimism [format %.2f $pessimism]
     }
-    lappend lines [format "%-22s %-16s %9.1f %9.1f %10.1f %12.1f%s" $port $arc $model $block $difference $derated $mark]
+    set text [format "%-22s %-20s %-5s %10s %10.2f %10s%s" $port $arc $edge $model $block $pessimism $mark]
+    lappend lines $text
+    if {$mark ne ""} {
+      lappend failures [list [expr {$pessimism eq "" ? -1e9 : $pessimism < 0 ? $pessimism : -$pessimism}] $text]
+      dict lappend summary "$group $arc" failed
+    }
   }
-  lappend lines "" "$failures of [llength $rows] ports differ by more than $tolerance ps" \
-    "The block's clock-to-output is timed without the on-chip variation derate, which the model's" \
-    "output arcs leave out; the last column keeps it. Hold, early clock-to-output, other slews and" \
-    "loads, port-to-port arcs, rst_n, scan ports and the shift mode are not compared."
+
+  # Summary by group and arc
+  set head [list "" "Group and arc                  arcs  least   most  failed"]
+  foreach key [lsort [dict keys $summary]] {
+    set values [dict get $summary $key]
+    set numbers [lsearch -all -inline -not $values failed]
+    set failed [expr {[llength $values] - [llength $numbers]}]
+    set least -
+    set most -
+    if {[llength $numbers]} {
+      set least [format %.2f [tcl::mathfunc::min {*}$numbers]]
+      set most [format %.2f [tcl::mathfunc::max {*}$numbers]]
+    }
+    lappend head [format "%-30s %5d %6s %6s %7d" $key [llength $numbers] $least $most $failed]
+  }
+  set tail [list "" "[llength $failures] of [llength $rows] arcs fail" \
+    "Not compared: other slews and loads than the closing ones, the minimum period and pulse" \
+    "width, pin capacitances, output slews and limits, the shift mode, ports that the" \
+    "functional constraints leave without an arc, and the sign-off tool's timing: the block's" \
+    "side is the router's timer (doc/integration.rst, Hand-off views)."]
   set file [open $report w]
-  puts $file [join $lines \n]
+  puts $file [join [concat $lines $head $tail] \n]
   close $file
-  puts [join $lines \n]
-  if {$failures} {
-    error "the model of $model_corner differs from the block at $block_corner"
+  puts [join [concat [lrange $lines 0 1] $head] \n]
+  if {[llength $failures]} {
+    set worst [lmap failure [lrange [lsort -real -index 0 $failures] 0 19] {lindex $failure 1}]
+    puts [join [concat [list "" "Failing arcs, the 20 farthest off:"] $worst] \n]
+  }
+  puts [join $tail \n]
+  if {[llength $failures]} {
+    error "[llength $failures] arcs of the model of $model_corner are off the block at $block_corner"
   }
 } message]} {
   puts "compare: FAIL: $message"

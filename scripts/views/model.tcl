@@ -1,6 +1,17 @@
 # Timing model of one corner
+#
+# The router writes the model, but its arcs cannot be delivered as they are:
+# its clock-to-output and clock tree arcs leave out the timing derates, and
+# some of its hold arcs fall short of the block's (tools/timing_model.tcl).
+# So this script keeps the router's cell, pins, capacitances, limits, output
+# slews, minimum periods and pulse widths, and makes every other arc from
+# the block's own derated timing, at the slews and loads of the router's
+# tables.
 
-source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow lht setup.tcl]
+set views_script_dir [file dirname [file normalize [info script]]]
+source [file join [file dirname [file dirname $views_script_dir]] flow lht setup.tcl]
+source $views_script_dir/liberty.tcl
+source $::env(LHT_TIMING_MODEL)
 set views_dir $::env(LHT_VIEWS)
 set corner $::env(LHT_VIEW_CORNER)
 
@@ -18,69 +29,378 @@ set model_sdc $views_dir/work/func_model.sdc
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-
-write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
-
-# Time the block's own ports for the comparison. The setup uncertainty is set
-# to 0, because the model leaves it to the top.
-set_clock_uncertainty -setup 0 [all_clocks]
 regexp {set_load\s+(\S+)\s+\[all_outputs\]} [read [set file [open $model_sdc]]] -> output_load
 close $file
-set register_inputs [all_registers -data_pins]
-set register_clocks [all_registers -clock_pins]
-set interfaces {lk0_* up0_* mp_* rt_* bu_* ahb_*}
-set table_rows {}
 
-# Setup of the two worst inputs of each interface
-foreach interface $interfaces {
-  set rows {}
-  foreach port [get_ports -quiet -filter "direction == input" $interface] {
-    set path [find_timing_paths -from $port -to $register_inputs -path_delay max]
-    if {$path eq ""} {
-      continue
-    }
-    set clock [get_property $path endpoint_clock]
-    set period [get_property $clock period]
-    set arrival [get_property [lindex [get_property $path points] 0] arrival]
-    set setup [expr {$period - $arrival - [get_property $path slack]}]
-    lappend rows [list [get_full_name $port] setup [get_name $clock] $period $setup $setup]
+# The router's model, kept in work/ as the model that release 1.0 delivered
+set router_lib $views_dir/work/${top}_${corner}_router.lib
+write_router_model ${top}_$corner $top $router_lib
+lassign [liberty::read_file $router_lib] lines groups
+if {[llength [liberty::children $groups cell]] != 1} {
+  error "model: expected one cell in $router_lib"
+}
+set cell_group [lindex [liberty::children $groups cell] 0]
+set model_pins {}
+foreach parent [list $cell_group {*}[liberty::children $groups bus $cell_group]] {
+  if {$parent ne $cell_group && [llength [liberty::children $groups timing $parent]]} {
+    error "model: bus [dict get [lindex $groups $parent] name] has arcs of its own"
   }
-  lappend table_rows {*}[lrange [lsort -real -decreasing -index 4 $rows] 0 1]
+  foreach id [liberty::children $groups pin $parent] {
+    dict set model_pins [dict get [lindex $groups $id] name] $id
+  }
 }
 
-# Clock-to-output of the two worst outputs of each interface. The model's
-# output arcs leave out the on-chip variation derate (its setup arcs keep it),
-# so these are timed without it, and the derated time is kept beside them.
-proc output_arrival {port} {
-  set path [find_timing_paths -from $::register_clocks -to $port -path_delay max]
+# Clock of each clock port
+set clock_of_port {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of_port [get_full_name $source] [get_name $clock]
+  }
+}
+set clock_ports [dict keys $clock_of_port]
+proc clock_port {clock} {
+  lindex [dict keys [dict filter $::clock_of_port value $clock]] 0
+}
+
+# Ports with arcs in the router's model, each with its one clock
+set reset_port rst_n
+set inputs {}
+set outputs {}
+dict for {name id} $model_pins {
+  if {$name in $clock_ports || $name eq $reset_port} {
+    continue
+  }
+  set related [lsort -unique [lmap timing [liberty::children $groups timing $id] {
+    liberty::attribute $groups $timing related_pin}]]
+  if {![llength $related]} {
+    continue
+  }
+  if {[llength $related] != 1 || ![dict exists $clock_of_port $related]} {
+    error "model: $name has arcs to [join $related {, }], not to one clock"
+  }
+  dict set [expr {[liberty::attribute $groups $id direction] eq "output" ? "outputs" : "inputs"}] \
+    $name [dict get $clock_of_port $related]
+}
+if {![dict exists $model_pins $reset_port]} {
+  error "model: the router's model has no $reset_port"
+}
+
+# Time the ports as the model is used: each port's delay is 0 against its
+# clock at the clock pin, with no reference pin, and with no clock
+# uncertainty, which the model leaves to the top
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+foreach clock [all_clocks] {
+  set clock_inputs [dict keys [dict filter $inputs value [get_name $clock]]]
+  set clock_outputs [dict keys [dict filter $outputs value [get_name $clock]]]
+  if {[llength $clock_inputs]} {
+    unset_input_delay -clock $clock [get_ports $clock_inputs]
+    set_input_delay 0 -clock $clock [get_ports $clock_inputs]
+  }
+  if {[llength $clock_outputs]} {
+    unset_output_delay -clock $clock [get_ports $clock_outputs]
+    set_output_delay 0 -clock $clock [get_ports $clock_outputs]
+  }
+}
+
+# Latest (max) or earliest (min) arrival of a rise or fall at each output,
+# after the clock edge at the clock pin, as {port {clock arrival}}
+proc output_arrivals {ports delay edge} {
+  set found {}
+  foreach path [find_timing_paths -${edge}_to [get_ports $ports] -path_delay $delay \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_property $path endpoint]] \
+      [list [get_name [get_property $path startpoint_clock]] [get_property $path arrival]]
+  }
+  return $found
+}
+
+# Check of a rise or fall at an input against its clock, from the worst late
+# (setup, recovery) or early (hold, removal) path: the time before (late) or
+# after (early) the clock edge at the clock pin within which the input must
+# be stable. Empty where the edge has no such path.
+proc input_check {port clock delay edge {to {}}} {
+  set path [find_timing_paths -${edge}_from [get_ports $port] {*}[expr {[llength $to] ? [list -to $to] : {}}] \
+              -path_delay $delay]
   if {$path eq ""} {
     return {}
   }
-  set clock [get_property $path startpoint_clock]
-  list [get_name $clock] [get_property $clock period] [get_property [lindex [get_property $path points] end] arrival]
+  if {[get_name [get_property $path endpoint_clock]] ne $clock} {
+    error "model: the $delay path from $port ends at [get_full_name [get_property $path endpoint]],\
+      not at a register of $clock"
+  }
+  set start [get_property [lindex [get_property $path points] 0] arrival]
+  set slack [get_property $path slack]
+  if {$delay eq "max"} {
+    return [expr {[get_property [get_clocks $clock] period] - $start - $slack}]
+  }
+  return [expr {$start - $slack}]
 }
-set derated {}
-foreach interface $interfaces {
-  foreach port [get_ports -quiet -filter "direction == output" $interface] {
-    set timing [output_arrival $port]
-    if {[llength $timing]} {
-      dict set derated [get_full_name $port] $timing
+
+# Values at 0.001 ps, rounded to the pessimistic side: up for late arrivals
+# and every check, down for early arrivals
+proc rounded {value side} {
+  expr {$side eq "up" ? ceil($value * 1000.0) / 1000.0 : floor($value * 1000.0) / 1000.0}
+}
+
+# The index of every table: the router's clock slews for the clock pins, and
+# the same for the inputs' own slews
+set clock_slews {}
+dict for {name clock} $outputs {
+  foreach timing [liberty::children $groups timing [dict get $model_pins $name]] {
+    foreach table [liberty::children $groups cell_rise $timing] {
+      set slews [liberty::table_index $groups $table 1]
+      if {![llength $clock_slews] || [lindex $slews end] > [lindex $clock_slews end]} {
+        set clock_slews $slews
+      }
     }
   }
 }
-unset_timing_derate
-foreach interface $interfaces {
+if {[lindex $clock_slews 0] != 0} {
+  error "model: the clock slews of the router's tables do not start at 0"
+}
+set slew_count [llength $clock_slews]
+set edits {}
+set table_rows {}
+
+# Clock-to-output arcs, in place of the router's tables. A load is the output
+# net's whole capacitance, of which the model's pin capacitance lies in the
+# block, and the closing load is added to each index.
+set output_tables {}
+dict for {name clock} $outputs {
+  set id [dict get $model_pins $name]
+  set pin_load [liberty::attribute $groups $id capacitance 0]
+  set loads [list [expr {$output_load + $pin_load}]]
+  foreach timing [liberty::children $groups timing $id] {
+    set type [liberty::attribute $groups $timing timing_type]
+    if {$type ne "rising_edge"} {
+      error "model: $name has a $type arc, which this script does not make"
+    }
+    set delay [router_model_group_delay [dict get [lindex $groups $timing] attributes]]
+    foreach edge {rise fall} {
+      foreach table [liberty::children $groups cell_$edge $timing] {
+        lappend loads {*}[liberty::table_index $groups $table 2]
+        lappend output_tables [list $name $clock $delay $edge $table]
+      }
+    }
+  }
+  dict set output_loads $name [list $pin_load [lsort -real -unique $loads]]
+}
+set load_count [tcl::mathfunc::max {*}[lmap {name entry} $output_loads {llength [lindex $entry 1]}]]
+set output_names [dict keys $outputs]
+set measured {}
+for {set slew 0} {$slew < $slew_count} {incr slew} {
+  set_input_transition [lindex $clock_slews $slew] [get_ports $clock_ports]
+  for {set load 0} {$load < $load_count} {incr load} {
+    dict for {name entry} $output_loads {
+      lassign $entry pin_load loads
+      set_load [expr {max(0.0, [lindex $loads [expr {min($load, [llength $loads] - 1)}]] - $pin_load)}] \
+        [get_ports $name]
+    }
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        dict for {name timing} [output_arrivals $output_names $delay $edge] {
+          dict set measured $name $delay $edge $slew,$load $timing
+        }
+      }
+    }
+  }
+}
+foreach entry $output_tables {
+  lassign $entry name clock delay edge table
+  set loads [lindex [dict get $output_loads $name] 1]
   set rows {}
-  foreach port [get_ports -quiet -filter "direction == output" $interface] {
-    set name [get_full_name $port]
-    if {![dict exists $derated $name]} {
+  for {set slew 0} {$slew < $slew_count} {incr slew} {
+    set row {}
+    for {set load 0} {$load < [llength $loads]} {incr load} {
+      if {![dict exists $measured $name $delay $edge $slew,$load]} {
+        error "model: the block has no $delay $edge path to $name"
+      }
+      lassign [dict get $measured $name $delay $edge $slew,$load] start_clock arrival
+      if {$start_clock ne $clock} {
+        error "model: the $delay $edge path to $name starts at $start_clock, the router's arc at $clock"
+      }
+      lappend row [rounded $arrival [expr {$delay eq "max" ? "up" : "down"}]]
+    }
+    lappend rows $row
+  }
+  set group [lindex $groups $table]
+  regexp {^(\s*)} [lindex $lines [dict get $group start]] -> indent
+  lappend edits [list [dict get $group start] [dict get $group end] [join [liberty::table_lines \
+    [dict get $group type] [dict get $group name] $clock_slews $loads $rows $indent] \n]]
+}
+set_input_transition 0 [get_ports $clock_ports]
+set_load $output_load [get_ports $output_names]
+foreach delay {max min} {
+  foreach edge {rise fall} {
+    dict for {name timing} [output_arrivals $output_names $delay $edge] {
+      lassign $timing clock arrival
+      lappend table_rows [list $name ${delay}_clock_to_output $edge $clock \
+        [get_property [get_clocks $clock] period] $arrival]
+    }
+  }
+}
+
+# Clock tree arcs, in place of the router's: the earliest early and the
+# latest late arrival of each clock at the clock pins of its registers and
+# banks, after its edge at the clock pin (the fall edge at half the period)
+proc clock_latencies {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  set half [expr {[get_property $clock period] / 2.0}]
+  set found {}
+  foreach {delay edge offset} [list min rise 0 max rise 0 min fall $half max fall $half] {
+    set values [lmap pin $pins {get_property $pin arrival_${delay}_$edge}]
+    set values [lsearch -all -inline -regexp $values {^-?[0-9.]+([eE][-+]?[0-9]+)?$}]
+    if {![llength $values]} {
+      error "model: no $edge arrival of [get_name $clock] at its registers"
+    }
+    dict set found $delay $edge [expr {[tcl::mathfunc::$delay {*}$values] - $offset}]
+  }
+  return $found
+}
+set latencies {}
+for {set slew 0} {$slew < $slew_count} {incr slew} {
+  set_input_transition [lindex $clock_slews $slew] [get_ports $clock_ports]
+  foreach port $clock_ports {
+    dict set latencies $port $slew [clock_latencies [get_clocks [dict get $clock_of_port $port]]]
+  }
+}
+set_input_transition 0 [get_ports $clock_ports]
+foreach port $clock_ports {
+  set clock [dict get $clock_of_port $port]
+  set found {}
+  foreach timing [liberty::children $groups timing [dict get $model_pins $port]] {
+    set type [liberty::attribute $groups $timing timing_type]
+    if {![regexp {^(min|max)_clock_tree_path$} $type -> delay]} {
       continue
     }
-    lassign [output_arrival $port] clock period arrival
-    lappend rows [list $name clock_to_output $clock $period $arrival [lindex [dict get $derated $name] 2]]
+    foreach edge {rise fall} {
+      foreach table [liberty::children $groups cell_$edge $timing] {
+        set row [lmap slew [lsort -integer [dict keys [dict get $latencies $port]]] {
+          rounded [dict get $latencies $port $slew $delay $edge] [expr {$delay eq "max" ? "up" : "down"}]}]
+        set group [lindex $groups $table]
+        regexp {^(\s*)} [lindex $lines [dict get $group start]] -> indent
+        lappend edits [list [dict get $group start] [dict get $group end] [join [liberty::table_lines \
+          [dict get $group type] [dict get $group name] $clock_slews {} [list $row] $indent] \n]]
+        lappend table_rows [list $port ${delay}_clock_latency $edge $clock [get_property [get_clocks $clock] period] \
+          [dict get $latencies $port 0 $delay $edge]]
+        lappend found $delay$edge
+      }
+    }
   }
-  lappend table_rows {*}[lrange [lsort -real -decreasing -index 4 $rows] 0 1]
+  if {[llength [lsort -unique $found]] != 4} {
+    error "model: the router's model lacks clock tree arcs at $port"
+  }
 }
+
+# Checks of inputs against their clock, on a grid of clock and input slews,
+# as {port {arc {edge rows}}}, with rows over the clock slews
+proc measure_checks {ports arcs {to {}}} {
+  set checks {}
+  for {set slew 0} {$slew < $::slew_count} {incr slew} {
+    set_input_transition [lindex $::clock_slews $slew] [get_ports $::clock_ports]
+    for {set input_slew 0} {$input_slew < $::slew_count} {incr input_slew} {
+      set_input_transition [lindex $::clock_slews $input_slew] [get_ports [dict keys $ports]]
+      dict for {name clock} $ports {
+        foreach {delay arc} $arcs {
+          foreach edge {rise fall} {
+            set value [input_check $name $clock $delay $edge $to]
+            if {$value ne ""} {
+              dict set checks $name $arc $edge $slew $input_slew $value
+            }
+          }
+        }
+      }
+    }
+  }
+  set_input_transition 0 [get_ports [concat $::clock_ports [dict keys $ports]]]
+  return $checks
+}
+
+# Timing groups of an input's checks, in place of the router's, and the
+# block's rows of the closing condition
+set template lht_check
+proc replace_checks {name clock checks types} {
+  global groups model_pins edits table_rows clock_slews slew_count template
+  set pin [dict get $model_pins $name]
+  foreach timing [liberty::children $groups timing $pin] {
+    lappend edits [list [dict get [lindex $groups $timing] start] [dict get [lindex $groups $timing] end] {}]
+  }
+  set period [get_property [get_clocks $clock] period]
+  set text {}
+  foreach {arc type} $types {
+    if {![dict exists $checks $name $arc]} {
+      continue
+    }
+    lappend text "      timing() \{" "        related_pin : \"[clock_port $clock]\";" "        timing_type : $type;"
+    foreach edge {rise fall} {
+      if {![dict exists $checks $name $arc $edge]} {
+        continue
+      }
+      set rows {}
+      for {set slew 0} {$slew < $slew_count} {incr slew} {
+        set row {}
+        for {set input_slew 0} {$input_slew < $slew_count} {incr input_slew} {
+          if {![dict exists $checks $name $arc $edge $slew $input_slew]} {
+            error "model: the block's $arc of $edge at $name is missing at some slews"
+          }
+          lappend row [rounded [dict get $checks $name $arc $edge $slew $input_slew] up]
+        }
+        lappend rows $row
+      }
+      lappend text {*}[liberty::table_lines ${edge}_constraint $template $clock_slews $clock_slews $rows "        "]
+      lappend table_rows [list $name $arc $edge $clock $period [dict get $checks $name $arc $edge 0 0]]
+    }
+    lappend text "      \}"
+  }
+  set end [dict get [lindex $groups $pin] end]
+  lappend edits [list $end [expr {$end - 1}] [join $text \n]]
+}
+
+set checks [measure_checks $inputs {max setup min hold}]
+dict for {name clock} $inputs {
+  replace_checks $name $clock $checks {setup setup_rising hold hold_rising}
+}
+
+# rst_n clears the two flops of the synchronizer at once and is released
+# through them, so its arcs are the recovery and removal of their reset pins
+# to the clock. The functional constraints bound its paths by one period,
+# drop their hold and take the paths behind the synchronizer as false; here
+# those exceptions give way to the two checks alone.
+set reset_pins [get_pins -quiet {u_reset_sync.*/RESETN}]
+if {[llength $reset_pins] != 2} {
+  error "model: expected two synchronizer reset pins, found [llength $reset_pins]"
+}
+set reset_clock ""
+foreach clock [all_clocks] {
+  foreach register [all_registers -clock $clock -cells] {
+    if {[string match u_reset_sync.* [get_full_name $register]]} {
+      set reset_clock [get_name $clock]
+    }
+  }
+}
+unset_path_exceptions -from [get_ports $reset_port]
+set_input_delay 0 -clock $reset_clock [get_ports $reset_port]
+set reset [dict create $reset_port $reset_clock]
+set checks [measure_checks $reset {max recovery min removal} $reset_pins]
+if {![dict exists $checks $reset_port recovery rise] || ![dict exists $checks $reset_port removal rise]} {
+  error "model: no recovery or removal check from a rise of $reset_port at the synchronizer"
+}
+replace_checks $reset_port $reset_clock $checks {recovery recovery_rising removal removal_rising}
+
+# The checks' template, and a note of what was remade
+set text [list "  lu_table_template($template) \{" "    variable_1 : related_pin_transition;" \
+  "    variable_2 : constrained_pin_transition;" \
+  "    index_1(\"[join $clock_slews ,]\");" "    index_2(\"[join $clock_slews ,]\");" "  \}"]
+set cell_start [dict get [lindex $groups $cell_group] start]
+lappend edits [list $cell_start [expr {$cell_start - 1}] [join $text \n]]
+set library_start [dict get [lindex $groups [lindex [liberty::children $groups library] 0]] start]
+lappend edits [list [expr {$library_start + 1}] $library_start [join [list \
+  "  /* Made by scripts/views/model.tcl from the router's model: the arcs of the ports and" \
+  "     the clock tree arcs are timed in the block with its derates, which the router's" \
+  "     clock-to-output and clock tree arcs leave out, and rst_n has the recovery and removal" \
+  "     of the reset synchronizer. */"] \n]]
+liberty::write_file $views_dir/${top}_$corner.lib $lines $edits
 
 set table [open $views_dir/work/block_$corner.txt w]
 puts $table "# load $output_load"
@@ -88,4 +408,5 @@ foreach row $table_rows {
   puts $table [join $row \t]
 }
 close $table
-puts "model: [llength $table_rows] ports timed in the block at $corner"
+puts "model: [llength $output_tables] clock-to-output tables and the checks of [dict size $inputs] inputs\
+  and $reset_port made, [llength $table_rows] arcs timed in the block at $corner"

@@ -85,9 +85,12 @@ What is open or weak, with its reason:
 - The mutant of the bridge's `request_before` register is caught only by a
   test that stops `hclk` during a waiting access, which AHB-Lite does not
   allow; under the protocol it is not visible (`tb/README.rst`).
-- The timing models' clock-to-output arcs leave out the 5% late derate,
-  which their setup arcs include; the integration guide tells you to derate
-  them at the top.
+- Release 1.0's timing models leave the derates out of their
+  clock-to-output arcs, and give `rst_n` a false setup arc. The views are
+  now remade with every arc from the block's derated timing and `rst_n`'s
+  recovery and removal, and the read-back compares every arc
+  (`doc/design_review.rst`, DR-24, DR-27 and DR-28); take the views of a
+  build after release 1.0.
 - lht_shrink's M8 supply straps lie 4.86 um higher on the chip than lht's,
   because its grid is built from its own south edge.
 - The four-state reset check leaves out `scan_out`, which in functional mode

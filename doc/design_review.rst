@@ -279,3 +279,21 @@ a run record of ``runs/``.
        specification, and its notes say that under the protocol the fault
        is not visible.
      - ``core_reset`` run (stranded write)
+   * - DR-29
+     - OpenSTA passes no rising edge through an ASAP7 clock gate held open
+       (``scan_en`` at 1 in shift mode): the gate's fall-only conditional
+       arc then has its condition at 1 and turns the unconditional arc off.
+       Read alone, ``lht_shift.sdc`` left the registers behind the 66
+       overlay gates, and the port budgets' reference register, without a
+       clock, and gave a worst setup of 5,356 ps against 5,163 ps in the
+       router.
+     - high
+     - The view writer sets the held gate enables don't-care
+       (``set_logic_dc``) in the shift view. The read-back compares each
+       mode's view, setup at SS and hold at FF, with the block's own timing
+       at the ten worst endpoints of each clock, within 2 ps, and corrects
+       at FF for the reference register, which ``at_mean_arrival`` picks at
+       each corner anew.
+     - ``make views`` read-back (``compare_sdc_<mode>_<corner>.txt``),
+       which must fail on the functional view without its first
+       ``set_max_delay``

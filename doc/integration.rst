@@ -217,7 +217,8 @@ View                                               Content                      
                                                                                          a load is annotated
 ``lht_ss.lib``, ``lht_tt.lib``, ``lht_ff.lib``     timing model per corner, func mode    OpenSTA, compared with the block (below)
 ``lht_func.sdc``, ``lht_shift.sdc``                constraints per mode                  OpenSTA, read alone with the netlist
-                                                                                         and the parasitics
+                                                                                         and the parasitics, and compared with
+                                                                                         the block's own timing (below)
 ================================================== ===================================== ==========================================
 
 The abstract has its signal pins on M4 and M5 and its supply pins on M8 and M9.
@@ -252,3 +253,22 @@ load and no driving cell. It fails on a difference of more than 2 ps, and it
 must fail when the fast model is compared with the slow block. It does not
 compare hold or early clock-to-output, other slews and loads, port-to-port
 arcs, ``rst_n``, the scan ports or the shift mode.
+
+The constraint views hold what the committed constraints hold, written once the
+clock tree is built. In the shift view the enables that ``scan_en`` holds at 1
+on the 66 overlay clock gates are also don't-care (``set_logic_dc``), because
+OpenSTA passes no rising edge through an ASAP7 clock gate that is held open and
+would leave the registers behind the gates without a clock. Each view was read
+back in OpenSTA with the netlist and the parasitics, at SS for setup and at FF
+for hold, and compared with the block's own timing: the committed constraints
+read by the router on the routed layout with the same parasitics, one corner a
+session as the sign-off reads them, with each gate input timed alone as
+OpenSTA does. At the ten worst endpoints of each clock, and rank by rank, the
+slacks agree within 2 ps (``compare_sdc_<mode>_<corner>.txt``), and the
+read-back fails on the functional view without its first ``set_max_delay``. At
+FF the committed constraints refer the port budgets to the register nearest
+the FF mean arrival, not to the view's, which the ``clk`` tree reaches 1.6 to
+1.9 ps (``lht``) or 3.0 ps (``lht_shrink``) later at FF, and the ``hclk`` tree
+within 0.3 ps. The comparison corrects the block's slack on paths from or to a
+port by that difference (for hold, early arrivals at a launch and late ones at a
+capture), and the view's port budgets at FF stand that much from the FF mean.

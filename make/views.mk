@@ -8,7 +8,15 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Largest difference between the timing model and the block, in ps
 VIEW_TOLERANCE ?= 2
 
-VIEW_ENV = LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_VIEWS=$(VIEWS)
+# The constraint views are compared with the block's own timing at this many
+# worst endpoints of each clock, for setup at SS and hold at FF
+VIEW_ENDPOINTS ?= 10
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(VIEWS)/work/timing_$(mode)_ss.txt $(VIEWS)/work/timing_$(mode)_ff.txt)
+# The router's own commands that the view scripts use
+VIEW_PNR_COMMANDS := tools/views.tcl
+
+VIEW_ENV = LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_VIEWS=$(VIEWS) \
+	LHT_PNR_VIEWS=$(VIEW_PNR_COMMANDS)
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_STAMPS := $(BUILD)/stamps
 
@@ -20,7 +28,8 @@ endef
 .PHONY: views
 
 # Keep the stamps of pattern rules, which make would delete as intermediate files
-.SECONDARY: $(addprefix $(VIEW_STAMPS)/views-model-,$(VIEW_CORNERS)) $(addprefix $(VIEW_STAMPS)/views-sdc-,$(VIEW_MODES))
+.SECONDARY: $(addprefix $(VIEW_STAMPS)/views-model-,$(VIEW_CORNERS)) $(addprefix $(VIEW_STAMPS)/views-sdc-,$(VIEW_MODES)) \
+	$(patsubst $(VIEWS)/work/timing_%.txt,$(VIEW_STAMPS)/views-timing-%,$(VIEW_TIMING))
 
 views: $(VIEWS)/read_back.pass
 
@@ -50,13 +59,38 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 
 # Constraints of each mode, written once the tree is built
 
-$(VIEW_STAMPS)/views-sdc-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_ss.spef $(SDC_FILES) scripts/views/constraints.tcl FORCE
+$(VIEW_STAMPS)/views-sdc-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_ss.spef $(SDC_FILES) scripts/views/constraints.tcl \
+		$(VIEW_PNR_COMMANDS) FORCE
 	$(call update-stamp,$(PLATFORM_DIR))
 
 $(VIEWS)/$(TOP)_%.sdc: $(VIEW_STAMPS)/views-sdc-%
 	@echo "views: constraints of the $* mode"
 	@$(VIEW_ENV) LHT_VIEW_MODE=$* $(PNR) $(PNR_FLAGS) scripts/views/constraints.tcl 2>&1 | tee $(VIEW_LOGS)/sdc_$*.log
 	$(call check-log,$(VIEW_LOGS)/sdc_$*.log)
+
+# The block's own timing of each mode (setup at SS, hold at FF): the committed
+# constraints read on the routed layout, one corner a session, as the sign-off
+# does, with the reference registers of the view's port budgets
+
+$(VIEW_STAMPS)/views-timing-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef $(SDC_FILES) \
+		$(addprefix $(VIEWS)/$(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) scripts/views/block_timing.tcl \
+		scripts/views/endpoints.tcl $(VIEW_PNR_COMMANDS) FORCE
+	$(call update-stamp,$(PLATFORM_DIR) $(VIEW_ENDPOINTS))
+
+$(VIEWS)/work/timing_%.txt: $(VIEW_STAMPS)/views-timing-%
+	@echo "views: the block's own timing, $(subst _, mode at ,$*)"
+	@$(VIEW_ENV) LHT_VIEW_MODE=$(word 1,$(subst _, ,$*)) LHT_VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		LHT_VIEW_ENDPOINTS=$(VIEW_ENDPOINTS) $(PNR) $(PNR_FLAGS) scripts/views/block_timing.tcl 2>&1 | tee $(VIEW_LOGS)/timing_$*.log
+	$(call check-log,$(VIEW_LOGS)/timing_$*.log)
+
+# The functional constraints with one exception taken out, the crossing bound
+# from the fabric registers to the core registers, on which the read-back must
+# fail
+$(VIEWS)/work/$(TOP)_func_damaged.sdc: $(VIEWS)/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	@awk '!done && /^set_max_delay/ { cut = 1 } cut { if ($$0 !~ /\\$$/) { cut = 0; done = 1 } next } { print }' $< > $@
+	@if [ $$(grep -c '^set_max_delay' $@) -ne $$(($$(grep -c '^set_max_delay' $<) - 1)) ]; then \
+		echo "views: $@ does not lack exactly one set_max_delay"; rm -f $@; exit 1; fi
 
 # Timing model of each corner, from the functional constraints without the
 # driving cells
@@ -82,6 +116,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v \
 	$(addsuffix .sdc,$(addprefix _,$(VIEW_MODES))))
 
 $(VIEWS)/read_back.pass: $(VIEW_FILES) $(addprefix $(VIEWS)/work/block_,$(addsuffix .txt,$(VIEW_CORNERS))) \
+		$(VIEW_TIMING) $(VIEWS)/work/$(TOP)_func_damaged.sdc scripts/views/endpoints.tcl \
 		scripts/views/read_back.tcl scripts/views/abstract_check.tcl scripts/views/compare.tcl scripts/views/gds_check.py
 	@rm -f $@
 	@echo "views: reading the abstract back"
@@ -91,12 +126,26 @@ $(VIEWS)/read_back.pass: $(VIEW_FILES) $(addprefix $(VIEWS)/work/block_,$(addsuf
 	@echo "views: reading the layout back"
 	@$(PYTHON_EXE) scripts/views/gds_check.py --gds $(VIEWS)/$(TOP).gds --lef $(VIEWS)/$(TOP).lef --top $(TOP) \
 		2>&1 | tee $(VIEW_LOGS)/read_gds.log
-	@for mode in $(VIEW_MODES); do \
-		echo "views: reading the netlist, parasitics and $$mode constraints back"; \
-		LHT_VIEWS=$(VIEWS) LHT_VIEW_MODE=$$mode LHT_LIBERTY="$(LIBERTY)" sta -no_init -no_splash -exit -threads $(NUM_THREADS) \
-			scripts/views/read_back.tcl 2>&1 | tee $(VIEW_LOGS)/read_$$mode.log; \
-	done
-	$(call check-log,$(VIEW_LOGS)/read_func.log $(VIEW_LOGS)/read_shift.log)
+	@spefs="$(VIEW_CORNERS)"; for mode in $(VIEW_MODES); do for corner in ss ff; do \
+		echo "views: reading the netlist, parasitics and $$mode constraints back at $$corner"; \
+		LHT_VIEWS=$(VIEWS) LHT_VIEW_MODE=$$mode LHT_VIEW_CORNER=$$corner LHT_VIEW_SPEFS="$$spefs" \
+			LHT_LIBERTY="$(LIBERTY)" LHT_VIEW_BLOCK=$(VIEWS)/work/timing_$${mode}_$$corner.txt \
+			LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) LHT_VIEW_ENDPOINTS=$(VIEW_ENDPOINTS) \
+			LHT_VIEW_REPORT=$(VIEWS)/compare_sdc_$${mode}_$$corner.txt \
+			sta -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/views/read_back.tcl \
+			2>&1 | tee $(VIEW_LOGS)/read_$${mode}_$$corner.log; \
+		spefs=$$corner; \
+	done; done
+	$(call check-log,$(foreach mode,$(VIEW_MODES),$(VIEW_LOGS)/read_$(mode)_ss.log $(VIEW_LOGS)/read_$(mode)_ff.log))
+	@echo "views: the read-back must fail on the functional constraints without one set_max_delay"
+	@if LHT_VIEWS=$(VIEWS) LHT_VIEW_MODE=func LHT_VIEW_CORNER=ss LHT_VIEW_SPEFS=ss LHT_LIBERTY="$(LIBERTY)" \
+		LHT_VIEW_SDC=$(VIEWS)/work/$(TOP)_func_damaged.sdc LHT_VIEW_BLOCK=$(VIEWS)/work/timing_func_ss.txt \
+		LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) LHT_VIEW_ENDPOINTS=$(VIEW_ENDPOINTS) \
+		LHT_VIEW_REPORT=$(VIEWS)/work/compare_sdc_damaged.txt \
+		sta -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/views/read_back.tcl \
+		> $(VIEW_LOGS)/read_damaged.log 2>&1; then \
+		echo "views: the read-back passed the damaged constraints"; exit 1; fi
+	@grep -E '^read_back: FAIL' $(VIEW_LOGS)/read_damaged.log
 	@for corner in $(VIEW_CORNERS); do \
 		echo "views: timing model against the block at $$corner"; \
 		LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=$$corner LHT_BLOCK_CORNER=$$corner LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \

@@ -331,3 +331,23 @@ a run record of ``runs/``.
      - ``make views`` read-back (``compare_sdc_<mode>_<corner>.txt``),
        which must fail on the functional view without its first
        ``set_max_delay``
+   * - DR-30
+     - The README named release 1.0 by a tag, ``v1.0``, that the repository
+       does not hold, so a clone could not find the release by that name.
+     - low
+     - Each release is named by the commit that it was built from, in the
+       README and in the run records.
+     - README, section Status, and the record of each release run
+   * - DR-31
+     - Every stage script repeated the reading of the libraries, the design
+       and the constraints, and the floorplan check tested "on its track"
+       twice, in two styles. The damaged copy of the floorplan check reached
+       neither track test in ``lht_shrink``, because the moved west pin
+       still lands on a track there.
+     - low
+     - One procedure (``flow/lib/read_design.tcl``) reads each stage's
+       design, and one procedure tests every pin against its tracks. The
+       damaged copy also raises a bank by one database unit. Both final
+       DEF files were rebuilt byte for byte the same.
+     - Floorplan check of ``make ci`` (good and damaged copies), and the
+       checksums of the final DEF files in the record of release 1.0.1

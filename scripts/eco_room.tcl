@@ -1,0 +1,374 @@
+# Room for a late change
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow lht setup.tcl]
+source $flow_root/lib/scan_swap.tcl
+
+set layout [expr {[info exists ::env(LHT_CHECK_DB)] ? $::env(LHT_CHECK_DB) : "$build_dir/6_final.odb"}]
+set unit_patterns [expr {[info exists ::env(LHT_ROOM_UNIT)] ? $::env(LHT_ROOM_UNIT) : {u_regs.* u_bridge_core.read_data*}}]
+set grid [expr {[info exists ::env(LHT_ROOM_GRID)] ? $::env(LHT_ROOM_GRID) : {20.52 21.0 20.27 10.5}}]
+read_db $layout
+puts "room: $layout"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc area {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc is_fill {inst} {
+  return [string match FILL* [[$inst getMaster] getName]]
+}
+
+proc is_boundary {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [scan_is_flop $master] || [string match ICG* [$master getName]]}]
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Data inputs of a cell, only D of a flop
+proc data_nets {inst} {
+  set nets {}
+  set flop [scan_is_flop [$inst getMaster]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    if {$flop && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    lappend nets [$iterm getNet]
+  }
+  return $nets
+}
+
+# Free area in a box, with fill counted as free
+proc free_area {x0 y0 x1 y1} {
+  set rows 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set dx [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
+    set dy [expr {min($y1, [um [$box yMax]]) - max($y0, [um [$box yMin]])}]
+    if {$dx > 0 && $dy > 0} {
+      set rows [expr {$rows + $dx * $dy}]
+    }
+  }
+  set used 0.0
+  foreach inst $::placed {
+    set box [$inst getBBox]
+    set dx [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
+    set dy [expr {min($y1, [um [$box yMax]]) - max($y0, [um [$box yMin]])}]
+    if {$dx > 0 && $dy > 0} {
+      set used [expr {$used + $dx * $dy}]
+    }
+  }
+  return [expr {$rows - $used}]
+}
+
+# Sort the cells
+set placed {}
+set flops {}
+set fill_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} {
+    set fill_area [expr {$fill_area + [area $inst]}]
+    continue
+  }
+  if {![[$inst getMaster] isBlock]} {
+    lappend placed $inst
+    set cell_area [expr {$cell_area + [area $inst]}]
+  }
+  if {[scan_is_flop [$inst getMaster]]} {
+    lappend flops $inst
+  }
+}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "room: macro %s x %.2f to %.2f, y %.2f to %.2f um" [$inst getName] \
+      [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+puts [format "room: core %.2f x %.2f um, row area %.1f um2, cells %d with %.1f um2, free %.1f um2 (%.1f%%), fill %.1f um2" \
+  [um [$core dx]] [um [$core dy]] $row_area [llength $placed] $cell_area [expr {$row_area - $cell_area}] \
+  [expr {100 * ($row_area - $cell_area) / $row_area}] $fill_area]
+
+# Take the unit's flops and the logic that feeds only them
+set members [dict create]
+foreach inst $flops {
+  if {[scan_matches [$inst getName] $unit_patterns]} {
+    dict set members $inst flop
+  }
+}
+if {[dict size $members] == 0} {
+  error "room: no flop matches $unit_patterns"
+}
+set frontier [dict keys $members]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach net [data_nets $inst] {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [dict exists $members $driver] || [is_boundary $driver]} {
+        continue
+      }
+      set only_unit 1
+      foreach out [output_nets $driver] {
+        if {[llength [$out getBTerms]] > 0} {
+          set only_unit 0
+        }
+        foreach iterm [$out getITerms] {
+          if {[$iterm getInst] ne $driver && ![dict exists $members [$iterm getInst]]} {
+            set only_unit 0
+          }
+        }
+      }
+      if {$only_unit} {
+        dict set members $driver logic
+        lappend next $driver
+      }
+    }
+  }
+  set frontier $next
+}
+
+set counts [dict create flop 0 logic 0]
+set areas [dict create flop 0.0 logic 0.0]
+set x0 1e9
+set y0 1e9
+set x1 -1e9
+set y1 -1e9
+set sum_x 0.0
+set sum_y 0.0
+dict for {inst kind} $members {
+  dict incr counts $kind
+  dict set areas $kind [expr {[dict get $areas $kind] + [area $inst]}]
+  lassign [center $inst] x y
+  set x0 [expr {min($x0, $x)}]
+  set y0 [expr {min($y0, $y)}]
+  set x1 [expr {max($x1, $x)}]
+  set y1 [expr {max($y1, $y)}]
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set unit_x [expr {$sum_x / [dict size $members]}]
+set unit_y [expr {$sum_y / [dict size $members]}]
+puts [format "room: unit {%s} has %d flops (%.1f um2) and %d logic cells (%.1f um2)" $unit_patterns \
+  [dict get $counts flop] [dict get $areas flop] [dict get $counts logic] [dict get $areas logic]]
+puts [format "room: unit centre %.1f %.1f um, cell centres within x %.1f to %.1f and y %.1f to %.1f um" \
+  $unit_x $unit_y $x0 $x1 $y0 $y1]
+puts [format "room: free %.1f um2 in the unit's box" [free_area $x0 $y0 $x1 $y1]]
+foreach half {5 10 20} {
+  puts [format "room: free %.1f um2 within %d um of the unit centre (a square of %d um)" \
+    [free_area [expr {$unit_x - $half}] [expr {$unit_y - $half}] [expr {$unit_x + $half}] [expr {$unit_y + $half}]] \
+    $half [expr {2 * $half}]]
+}
+
+# Follow a clock net up through buffers to a clock gate or a port
+proc clock_source {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return "gate [$driver getName]"
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "cell [$driver getName]"
+    }
+    set net [$input getNet]
+  }
+  return "too deep"
+}
+
+proc leaf_line {net} {
+  set driver [driver_of $net]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    }
+  }
+  if {$driver eq "NULL"} {
+    return [format "%s: %d clock pins, no driver" [$net getName] $sinks]
+  }
+  lassign [center $driver] x y
+  return [format "%s: %s %s at %.1f %.1f um, %.1f um from the unit centre, %d clock pins, from %s" [$net getName] \
+    [$driver getName] [[$driver getMaster] getName] $x $y [expr {abs($x - $::unit_x) + abs($y - $::unit_y)}] $sinks \
+    [clock_source $net]]
+}
+
+# List the leaves of the unit's flops and the ungated leaves nearest to it
+set unit_leaves [dict create]
+dict for {inst kind} $members {
+  if {$kind eq "flop"} {
+    dict incr unit_leaves [[$inst findITerm CLK] getNet]
+  }
+}
+dict for {net count} $unit_leaves {
+  puts "room: unit leaf, $count of its flops on [leaf_line $net]"
+}
+set leaves [dict create]
+foreach inst $flops {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict set leaves $net 1
+  }
+}
+set near {}
+foreach net [dict keys $leaves] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match "port*" [clock_source $net]]} {
+    continue
+  }
+  lassign [center $driver] x y
+  lappend near [list [expr {abs($x - $unit_x) + abs($y - $unit_y)}] $net]
+}
+foreach entry [lrange [lsort -real -index 0 $near] 0 4] {
+  puts "room: near leaf [leaf_line [lindex $entry 1]]"
+}
+set largest 0
+foreach net [dict keys $leaves] {
+  set sinks [llength [lsearch -all [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}] CLK]]
+  set largest [expr {max($largest, $sinks)}]
+}
+puts "room: [llength $near] ungated leaf nets of [dict size $leaves], the largest with $largest clock pins"
+
+# Trace the scan chains and find the unit's flops on them
+set chain_of [dict create]
+for {set chain 0} {$chain < $scan_chains_core + 1} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set unit_positions {}
+  while {1} {
+    set next NULL
+    set queue [list $net]
+    while {[llength $queue] > 0 && $next eq "NULL"} {
+      set queue [lassign $queue current]
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          set next $inst
+          break
+        }
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq "NULL" || [dict exists $chain_of $next]} {
+      break
+    }
+    incr length
+    dict set chain_of $next [list $chain $length]
+    if {[dict exists $members $next]} {
+      lappend unit_positions $length
+    }
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  set where [expr {[llength $unit_positions] > 0 ? "[llength $unit_positions] unit flops at [lindex $unit_positions 0] to [lindex $unit_positions end]" : "no unit flops"}]
+  puts "room: chain $chain has $length flops, $where"
+}
+
+set nearest {}
+dict for {inst place} $chain_of {
+  lassign [center $inst] x y
+  lappend nearest [list [expr {abs($x - $unit_x) + abs($y - $unit_y)}] $inst {*}$place]
+}
+foreach entry [lrange [lsort -real -index 0 $nearest] 0 2] {
+  lassign $entry distance inst chain position
+  puts [format "room: chain %d link %d, %s, %.1f um from the unit centre" $chain $position [$inst getName] $distance]
+}
+
+# Report where each unit's flops lie
+set units [dict create]
+foreach inst $flops {
+  set name [$inst getName]
+  set unit [expr {[string match u_* $name] ? [lindex [split $name .] 0] : "top"}]
+  dict lappend units $unit $inst
+}
+dict for {unit insts} $units {
+  set xs [lmap inst $insts {lindex [center $inst] 0}]
+  set ys [lmap inst $insts {lindex [center $inst] 1}]
+  puts [format "room: unit %-16s %5d flops, x %.1f to %.1f, y %.1f to %.1f um" $unit [llength $insts] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Lay spare group sites on a grid where there is room, and find how far each flop is from one
+lassign $grid pitch_x pitch_y first_x first_y
+set sites {}
+for {set x $first_x} {$x < [um [$core xMax]]} {set x [expr {$x + $pitch_x}]} {
+  for {set y $first_y} {$y < [um [$core yMax]]} {set y [expr {$y + $pitch_y}]} {
+    set free [free_area [expr {$x - 2}] [expr {$y - 2}] [expr {$x + 2}] [expr {$y + 2}]]
+    if {$free >= 4.0} {
+      lappend sites [list $x $y $free]
+    } else {
+      puts [format "room: no site at %.1f %.1f um, %.1f um2 free within 2 um" $x $y $free]
+    }
+  }
+}
+foreach site $sites {
+  puts [format "room: site at %.1f %.1f um, %.1f um2 free within 2 um" {*}$site]
+}
+set reach [dict create]
+foreach inst $flops {
+  lassign [center $inst] x y
+  set best 1e9
+  foreach site $sites {
+    set best [expr {min($best, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
+  }
+  set name [$inst getName]
+  set unit [expr {[string match u_* $name] ? [lindex [split $name .] 0] : "top"}]
+  if {![dict exists $reach $unit] || [lindex [dict get $reach $unit] 0] < $best} {
+    dict set reach $unit [list $best $x $y]
+  }
+}
+puts [format "room: %d sites on a grid of %.2f x %.2f um from %.2f %.2f um" [llength $sites] {*}$grid]
+dict for {unit farthest} $reach {
+  puts [format "room: farthest flop of %-16s %.1f um from a site, at %.1f %.1f um" $unit {*}$farthest]
+}

@@ -261,3 +261,456 @@ Die area                     21,033 um2
 Rows                         270
 Shrink strip                 18 rows, 4.86 um
 ============================ ===================
+
+Next stepping: occupancy peak register
+--------------------------------------
+
+The next stepping takes the shrunk outline and adds one control register,
+PEAK, which holds the largest overlay occupancy seen since the core reset
+ended or since PEAK was last written. Software that sets the high-water mark
+can otherwise read the occupancy only as a snapshot in STATUS. The change is a
+late change on a signed-off layout, so the RTL, scripts and databases of
+release 1.0 are not edited, and make still rebuilds ``lht`` and
+``lht_shrink`` exactly. The change is kept in ``eco/`` as patches against
+release 1.0 (the register unit, the reference model, the testbench,
+``design.json`` and the interface specification). Make applies them to a copy
+in the build folder and builds a third configuration, ``lht_shrink_peak``, as
+an ECO on the closing layout of ``lht_shrink``, with its own sign-off
+configuration.
+
+Behaviour
+~~~~~~~~~
+
+The occupancy that STATUS bits 15:8 return is the overlay's count register
+``occupancy_q``, which changes only at a clock edge. An update taken in cycle
+t is counted from cycle t+1, and an entry that drains at the end of cycle t
+is no longer counted in cycle t+1. A read made in cycle t returns the value
+of cycle t, since the bridge captures the read data at the edge that ends the
+cycle of the access. In this section the occupancy at an edge means the
+occupancy of the cycle that the edge ends, which is what a STATUS read at
+that edge returns.
+
+PEAK is an 8-bit register in the core domain, beside the other registers of
+``lht_regs``. The table gives its next value for each case, normal operation
+first.
+
+=============================================== ============================
+In core cycle t                                 PEAK in cycle t+1
+=============================================== ============================
+no write of PEAK, core out of reset             larger of PEAK and the
+                                                occupancy of cycle t
+write of PEAK with data ``d``                   ``d[7:0]``, occupancy of
+                                                cycle t not compared
+``core_rst_n`` low (core reset)                 0
+``ahb_hresetn`` low (fabric reset)              as without it
+=============================================== ============================
+
+An occupancy first held in cycle t is therefore seen by a STATUS read in
+cycle t and by a PEAK read from cycle t+1 on, one cycle later. A PEAK read in
+cycle r returns the largest occupancy of the cycles from the start point up
+to r-1, never that of cycle r. After a write in cycle w, a read in cycle w+1
+returns the written value, and from the edge that ends cycle w+1 PEAK follows
+the occupancy up from it. A write below the current occupancy is raised to
+the occupancy one cycle later, so writing 0 starts a new measurement.
+
+The occupancy is at most D (66), which takes 7 bits. PEAK keeps 8 bits, and
+the comparison is 8 bits wide with the occupancy's bit 7 at 0, so bit 7 can
+only be set by a write. Unlike a write of HWM, a write of PEAK is not
+clamped, and a written value above D is kept until the next write or core
+reset, because the occupancy never exceeds D. Bits 31:8 read 0 and ignore
+writes.
+
+Core reset alone. While the synchronized reset ``core_rst_n`` is low, PEAK
+loads 0 at every ``clk`` edge, together with the overlay's count. The reset
+ends at the edge at which the synchronizer's second stage rises, two ``clk``
+edges after ``rst_n`` rises, and the first comparison is made at the edge
+after it. The overlay stays empty through the clearing sweep, because the
+update readies are 0 until the core is ready, so PEAK stays 0 until the first
+update after the core is ready. Until the core-ready bit has crossed to the
+fabric side, every access gets an ERROR response and never reaches PEAK. An
+access in the first cycle after ``rst_n`` rises therefore ends with ERROR and
+leaves PEAK at 0, and the first access that the core serves reads the largest
+occupancy since the core became ready (0 unless updates were taken since). A
+write of PEAK that waits when ``rst_n`` asserts ends with ERROR, and PEAK is
+0 after the reset whether or not the write was made first.
+
+Fabric reset alone. PEAK is a core register, so it keeps its value and keeps
+following the occupancy. A write of PEAK that the core side has already
+started when ``ahb_hresetn`` falls is made, although its response is not
+returned, so software that resets the fabric during such a write must write
+PEAK again. An access in the first ``hclk`` cycle after ``ahb_hresetn`` rises
+is held for six ``hclk`` cycles and then served like any other, within 22
+``hclk`` cycles, and a read returns PEAK at the core edge at which the access
+is made.
+
+Specification text
+~~~~~~~~~~~~~~~~~~
+
+The patch of the interface specification adds a row to the register table of
+section Control registers, after STATUS::
+
+  0x018   PEAK       RW     0           7:0 largest occupancy since the
+                                        core reset or the last write
+
+It adds this paragraph to the same section, after the paragraph under the
+table::
+
+  PEAK holds the largest occupancy (STATUS bits 15:8) seen at a core clock
+  edge since the core reset ended or PEAK was last written. At the edge that
+  ends cycle t, PEAK takes the occupancy of cycle t if that is larger, so an
+  occupancy first held in cycle t is read from PEAK from cycle t+1 on, one
+  cycle after STATUS shows it. A write to PEAK loads bits 7:0 of the written
+  value at the edge of the write, and the occupancy of that cycle is not
+  compared. From the next edge on, PEAK follows the occupancy up from the
+  written value, so a value below the occupancy is raised to it one cycle
+  later. A written value above D is kept until the next write or core reset.
+
+It adds to section Resets, subsection Core reset alone::
+
+  PEAK is 0 while the core is in reset and compares from the edge after the
+  second stage of the synchronizer rises. The overlay stays empty until the
+  core is ready, so PEAK stays 0 until an update is taken. An access made
+  before the core-ready bit has crossed gets an ERROR response and leaves
+  PEAK unchanged.
+
+and to subsection Fabric reset alone::
+
+  PEAK keeps its value and follows the occupancy through a fabric reset. A
+  write of PEAK that the core side has already started is made, although its
+  response is not returned.
+
+Register unit
+~~~~~~~~~~~~~
+
+Only ``rtl/lht_regs.sv`` changes. The occupancy already reaches the register
+unit for STATUS (port ``occupancy``, ``COUNT_W`` bits), so no port is added
+there or at the top, and ``rtl/lht.sv`` is not patched.
+
+- A decode ``write_peak`` for word offset ``10'h006``, beside the other
+  five, from ``access_valid``, ``access_write`` and ``access_address``.
+- A register ``peak[7:0]`` with a synchronous reset to 0 on ``core_rst_n``,
+  which loads ``access_wdata[7:0]`` on ``write_peak`` and otherwise takes
+  ``8'(occupancy)`` when that is larger.
+- A read mux entry ``10'h006: access_rdata = {24'h0, peak}``.
+
+Two groups of registers get a new next-state function. One is the new
+``u_regs.peak[7:0]``, and the other is the core side's read data register
+``u_bridge_core.read_data[7:0]``, which the read mux of the register unit
+(``access_rdata``) feeds. ``read_data[31:8]`` keep their function, because
+PEAK reads 0 there, as the default entry did. No other register reads a
+changed signal.
+
+The reference model gets PEAK as the specification states it, including a
+column in its history of readable values, since the testbench does not pin
+the edge at which a write lands. The testbench lists 0x018 among the unmapped
+offsets (the registers run writes all ones there and expects 0), so the patch
+moves that entry to 0x020. The new cases join existing runs, which keeps the
+bench at 11 of its 12 runs and under its 40 seconds, and between them they
+reach every new line and branch.
+
+============ ================================================================
+Run          PEAK cases
+============ ================================================================
+registers    reset value, write and read back, bits 31:8, a value above D
+limits       the queue filled to D and drained, a write of 0 and a read of
+             the window's peak, a write below the occupancy
+core_reset   0 after ``rst_n`` alone, an access in the first cycle after the
+             release, a write waiting when ``rst_n`` asserts
+fabric_reset PEAK kept across ``ahb_hresetn``, a write cut by a one-cycle
+             fabric reset
+============ ================================================================
+
+ECO netlist
+~~~~~~~~~~~
+
+The layout keeps the frozen netlist and receives only the new and changed
+logic. A synthesis of the whole patched RTL cannot replace the frozen
+netlist. A trial with the release synthesis script gave 47,177 cells against
+43,859, a worst estimated slack of -120.7 ps against -84.3 ps and twice the
+SLVT cells, although the change adds 8 flops. The netlist step therefore
+takes only the cones of the changed registers from it.
+
+1. Synthesize the patched RTL in the build folder with the release script.
+2. Take the fan-in cones of ``u_regs.peak[7:0]`` and
+   ``u_bridge_core.read_data[7:0]`` back to registers, ports and macro pins.
+   In the trial these held 117 gates (10.6 um2) besides the 8 flops.
+3. Copy them into the frozen netlist of ``lht``. The flops keep their
+   register names, and the new gates and nets take the prefix ``peak_``,
+   because the numbered names of two syntheses collide. Each cone input is
+   joined to the frozen register of the same name (its ``QN``) or the port.
+4. Sweep the gates of the frozen netlist that no longer reach a register,
+   port or macro pin once the old ``D`` nets of ``read_data[7:0]`` are cut.
+   In the trial these were 41 gates (4.3 um2), among them a TIELO and a
+   TIEHI of the old read mux.
+5. Prove the result equal to the patched RTL with the equivalence job of
+   ``make equiv``. The same proof of the frozen netlist against the patched
+   RTL must fail, with exactly ``read_data[7:0]`` and the missing ``peak``
+   unproved. That is the check's failing case, and it also checks that no
+   changed register was left out.
+
+The ECO netlist then has 43,859 + 125 - 41 = 43,943 cells, against the size
+ceiling of 150,000. The cone copy and the sweep are a script on the gate-level
+netlists (``scripts/eco_cones.py``), and the synthesis and the proof run
+through the tool settings as for release 1.0.
+
+The sign-off configuration ``signoff/lht_shrink_peak.toml`` includes the
+locked limits and the shrink's goal on die area. It cannot include the shared
+part of release 1.0, which names the unpatched ``design.json``, so it carries
+its own copy of those entries with ``design`` set to the patched copy. That
+copy names the patched ``lht_regs.sv``, ``lht_model.sv``, ``lht_tb.sv`` and
+specification in the build folder, and the release files for everything else,
+so that the planted stall fault still patches the ``rtl/lht.sv`` that the
+design reads.
+
+======================== ====================================================
+Check                    Compares
+======================== ====================================================
+equiv                    the final netlist with ``files.synth``, the ECO
+                         netlist
+rtl                      the final netlist with the patched RTL of the
+                         copied ``design.json``
+frozen                   the final DEF with the closing DEF of
+                         ``lht_shrink``
+size                     the ECO netlist with the planned cells
+gatesim                  the bench on the ECO netlist and on the final
+                         netlist
+bench, coverage, mutants the patched RTL and bench
+crossings                the final netlist, where PEAK loads from the held
+                         write data, which the existing qualified entry
+                         covers
+======================== ====================================================
+
+Layout
+~~~~~~
+
+The layout script ``flow/lht_shrink_peak/eco.tcl`` reads a copy of the
+closing database of ``lht_shrink`` and writes the layout of
+``lht_shrink_peak``. The figures in this section were read from that closing
+layout with ``scripts/eco_room.tcl``.
+
+The register unit is taken as the 91 flops of ``u_regs``, the 32 of
+``u_bridge_core.read_data`` and the 526 cells that feed only them, 99.0 um2
+in all. Their centre lies at x 17.0, y 42.1 um, above the channel between
+banks 0 and 1 and beside the AHB-Lite slave. The cells spread over x 2.5 to
+85.1 um, because the registers that take the events of the counters and
+error bits (``conflict_pending``, ``entries_pending``, ``drops_pending`` and
+``error``) sit near the logic that raises them. The new cells take 13.5 um2
+(the 8 flops as ``SDFHx1`` and the 117 gates of the trial).
+
+=============================== ==========
+Free area around the unit       um2
+=============================== ==========
+within 5 um of the centre       14.8
+within 10 um                    53.6
+within 20 um                    181.2
+=============================== ==========
+
+The 7 bits of ``occupancy_q`` lie at x 82.7, y 10 to 15 um, about 95 um from
+the unit's centre, and drive overlay paths that closed at +9.4 ps. Each bit
+therefore gets a new buffer beside its flop, which drives the long wire to
+the comparator, so that those paths see only one input pin more.
+
+The script takes these steps.
+
+1. Remove the fill. Set every other cell LOCKED, and restore each one's
+   status before the database is written.
+2. Add the flops and gates of the ECO netlist under their names. A cone
+   input is joined to the net on the ``QN`` pin of the register of the same
+   name, since net names differ between the netlist and the layout. Each
+   gate starts at the centre of the pins that it connects and each flop at
+   the unit's centre. Detailed placement then moves only the new cells to
+   legal sites.
+3. Find the cells that no longer reach a register, port or macro pin, as
+   the sweep does in the netlist, which also finds the repair buffers of the
+   old read mux, and take them off their nets. They stay in place with their
+   inputs tied low and ``dont_touch`` set, as spares inside the register
+   unit, so that no start cell is removed.
+4. Connect each new flop's clock pin to the nearest ungated leaf of the
+   ``clk`` tree, at most four on one leaf. The nearest leaves are
+   ``clknet_leaf_14_clk`` and ``clknet_leaf_8_clk`` (18 and 21 clock pins,
+   14.0 and 14.6 um from the centre). The tree was built with clusters of up
+   to 40 pins, and its largest leaf has 29, so no leaf grows past that. The
+   script reports the arrival at both leaves before and after, since every
+   flop on them arrives a little later.
+5. Stitch the new flops into the chain that passes nearest. The unit's flops
+   lie on chains 1 to 6, and the link nearest the unit's centre (2.7 um) is
+   link 426 of chain 3. The script cuts the link there and threads the eight
+   flops in order of place, so chain 3 grows from 830 to 838 flops. The
+   length stays even, so the chain still returns its input uninverted. The
+   scan enable comes from the nearest buffer of the enable tree's first
+   level. The script logs the length of every chain in the format of the
+   stitch record, and the scan shift check reads that log.
+6. Place the spare groups (below).
+7. Route the changes incrementally. Destroy the wires of every net whose pins
+   changed, route globally and in detail, and route the nets that still have
+   violations again, as the ECO stage does.
+8. Extract, and repair with the ECO stage's margins (2 ps setup, 5 ps hold)
+   and its routed repair, with ``dont_touch`` on every start cell, so that
+   repair only adds buffers and sizes new cells.
+9. Fill again, connect the supplies and check the placement. Write
+   ``6_final.odb``, ``.def`` and ``.v``, the GDS and the pictures.
+
+The ``[frozen]`` table of the sign-off configuration starts from the closing
+DEF of ``lht_shrink``. It keeps the ports, the pin order, the outline, the
+placement (no start cell moved or removed) and the clock tree (its cells,
+places and sinks). The logic is not kept, because it changes. The eight flops
+of PEAK are new sinks on two leaves, so they stand under ``except``
+(``u_regs.peak*``) with the reason that the new register's flops are hung on
+existing leaves while the tree's own cells keep their places.
+
+The integration guide gives the chain lengths as equal within one flop, which
+no longer holds for chain 3 in this layout.
+
+Spare cells
+~~~~~~~~~~~
+
+A later fix in metal alone can use only cells that are already placed. The
+mix of a spare group follows from the logic of the late fixes that this block
+is most likely to need.
+
+================== ================================= =========================
+Fix                Example in this block             Cells
+================== ================================= =========================
+changed decode bit a register decoded at the wrong   INV on the address bit,
+                   word offset                       NAND2 and INV to add a
+                                                     term
+added qualifier    a write that must also wait for   NAND2 and INV, or one
+                   ``core_ready``                    AOI21 or OAI21 folded
+                                                     into an existing OR
+inverted polarity  an enable taken with the wrong    INV
+                   sense
+missing enable     a register that must hold while   AO22 as a multiplexer,
+                   its enable is 0                   INV for the select, INV
+                                                     for Q
+one-flop delay     an event that must be counted a   SDFHx1, INV for Q
+                   cycle later
+================== ================================= =========================
+
+The library has no MUX2 cell, so the multiplexer is an AO22 with the select
+and its inverse, and an XOR for a changed compare is a NOR2 and an AOI21.
+Every scan flop has only ``QN``, so a fix that needs ``Q`` spends an
+inverter. The largest of these fixes, a delayed and qualified enable on one
+register, takes a flop, an AO22, a NAND2 and four inverters. A group holds
+that, or two or three of the smaller fixes, and a fix that needs a second
+flop takes it from the next group.
+
+=================== ===== =========== ========================================
+Cell                Count Area (um2)  Inputs
+=================== ===== =========== ========================================
+INVx1_ASAP7_75t_L   4     0.175       tied low
+NAND2x1_ASAP7_75t_L 2     0.175       tied low
+NOR2x1_ASAP7_75t_L  2     0.175       tied low
+AOI21x1_ASAP7_75t_L 1     0.117       tied low
+OAI21x1_ASAP7_75t_L 1     0.117       tied low
+AOI22x1_ASAP7_75t_L 1     0.146       tied low
+OAI22x1_ASAP7_75t_L 1     0.146       tied low
+AO22x1_ASAP7_75t_L  1     0.131       tied low
+SDFHx1_ASAP7_75t_L  1     0.365       D, SI, SE and clock tied low
+TIELOx1_ASAP7_75t_L 1     0.044       drives the group's 34 inputs
+group               15    1.589       5.9 um of row
+=================== ===== =========== ========================================
+
+The cells are LVT, the base threshold, in the x1 size, because the flow bars
+the smaller ``xp`` cells. One TIELO ties every input of its group, and
+neither the Liberty files nor the limits set a fanout limit. The gates and
+the tie cell get ``dont_touch``, so that repair neither removes nor sizes
+them. The spare flop does not, because the tree builder cannot take a flop
+that is ``dont_touch``.
+
+The spare flop's clock is tied low rather than hung on the tree. Only 72 of
+the 718 leaves are ungated leaves of ``clk``, and 8 of the 50 groups lie 20 to
+47 um from the driver of the nearest ungated leaf, so hanging every spare flop
+on the tree would add long stubs to it, and clock power for flops that do
+nothing. A fix that uses the flop connects its clock to a leaf in the same
+metal change. A flop with a tied clock is a register without a clock, which
+the sign-off checks of clocks and of unconstrained paths may report, so the
+first trial layout is judged by those two checks. If they report it, the 42
+groups within 20 um of an ungated leaf hang their flop on it, the other 8 get
+none, and the spare flops join ``except``.
+
+Groups stand on a grid whose columns lie 20.52 um apart from x = 20.27 um,
+so that four of them fall in the channels of the bank pairs, and whose rows
+lie 17 um apart from y = 8.5 um. A group is placed at every grid point that
+has at least twice its area free within 3 um, and is named after its column
+and row (``spare_c07_r2_nand2_1``, say). Of the 56 points, 50 qualify, and
+the other 6 stand on banks. Every flop of the block then lies within 27.1 um
+of a group (Manhattan distance), the farthest being the AHB-Lite slave's
+flops at the west edge.
+
+======================================== ============
+Figure                                   Value
+======================================== ============
+Groups                                   50
+Spare cells                              750
+Spare cell area                          79.5 um2
+Free area of ``lht_shrink``              4,502 um2
+Spare area as a share of the free area   1.8%
+New cells of PEAK                        13.5 um2
+Farthest flop from a group               27.1 um
+======================================== ============
+
+The free area is the area of the rows less that of the cells, taps included.
+``lht_shrink`` has 13,361 um2 of rows and 8,858 um2 of cells, and its
+utilization by the plan's definition is 55%. The spare groups and the new
+cells together take 2.1% of its free area.
+
+Order of runs and risks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+You run the steps with ``make ... CONFIG=lht_shrink_peak`` through a make
+include of their own, which leaves the targets of ``lht`` and ``lht_shrink``
+as they are. Each step runs only when the one before it has passed.
+
+1. Copy the sources of release 1.0 to the build folder and apply the patches
+   of ``eco/``. A patch that does not apply stops the build.
+2. Run the sign-off command's lock, design, bench, coverage and mutants
+   checks on the patched copy.
+3. Synthesize the patched RTL, build the ECO netlist, and prove it against
+   the patched RTL, together with the proof of the frozen netlist that must
+   fail.
+4. Run the layout script on a copy of the closing database of
+   ``lht_shrink``, then the GDS merge and the pictures.
+5. Prove the final netlist against the patched RTL, and run the scan shift
+   and four-state simulations, the floorplan check, the SLVT share and the
+   pin comparison with ``lht``.
+6. Run ``signoff run signoff/lht_shrink_peak.toml --only
+   frozen,equiv,rtl,placement,routing,slack,electrical,clocks,constrained``
+   on the layout, then the whole sign-off run. Its figures go into
+   ``runs/signoff.csv`` under ``lht_shrink_peak`` for the record check.
+
+=================================== ==========================================
+Risk                                Measure
+=================================== ==========================================
+hold at FF                          Hold closed at +6.4 ps in ``lht_shrink``.
+                                    New sinks make two leaves a little later
+                                    at their old flops, and a PEAK flop
+                                    feeds ``read_data`` through a few gates.
+                                    The routed repair adds delay cells, and
+                                    hold is read at SS, TT and FF.
+setup on the occupancy nets         The new buffers beside ``occupancy_q``
+                                    keep the added wire off the overlay's
+                                    paths, and the slack of the paths from
+                                    ``occupancy_q`` is compared before and
+                                    after the ECO.
+routing of the ECO                  The router can stop on nets that were
+                                    not touched. Their wires are destroyed
+                                    and routed again, for at most two rounds,
+                                    and the routing check must find nothing.
+start cells moved or resized        Start cells are LOCKED through placement
+                                    and ``dont_touch`` through repair. If
+                                    repair still sizes one, the ``frozen``
+                                    check fails, and repair then runs with
+                                    buffers only.
+fill in the placement keep          The fill is removed and placed again.
+                                    Whether the ``frozen`` check counts fill
+                                    as start cells is seen in step 6.
+functional ECO in the layout tool   The machine's notes list functional ECOs
+                                    in the layout tool as untried, so the
+                                    first run of the script is a trial,
+                                    judged by the checks of step 6.
+planted fault                       The faults check plants the stall patch
+                                    in a copy of the project. Whether that
+                                    copy holds the patched file of the build
+                                    folder is seen with ``--only faults``
+                                    before the whole run.
+=================================== ==========================================

@@ -5,7 +5,7 @@ source $flow_root/lib/scan_swap.tcl
 
 set layout [expr {[info exists ::env(LHT_CHECK_DB)] ? $::env(LHT_CHECK_DB) : "$build_dir/6_final.odb"}]
 set unit_patterns [expr {[info exists ::env(LHT_ROOM_UNIT)] ? $::env(LHT_ROOM_UNIT) : {u_regs.* u_bridge_core.read_data*}}]
-set grid [expr {[info exists ::env(LHT_ROOM_GRID)] ? $::env(LHT_ROOM_GRID) : {20.52 21.0 20.27 10.5}}]
+set grid [expr {[info exists ::env(LHT_ROOM_GRID)] ? $::env(LHT_ROOM_GRID) : {20.52 17.0 20.27 8.5}}]
 read_db $layout
 puts "room: $layout"
 
@@ -259,7 +259,7 @@ foreach inst $flops {
 set near {}
 foreach net [dict keys $leaves] {
   set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match "port*" [clock_source $net]]} {
+  if {$driver eq "NULL" || [clock_source $net] ne "port $scan_clock_core"} {
     continue
   }
   lassign [center $driver] x y
@@ -293,7 +293,7 @@ for {set chain 0} {$chain < $scan_chains_core + 1} {incr chain} {
           set next $inst
           break
         }
-        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
           lappend queue [[$inst findITerm Y] getNet]
         }
       }
@@ -341,19 +341,20 @@ dict for {unit insts} $units {
 
 # Lay spare group sites on a grid where there is room, and find how far each flop is from one
 lassign $grid pitch_x pitch_y first_x first_y
+set group_area 1.589
 set sites {}
 for {set x $first_x} {$x < [um [$core xMax]]} {set x [expr {$x + $pitch_x}]} {
   for {set y $first_y} {$y < [um [$core yMax]]} {set y [expr {$y + $pitch_y}]} {
-    set free [free_area [expr {$x - 2}] [expr {$y - 2}] [expr {$x + 2}] [expr {$y + 2}]]
-    if {$free >= 4.0} {
+    set free [free_area [expr {$x - 3}] [expr {$y - 3}] [expr {$x + 3}] [expr {$y + 3}]]
+    if {$free >= 2 * $group_area} {
       lappend sites [list $x $y $free]
     } else {
-      puts [format "room: no site at %.1f %.1f um, %.1f um2 free within 2 um" $x $y $free]
+      puts [format "room: no site at %.1f %.1f um, %.1f um2 free within 3 um" $x $y $free]
     }
   }
 }
 foreach site $sites {
-  puts [format "room: site at %.1f %.1f um, %.1f um2 free within 2 um" {*}$site]
+  puts [format "room: site at %.1f %.1f um, %.1f um2 free within 3 um" {*}$site]
 }
 set reach [dict create]
 foreach inst $flops {
@@ -368,7 +369,22 @@ foreach inst $flops {
     dict set reach $unit [list $best $x $y]
   }
 }
-puts [format "room: %d sites on a grid of %.2f x %.2f um from %.2f %.2f um" [llength $sites] {*}$grid]
+set leaf_reach 0.0
+set near_leaf 0
+foreach site $sites {
+  set best 1e9
+  foreach entry $near {
+    lassign [center [driver_of [lindex $entry 1]]] x y
+    set best [expr {min($best, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
+  }
+  set leaf_reach [expr {max($leaf_reach, $best)}]
+  if {$best <= 20.0} {
+    incr near_leaf
+  }
+}
+puts [format "room: every site lies within %.1f um of an ungated leaf's driver, %d of them within 20 um" $leaf_reach $near_leaf]
+puts [format "room: %d sites on a grid of %.2f x %.2f um from %.2f %.2f um, %.1f um2 of spare groups" [llength $sites] {*}$grid \
+  [expr {[llength $sites] * $group_area}]]
 dict for {unit farthest} $reach {
   puts [format "room: farthest flop of %-16s %.1f um from a site, at %.1f %.1f um" $unit {*}$farthest]
 }

@@ -533,13 +533,14 @@ The script takes these steps.
    script reports the arrival at both leaves before and after, since every
    flop on them arrives a little later.
 5. Stitch the new flops into the chain that passes nearest. The unit's flops
-   lie on chains 1 to 6, and the link nearest the unit's centre (2.7 um) is
-   link 426 of chain 3. The script cuts the link there and threads the eight
-   flops in order of place, so chain 3 grows from 830 to 838 flops. The
-   length stays even, so the chain still returns its input uninverted. The
-   scan enable comes from the nearest buffer of the enable tree's first
-   level. The script logs the length of every chain in the format of the
-   stitch record, and the scan shift check reads that log.
+   lie on chains 1 to 6, because the chains follow the rows. Chain 3 holds 36
+   of them, and its link 426 is the link nearest the unit's centre (2.7 um).
+   The script cuts the link there and threads the eight flops in order of
+   place, so chain 3 grows from 830 to 838 flops. The length stays even, so
+   the chain still returns its input uninverted. The scan enable comes from
+   the nearest buffer of the enable tree's first level. The script logs the
+   length of every chain in the format of the stitch record, and the scan
+   shift check reads that log.
 6. Place the spare groups (below).
 7. Route the changes incrementally. Destroy the wires of every net whose pins
    changed, route globally and in detail, and route the nets that still have
@@ -554,12 +555,18 @@ The ``[frozen]`` table of the sign-off configuration starts from the closing
 DEF of ``lht_shrink``. It keeps the ports, the pin order, the outline, the
 placement (no start cell moved or removed) and the clock tree (its cells,
 places and sinks). The logic is not kept, because it changes. The eight flops
-of PEAK are new sinks on two leaves, so they stand under ``except``
-(``u_regs.peak*``) with the reason that the new register's flops are hung on
-existing leaves while the tree's own cells keep their places.
+of PEAK are new sinks on two leaves, so they stand under ``except`` with the
+reason that they are hung on existing leaves while the tree's own cells keep
+their places::
+
+  [frozen]
+  start = "build/lht_shrink/6_final.def"
+  keep = ["ports", "pin_order", "outline", "placement", "clock_tree"]
+  except = ["u_regs.peak*"]
 
 The integration guide gives the chain lengths as equal within one flop, which
-no longer holds for chain 3 in this layout.
+no longer holds for chain 3 in this layout, so the guide needs a line on it
+for the next stepping.
 
 Spare cells
 ~~~~~~~~~~~

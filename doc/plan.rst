@@ -440,15 +440,17 @@ takes only the cones of the changed registers from it.
    joined to the frozen register of the same name (its ``QN``) or the port.
 4. Sweep the gates of the frozen netlist that no longer reach a register,
    port or macro pin once the old ``D`` nets of ``read_data[7:0]`` are cut.
-   In the trial these were 41 gates (4.3 um2), among them a TIELO and a
-   TIEHI of the old read mux.
+   In the trial these were 29 gates (3.4 um2). The frozen netlist already
+   holds 12 cells that reach nothing, the logic of the overlay's kept wires
+   ``mp_inflight_plain`` and ``mp_inflight_wrapped`` and two unconnected tie
+   cells, and the sweep leaves them alone.
 5. Prove the result equal to the patched RTL with the equivalence job of
    ``make equiv``. The same proof of the frozen netlist against the patched
    RTL must fail, with exactly ``read_data[7:0]`` and the missing ``peak``
    unproved. That is the check's failing case, and it also checks that no
    changed register was left out.
 
-The ECO netlist then has 43,859 + 125 - 41 = 43,943 cells, against the size
+The ECO netlist then has 43,859 + 125 - 29 = 43,955 cells, against the size
 ceiling of 150,000. The cone copy and the sweep are a script on the gate-level
 netlists (``scripts/eco_cones.py``), and the synthesis and the proof run
 through the tool settings as for release 1.0.
@@ -520,11 +522,13 @@ The script takes these steps.
    gate starts at the centre of the pins that it connects and each flop at
    the unit's centre. Detailed placement then moves only the new cells to
    legal sites.
-3. Find the cells that no longer reach a register, port or macro pin, as
-   the sweep does in the netlist, which also finds the repair buffers of the
-   old read mux, and take them off their nets. They stay in place with their
-   inputs tied low and ``dont_touch`` set, as spares inside the register
-   unit, so that no start cell is removed.
+3. Find the cells that the cut of the old ``D`` nets leaves without a
+   path to a register, port or macro pin, as the sweep does in the netlist.
+   In the closing layout these are 34 cells (3.6 um2), repair buffers of the
+   old read mux included, and 11 other cells already reach nothing there.
+   Take the 34 off their nets. They stay in place with their inputs tied low
+   and ``dont_touch`` set, as spares inside the register unit, so that no
+   start cell is removed.
 4. Connect each new flop's clock pin to the nearest ungated leaf of the
    ``clk`` tree, at most four on one leaf. The nearest leaves are
    ``clknet_leaf_14_clk`` and ``clknet_leaf_8_clk`` (18 and 21 clock pins,

@@ -446,9 +446,9 @@ takes only the cones of the changed registers from it.
    cells, and the sweep leaves them alone.
 5. Prove the result equal to the patched RTL with the equivalence job of
    ``make equiv``. The same proof of the frozen netlist against the patched
-   RTL must fail, with exactly ``read_data[7:0]`` and the missing ``peak``
-   unproved. That is the check's failing case, and it also checks that no
-   changed register was left out.
+   RTL must fail, with nothing unproved but ``read_data[7:0]`` and PEAK's
+   missing registers. That is the check's failing case, and it also checks
+   that no changed register was left out.
 
 The ECO netlist then has 43,859 + 125 - 29 = 43,955 cells, against the size
 ceiling of 150,000. The cone copy and the sweep are a script on the gate-level

@@ -279,3 +279,86 @@ a run record of ``runs/``.
        specification, and its notes say that under the protocol the fault
        is not visible.
      - ``core_reset`` run (stranded write)
+
+Occupancy peak register
+-----------------------
+
+The plan of the late change that adds PEAK was reviewed against the
+specification and the plan alone. Each finding is fixed in the plan's
+section on the next stepping, and the layout rows are covered by the record
+of run p01, the first layout run of ``lht_shrink_peak``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - The plan gives each ``occupancy_q`` bit a buffer beside its flop to
+       keep the comparator's long wire off the overlay paths, but no layout
+       step adds one, and the new-cell area leaves them out.
+     - medium
+     - A layout step places a ``BUFx2`` beside each of the 7 flops and moves
+       the comparator's loads onto it. The new cells are counted as 132
+       cells and 14.0 um2. The slack of the paths from ``occupancy_q`` is
+       compared before and after the ECO.
+     - Run p01 (slack of the ``occupancy_q`` paths before and after, and
+       the ``slack`` check)
+   * - DR-33
+     - The spare-group rule was evaluated on the closing layout, before the
+       new cells fill 95% of the free area within 5 um of the unit. The
+       grid point at column 0 and row 2 then loses its margin, and the
+       figures of 50 groups and a 27.1 um reach go stale.
+     - low
+     - The rule is applied after the new cells are placed, and the script
+       reports the groups placed and the farthest flop from a group.
+     - Run p01 (groups and reach reported by the layout script)
+   * - DR-34
+     - Repair adds and resizes cells after the only routing step, so their
+       nets would be left unrouted.
+     - low
+     - The plan states that the routed repair routes and extracts each of
+       its rounds again, and that the routing check must then count no
+       violation.
+     - Run p01 (routing violations after repair), sign-off ``routing``
+       check
+   * - DR-35
+     - No read reaches the cycle after a write, and a design that compares
+       the write cycle's occupancy reads the same as one whose write landed
+       an edge earlier, so the bench could not tell it from a correct one.
+     - low
+     - The sentence on a read in the cycle after the write is dropped. The
+       bench times a write of CTRL by the lookup readies and repeats the
+       access to PEAK when both clocks are in the same phase again, so the
+       write lands at a known edge while the queue drains.
+     - ``peak`` run (pinned write edge), ``make bench-peak``
+   * - DR-36
+     - The added sentence "PEAK is 0 while the core is in reset" is false
+       for a synchronous reset, which clears PEAK only at a ``clk`` edge.
+     - low
+     - The specification says that PEAK is 0 from the first ``clk`` edge of
+       a core reset and compares from the edge after the second
+       synchronizer stage rises.
+     - ``peak`` run (core reset alone in mid-traffic, and an access in the
+       first ``hclk`` cycle after the release)
+   * - DR-37
+     - The utilization of 55% did not follow from the 8,858 um2 of cells
+       in 13,361 um2 of rows, which is 66%.
+     - low
+     - The plan gives both: 66% of the rows is placed, and 55% is the
+       plan's definition, 7,706 um2 over the 14,013 um2 of core outside
+       the macros.
+     - Plan, section Next stepping, and run p01
+   * - DR-38
+     - The partial sign-off run before the whole run left out the faults
+       group and gave no output folder, so the planted stall fault was first
+       tried in the whole run.
+     - low
+     - The partial run adds ``faults`` and writes to
+       ``build/lht_shrink_peak/signoff-partial``, and the whole run is not
+       one of the plan's steps.
+     - Run p01 (partial sign-off with ``faults``)

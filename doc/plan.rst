@@ -267,28 +267,24 @@ Next stepping: occupancy peak register
 
 The next stepping takes the shrunk outline and adds one control register,
 PEAK, which holds the largest overlay occupancy seen since the core reset
-ended or since PEAK was last written. Software that sets the high-water mark
-can otherwise read the occupancy only as a snapshot in STATUS. The change is a
-late change on a signed-off layout, so the RTL, scripts and databases of
-release 1.0 are not edited, and make still rebuilds ``lht`` and
-``lht_shrink`` exactly. The change is kept in ``eco/`` as patches against
-release 1.0 (the register unit, the reference model, the testbench,
-``design.json`` and the interface specification). Make applies them to a copy
-in the build folder and builds a third configuration, ``lht_shrink_peak``, as
-an ECO on the closing layout of ``lht_shrink``, with its own sign-off
-configuration.
+ended or since PEAK was last written. Without it, software can read the
+occupancy only as a snapshot in STATUS. The change is a late change on a
+signed-off layout, so the RTL, scripts and databases of release 1.0 are not
+edited, and make still rebuilds ``lht`` and ``lht_shrink`` exactly. The
+change is kept in ``eco/`` as patches against release 1.0 (the register
+unit, the reference model, the testbench, ``design.json`` and the interface
+specification). Make applies them to a copy in the build folder and builds a
+third configuration, ``lht_shrink_peak``, as an ECO on the closing layout of
+``lht_shrink``, with its own sign-off configuration.
 
 Behaviour
 ~~~~~~~~~
 
 The occupancy that STATUS bits 15:8 return is the overlay's count register
-``occupancy_q``, which changes only at a clock edge. An update taken in cycle
-t is counted from cycle t+1, and an entry that drains at the end of cycle t
-is no longer counted in cycle t+1. A read made in cycle t returns the value
-of cycle t, since the bridge captures the read data at the edge that ends the
-cycle of the access. In this section the occupancy at an edge means the
-occupancy of the cycle that the edge ends, which is what a STATUS read at
-that edge returns.
+``occupancy_q``, which changes only at a clock edge. A read made in cycle t
+returns the value of cycle t, because the bridge captures the read data at
+the edge that ends the cycle of the access. In this section the occupancy at
+an edge is the occupancy of the cycle that the edge ends.
 
 PEAK is an 8-bit register in the core domain, beside the other registers of
 ``lht_regs``. The table gives its next value for each case, normal operation
@@ -306,42 +302,39 @@ write of PEAK with data ``d``                   ``d[7:0]``, occupancy of
 =============================================== ============================
 
 An occupancy first held in cycle t is therefore seen by a STATUS read in
-cycle t and by a PEAK read from cycle t+1 on, one cycle later. A PEAK read in
-cycle r returns the largest occupancy of the cycles from the start point up
-to r-1, never that of cycle r. After a write in cycle w, a read in cycle w+1
-returns the written value, and from the edge that ends cycle w+1 PEAK follows
-the occupancy up from it. A write below the current occupancy is raised to
-the occupancy one cycle later, so writing 0 starts a new measurement.
+cycle t and by a PEAK read from cycle t+1 on. A PEAK read in cycle r returns
+the largest occupancy of the cycles from the start point up to r-1, never
+that of cycle r. No comparator sits in the read path for cycle r, since the
+bridge's handshake hides the one-cycle lag from software. After a write,
+PEAK follows the occupancy up from the written value, so a write below the
+current occupancy is raised to it one cycle later, and writing 0 starts a new
+measurement.
 
-The occupancy is at most D (66), which takes 7 bits. PEAK keeps 8 bits, and
-the comparison is 8 bits wide with the occupancy's bit 7 at 0, so bit 7 can
-only be set by a write. Unlike a write of HWM, a write of PEAK is not
-clamped, and a written value above D is kept until the next write or core
-reset, because the occupancy never exceeds D. Bits 31:8 read 0 and ignore
-writes.
+The occupancy is at most D (66) and takes 7 bits. PEAK keeps 8 bits, and the
+comparison is 8 bits wide with the occupancy's bit 7 at 0, so bit 7 can only
+be set by a write. Unlike a write of HWM, a write of PEAK is not clamped, and
+a value above D is kept until the next write or core reset. Bits 31:8 read 0
+and ignore writes.
 
-Core reset alone. While the synchronized reset ``core_rst_n`` is low, PEAK
-loads 0 at every ``clk`` edge, together with the overlay's count. The reset
-ends at the edge at which the synchronizer's second stage rises, two ``clk``
-edges after ``rst_n`` rises, and the first comparison is made at the edge
-after it. The overlay stays empty through the clearing sweep, because the
-update readies are 0 until the core is ready, so PEAK stays 0 until the first
-update after the core is ready. Until the core-ready bit has crossed to the
-fabric side, every access gets an ERROR response and never reaches PEAK. An
-access in the first cycle after ``rst_n`` rises therefore ends with ERROR and
-leaves PEAK at 0, and the first access that the core serves reads the largest
-occupancy since the core became ready (0 unless updates were taken since). A
-write of PEAK that waits when ``rst_n`` asserts ends with ERROR, and PEAK is
-0 after the reset whether or not the write was made first.
+Core reset alone. ``rst_n`` clears the synchronizer at once, and every
+register of the unit, PEAK among them, loads its reset value at each ``clk``
+edge while ``core_rst_n`` is low. PEAK is therefore 0 from the first ``clk``
+edge of the reset. With ``clk`` stopped it keeps its old value until that
+edge, which no access can see, because every access gets ERROR until the
+core is ready. The reset ends at the edge at which the synchronizer's second
+stage rises, two ``clk`` edges after ``rst_n`` rises, and the first
+comparison is made at the next edge. The update readies are 0 until the core
+is ready, so the overlay and PEAK stay 0 through the clearing sweep. An
+access in the first ``hclk`` cycle after ``rst_n`` rises ends with ERROR and
+leaves PEAK at 0. A write of PEAK that waits when ``rst_n`` asserts ends with
+ERROR, and PEAK is 0 after the reset whether or not the write was made.
 
 Fabric reset alone. PEAK is a core register, so it keeps its value and keeps
 following the occupancy. A write of PEAK that the core side has already
 started when ``ahb_hresetn`` falls is made, although its response is not
-returned, so software that resets the fabric during such a write must write
-PEAK again. An access in the first ``hclk`` cycle after ``ahb_hresetn`` rises
+returned. An access in the first ``hclk`` cycle after ``ahb_hresetn`` rises
 is held for six ``hclk`` cycles and then served like any other, within 22
-``hclk`` cycles, and a read returns PEAK at the core edge at which the access
-is made.
+``hclk`` cycles.
 
 Specification text
 ~~~~~~~~~~~~~~~~~~
@@ -367,11 +360,11 @@ table::
 
 It adds to section Resets, subsection Core reset alone::
 
-  PEAK is 0 while the core is in reset and compares from the edge after the
-  second stage of the synchronizer rises. The overlay stays empty until the
-  core is ready, so PEAK stays 0 until an update is taken. An access made
-  before the core-ready bit has crossed gets an ERROR response and leaves
-  PEAK unchanged.
+  PEAK is 0 from the first clk edge of a core reset and compares from the
+  edge after the second stage of the synchronizer rises. The overlay stays
+  empty until the core is ready, so PEAK stays 0 until an update is taken.
+  An access made before the core-ready bit has crossed gets an ERROR
+  response and leaves PEAK unchanged.
 
 and to subsection Fabric reset alone::
 
@@ -379,46 +372,51 @@ and to subsection Fabric reset alone::
   write of PEAK that the core side has already started is made, although its
   response is not returned.
 
-Register unit
-~~~~~~~~~~~~~
+Register unit and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only ``rtl/lht_regs.sv`` changes. The occupancy already reaches the register
 unit for STATUS (port ``occupancy``, ``COUNT_W`` bits), so no port is added
 there or at the top, and ``rtl/lht.sv`` is not patched.
 
-- A decode ``write_peak`` for word offset ``10'h006``, beside the other
-  five, from ``access_valid``, ``access_write`` and ``access_address``.
+- A decode ``write_peak`` for word offset ``10'h006``, beside the other five.
 - A register ``peak[7:0]`` with a synchronous reset to 0 on ``core_rst_n``,
   which loads ``access_wdata[7:0]`` on ``write_peak`` and otherwise takes
   ``8'(occupancy)`` when that is larger.
 - A read mux entry ``10'h006: access_rdata = {24'h0, peak}``.
 
-Two groups of registers get a new next-state function. One is the new
-``u_regs.peak[7:0]``, and the other is the core side's read data register
-``u_bridge_core.read_data[7:0]``, which the read mux of the register unit
-(``access_rdata``) feeds. ``read_data[31:8]`` keep their function, because
-PEAK reads 0 there, as the default entry did. No other register reads a
-changed signal.
+Two groups of registers get a new next-state function: the new
+``u_regs.peak[7:0]``, and the core side's read data register
+``u_bridge_core.read_data[7:0]``, which the read mux feeds.
+``read_data[31:8]`` keep their function, because PEAK reads 0 there, as the
+default entry did.
 
-The reference model gets PEAK as the specification states it, including a
-column in its history of readable values, since the testbench does not pin
-the edge at which a write lands. The testbench lists 0x018 among the unmapped
-offsets (the registers run writes all ones there and expects 0), so the patch
-moves that entry to 0x020. The new cases join existing runs, which keeps the
-bench at 11 of its 12 runs and under its 40 seconds, and between them they
-reach every new line and branch.
+The reference model gets PEAK as the specification states it, with a column
+in its history of readable values. The testbench lists 0x018 among the
+unmapped offsets, so the patch moves that entry to 0x020. The bench does not
+pin the edge at which a write lands, so the rule that the write cycle's
+occupancy is not compared cannot be told from a write that lands one edge
+earlier. The ``peak`` run therefore first writes CTRL, whose landing edge the
+lookup readies show, and then makes a write of PEAK exactly 1,111 ``hclk``
+cycles (2,500 core cycles) later, when the two clocks are in the same phase
+again, so that it lands at the same offset. The queue drains two entries a
+cycle across that edge, so a design that compares the write cycle reads a
+value two higher.
 
 ============ ================================================================
 Run          PEAK cases
 ============ ================================================================
-registers    reset value, write and read back, bits 31:8, a value above D
-limits       the queue filled to D and drained, a write of 0 and a read of
-             the window's peak, a write below the occupancy
-core_reset   0 after ``rst_n`` alone, an access in the first cycle after the
-             release, a write waiting when ``rst_n`` asserts
-fabric_reset PEAK kept across ``ahb_hresetn``, a write cut by a one-cycle
-             fabric reset
+registers    reset value, write and read back, bits 31:8, a value above D,
+             0x020 as the unmapped offset
+peak         tracking under the sustained workload, a write of 0 that
+             restarts the measurement, a write at the edge of a new peak,
+             the pinned write edge, a core reset alone in mid-traffic and a
+             fabric reset alone, each with an access in the first ``hclk``
+             cycle after its release
 ============ ================================================================
+
+The ``peak`` run is the bench's twelfth, which is as many as the sign-off
+command takes, and the runs together stay under its 40 seconds.
 
 ECO netlist
 ~~~~~~~~~~~
@@ -440,10 +438,10 @@ takes only the cones of the changed registers from it.
    joined to the frozen register of the same name (its ``QN``) or the port.
 4. Sweep the gates of the frozen netlist that no longer reach a register,
    port or macro pin once the old ``D`` nets of ``read_data[7:0]`` are cut.
-   In the trial these were 29 gates (3.4 um2). The frozen netlist already
-   holds 12 cells that reach nothing, the logic of the overlay's kept wires
+   In the trial these were 29 gates (3.4 um2). The 12 cells that already
+   reach nothing (the logic of the overlay's kept wires
    ``mp_inflight_plain`` and ``mp_inflight_wrapped`` and two unconnected tie
-   cells, and the sweep leaves them alone.
+   cells) are left alone.
 5. Prove the result equal to the patched RTL with the equivalence job of
    ``make equiv``. The same proof of the frozen netlist against the patched
    RTL must fail, with nothing unproved but ``read_data[7:0]`` and PEAK's
@@ -451,18 +449,18 @@ takes only the cones of the changed registers from it.
    that no changed register was left out.
 
 The ECO netlist then has 43,859 + 125 - 29 = 43,955 cells, against the size
-ceiling of 150,000. The cone copy and the sweep are a script on the gate-level
-netlists (``scripts/eco_cones.py``), and the synthesis and the proof run
-through the tool settings as for release 1.0.
+ceiling of 150,000. The cone copy and the sweep are a script on the
+gate-level netlists (``scripts/eco_cones.py``), and the synthesis and the
+proof run through the tool settings as for release 1.0.
 
-The sign-off configuration ``signoff/lht_shrink_peak.toml`` includes the
-locked limits and the shrink's goal on die area. It cannot include the shared
-part of release 1.0, which names the unpatched ``design.json``, so it carries
-its own copy of those entries with ``design`` set to the patched copy. That
-copy names the patched ``lht_regs.sv``, ``lht_model.sv``, ``lht_tb.sv`` and
-specification in the build folder, and the release files for everything else,
-so that the planted stall fault still patches the ``rtl/lht.sv`` that the
-design reads.
+``signoff/lht.shared.toml`` takes the design from the variable ``design``,
+which ``lht.toml`` and ``lht_shrink.toml`` set to ``design.json``.
+``signoff/lht_shrink_peak.toml`` includes the locked limits and the shared
+file, sets ``design`` to the patched copy and adds the shrink's goal on die
+area. The copy names the patched ``lht_regs.sv``, ``lht_model.sv``,
+``lht_tb.sv`` and specification in the build folder, and the release files
+for everything else, so that the planted stall fault still patches the
+``rtl/lht.sv`` that the design reads.
 
 ======================== ====================================================
 Check                    Compares
@@ -495,9 +493,7 @@ The register unit is taken as the 91 flops of ``u_regs``, the 32 of
 in all. Their centre lies at x 17.0, y 42.1 um, above the channel between
 banks 0 and 1 and beside the AHB-Lite slave. The cells spread over x 2.5 to
 85.1 um, because the registers that take the events of the counters and
-error bits (``conflict_pending``, ``entries_pending``, ``drops_pending`` and
-``error``) sit near the logic that raises them. The new cells take 13.5 um2
-(the 8 flops as ``SDFHx1`` and the 117 gates of the trial).
+error bits sit near the logic that raises them.
 
 =============================== ==========
 Free area around the unit       um2
@@ -509,8 +505,18 @@ within 20 um                    181.2
 
 The 7 bits of ``occupancy_q`` lie at x 82.7, y 10 to 15 um, about 95 um from
 the unit's centre, and drive overlay paths that closed at +9.4 ps. Each bit
-therefore gets a new buffer beside its flop, which drives the long wire to
-the comparator, so that those paths see only one input pin more.
+gets a ``BUFx2_ASAP7_75t_L`` beside its flop, which drives the long wire to
+the comparator, so that the flop sees one input pin more.
+
+============================================= ===== ==========
+New cells                                     Count Area (um2)
+============================================= ===== ==========
+PEAK flops (``SDFHx1``)                       8     2.9
+gates of the cones                            117   10.6
+buffers on ``occupancy_q``                    7     0.5
+total                                         132   14.0
+cells removed (step 4)                        34    3.6
+============================================= ===== ==========
 
 The script takes these steps.
 
@@ -522,55 +528,57 @@ The script takes these steps.
    gate starts at the centre of the pins that it connects and each flop at
    the unit's centre. Detailed placement then moves only the new cells to
    legal sites.
-3. Find the cells that the cut of the old ``D`` nets leaves without a
-   path to a register, port or macro pin, as the sweep does in the netlist.
-   In the closing layout these are 34 cells (3.6 um2), repair buffers of the
-   old read mux included, and 11 other cells already reach nothing there.
-   Take the 34 off their nets. They stay in place with their inputs tied low
-   and ``dont_touch`` set, as spares inside the register unit, so that no
-   start cell is removed.
-4. Connect each new flop's clock pin to the nearest ungated leaf of the
+3. Place a buffer beside each ``occupancy_q`` flop, with its input on the
+   flop's ``QN`` net, and move the comparator's loads on that net to the
+   buffer's output.
+4. Find the cells that the cut of the old ``D`` nets leaves without a path
+   to a register, port or macro pin, as the sweep does in the netlist. In
+   the closing layout these are 34 cells (3.6 um2), repair buffers of the old
+   read mux included, and 11 other cells already reach nothing there. Remove
+   the 34 and write their names to the log.
+5. Connect each new flop's clock pin to the nearest ungated leaf of the
    ``clk`` tree, at most four on one leaf. The nearest leaves are
    ``clknet_leaf_14_clk`` and ``clknet_leaf_8_clk`` (18 and 21 clock pins,
    14.0 and 14.6 um from the centre). The tree was built with clusters of up
    to 40 pins, and its largest leaf has 29, so no leaf grows past that. The
-   script reports the arrival at both leaves before and after, since every
-   flop on them arrives a little later.
-5. Stitch the new flops into the chain that passes nearest. The unit's flops
-   lie on chains 1 to 6, because the chains follow the rows. Chain 3 holds 36
-   of them, and its link 426 is the link nearest the unit's centre (2.7 um).
-   The script cuts the link there and threads the eight flops in order of
-   place, so chain 3 grows from 830 to 838 flops. The length stays even, so
-   the chain still returns its input uninverted. The scan enable comes from
-   the nearest buffer of the enable tree's first level. The script logs the
-   length of every chain in the format of the stitch record, and the scan
-   shift check reads that log.
-6. Place the spare groups (below).
-7. Route the changes incrementally. Destroy the wires of every net whose pins
+   script reports the arrival at both leaves before and after.
+6. Stitch the new flops into the chain that passes nearest. Chain 3 holds 36
+   of the unit's flops, and its link 426 is the link nearest the unit's
+   centre (2.7 um). The script cuts the link there and threads the eight
+   flops in order of place, so chain 3 grows from 830 to 838 flops, an even
+   length that still returns its input uninverted. The scan enable comes
+   from the nearest buffer of the enable tree's first level. The script logs
+   the length of every chain in the format of the stitch record, which the
+   scan shift check reads.
+7. Place the spare groups (below) on the database of step 6, and report the
+   groups placed and the farthest flop from a group.
+8. Route the changes incrementally. Destroy the wires of every net whose pins
    changed, route globally and in detail, and route the nets that still have
    violations again, as the ECO stage does.
-8. Extract, and repair with the ECO stage's margins (2 ps setup, 5 ps hold)
+9. Extract, and repair with the ECO stage's margins (2 ps setup, 5 ps hold)
    and its routed repair, with ``dont_touch`` on every start cell, so that
-   repair only adds buffers and sizes new cells.
-9. Fill again, connect the supplies and check the placement. Write
-   ``6_final.odb``, ``.def`` and ``.v``, the GDS and the pictures.
+   repair only adds buffers and sizes new cells. The routed repair routes
+   and extracts each of its rounds again, so no net that it adds or changes
+   is left unrouted. The routing check then counts the violations left,
+   which must be none.
+10. Fill again, connect the supplies and check the placement. Write
+    ``6_final.odb``, ``.def`` and ``.v``, the GDS and the pictures.
 
 The ``[frozen]`` table of the sign-off configuration starts from the closing
 DEF of ``lht_shrink``. It keeps the ports, the pin order, the outline, the
-placement (no start cell moved or removed) and the clock tree (its cells,
-places and sinks). The logic is not kept, because it changes. The eight flops
-of PEAK are new sinks on two leaves, so they stand under ``except`` with the
-reason that they are hung on existing leaves while the tree's own cells keep
-their places::
+placement and the clock tree. The logic is not kept, because it changes.
+``except`` lists the eight flops of PEAK, which are new sinks on two leaves
+while the tree's own cells keep their places, and the 34 cells of step 4 by
+name, with the reason that the ECO removes them as dead logic of the old read
+mux::
 
   [frozen]
   start = "build/lht_shrink/6_final.def"
   keep = ["ports", "pin_order", "outline", "placement", "clock_tree"]
-  except = ["u_regs.peak*"]
+  except = ["u_regs.peak*", ...]
 
-The integration guide gives the chain lengths as equal within one flop, which
-no longer holds for chain 3 in this layout, so the guide needs a line on it
-for the next stepping.
+The integration guide gives the chain lengths of ``lht_shrink_peak`` for the
+next stepping, since chain 3 is then eight flops longer than the others.
 
 Spare cells
 ~~~~~~~~~~~
@@ -621,32 +629,36 @@ TIELOx1_ASAP7_75t_L 1     0.044       drives the group's 34 inputs
 group               15    1.589       5.9 um of row
 =================== ===== =========== ========================================
 
-The cells are LVT, the base threshold, in the x1 size, because the flow bars
-the smaller ``xp`` cells. One TIELO ties every input of its group, and
-neither the Liberty files nor the limits set a fanout limit. The gates and
-the tie cell get ``dont_touch``, so that repair neither removes nor sizes
-them. The spare flop does not, because the tree builder cannot take a flop
-that is ``dont_touch``.
+The cells are LVT in the x1 size, because the flow bars the smaller ``xp``
+cells. Neither the Liberty files nor the limits set a fanout limit, so one
+TIELO ties every input of its group. The gates and the tie cell get
+``dont_touch``, so that repair neither removes nor sizes them. The spare flop
+does not, because the tree builder cannot take a flop that is
+``dont_touch``.
 
 The spare flop's clock is tied low rather than hung on the tree. Only 72 of
 the 718 leaves are ungated leaves of ``clk``, and 8 of the 50 groups lie 20 to
-47 um from the driver of the nearest ungated leaf, so hanging every spare flop
-on the tree would add long stubs to it, and clock power for flops that do
-nothing. A fix that uses the flop connects its clock to a leaf in the same
-metal change. A flop with a tied clock is a register without a clock, which
-the sign-off checks of clocks and of unconstrained paths may report, so the
-first trial layout is judged by those two checks. If they report it, the 42
-groups within 20 um of an ungated leaf hang their flop on it, the other 8 get
-none, and the spare flops join ``except``.
+47 um from the driver of the nearest ungated leaf, so hanging every spare
+flop on the tree would add long stubs to it and clock power for flops that
+do nothing. A fix that uses the flop connects its clock to a leaf in the same
+metal change. The sign-off checks of clocks and of unconstrained paths may
+report a flop without a clock, so the first trial layout is judged by those
+two checks. If they report it, the 42 groups within 20 um of an ungated leaf
+hang their flop on it, the other 8 get none, and the spare flops join
+``except``.
 
 Groups stand on a grid whose columns lie 20.52 um apart from x = 20.27 um,
 so that four of them fall in the channels of the bank pairs, and whose rows
 lie 17 um apart from y = 8.5 um. A group is placed at every grid point that
 has at least twice its area free within 3 um, and is named after its column
-and row (``spare_c07_r2_nand2_1``, say). Of the 56 points, 50 qualify, and
-the other 6 stand on banks. Every flop of the block then lies within 27.1 um
-of a group (Manhattan distance), the farthest being the AHB-Lite slave's
-flops at the west edge.
+and row (``spare_c07_r2_nand2_1``, say). The rule is applied in step 7, after
+the new cells have taken their room. On the closing layout 50 of the 56
+points qualify, the other 6 standing on banks, and every flop then lies
+within 27.1 um of a group (Manhattan distance), the farthest being the
+AHB-Lite slave's flops at the west edge. The point at column 0 and row 2
+lies 3.3 um from the unit's centre and had about 2 um2 of margin there, so
+it may drop out once PEAK is placed. The figures below are those of the
+closing layout, and the run record gives those of the script.
 
 ======================================== ============
 Figure                                   Value
@@ -654,16 +666,18 @@ Figure                                   Value
 Groups                                   50
 Spare cells                              750
 Spare cell area                          79.5 um2
-Free area of ``lht_shrink``              4,502 um2
+Free area of ``lht_shrink``              4,503 um2
 Spare area as a share of the free area   1.8%
-New cells of PEAK                        13.5 um2
+New cells of PEAK                        14.0 um2
 Farthest flop from a group               27.1 um
 ======================================== ============
 
-The free area is the area of the rows less that of the cells, taps included.
-``lht_shrink`` has 13,361 um2 of rows and 8,858 um2 of cells, and its
-utilization by the plan's definition is 55%. The spare groups and the new
-cells together take 2.1% of its free area.
+The free area is the area of the rows less that of the placed cells, taps
+and repair buffers included. ``lht_shrink`` has 13,361 um2 of rows and
+8,858 um2 of cells, 66% of the rows. Utilization by the plan's definition
+(section Outline) is 7,706 um2 of synthesized cells over the 14,013 um2 of
+core outside the macros, or 55%. The spare groups and the new cells together
+take 2.1% of the free area.
 
 Order of runs and risks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -674,8 +688,8 @@ as they are. Each step runs only when the one before it has passed.
 
 1. Copy the sources of release 1.0 to the build folder and apply the patches
    of ``eco/``. A patch that does not apply stops the build.
-2. Run the sign-off command's lock, design, bench, coverage and mutants
-   checks on the patched copy.
+2. Run the sign-off command's lock, design, bench, mutants and coverage
+   checks on the patched copy (``make bench-peak``).
 3. Synthesize the patched RTL, build the ECO netlist, and prove it against
    the patched RTL, together with the proof of the frozen netlist that must
    fail.
@@ -685,9 +699,12 @@ as they are. Each step runs only when the one before it has passed.
    and four-state simulations, the floorplan check, the SLVT share and the
    pin comparison with ``lht``.
 6. Run ``signoff run signoff/lht_shrink_peak.toml --only
-   frozen,equiv,rtl,placement,routing,slack,electrical,clocks,constrained``
-   on the layout, then the whole sign-off run. Its figures go into
-   ``runs/signoff.csv`` under ``lht_shrink_peak`` for the record check.
+   frozen,equiv,rtl,placement,routing,slack,electrical,clocks,constrained,faults
+   --out build/lht_shrink_peak/signoff-partial`` on the layout.
+
+The whole sign-off run of ``lht_shrink_peak`` is not one of these steps. It
+is run as for release 1.0, one at a time, and its figures go into
+``runs/signoff.csv`` under ``lht_shrink_peak`` for the record check.
 
 =================================== ==========================================
 Risk                                Measure
@@ -698,9 +715,9 @@ hold at FF                          Hold closed at +6.4 ps in ``lht_shrink``.
                                     feeds ``read_data`` through a few gates.
                                     The routed repair adds delay cells, and
                                     hold is read at SS, TT and FF.
-setup on the occupancy nets         The new buffers beside ``occupancy_q``
-                                    keep the added wire off the overlay's
-                                    paths, and the slack of the paths from
+setup on the occupancy nets         The buffers of step 3 add one pin to each
+                                    ``occupancy_q`` net, which step 8 routes
+                                    again. The slack of the paths from
                                     ``occupancy_q`` is compared before and
                                     after the ECO.
 routing of the ECO                  The router can stop on nets that were
@@ -721,7 +738,6 @@ functional ECO in the layout tool   The machine's notes list functional ECOs
                                     judged by the checks of step 6.
 planted fault                       The faults check plants the stall patch
                                     in a copy of the project. Whether that
-                                    copy holds the patched file of the build
-                                    folder is seen with ``--only faults``
-                                    before the whole run.
+                                    copy holds the patched files of the build
+                                    folder is seen in step 6.
 =================================== ==========================================

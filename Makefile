@@ -29,6 +29,7 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
 include make/shrink.mk make/views.mk
+include make/peak.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -194,12 +195,12 @@ ci-flow: place equiv-place
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 	@echo "ci-flow: passed"
 
-ci: bench ci-flow ci-flow-shrink
+ci: bench bench-peak peak-patches-bad ci-flow ci-flow-shrink
 
 # Sign-off, testbench and models
 
 bench:
-	signoff run signoff/lht.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
+	signoff run signoff/lht.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff-bench
 
 model:
 	model/run.sh

@@ -1,0 +1,45 @@
+# Peak register, as patches against release 1.0
+
+PEAK_SRC := build/lht_shrink_peak/src
+PEAK_STAMP := build/lht_shrink_peak/stamps/eco-patches
+PEAK_PATCHES := $(sort $(wildcard eco/*.patch))
+PEAK_INPUTS := $(PEAK_PATCHES) $(wildcard rtl/* tb/*) doc/interface.rst design.json
+
+.PHONY: peak-src bench-peak peak-patches-bad
+
+peak-src: $(PEAK_SRC)/.applied
+
+$(PEAK_STAMP): $(PEAK_INPUTS) make/peak.mk FORCE
+	$(call update-stamp,$(PEAK_PATCHES))
+
+# Copy the release sources and apply every patch in name order, with no fuzz
+$(PEAK_SRC)/.applied: $(PEAK_STAMP)
+	@echo "peak: copying the release sources to $(PEAK_SRC)"
+	@rm -rf $(PEAK_SRC)
+	@mkdir -p $(PEAK_SRC)/doc
+	@cp -r rtl tb $(PEAK_SRC)/
+	@cp doc/interface.rst $(PEAK_SRC)/doc/
+	@cp design.json $(PEAK_SRC)/
+	@for patch in $(PEAK_PATCHES); do \
+		echo "peak: applying $$patch"; \
+		patch -p1 -d $(PEAK_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Testbench, coverage and mutants of the patched copy
+bench-peak: $(PEAK_SRC)/.applied
+	signoff run signoff/lht_shrink_peak.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
+		--out build/signoff-peak-bench
+
+# The patches must not apply to a copy whose register unit lost a line of their context
+peak-patches-bad:
+	@echo "peak-patches-bad: the patches must fail on a damaged copy"
+	@rm -rf build/lht_shrink_peak/damaged
+	@mkdir -p build/lht_shrink_peak/damaged
+	@cp -r rtl build/lht_shrink_peak/damaged/
+	@sed -i '/assign write_squashed/d' build/lht_shrink_peak/damaged/rtl/lht_regs.sv
+	@if patch -p1 -d build/lht_shrink_peak/damaged --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+		< eco/01-lht_regs.patch > build/lht_shrink_peak/damaged/patch.log 2>&1; then \
+		echo "peak-patches-bad: the register unit patch applied to a damaged copy"; exit 1; fi
+	@grep -E 'FAILED' build/lht_shrink_peak/damaged/patch.log
+	@rm -rf build/lht_shrink_peak/damaged

@@ -1,5 +1,5 @@
 # Talakmau-LHT sign-off, shared by every outline
-design = "design.json"
+design = "$design"
 
 [[mode]]
 name = "func"

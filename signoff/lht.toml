@@ -2,6 +2,7 @@
 include = ["signoff/lht.limits.toml", "signoff/lht.shared.toml"]
 
 [vars]
+design = "design.json"
 layout = "build/lht"
 
 [files]

@@ -401,7 +401,9 @@ lookup readies show, and then makes a write of PEAK exactly 1,111 ``hclk``
 cycles (2,500 core cycles) later, when the two clocks are in the same phase
 again, so that it lands at the same offset. The queue drains two entries a
 cycle across that edge, so a design that compares the write cycle reads a
-value two higher.
+value two higher. A read of PEAK another 1,111 ``hclk`` cycles later is made
+at the same offset while the queue fills, and must return PEAK without the
+occupancy of its own cycle.
 
 ============ ================================================================
 Run          PEAK cases
@@ -410,9 +412,9 @@ registers    reset value, write and read back, bits 31:8, a value above D,
              0x020 as the unmapped offset
 peak         tracking under the sustained workload, a write of 0 that
              restarts the measurement, a write at the edge of a new peak,
-             the pinned write edge, a core reset alone in mid-traffic and a
-             fabric reset alone, each with an access in the first ``hclk``
-             cycle after its release
+             the pinned write and read edges, a core reset alone in
+             mid-traffic and a fabric reset alone, each with an access in
+             the first ``hclk`` cycle after its release
 ============ ================================================================
 
 The ``peak`` run is the bench's twelfth, which is as many as the sign-off

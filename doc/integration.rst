@@ -11,14 +11,18 @@ the core, with no margin, so every pin lies on the outline.
 Outlines
 --------
 
-The frozen design is laid out in two outlines of the same width.
+The frozen design is laid out in two outlines of the same width, and a
+third outline adds one register to the shrunk one.
 
-============== ================ ==========================================
-Outline        Size (um)        Stepping
-============== ================ ==========================================
-``lht``        288.52 x 72.90   first stepping
-``lht_shrink`` 288.52 x 68.04   the stepping in which the branch unit grows
-============== ================ ==========================================
+=================== ================ ==========================================
+Outline             Size (um)        Stepping
+=================== ================ ==========================================
+``lht``             288.52 x 72.90   first stepping
+``lht_shrink``      288.52 x 68.04   release 1.0 build of the shrunk outline,
+                                     without PEAK
+``lht_shrink_peak`` 288.52 x 68.04   the next stepping, in which the branch
+                                     unit grows
+=================== ================ ==========================================
 
 ``lht_shrink`` is ``lht`` with 18 rows (4.86 um) taken off the south edge for
 the grown branch unit. It is an ECO on the final layout of ``lht`` and keeps
@@ -28,7 +32,17 @@ above that of ``lht`` in the chip frame. Every north, east and west pin then
 keeps its position and shape. Every south pin keeps its x-position and its
 order, and moves up by 4.86 um with the south edge.
 
-Both outlines deliver a cell named ``lht`` under the same file names, so each
+``lht_shrink_peak`` is ``lht_shrink`` with the register PEAK, built as an ECO
+on the final layout of ``lht_shrink``. It keeps the outline, every pin and its
+place, the supply straps, the clocks and the port budgets, so at its boundary
+the chip sees the same block as ``lht_shrink``. Software sees one register
+more: PEAK at offset 0x018 holds the largest overlay occupancy since the core
+reset or its last write, where the other outlines read 0 as an unused offset.
+The interface specification, section Control registers, states it. The scan
+chains change as given under Scan and test mode. The README gives the sign-off
+status of each outline.
+
+Every outline delivers a cell named ``lht`` under the same file names, so each
 stepping takes the views of one outline only.
 
 Signal pins
@@ -166,8 +180,9 @@ into nine chains by placement.
 ===== =================================== ======== ==================================
 Chain Ports                               Clock    Flops
 ===== =================================== ======== ==================================
-0-7   ``scan_in[7:0]``, ``scan_out[7:0]`` ``clk``  every ``clk`` flop, in lengths
-                                                   equal within one flop
+0-7   ``scan_in[7:0]``, ``scan_out[7:0]`` ``clk``  every ``clk`` flop, 830 or 831
+                                                   in each chain (838 in chain 3
+                                                   of ``lht_shrink_peak``)
 8     ``scan_in[8]``, ``scan_out[8]``     ``hclk`` every ``hclk`` flop
 ===== =================================== ======== ==================================
 
@@ -176,6 +191,10 @@ flop's inverted output ``QN`` to the next flop's scan input, so every flop
 inverts the shifted data, and a chain of odd length returns its input
 inverted. The placement stage of ``lht`` logs each chain's length in
 ``build/lht/logs/place.log``, and ``lht_shrink`` keeps those chains.
+``lht_shrink_peak`` keeps them too, except that the eight flops of PEAK are
+threaded into chain 3, which then holds 838 flops. Chain 3 keeps an even
+length, so it still returns its input uninverted, but with that outline your
+shift sequence must run 838 ``clk`` shifts to unload every chain.
 
 For shift, set ``scan_mode`` and ``scan_en`` to 1 and run both clocks at
 10 ns. ``scan_mode`` bypasses the core reset synchronizer, so ``rst_n`` acts

@@ -105,6 +105,7 @@ What is open or weak, with its reason:
 | `bash .ci/run` | CI: testbench, coverage, mutants, synthesis through placement of both outlines, checks |
 | `make ci` | the test command that CI runs |
 | `make bench` | the sign-off testbench, coverage and mutants |
+| `make bench-peak` | the same on the copy with the PEAK patches of `eco/` applied |
 | `make synth`, `make floorplan`, `make place` | the flow, one stage at a time |
 | `make cts route eco finish` | clock trees, routing, ECO round, GDS and pictures |
 | `make ... CONFIG=lht_shrink` | the same stages for the shrunk outline, from lht's closing layout |

@@ -29,7 +29,7 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
 include make/shrink.mk make/views.mk
-include make/peak.mk
+include make/peak.mk make/peak_eco.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -195,7 +195,7 @@ ci-flow: place equiv-place
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 	@echo "ci-flow: passed"
 
-ci: bench bench-peak peak-patches-bad ci-flow ci-flow-shrink
+ci: bench bench-peak peak-patches-bad ci-flow ci-flow-shrink ci-flow-peak
 
 # Sign-off, testbench and models
 
@@ -205,9 +205,10 @@ bench:
 model:
 	model/run.sh
 
-# The whole sign-off of both outlines. Each is taken to GDS and its views,
-# judged by the sign-off command, and then by the own checks of its final
-# netlist and layout. SIGNOFF_FLAGS can add --record and --release.
+# The whole sign-off of the three outlines. Each is taken to GDS and its
+# views, judged by the sign-off command, and then by the own checks of its
+# final netlist and layout. The peak outline's own checks differ, so it has
+# a target of its own. SIGNOFF_FLAGS can add --record and --release.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-outline
@@ -217,6 +218,7 @@ signoff:
 	for config in lht lht_shrink; do \
 		$(MAKE) signoff-outline CONFIG=$$config BUILD=build/$$config || status=1; \
 	done; \
+	$(MAKE) signoff-peak CONFIG=lht_shrink_peak BUILD=build/lht_shrink_peak || status=1; \
 	exit $$status
 
 signoff-outline: finish equiv views

@@ -37,7 +37,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="report.json of the proof")
     parser.add_argument("reference", help="reference netlist of the proof")
-    parser.add_argument("--allow", nargs="+", required=True,
+    parser.add_argument("--allow", nargs="+", action="extend", required=True,
                         help="registers that may differ or lack a partner, with [*] for every bit")
     arguments = parser.parse_args()
     patterns = [re.compile(re.escape(name).replace(r"\*", r"\d+")) for name in arguments.allow]

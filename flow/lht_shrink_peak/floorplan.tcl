@@ -247,6 +247,7 @@ puts "eco: [llength $leaves] ungated leaves of $scan_clock_core, the largest wit
 
 # Before the clock tree stage the clock is one unbuffered net, which takes any number
 set leaf_limit [expr {[llength $leaves] > 1 ? $largest_leaf : 1e9}]
+set leaf_share [expr {[llength $leaves] > 1 ? 4 : 1e9}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaf_before [dict create]
@@ -260,7 +261,7 @@ foreach iterm $clock_pins {
   set best NULL
   set best_distance 1e9
   foreach net $leaves {
-    if {([dict exists $leaf_use $net] && [dict get $leaf_use $net] >= 4) || [clock_sinks $net] >= $leaf_limit} {
+    if {([dict exists $leaf_use $net] && [dict get $leaf_use $net] >= $leaf_share) || [clock_sinks $net] >= $leaf_limit} {
       continue
     }
     set distance [manhattan $place [leaf_origin $net]]
@@ -402,8 +403,7 @@ foreach net $leaves {
     lassign [dict get $leaf_before $net] sinks low high slew
     lassign [leaf_timing $net] new_sinks new_low new_high new_slew
     puts [format "eco: %s from %d to %d clock pins, arrival %.1f to %.1f ps, now %.1f to %.1f ps, slew %.1f ps, now %.1f ps" \
-      [$net getName] $sinks $new_sinks [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$new_low * 1e12}] \
-      [expr {$new_high * 1e12}] [expr {$slew * 1e12}] [expr {$new_slew * 1e12}]]
+      [$net getName] $sinks $new_sinks $low $high $new_low $new_high $slew $new_slew]
   }
 }
 

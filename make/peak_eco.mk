@@ -78,6 +78,22 @@ equiv: peak-equiv
 # The chains that the ECO logged, which the scan shift check expects
 scan-shift: export LHT_SCAN_RECORD = $(LOGS)/floorplan.log
 
+# The four-state check must fail when a flop of PEAK loses its input, which
+# leaves the register unknown through every reset
+.PHONY: xstate-peak-bad
+
+xstate-peak-bad:
+	@echo "xstate-peak-bad: the four-state check must fail on PEAK without an input"
+	@mkdir -p $(CHECK_DIR)/xstate_bad $(LOGS)
+	@perl -0pe 's/(\\u_regs\.peak\[0\]\S*\s*\([^;]*?\.D\()[^)]*\)/$$1)/' $(CHECK_NETLIST) \
+		> $(CHECK_DIR)/xstate_bad/cut.v
+	@if cmp -s $(CHECK_NETLIST) $(CHECK_DIR)/xstate_bad/cut.v; then \
+		echo "xstate-peak-bad: no flop of PEAK in $(CHECK_NETLIST)"; exit 1; fi
+	@if $(CHECK_ENV) scripts/xstate_sim.sh $(CHECK_DIR)/xstate_bad/cut.v $(CHECK_DIR)/xstate_bad \
+		> $(LOGS)/xstate_bad.log 2>&1; then \
+		echo "xstate-peak-bad: the check passed a netlist with PEAK unknown"; exit 1; fi
+	@grep -E '^xstate: ahb_hrdata of PEAK' $(LOGS)/xstate_bad.log
+
 # Pins against lht's, as for the shrink, and against lht_shrink's, which they must equal
 
 .PHONY: compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad signoff-peak
@@ -118,7 +134,7 @@ compare-pins-shrink-bad: $(BUILD)/$(PIN_STAGE).def
 # held to lht_shrink's by the pin comparison and the frozen check.
 signoff-peak: finish equiv views
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) checks compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad
+	$(MAKE) checks xstate-peak-bad compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
 
 else

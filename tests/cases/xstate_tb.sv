@@ -69,6 +69,10 @@ module xstate_tb;
     end
   end
 
+  // Reads of PEAK must return known data. Outlines without the register read 0 there.
+  localparam logic [11:0] PEAK_ADDRESS = 12'h018;
+  int peak_reads = 0;
+
   // Core traffic: lookups, update pairs, retirements and rare mispredicts
   int epoch = 0;
   bit lk0_taken = 0;
@@ -149,6 +153,10 @@ module xstate_tb;
     end
     $display("xstate: AHB %s 0x%03h at %0.3f ns, %s", write ? "write" : "read", address, $realtime,
              waited >= 64 ? "no response" : ahb_hresp === 1'b0 ? "OKAY" : ahb_hresp === 1'b1 ? "ERROR" : "unknown response");
+    if (!write && address == PEAK_ADDRESS && ahb_hresp === 1'b0) begin
+      expect_known("ahb_hrdata of PEAK", ahb_hrdata);
+      peak_reads++;
+    end
   endtask
 
   task automatic core_cycles(int count);
@@ -191,6 +199,7 @@ module xstate_tb;
         ahb_access(0, 12'h004, 0);
         ahb_access(0, 12'h014, 0);
         ahb_access(0, 12'h00C, 0);
+        ahb_access(0, PEAK_ADDRESS, 0);
       end
     join
 
@@ -217,6 +226,7 @@ module xstate_tb;
       end
     join
     ahb_access(0, 12'h014, 0);
+    ahb_access(0, PEAK_ADDRESS, 0);
     core_cycles(200);
     traffic = 0;
     core_cycles(20);
@@ -230,6 +240,10 @@ module xstate_tb;
     end
     if (lookups == 0 || updates == 0 || retirements == 0) begin
       $display("xstate: the traffic did not reach the block");
+      failed++;
+    end
+    if (peak_reads == 0) begin
+      $display("xstate: no read of PEAK was answered");
       failed++;
     end
     if (failed > 0) begin

@@ -56,8 +56,8 @@ foreach {group colour text} $legend {
   set x [expr {$x + ([string length $text] + 4) * 2.4}]
 }
 set options {}
-foreach control {"Nets/Power" "Nets/Ground" "Instances/Physical/Fill cell" "Instances/Physical/Welltap"
-                 "Misc/Instances/Names"} {
+foreach control {"Shape Types/Routing/Segments" "Shape Types/Routing/Vias" "Nets/Power" "Nets/Ground"
+                 "Instances/Physical/Fill cell" "Instances/Physical/Welltap" "Misc/Instances/Names"} {
   lappend options -display_option [list $control false]
 }
 set image_width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1200}]

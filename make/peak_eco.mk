@@ -140,15 +140,15 @@ signoff-peak: finish equiv views
 else
 
 # CI for the ECO: the netlist and its proofs, and the ECO's placement on the
-# shrink's placed layout with an early sign-off of it. The failing proof of
-# the frozen netlist is the longest step, so it runs beside the placement.
+# shrink's placed layout with an early sign-off of it. The proofs run beside
+# the placement, since the failing one is the longest step.
 .PHONY: ci-place-peak
 
 ci-flow-peak: ci-flow-shrink
-	$(MAKE) -j 2 --output-sync=target $(PEAK_BUILD)/equiv/frozen/fails ci-place-peak
+	$(MAKE) -j 3 --output-sync=target $(PEAK_BUILD)/equiv/eco/pass $(PEAK_BUILD)/equiv/frozen/fails ci-place-peak
 	@echo "ci-flow-peak: passed"
 
-ci-place-peak: $(PEAK_BUILD)/equiv/eco/pass
+ci-place-peak: $(PEAK_BUILD)/eco_patch.tsv
 	$(MAKE) CONFIG=lht_shrink_peak BUILD=$(PEAK_BUILD)/ci PEAK_START=$(SHRINK_BUILD)/3_place.odb PIN_STAGE=3_place \
 		place compare-pins-shrink compare-pins-shrink-bad
 	@echo "ci-place-peak: early sign-off of the placed ECO"

@@ -1,0 +1,141 @@
+Runs of the peak outline
+========================
+
+``lht_shrink_peak`` is ``lht_shrink`` with the occupancy peak register PEAK,
+built as an ECO on the closing layout of ``lht_shrink`` (run s03). The ECO
+netlist and the layout come from ``make ... CONFIG=lht_shrink_peak`` through
+``make/peak_eco.mk``. Slack is sign-off's at SS for setup and at FF for hold,
+from runs of some checks only (``--only``); no whole sign-off run has been
+made of this outline yet.
+
+======= ========== ========= ========= ======= ======== ===== ========= ======
+Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
+======= ========== ========= ========= ======= ======== ===== ========= ======
+p01     s03        GDS       +11.1     +6.5    0        0     8,869     57,383
+======= ========== ========= ========= ======= ======== ===== ========= ======
+
+p01: the first ECO layout
+-------------------------
+
+The ECO netlist is the frozen netlist of ``lht`` with the fan-in cones of
+``u_regs.peak[7:0]`` and ``u_bridge_core.read_data[7:0]`` copied from a
+synthesis of the patched RTL with the release script (47,177 cells, worst
+estimated slack -120.7 ps, so it could not replace the frozen netlist). The
+copy takes 117 gates (10.6 um2) and the 8 flops, and the sweep takes the 29
+gates (3.4 um2) that fed only the old read mux. Ten gates of the frozen
+netlist already reached nothing and stay. The netlist grows from 43,859 to
+43,955 cells. The equivalence checker proves it equal to the patched RTL, and
+the same proof of the frozen netlist fails on 16 points, every one of them a
+bit of ``read_data[7:0]`` or a flop of PEAK without a partner::
+
+  eco: the cones hold 117 gates (10.6 um2) and 81 inputs
+  eco: sweeping 29 gates (3.4 um2) that fed only the old inputs
+  eco: 125 cells added, 29 swept, 8 register inputs joined to new cones: 43867 cells to 43963
+  frozen proof: PASS, the frozen netlist fails only on the changed registers (16 points)
+
+The layout keeps every cell of s03 locked and out of repair while the new
+cells are placed, routed and repaired. The 34 cells (3.6 um2) that fed only
+the old read mux, five repair buffers among them, are retired in place with
+their inputs on four tie cells. Each occupancy bit drives the comparator
+through a new buffer beside its flop. The PEAK flops hang on the leaves
+``clknet_leaf_14_clk``, ``clknet_leaf_8_clk`` and ``clknet_leaf_7_clk``,
+which grow to 22, 25 and 21 clock pins with the spare flops, and arrive 1.0
+to 3.6 ps later on the flow's placement estimates. Chain 3 is cut at link
+424, 2.8 um from the unit's centre, and grows from 830 to 838 flops; the scan
+shift simulation shifts through all nine chains. The routing of the changed
+nets took seconds and left no violation. The ECO stage's routed repair added
+one buffer for a slew violation, found no hold violation, and routed its
+change.
+
+The spare groups are placed on the 20.52 by 17 um grid after the new cells.
+50 of the 56 grid points have twice a group's area free within 3 um; the
+other six lie on banks. Every flop of the block lies within 27.1 um of a
+group.
+
+=============================== =============================================
+Spare cells                     Figure
+=============================== =============================================
+Groups                          50
+Cells                           740 (72.9 um2)
+Gates and ties                  700, inputs tied low, ``dont_touch``
+Flops (``DFFHQNx1``)            40, each on the nearest leaf of ``clk`` within
+                                20 um, at most up to the largest leaf's 29
+                                clock pins; the 10 groups without such a leaf
+                                have none
+=============================== =============================================
+
+The spare flops are plain ``DFFHQNx1`` cells rather than ``SDFHx1``. The
+scan shift check counts every scan flop as a chain member and fails on one
+that no chain reaches, and stitching the spares into the chains would
+change the scan order of the start layout.
+
+The spare flops hang on clock leaves rather than having their clocks tied,
+so that a later fix needs metal only for D and Q. With them on the leaves,
+sign-off's clocks and constrained checks both passed on a trial layout of
+the same script, on which two leaves reached 30 clock pins; the script now
+keeps every leaf within 29. A second layout with every spare clock tied low
+(``LHT_SPARE_CLOCK=tie``) passed sign-off's early run, whose constrained
+check counted no register clock pin without a clock and no unconstrained
+endpoint, so the tied clocks would be accepted there too. The tied variant
+was not judged by the clocks check.
+
+============================== ================= =================
+Figure                         lht_shrink (s03)  lht_shrink_peak
+============================== ================= =================
+Setup at SS, func              +9.4 ps (e)       +11.1 ps (e)
+Hold at FF, func               +6.4 ps           +6.5 ps
+Setup, flow's own extraction   +16.4 ps          +16.9 ps
+Hold, flow's own extraction    +5.1 ps           +5.2 ps
+Routing violations             0                 0
+Cell area                      8,781.6 um2       8,868.8 um2
+Placed cells                   56,505            57,383
+Wire length                    723,346 um        726,760 um
+Power at the workload          31.9 mW (e)       32.0 mW (e)
+Static IR drop, worst rail     0.75%, 5.3 mV (e) 0.78%, 5.4 mV (e)
+============================== ================= =================
+
+The frozen check against the closing DEF of s03 keeps the ports, the pin
+order, the outline, the placement and the clock tree, with the 48 new sinks
+(8 PEAK flops and 40 spare flops) listed under ``except``. Fill is not
+counted as start cells.
+
+================= =====
+Frozen figure     p01
+================= =====
+cells_added       878
+cells_removed     0
+cells_resized     0
+cells_moved       0
+nets_rerouted     841
+================= =====
+
+The 878 added cells are the 740 spare cells, 107 ECO gates (repair took ten
+of the cones' buffers out and added nine inverters), the 8 flops, 7
+occupancy buffers, 4 tie cells for the retired cells and 3 repair cells.
+
+Checks run on p01 and their results: frozen, slack, electrical, equiv,
+rtl, size, placement, structure, grid, macros, crossings, routing, DRC,
+LVS, power, IR drop and faults pass. DRC ran on 42 of the die's 210
+windows, as sign-off draws them. The faults check planted the stall patch
+in a copy of the project, and the workload run of the patched bench caught
+it, so the copy reads the release ``rtl/lht.sv`` as the patched
+``design.json`` names it. Clocks and constrained passed on the trial layout;
+constrained was not run again on p01. The hand-off views were built and read back by ``make views``, and
+the timing models agree with the block at every corner. The pins
+equal those of s03 exactly (658 pins, supply pins included), and the pin
+comparison with lht passes as for the shrink. The scan shift and four-state
+simulations pass, and the four-state check, which now reads PEAK, fails on a
+netlist whose PEAK bit 0 has lost its input. The SLVT share is 6.0% (3,449
+of 57,383 cells).
+
+Not run on p01: the function checks (bench, coverage, mutants, gatesim) and
+the project checks (goals, rebuilt, levels, record), which a whole run
+judges. The floorplan check is not run on this outline, because it expects
+chains of equal length; the scan shift simulation traces the chains, and the
+pin comparisons and the frozen check hold the outline, the pins and the
+placement.
+
+.. image:: p01_final.png
+
+The picture shows the new logic and occupancy buffers (red), the PEAK flops
+(yellow), the spare groups (cyan) and the retired cells (magenta).

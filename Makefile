@@ -195,7 +195,13 @@ ci-flow: place equiv-place
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 	@echo "ci-flow: passed"
 
-ci: bench bench-peak peak-patches-bad ci-flow ci-flow-shrink
+# Run the benches of the release and of the patched copy side by side
+.PHONY: ci-bench
+
+ci-bench:
+	$(MAKE) -j 2 --output-sync=target bench bench-peak
+
+ci: ci-bench peak-patches-bad ci-flow ci-flow-shrink
 
 # Sign-off, testbench and models
 

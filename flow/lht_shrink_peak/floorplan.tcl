@@ -8,7 +8,7 @@ set start [expr {[info exists ::env(LHT_START)] ? $::env(LHT_START) : "$project_
 set patch [expr {[info exists ::env(LHT_ECO_PATCH)] ? $::env(LHT_ECO_PATCH) : "$build_dir/eco_patch.tsv"}]
 set spare_clock [expr {[info exists ::env(LHT_SPARE_CLOCK)] ? $::env(LHT_SPARE_CLOCK) : "leaf"}]
 
-# Read the closing layout of lht_shrink
+# Read the start layout, the closing or the placed one of lht_shrink
 foreach liberty $liberty_files {
   read_liberty $liberty
 }
@@ -194,7 +194,7 @@ dict for {name loads} $occupancy_loads {
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   lappend occupancy_buffers $buffer
-  puts [format "eco: %s drives %d comparator pins from beside %s" [$buffer getName] [llength $loads] $name]
+  puts [format "eco: %s beside %s takes the comparator's load (%d pins)" [$buffer getName] $name [llength $loads]]
 }
 
 # Start each flop at the unit's centre and each gate at the centre of the

@@ -92,6 +92,8 @@ Placed cells                   56,505            57,383
 Wire length                    723,346 um        726,760 um
 Power at the workload          31.9 mW (e)       32.0 mW (e)
 Static IR drop, worst rail     0.75%, 5.3 mV (e) 0.78%, 5.4 mV (e)
+Clock pin slew at TT           32.6 ps           34.2 ps
+Port register skew at SS       21.7 ps           21.7 ps
 ============================== ================= =================
 
 The frozen check against the closing DEF of s03 keeps the ports, the pin
@@ -118,14 +120,15 @@ the wires of 137 of these, the ones whose pins changed. The router changed
 the others, since it moves neighbouring wires when it routes new ones; the
 routing check finds no violation, open or short.
 
-Checks run on p01 and their results: frozen, slack, electrical, equiv,
-rtl, size, placement, structure, grid, macros, crossings, routing, DRC,
-LVS, power, IR drop and faults pass. DRC ran on 42 of the die's 210
+Checks run on p01 and their results: frozen, slack, electrical, clocks,
+equiv, rtl, size, placement, structure, grid, macros, crossings, routing,
+DRC, LVS, power, IR drop and faults pass. DRC ran on 42 of the die's 210
 windows, as sign-off draws them. The faults check planted the stall patch
 in a copy of the project, and the workload run of the patched bench caught
 it, so the copy reads the release ``rtl/lht.sv`` as the patched
-``design.json`` names it. Clocks and constrained passed on the trial layout;
-constrained was not run again on p01. The hand-off views were built and read back by ``make views``, and
+``design.json`` names it. Clocks passed on p01 as well as on the trial
+layout; constrained passed on the trial layout and was not run again on
+p01. The hand-off views were built and read back by ``make views``, and
 the timing models agree with the block at every corner. The pins
 equal those of s03 exactly (658 pins, supply pins included), and the pin
 comparison with lht passes as for the shrink. The scan shift and four-state
@@ -139,6 +142,9 @@ judges. The floorplan check is not run on this outline, because it expects
 chains of equal length; the scan shift simulation traces the chains, and the
 pin comparisons and the frozen check hold the outline, the pins and the
 placement.
+
+A rebuild with the scripts of this record, from the same start layout and
+ECO netlist, gave the same final DEF byte for byte.
 
 .. image:: p01_final.png
 

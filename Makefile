@@ -29,6 +29,7 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
 include make/shrink.mk make/views.mk
+include make/peak.mk make/peak_eco.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -194,19 +195,26 @@ ci-flow: place equiv-place
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 	@echo "ci-flow: passed"
 
-ci: bench ci-flow ci-flow-shrink
+# Run the benches of the release and of the patched copy side by side
+.PHONY: ci-bench
+
+ci-bench:
+	$(MAKE) -j 2 --output-sync=target bench bench-peak
+
+ci: ci-bench peak-patches-bad ci-flow ci-flow-shrink ci-flow-peak
 
 # Sign-off, testbench and models
 
 bench:
-	signoff run signoff/lht.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
+	signoff run signoff/lht.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff-bench
 
 model:
 	model/run.sh
 
-# The whole sign-off of both outlines. Each is taken to GDS and its views,
-# judged by the sign-off command, and then by the own checks of its final
-# netlist and layout. SIGNOFF_FLAGS can add --record and --release.
+# The whole sign-off of the three outlines. Each is taken to GDS and its
+# views, judged by the sign-off command, and then by the own checks of its
+# final netlist and layout. The peak outline's own checks differ, so it has
+# a target of its own. SIGNOFF_FLAGS can add --record and --release.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-outline
@@ -216,6 +224,7 @@ signoff:
 	for config in lht lht_shrink; do \
 		$(MAKE) signoff-outline CONFIG=$$config BUILD=build/$$config || status=1; \
 	done; \
+	$(MAKE) signoff-peak CONFIG=lht_shrink_peak BUILD=build/lht_shrink_peak || status=1; \
 	exit $$status
 
 signoff-outline: finish equiv views

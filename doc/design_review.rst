@@ -374,12 +374,14 @@ of run p01, the first layout run of ``lht_shrink_peak``.
        keep the comparator's long wire off the overlay paths, but no layout
        step adds one, and the new-cell area leaves them out.
      - medium
-     - A layout step places a ``BUFx2`` beside each of the 7 flops and moves
-       the comparator's loads onto it. The new cells are counted as 132
-       cells and 14.0 um2. The slack of the paths from ``occupancy_q`` is
-       compared before and after the ECO.
-     - Run p01 (slack of the ``occupancy_q`` paths before and after, and
-       the ``slack`` check)
+     - The ECO placement places a ``BUFx2`` beside each of the 7 flops and
+       moves the comparator's load onto it. In p01 the cells added besides
+       the spares are 138: 107 gates of the cones, 9 inverters and 3 other
+       cells of repair, the 8 flops of PEAK, the 7 buffers and 4 tie cells
+       of the retired cells.
+     - Run p01: the 7 buffers in the ECO placement's log, and the ``slack``
+       check (+11.1 ps at SS against +9.4 ps in s03). The slack of the
+       ``occupancy_q`` paths alone was not compared.
    * - DR-33
      - The spare-group rule was evaluated on the closing layout, before the
        new cells fill 95% of the free area within 5 um of the unit. The
@@ -387,17 +389,21 @@ of run p01, the first layout run of ``lht_shrink_peak``.
        figures of 50 groups and a 27.1 um reach go stale.
      - low
      - The rule is applied after the new cells are placed, and the script
-       reports the groups placed and the farthest flop from a group.
-     - Run p01 (groups and reach reported by the layout script)
+       logs every grid point left out, the groups placed and the farthest
+       flop from a group. In p01, 50 of the 56 points hold a group (the
+       other six lie on banks, and column 0, row 2 keeps its group): 740
+       cells, 72.9 um2, every flop within 27.1 um.
+     - Run p01 (``spares:`` lines of the ECO placement's log)
    * - DR-34
      - Repair adds and resizes cells after the only routing step, so their
        nets would be left unrouted.
      - low
-     - The plan states that the routed repair routes and extracts each of
-       its rounds again, and that the routing check must then count no
-       violation.
-     - Run p01 (routing violations after repair), sign-off ``routing``
-       check
+     - The layout runs through the flow's own routing and ECO stages. The
+       routed repair routes and extracts each of its rounds again, and the
+       ECO stage then routes every net left without wires and counts the
+       routing violations left, which must be none.
+     - Run p01 (no net without wires after repair, no routing violation
+       left), sign-off ``routing`` check
    * - DR-35
      - No read reaches the cycle after a write, and a design that compares
        the write cycle's occupancy reads the same as one whose write landed
@@ -424,13 +430,15 @@ of run p01, the first layout run of ``lht_shrink_peak``.
      - The plan gives both: 66% of the rows is placed, and 55% is the
        plan's definition, 7,706 um2 over the 14,013 um2 of core outside
        the macros.
-     - Plan, section Next stepping, and run p01
+     - Plan, section Next stepping, subsection Spare cells (figures read
+       from the closing layout of s03 by ``scripts/eco_room.tcl``)
    * - DR-38
      - The partial sign-off run before the whole run left out the faults
        group and gave no output folder, so the planted stall fault was first
        tried in the whole run.
      - low
-     - The partial run adds ``faults`` and writes to
-       ``build/lht_shrink_peak/signoff-partial``, and the whole run is not
-       one of the plan's steps.
-     - Run p01 (partial sign-off with ``faults``)
+     - Sign-off's checks are run on each layout with ``--only`` and an
+       output folder of their own, ``faults`` among them, before a whole
+       run. The whole run is made by ``make signoff-peak``, one at a time.
+     - Run p01 (``faults`` passed, and the workload run of the patched
+       bench caught the planted stall)

@@ -265,17 +265,18 @@ Shrink strip                 18 rows, 4.86 um
 Next stepping: occupancy peak register
 --------------------------------------
 
-The next stepping takes the shrunk outline and adds one control register,
-PEAK, which holds the largest overlay occupancy seen since the core reset
-ended or since PEAK was last written. Without it, software can read the
-occupancy only as a snapshot in STATUS. The change is a late change on a
-signed-off layout, so the RTL, scripts and databases of release 1.0 are not
-edited, and make still rebuilds ``lht`` and ``lht_shrink`` exactly. The
-change is kept in ``eco/`` as patches against release 1.0 (the register
-unit, the reference model, the testbench, ``design.json`` and the interface
-specification). Make applies them to a copy in the build folder and builds a
-third configuration, ``lht_shrink_peak``, as an ECO on the closing layout of
-``lht_shrink``, with its own sign-off configuration.
+The next stepping adds one control register, PEAK, to the shrunk outline.
+PEAK holds the largest overlay occupancy seen since the core reset ended or
+since PEAK was last written. Without it, software sees the occupancy only as
+a snapshot in STATUS. Release 1.0 is signed off, so its RTL, scripts and
+databases are not edited, and make still rebuilds ``lht`` and ``lht_shrink``
+exactly. The change is kept in ``eco/`` as patches against release 1.0 (the
+register unit, the reference model, the testbench and its README,
+``design.json`` and the interface specification). Make applies them to a copy
+in ``build/lht_shrink_peak/src`` and builds a third configuration,
+``lht_shrink_peak``, as an ECO on the closing layout of ``lht_shrink`` (run
+s03), with its own sign-off configuration. Its first layout is run p01, whose
+record gives the measured results.
 
 Behaviour
 ~~~~~~~~~
@@ -283,12 +284,11 @@ Behaviour
 The occupancy that STATUS bits 15:8 return is the overlay's count register
 ``occupancy_q``, which changes only at a clock edge. A read made in cycle t
 returns the value of cycle t, because the bridge captures the read data at
-the edge that ends the cycle of the access. In this section the occupancy at
-an edge is the occupancy of the cycle that the edge ends.
+the edge that ends the cycle of the access. Here the occupancy at an edge is
+the occupancy of the cycle that the edge ends.
 
-PEAK is an 8-bit register in the core domain, beside the other registers of
-``lht_regs``. The table gives its next value for each case, normal operation
-first.
+PEAK is an 8-bit register in the core domain, in ``lht_regs`` beside the
+other control registers.
 
 =============================================== ============================
 In core cycle t                                 PEAK in cycle t+1
@@ -301,89 +301,41 @@ write of PEAK with data ``d``                   ``d[7:0]``, occupancy of
 ``ahb_hresetn`` low (fabric reset)              as without it
 =============================================== ============================
 
-An occupancy first held in cycle t is therefore seen by a STATUS read in
-cycle t and by a PEAK read from cycle t+1 on. A PEAK read in cycle r returns
-the largest occupancy of the cycles from the start point up to r-1, never
-that of cycle r. No comparator sits in the read path for cycle r, since the
-bridge's handshake hides the one-cycle lag from software. After a write,
-PEAK follows the occupancy up from the written value, so a write below the
+An occupancy first held in cycle t is seen by a STATUS read in cycle t and
+by a PEAK read from cycle t+1 on. No comparator sits in the read path, and
+the bridge's handshake hides the one-cycle lag from software. After a write,
+PEAK follows the occupancy up from the written value, so a value below the
 current occupancy is raised to it one cycle later, and writing 0 starts a new
 measurement.
 
-The occupancy is at most D (66) and takes 7 bits. PEAK keeps 8 bits, and the
-comparison is 8 bits wide with the occupancy's bit 7 at 0, so bit 7 can only
-be set by a write. Unlike a write of HWM, a write of PEAK is not clamped, and
-a value above D is kept until the next write or core reset. Bits 31:8 read 0
-and ignore writes.
+The occupancy is at most D (66) and takes 7 bits. PEAK keeps 8 bits and
+compares with the occupancy's bit 7 at 0, so bit 7 can only be set by a
+write. Unlike a write of HWM, a write of PEAK is not clamped, and a value
+above D is kept until the next write or core reset. Bits 31:8 read 0 and
+ignore writes.
 
-Core reset alone. ``rst_n`` clears the synchronizer at once, and every
-register of the unit, PEAK among them, loads its reset value at each ``clk``
-edge while ``core_rst_n`` is low. PEAK is therefore 0 from the first ``clk``
-edge of the reset. With ``clk`` stopped it keeps its old value until that
-edge, which no access can see, because every access gets ERROR until the
-core is ready. The reset ends at the edge at which the synchronizer's second
-stage rises, two ``clk`` edges after ``rst_n`` rises, and the first
-comparison is made at the next edge. The update readies are 0 until the core
-is ready, so the overlay and PEAK stay 0 through the clearing sweep. An
-access in the first ``hclk`` cycle after ``rst_n`` rises ends with ERROR and
-leaves PEAK at 0. A write of PEAK that waits when ``rst_n`` asserts ends with
-ERROR, and PEAK is 0 after the reset whether or not the write was made.
+In a core reset alone PEAK is 0 from the first ``clk`` edge of the reset,
+and no access sees the old value, because every access gets ERROR until the
+core is ready. It compares from the edge after the synchronizer's second stage
+rises, and stays 0 through the clearing sweep, since the update readies are 0
+until then. A write of PEAK that waits when ``rst_n`` asserts ends with ERROR.
+In a fabric reset alone PEAK keeps its value and keeps following the
+occupancy, and a write that the core side has already started is made,
+although its response is not returned.
 
-Fabric reset alone. PEAK is a core register, so it keeps its value and keeps
-following the occupancy. A write of PEAK that the core side has already
-started when ``ahb_hresetn`` falls is made, although its response is not
-returned. An access in the first ``hclk`` cycle after ``ahb_hresetn`` rises
-is held for six ``hclk`` cycles and then served like any other, within 22
-``hclk`` cycles.
-
-Specification text
-~~~~~~~~~~~~~~~~~~
-
-The patch of the interface specification adds a row to the register table of
-section Control registers, after STATUS::
-
-  0x018   PEAK       RW     0           7:0 largest occupancy since the
-                                        core reset or the last write
-
-It adds this paragraph to the same section, after the paragraph under the
-table::
-
-  PEAK holds the largest occupancy (STATUS bits 15:8) seen at a core clock
-  edge since the core reset ended or PEAK was last written. At the edge that
-  ends cycle t, PEAK takes the occupancy of cycle t if that is larger, so an
-  occupancy first held in cycle t is read from PEAK from cycle t+1 on, one
-  cycle after STATUS shows it. A write to PEAK loads bits 7:0 of the written
-  value at the edge of the write, and the occupancy of that cycle is not
-  compared. From the next edge on, PEAK follows the occupancy up from the
-  written value, so a value below the occupancy is raised to it one cycle
-  later. A written value above D is kept until the next write or core reset.
-
-It adds to section Resets, subsection Core reset alone::
-
-  PEAK is 0 from the first clk edge of a core reset and compares from the
-  edge after the second stage of the synchronizer rises. The overlay stays
-  empty until the core is ready, so PEAK stays 0 until an update is taken.
-  An access made before the core-ready bit has crossed gets an ERROR
-  response and leaves PEAK unchanged.
-
-and to subsection Fabric reset alone::
-
-  PEAK keeps its value and follows the occupancy through a fabric reset. A
-  write of PEAK that the core side has already started is made, although its
-  response is not returned.
+The patch of the interface specification adds PEAK at offset 0x018 to section
+Control registers, with the timing above, and a paragraph on PEAK to each of
+the subsections Core reset alone and Fabric reset alone of section Resets.
 
 Register unit and testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only ``rtl/lht_regs.sv`` changes. The occupancy already reaches the register
 unit for STATUS (port ``occupancy``, ``COUNT_W`` bits), so no port is added
-there or at the top, and ``rtl/lht.sv`` is not patched.
-
-- A decode ``write_peak`` for word offset ``10'h006``, beside the other five.
-- A register ``peak[7:0]`` with a synchronous reset to 0 on ``core_rst_n``,
-  which loads ``access_wdata[7:0]`` on ``write_peak`` and otherwise takes
-  ``8'(occupancy)`` when that is larger.
-- A read mux entry ``10'h006: access_rdata = {24'h0, peak}``.
+there or at the top. The patch adds a decode ``write_peak`` for word offset
+``10'h006``, the register ``peak[7:0]`` with a synchronous reset on
+``core_rst_n``, and the read mux entry ``10'h006: access_rdata = {24'h0,
+peak}``.
 
 Two groups of registers get a new next-state function: the new
 ``u_regs.peak[7:0]``, and the core side's read data register
@@ -392,18 +344,17 @@ Two groups of registers get a new next-state function: the new
 default entry did.
 
 The reference model gets PEAK as the specification states it, with a column
-in its history of readable values. The testbench lists 0x018 among the
+in its history of readable values. The testbench listed 0x018 among the
 unmapped offsets, so the patch moves that entry to 0x020. The bench does not
-pin the edge at which a write lands, so the rule that the write cycle's
-occupancy is not compared cannot be told from a write that lands one edge
-earlier. The ``peak`` run therefore first writes CTRL, whose landing edge the
-lookup readies show, and then makes a write of PEAK exactly 1,111 ``hclk``
-cycles (2,500 core cycles) later, when the two clocks are in the same phase
-again, so that it lands at the same offset. The queue drains two entries a
-cycle across that edge, so a design that compares the write cycle reads a
-value two higher. A read of PEAK another 1,111 ``hclk`` cycles later is made
-at the same offset while the queue fills, and must return PEAK without the
-occupancy of its own cycle.
+pin the edge at which a write lands, so it cannot tell a design that compares
+the write cycle's occupancy from one whose write landed an edge earlier. The
+``peak`` run therefore writes CTRL first, whose landing edge the lookup
+readies show, and makes a write of PEAK exactly 1,111 ``hclk`` cycles (2,500
+core cycles) later, when the two clocks are in the same phase again, so that
+it lands at the same offset. The queue drains two entries a cycle across that
+edge, so a design that compares the write cycle reads a value two higher. A
+read of PEAK another 1,111 ``hclk`` cycles later, made while the queue fills,
+must return PEAK without the occupancy of its own cycle.
 
 ============ ================================================================
 Run          PEAK cases
@@ -424,44 +375,59 @@ ECO netlist
 ~~~~~~~~~~~
 
 The layout keeps the frozen netlist and receives only the new and changed
-logic. A synthesis of the whole patched RTL cannot replace the frozen
-netlist. A trial with the release synthesis script gave 47,177 cells against
-43,859, a worst estimated slack of -120.7 ps against -84.3 ps and twice the
-SLVT cells, although the change adds 8 flops. The netlist step therefore
-takes only the cones of the changed registers from it.
+logic. A whole synthesis of the patched RTL with the release script cannot
+replace the frozen netlist. In the build of p01 it gave 47,177 cells against
+43,859, a worst estimated slack of -120.7 ps against -84.3 ps and 1,981 SLVT
+cells against 995, for 8 more flops. It is therefore only the source of the
+changed cones. ``scripts/eco_cones.py`` builds the ECO netlist
+``build/lht_shrink_peak/synth.v`` in these steps.
 
-1. Synthesize the patched RTL in the build folder with the release script.
+1. Synthesize the patched RTL in ``build/lht_shrink_peak/resynth`` with the
+   release script and settings.
 2. Take the fan-in cones of ``u_regs.peak[7:0]`` and
    ``u_bridge_core.read_data[7:0]`` back to registers, ports and macro pins.
-   In the trial these held 117 gates (10.6 um2) besides the 8 flops.
 3. Copy them into the frozen netlist of ``lht``. The flops keep their
    register names, and the new gates and nets take the prefix ``peak_``,
    because the numbered names of two syntheses collide. Each cone input is
-   joined to the frozen register of the same name (its ``QN``) or the port.
-4. Sweep the gates of the frozen netlist that no longer reach a register,
-   port or macro pin once the old ``D`` nets of ``read_data[7:0]`` are cut.
-   In the trial these were 29 gates (3.4 um2). The 12 cells that already
-   reach nothing (the logic of the overlay's kept wires
-   ``mp_inflight_plain`` and ``mp_inflight_wrapped`` and two unconnected tie
-   cells) are left alone.
-5. Prove the result equal to the patched RTL with the equivalence job of
-   ``make equiv``. The same proof of the frozen netlist against the patched
-   RTL must fail, with nothing unproved but ``read_data[7:0]`` and PEAK's
-   missing registers. That is the check's failing case, and it also checks
-   that no changed register was left out.
+   joined to the frozen register of the same name or to the port.
+4. Sweep the gates that no longer reach a register, port or macro pin once
+   the old ``D`` inputs of ``read_data[7:0]`` are cut. Gates that reached
+   nothing before the change are left alone.
+5. Write the changes for the layout to ``eco_patch.tsv``: the new cells and
+   their connections, the register inputs to join, and the swept gates.
 
-The ECO netlist then has 43,859 + 125 - 29 = 43,955 cells, against the size
-ceiling of 150,000. The cone copy and the sweep are a script on the
-gate-level netlists (``scripts/eco_cones.py``), and the synthesis and the
-proof run through the tool settings as for release 1.0.
+======================================== =====================
+Netlist figure (p01)                     Value
+======================================== =====================
+cells of the frozen netlist              43,859
+gates of the cones                       117 (10.6 um2)
+flops of PEAK                            8
+gates swept                              29 (3.4 um2)
+gates that already reached nothing       10, kept
+cells of the ECO netlist                 43,955
+======================================== =====================
 
+The cell counts leave out the eight SRAMs, which the script's log counts as
+well (43,867 to 43,963).
+
+``make peak-equiv`` runs two proofs against the patched RTL with the
+equivalence checker. The ECO netlist must be proved equal. The frozen netlist
+must fail, and ``scripts/eco_equiv_fails.py`` accepts that failure only when
+every failing point is a bit of ``read_data[7:0]`` or a flop of PEAK (16
+points in p01). This is the proof's failing case, and it also shows that no
+changed register was left out. Make then runs the script again with only
+PEAK allowed to change, and the script must reject the proof there.
+
+The sign-off configuration takes the ECO netlist as ``files.synth``, not the
+whole synthesis. The layout implements the ECO netlist, so sign-off's
+equivalence check compares the final netlist with it register by register.
 ``signoff/lht.shared.toml`` takes the design from the variable ``design``,
 which ``lht.toml`` and ``lht_shrink.toml`` set to ``design.json``.
 ``signoff/lht_shrink_peak.toml`` includes the locked limits and the shared
 file, sets ``design`` to the patched copy and adds the shrink's goal on die
 area. The copy names the patched ``lht_regs.sv``, ``lht_model.sv``,
 ``lht_tb.sv`` and specification in the build folder, and the release files
-for everything else, so that the planted stall fault still patches the
+for everything else, so the planted stall fault still patches the
 ``rtl/lht.sv`` that the design reads.
 
 ======================== ====================================================
@@ -485,102 +451,87 @@ crossings                the final netlist, where PEAK loads from the held
 Layout
 ~~~~~~
 
-The layout script ``flow/lht_shrink_peak/eco.tcl`` reads a copy of the
-closing database of ``lht_shrink`` and writes the layout of
-``lht_shrink_peak``. The figures in this section were read from that closing
-layout with ``scripts/eco_room.tcl``.
+The layout is built by make as the stages of ``lht_shrink_peak``. Its
+floorplan stage, ``flow/lht_shrink_peak/floorplan.tcl``, is the ECO
+placement. It reads a copy of the closing database of ``lht_shrink``, adds
+the changes and writes ``2_floorplan.odb``. Its placement stage only checks
+the legality of every cell and times the result. The clock, routing, ECO and
+finishing stages are the flow's own. Every start cell stays LOCKED and
+``dont_touch`` and every start net ``dont_touch`` through them, so their
+repairs reach only the new cells and nets. The ECO stage releases the start
+nets for its routed repair, but not the clock nets, and at its end restores
+each start cell's placement status and ``dont_touch`` as they stood in
+``lht_shrink``. The clock stage keeps the tree as it is and only reports the
+leaves that took new flops.
 
-The register unit is taken as the 91 flops of ``u_regs``, the 32 of
-``u_bridge_core.read_data`` and the 526 cells that feed only them, 99.0 um2
-in all. Their centre lies at x 17.0, y 42.1 um, above the channel between
-banks 0 and 1 and beside the AHB-Lite slave. The cells spread over x 2.5 to
-85.1 um, because the registers that take the events of the counters and
-error bits sit near the logic that raises them.
+The ECO placement takes these steps.
 
-=============================== ==========
-Free area around the unit       um2
-=============================== ==========
-within 5 um of the centre       14.8
-within 10 um                    53.6
-within 20 um                    181.2
-=============================== ==========
+1. Remove the fill, lock every start cell and note its status.
+2. Add the flops and gates of the ECO netlist under their names, the flops as
+   ``SDFHx1`` scan flops. A cone input is joined to the net on the ``QN``
+   pin of the register of the same name, or to the port's net, since net
+   names differ between the netlist and the layout. Each gate starts at the
+   centre of the cells that it connects and each flop at the centre of the
+   123 flops of ``u_regs`` and ``u_bridge_core.read_data``. Detailed
+   placement then moves only the new cells to legal sites.
+3. Give each of the 7 ``occupancy_q`` bits a ``BUFx2`` beside its flop that
+   takes the comparator's load. The bits lie about 95 um from the unit and
+   drive overlay paths that closed at +9.4 ps in s03, so those paths see one
+   input pin more and no long wire.
+4. Hang each new flop on the nearest ungated leaf of ``clk``, at most four on
+   one leaf, and none on a leaf that already has as many clock pins as the
+   largest leaf.
+5. Retire the cells that fed only the old ``D`` inputs. Their outputs are
+   disconnected and their inputs tied low, and they stay in place, so no
+   start cell is removed. The gates swept from the netlist must be among
+   them, or the stage stops. Cells that reached nothing before are left
+   alone.
+6. Cut chain 3 at its link nearest the unit's centre and thread the new flops
+   there in order of place, each with the scan enable of its nearest chained
+   neighbour. The chain keeps an even length, so it still returns its input
+   uninverted. The stage logs every chain's length in the format of the
+   stitch record, which the scan shift check reads.
+7. Place the spare groups (below).
+8. Destroy the wires of every net whose pins changed, and remove the nets left
+   empty. The routing stage routes them again.
+9. Set every start cell and start net ``dont_touch``.
 
-The 7 bits of ``occupancy_q`` lie at x 82.7, y 10 to 15 um, about 95 um from
-the unit's centre, and drive overlay paths that closed at +9.4 ps. Each bit
-gets a ``BUFx2_ASAP7_75t_L`` beside its flop, which drives the long wire to
-the comparator, so that the flop sees one input pin more.
+In p01 the unit's centre lay at x 15.4, y 41.1 um. The PEAK flops hang on
+``clknet_leaf_14_clk``, ``clknet_leaf_8_clk`` and ``clknet_leaf_7_clk``,
+which have 22, 25 and 21 clock pins after the ECO, spare flops included. The
+34 retired cells (3.6 um2, five repair buffers among them) are tied to four
+new tie cells. Chain 3 was cut at link 424, 2.8 um from the unit's centre,
+and grew from 830 to 838 flops.
 
-============================================= ===== ==========
-New cells                                     Count Area (um2)
-============================================= ===== ==========
-PEAK flops (``SDFHx1``)                       8     2.9
-gates of the cones                            117   10.6
-buffers on ``occupancy_q``                    7     0.5
-total                                         132   14.0
-cells removed (step 4)                        34    3.6
-============================================= ===== ==========
+The ECO stage extracts the routed layout and runs the routed repair of the
+release, with its margins of 2 ps for setup and 5 ps for hold, when setup is
+below 2 ps, hold below 0 or a slew or load limit is broken. The routed repair
+routes and extracts each of its rounds again, and the stage then routes every
+net left without wires and counts the routing violations left, which must be
+none. In p01 the stage found two slew and load violations, and its repair
+added one buffer and left no net unrouted and no routing violation.
 
-The script takes these steps.
-
-1. Remove the fill. Set every other cell LOCKED, and restore each one's
-   status before the database is written.
-2. Add the flops and gates of the ECO netlist under their names. A cone
-   input is joined to the net on the ``QN`` pin of the register of the same
-   name, since net names differ between the netlist and the layout. Each
-   gate starts at the centre of the pins that it connects and each flop at
-   the unit's centre. Detailed placement then moves only the new cells to
-   legal sites.
-3. Place a buffer beside each ``occupancy_q`` flop, with its input on the
-   flop's ``QN`` net, and move the comparator's loads on that net to the
-   buffer's output.
-4. Find the cells that the cut of the old ``D`` nets leaves without a path
-   to a register, port or macro pin, as the sweep does in the netlist. In
-   the closing layout these are 34 cells (3.6 um2), repair buffers of the old
-   read mux included, and 11 other cells already reach nothing there. Remove
-   the 34 and write their names to the log.
-5. Connect each new flop's clock pin to the nearest ungated leaf of the
-   ``clk`` tree, at most four on one leaf. The nearest leaves are
-   ``clknet_leaf_14_clk`` and ``clknet_leaf_8_clk`` (18 and 21 clock pins,
-   14.0 and 14.6 um from the centre). The tree was built with clusters of up
-   to 40 pins, and its largest leaf has 29, so no leaf grows past that. The
-   script reports the arrival at both leaves before and after.
-6. Stitch the new flops into the chain that passes nearest. Chain 3 holds 36
-   of the unit's flops, and its link 426 is the link nearest the unit's
-   centre (2.7 um). The script cuts the link there and threads the eight
-   flops in order of place, so chain 3 grows from 830 to 838 flops, an even
-   length that still returns its input uninverted. The scan enable comes
-   from the nearest buffer of the enable tree's first level. The script logs
-   the length of every chain in the format of the stitch record, which the
-   scan shift check reads.
-7. Place the spare groups (below) on the database of step 6, and report the
-   groups placed and the farthest flop from a group.
-8. Route the changes incrementally. Destroy the wires of every net whose pins
-   changed, route globally and in detail, and route the nets that still have
-   violations again, as the ECO stage does.
-9. Extract, and repair with the ECO stage's margins (2 ps setup, 5 ps hold)
-   and its routed repair, with ``dont_touch`` on every start cell, so that
-   repair only adds buffers and sizes new cells. The routed repair routes
-   and extracts each of its rounds again, so no net that it adds or changes
-   is left unrouted. The routing check then counts the violations left,
-   which must be none.
-10. Fill again, connect the supplies and check the placement. Write
-    ``6_final.odb``, ``.def`` and ``.v``, the GDS and the pictures.
+The cone copy also copies the reset bypass multiplexer into the register
+unit, so the ``scan_mode`` net gains a load there. In p01 that net carries
+the block's worst slew, 275 ps against the limit of 320 ps, and the
+electrical check passes.
 
 The ``[frozen]`` table of the sign-off configuration starts from the closing
-DEF of ``lht_shrink``. It keeps the ports, the pin order, the outline, the
+DEF of ``lht_shrink`` and keeps the ports, the pin order, the outline, the
 placement and the clock tree. The logic is not kept, because it changes.
-``except`` lists the eight flops of PEAK, which are new sinks on two leaves
-while the tree's own cells keep their places, and the 34 cells of step 4 by
-name, with the reason that the ECO removes them as dead logic of the old read
-mux::
+``except`` lists the new clock sinks, the eight flops of PEAK and the spare
+flops, which hang on existing leaves of ``clk`` while the tree's buffers keep
+their places. The retired cells keep their places and masters, so they are not
+listed::
 
   [frozen]
-  start = "build/lht_shrink/6_final.def"
+  start = "$start"
   keep = ["ports", "pin_order", "outline", "placement", "clock_tree"]
-  except = ["u_regs.peak*", ...]
+  except = ["u_regs.peak*", "spare_*_flop_*"]
 
-The integration guide gives the chain lengths of ``lht_shrink_peak`` for the
-next stepping, since chain 3 is then eight flops longer than the others.
+In p01 the check counted 878 cells added, none removed, resized or moved, and
+841 nets rerouted, and fill was not counted as start cells. The record of
+run p01 breaks these figures down.
 
 Spare cells
 ~~~~~~~~~~~
@@ -603,143 +554,126 @@ inverted polarity  an enable taken with the wrong    INV
 missing enable     a register that must hold while   AO22 as a multiplexer,
                    its enable is 0                   INV for the select, INV
                                                      for Q
-one-flop delay     an event that must be counted a   SDFHx1, INV for Q
+one-flop delay     an event that must be counted a   flop, INV for Q
                    cycle later
 ================== ================================= =========================
 
 The library has no MUX2 cell, so the multiplexer is an AO22 with the select
 and its inverse, and an XOR for a changed compare is a NOR2 and an AOI21.
-Every scan flop has only ``QN``, so a fix that needs ``Q`` spends an
-inverter. The largest of these fixes, a delayed and qualified enable on one
-register, takes a flop, an AO22, a NAND2 and four inverters. A group holds
-that, or two or three of the smaller fixes, and a fix that needs a second
-flop takes it from the next group.
+The flops have only ``QN``, so a fix that needs ``Q`` spends an inverter. The
+largest of these fixes, a delayed and qualified enable on one register, takes
+a flop, an AO22, a NAND2 and four inverters. A group holds that, or two or
+three of the smaller fixes, and a fix that needs a second flop takes it from
+the next group.
 
-=================== ===== =========== ========================================
-Cell                Count Area (um2)  Inputs
-=================== ===== =========== ========================================
-INVx1_ASAP7_75t_L   4     0.175       tied low
-NAND2x1_ASAP7_75t_L 2     0.175       tied low
-NOR2x1_ASAP7_75t_L  2     0.175       tied low
-AOI21x1_ASAP7_75t_L 1     0.117       tied low
-OAI21x1_ASAP7_75t_L 1     0.117       tied low
-AOI22x1_ASAP7_75t_L 1     0.146       tied low
-OAI22x1_ASAP7_75t_L 1     0.146       tied low
-AO22x1_ASAP7_75t_L  1     0.131       tied low
-SDFHx1_ASAP7_75t_L  1     0.365       D, SI, SE and clock tied low
-TIELOx1_ASAP7_75t_L 1     0.044       drives the group's 34 inputs
-group               15    1.589       5.9 um of row
-=================== ===== =========== ========================================
+==================== ===== =========== ======================================
+Cell                 Count Area (um2)  Inputs
+==================== ===== =========== ======================================
+INVx1_ASAP7_75t_L    4     0.175       tied low
+NAND2x1_ASAP7_75t_L  2     0.175       tied low
+NOR2x1_ASAP7_75t_L   2     0.175       tied low
+AOI21x1_ASAP7_75t_L  1     0.117       tied low
+OAI21x1_ASAP7_75t_L  1     0.117       tied low
+AOI22x1_ASAP7_75t_L  1     0.146       tied low
+OAI22x1_ASAP7_75t_L  1     0.146       tied low
+AO22x1_ASAP7_75t_L   1     0.131       tied low
+DFFHQNx1_ASAP7_75t_L 1     0.292       D tied low, clock on a ``clk`` leaf
+TIELOx1_ASAP7_75t_L  1     0.044       drives the group's 31 inputs
+group                15    1.516       5.6 um of row
+==================== ===== =========== ======================================
 
 The cells are LVT in the x1 size, because the flow bars the smaller ``xp``
 cells. Neither the Liberty files nor the limits set a fanout limit, so one
-TIELO ties every input of its group. The gates and the tie cell get
-``dont_touch``, so that repair neither removes nor sizes them. The spare flop
-does not, because the tree builder cannot take a flop that is
-``dont_touch``.
+TIELO ties every input of its group. The gates and the tie cell are LOCKED
+and ``dont_touch``, and so is the tie net, so that repair neither removes nor
+sizes them.
 
-The spare flop's clock is tied low rather than hung on the tree. Only 72 of
-the 718 leaves are ungated leaves of ``clk``, and 8 of the 50 groups lie 20 to
-47 um from the driver of the nearest ungated leaf, so hanging every spare
-flop on the tree would add long stubs to it and clock power for flops that
-do nothing. A fix that uses the flop connects its clock to a leaf in the same
-metal change. The sign-off checks of clocks and of unconstrained paths may
-report a flop without a clock, so the first trial layout is judged by those
-two checks. If they report it, the 42 groups within 20 um of an ungated leaf
-hang their flop on it, the other 8 get none, and the spare flops join
-``except``.
+The spare flop is a plain ``DFFHQNx1``, not an ``SDFHx1``. The scan shift
+check fails on a scan flop that no chain reaches, and stitching the spares
+into the chains would change the scan order of the start layout. The flop
+hangs on the nearest ungated leaf of ``clk`` whose driver lies within 20 um
+(Manhattan distance) and that has fewer clock pins than the largest leaf (29
+in s03), so that a later fix needs metal only for ``D`` and ``QN``. A group without
+such a leaf has no flop. With ``LHT_SPARE_CLOCK=tie`` the stage ties every
+spare clock low instead.
 
-Groups stand on a grid whose columns lie 20.52 um apart from x = 20.27 um,
-so that four of them fall in the channels of the bank pairs, and whose rows
-lie 17 um apart from y = 8.5 um. A group is placed at every grid point that
-has at least twice its area free within 3 um, and is named after its column
-and row (``spare_c07_r2_nand2_1``, say). The rule is applied in step 7, after
-the new cells have taken their room. On the closing layout 50 of the 56
-points qualify, the other 6 standing on banks, and every flop then lies
-within 27.1 um of a group (Manhattan distance), the farthest being the
-AHB-Lite slave's flops at the west edge. The point at column 0 and row 2
-lies 3.3 um from the unit's centre and had about 2 um2 of margin there, so
-it may drop out once PEAK is placed. The figures below are those of the
-closing layout, and the run record gives those of the script.
+Groups stand on a grid whose columns lie 20.52 um apart from x = 20.27 um, so
+that four of them fall in the channels of the bank pairs, and whose rows lie
+17 um apart from y = 8.5 um. A group is placed at every grid point that has at
+least twice its area free within 3 um once the new cells are placed, and is
+named after its column and row (``spare_c07_r2_nand2_1``, say).
 
-======================================== ============
-Figure                                   Value
-======================================== ============
-Groups                                   50
-Spare cells                              750
-Spare cell area                          79.5 um2
-Free area of ``lht_shrink``              4,503 um2
-Spare area as a share of the free area   1.8%
-New cells of PEAK                        14.0 um2
-Farthest flop from a group               27.1 um
-======================================== ============
+============================================ ================================
+Spare figure (p01)                           Value
+============================================ ================================
+grid points                                  56, 6 of them on banks
+groups                                       50, 10 of them without a flop
+spare cells                                  740 (72.9 um2)
+gates and ties                               700
+flops                                        40, on 33 leaves
+farthest flop of the block from a group      27.1 um (``u_ahb_slave``)
+============================================ ================================
 
-The free area is the area of the rows less that of the placed cells, taps
-and repair buffers included. ``lht_shrink`` has 13,361 um2 of rows and
-8,858 um2 of cells, 66% of the rows. Utilization by the plan's definition
-(section Outline) is 7,706 um2 of synthesized cells over the 14,013 um2 of
-core outside the macros, or 55%. The spare groups and the new cells together
-take 2.1% of the free area.
+On the closing layout of ``lht_shrink``, ``scripts/eco_room.tcl`` counts
+13,361 um2 of rows and 8,858 um2 of placed cells, taps and repair buffers
+included, which leaves 4,503 um2 free. The spare groups take 1.6% of that.
+The cell area of p01 is 87.2 um2 above that of s03, 72.9 um2 of it spare
+cells. The 66% of the rows that is placed is not the utilization of section
+Outline, which counts 7,706 um2 of synthesized cells over the 14,013 um2 of
+core outside the macros, or 55%.
 
 Order of runs and risks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-You run the steps with ``make ... CONFIG=lht_shrink_peak`` through a make
-include of their own, which leaves the targets of ``lht`` and ``lht_shrink``
-as they are. Each step runs only when the one before it has passed.
+You build the peak outline with make and ``CONFIG=lht_shrink_peak``, through
+make includes of its own (``make/peak.mk`` and ``make/peak_eco.mk``), which
+leave the targets of ``lht`` and ``lht_shrink`` as they are. The layout
+starts from ``build/lht_shrink/6_final.odb``, which ``make signoff-peak``
+does not build, so build ``lht_shrink`` first. ``make signoff`` builds it,
+because it runs ``lht_shrink`` before the peak outline.
 
-1. Copy the sources of release 1.0 to the build folder and apply the patches
-   of ``eco/``. A patch that does not apply stops the build.
-2. Run the sign-off command's lock, design, bench, mutants and coverage
-   checks on the patched copy (``make bench-peak``).
-3. Synthesize the patched RTL, build the ECO netlist, and prove it against
-   the patched RTL, together with the proof of the frozen netlist that must
-   fail.
-4. Run the layout script on a copy of the closing database of
-   ``lht_shrink``, then the GDS merge and the pictures.
-5. Prove the final netlist against the patched RTL, and run the scan shift
-   and four-state simulations, the floorplan check, the SLVT share and the
-   pin comparison with ``lht``.
-6. Run ``signoff run signoff/lht_shrink_peak.toml --only
-   frozen,equiv,rtl,placement,routing,slack,electrical,clocks,constrained,faults
-   --out build/lht_shrink_peak/signoff-partial`` on the layout.
+1. ``make peak-src`` copies the release sources to the build folder and
+   applies the patches of ``eco/``. A patch that does not apply stops the
+   build, and ``make peak-patches-bad`` shows that one fails on a damaged
+   copy.
+2. ``make bench-peak`` runs the sign-off command's lock, design, bench,
+   mutants and coverage checks on the patched copy.
+3. ``make peak-equiv`` synthesizes the patched RTL, builds the ECO netlist
+   and runs both proofs.
+4. ``make finish CONFIG=lht_shrink_peak`` runs the ECO placement and the
+   flow's stages to the final layout, its GDS and its pictures.
+5. ``make signoff-peak CONFIG=lht_shrink_peak`` builds the views, makes a
+   whole sign-off run, and then runs the scan shift and four-state
+   simulations with the four-state check's failing case, the pin comparisons
+   with ``lht`` and ``lht_shrink`` with theirs, and the SLVT share.
 
-The whole sign-off run of ``lht_shrink_peak`` is not one of these steps. It
-is run as for release 1.0, one at a time, and its figures go into
-``runs/signoff.csv`` under ``lht_shrink_peak`` for the record check.
+Between layouts, run only the sign-off checks that you need with ``--only``
+and an output folder of your own. Whole runs are made one at a time. The
+figures of a whole run of the peak outline go into ``runs/signoff.csv`` under
+``lht_shrink_peak`` for the record check.
+
+The floorplan check is not run on the peak outline, because it expects chains
+of equal length and chain 3 is eight flops longer. The scan shift simulation
+traces the chains, and the pin comparisons and the frozen check hold the
+pins, the outline and the placement.
 
 =================================== ==========================================
-Risk                                Measure
+Risk                                Measure and result in p01
 =================================== ==========================================
-hold at FF                          Hold closed at +6.4 ps in ``lht_shrink``.
-                                    New sinks make two leaves a little later
-                                    at their old flops, and a PEAK flop
-                                    feeds ``read_data`` through a few gates.
-                                    The routed repair adds delay cells, and
-                                    hold is read at SS, TT and FF.
-setup on the occupancy nets         The buffers of step 3 add one pin to each
-                                    ``occupancy_q`` net, which step 8 routes
-                                    again. The slack of the paths from
-                                    ``occupancy_q`` is compared before and
-                                    after the ECO.
-routing of the ECO                  The router can stop on nets that were
-                                    not touched. Their wires are destroyed
-                                    and routed again, for at most two rounds,
-                                    and the routing check must find nothing.
-start cells moved or resized        Start cells are LOCKED through placement
-                                    and ``dont_touch`` through repair. If
-                                    repair still sizes one, the ``frozen``
-                                    check fails, and repair then runs with
-                                    buffers only.
-fill in the placement keep          The fill is removed and placed again.
-                                    Whether the ``frozen`` check counts fill
-                                    as start cells is seen in step 6.
+hold at FF                          New sinks make their leaves a little
+                                    later, and a PEAK flop feeds
+                                    ``read_data`` through a few gates. The
+                                    flow's repairs add delay cells. Hold at
+                                    FF is +6.5 ps, against +6.4 ps in s03.
+setup on the occupancy nets         Each ``occupancy_q`` net gains one buffer
+                                    pin. Setup at SS is +11.1 ps, against
+                                    +9.4 ps in s03. The paths from
+                                    ``occupancy_q`` were not compared alone.
 functional ECO in the layout tool   The machine's notes list functional ECOs
-                                    in the layout tool as untried, so the
-                                    first run of the script is a trial,
-                                    judged by the checks of step 6.
+                                    in the layout tool as untried. The
+                                    frozen, equiv, rtl, routing and DRC
+                                    checks passed on p01.
 planted fault                       The faults check plants the stall patch
-                                    in a copy of the project. Whether that
-                                    copy holds the patched files of the build
-                                    folder is seen in step 6.
+                                    in a copy of the project. On p01 the
+                                    patched bench caught it.
 =================================== ==========================================

@@ -194,9 +194,11 @@ inverts the shifted data, and a chain of odd length returns its input
 inverted. The placement stage of ``lht`` logs each chain's length in
 ``build/lht/logs/place.log``, and ``lht_shrink`` keeps those chains.
 ``lht_shrink_peak`` keeps them too, except that the eight flops of PEAK are
-threaded into chain 3, which then holds 838 flops. Chain 3 keeps an even
+threaded into chain 3, which then holds 838 flops, as its ECO placement logs
+in ``build/lht_shrink_peak/logs/floorplan.log``. Chain 3 keeps an even
 length, so it still returns its input uninverted, but with that outline your
-shift sequence must run 838 ``clk`` shifts to unload every chain.
+shift sequence must run 838 ``clk`` shifts to unload every chain. The spare
+flops of that outline are not scan flops and lie on no chain.
 
 For shift, set ``scan_mode`` and ``scan_en`` to 1 and run both clocks at
 10 ns. ``scan_mode`` bypasses the core reset synchronizer, so ``rst_n`` acts
@@ -204,6 +206,41 @@ directly, and holds every bank's chip enable low, so the banks are neither
 read nor written. ``scan_en`` opens every clock gate. The shift mode is the
 only test mode that the constraints time, so capture with ``scan_mode`` at 1
 and ``scan_en`` at 0 is not constrained by the block.
+
+Spare cells
+-----------
+
+``lht_shrink_peak`` carries groups of spare cells for later fixes in metal
+alone. The groups stand on a grid of 20.52 by 17 um, with columns from
+x = 20.27 um and rows from y = 8.5 um in the frame of that outline. A group
+stands at every grid point with room for it, 50 of the 56, because six points
+lie on banks. Each cell is named after its column, row, kind and number
+(``spare_c07_r2_nand2_1``, say).
+
+==================== ========= =====
+Cell                 Per group Total
+==================== ========= =====
+INVx1_ASAP7_75t_L    4         200
+NAND2x1_ASAP7_75t_L  2         100
+NOR2x1_ASAP7_75t_L   2         100
+AOI21x1_ASAP7_75t_L  1         50
+OAI21x1_ASAP7_75t_L  1         50
+AOI22x1_ASAP7_75t_L  1         50
+OAI22x1_ASAP7_75t_L  1         50
+AO22x1_ASAP7_75t_L   1         50
+DFFHQNx1_ASAP7_75t_L 1 or 0    40
+TIELOx1_ASAP7_75t_L  1         50
+all                  15 or 14  740 (72.9 um2)
+==================== ========= =====
+
+Every gate input and every spare flop's ``D`` is tied low to the group's
+TIELO. The gates, the tie cells and their nets are ``dont_touch``, so your
+tools must leave them as they are. Each spare flop hangs on the nearest
+ungated leaf of ``clk`` whose driver lies within 20 um, so a fix that uses
+it needs metal only for ``D`` and ``QN``. The ten groups without such a leaf
+have no flop. The 34 cells that fed only the old read multiplexer of the
+register unit also stay in place, with their inputs tied low to four cells
+named ``peak_retired_tie_*``. The figures are those of run p01.
 
 Corners and estimates
 ---------------------
@@ -220,8 +257,8 @@ results of each outline, with their run and commit, are in the README.
 Hand-off views
 --------------
 
-Build the views of an outline with ``make views CONFIG=lht`` or ``make views
-CONFIG=lht_shrink``. The target first brings the layout up to date and writes
+Build the views of an outline with ``make views CONFIG=`` and its name
+(``lht``, ``lht_shrink`` or ``lht_shrink_peak``). The target first brings the layout up to date and writes
 everything to ``build/<config>/views/``. The views are build outputs and are
 never committed. A view set is complete when ``read_back.pass`` is written.
 

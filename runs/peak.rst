@@ -112,8 +112,9 @@ nets_rerouted     841
 ================= =====
 
 The 878 added cells are the 740 spare cells, 107 ECO gates (repair took ten
-of the cones' buffers out and added nine inverters), the 8 flops, 7
-occupancy buffers, 4 tie cells for the retired cells and 3 repair cells.
+of the cones' buffers out), nine inverters that repair added, the 8 flops, 7
+occupancy buffers, 4 tie cells for the retired cells and 3 other repair
+cells.
 The 841 rerouted nets are 188 new nets, 34 nets removed with the retired
 cells' outputs, and 619 start nets whose wires changed. The ECO destroyed
 the wires of 137 of these, the ones whose pins changed. The router changed

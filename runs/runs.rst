@@ -29,6 +29,7 @@ r13 after ECO    66    GDS       -2.0      -5.6       +9.8    0        0     8,9
 r14 68cbbb4 (10) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r15 68cbbb4 (11) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r16 68cbbb4 (12) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
+r17 68cbbb4 (13) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -54,6 +55,7 @@ every figure of its row is read from that folder.
     sign-off run of each outline, which wrote ``runs/signoff.csv``.
 12. Release 1.0, commit 9241b18: ``make signoff SIGNOFF_FLAGS=--release``
     from a clean checkout.
+13. Release 1.0.1, commit 5dc9697: the same, with the corrected views.
 
 Rows for r11 give hold and area at the clock tree and placement, the last
 databases of that run. The runs of the shrunk outline have a table of their
@@ -440,6 +442,7 @@ s00 (1) r13        route     -4.5      +10.4   0        121   8,808     56,442
 s01     r14        GDS       +9.4      +6.4    0        0     8,782     56,505
 s02     r15        GDS       +9.4      +6.4    0        0     8,782     56,505
 s03     r16        GDS       +9.4      +6.4    0        0     8,782     56,505
+s04     r17        GDS       +9.4      +6.4    0        0     8,782     56,505
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 1. Slack of the flow on the global routes, before detailed routing.
@@ -552,3 +555,52 @@ there: scan shift through nine chains, the four-state simulation, the
 floorplan and scan check, the SLVT count (4.8% and 6.1%), the pin
 comparison, and the views' read-back with every timing model within 2 ps
 of the block (0 of 18 ports over at each corner).
+
+r17 and s04: release 1.0.1
+--------------------------
+
+Release 1.0.1 corrects the hand-off views and changes no layout. Its runs
+are one ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit 5dc9697 with an empty build folder, which took 134 minutes on 15
+cores while other work shared the machine (release 1.0 took 92)::
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS lht: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS lht_shrink: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both final DEF files equal those of release 1.0 (r16 and s03) byte for
+byte::
+
+  ad6ed3a98d1baaa70c70c87a95aac98f4527a4351289a21162e6971c427078f1  build/lht/6_final.def
+  e59130858ce6ea9d4de0ef9d1ae5672d6e4bd16c38006412ecdc8522739522f4  build/lht_shrink/6_final.def
+
+The views of both outlines were built and read back as ``make views`` now
+does it, and every figure of r16 and s03 held. The read-back of each outline
+found no timing model arc off the block's derated timing (0 of 2,574 arcs at
+each of SS, TT and FF, pessimism from 0 to 2 ps allowed), and each constraint
+view within 2 ps of the block's own timing at the ten worst endpoints of each
+clock (setup at SS, hold at FF, both modes). Each comparison failed, as it
+must, on its damaged inputs::
+
+  lht: 0 of 2574 arcs fail (SS, TT and FF each)
+  lht: 0 of 40 slacks differ by more than 2 ps (func and shift, SS and FF each)
+  lht: compare: FAIL: 1285 arcs of the model of ff are off the block at ss
+  lht: compare: FAIL: 1013 arcs of the model of ss are off the block at ss
+  lht: views: 498 late clock-to-output arcs of release 1.0's model found optimistic
+  lht: read_back: FAIL: lht_func_damaged.sdc times the block differently from its own timing at SS
+  lht_shrink: compare: FAIL: 1287 and 1017 arcs, 498 late clock-to-output arcs optimistic
+
+Before the correction, release 1.0's model of lht at SS was 11 to 31 ps
+optimistic on its late clock-to-output arcs and up to 10.4 ps on hold at
+five ``lk0_req_addr`` inputs, because the router's model writer leaves the
+derates out of those arcs. Read alone in OpenSTA, release 1.0's shift view
+gave a worst setup of 5,356 ps against 5,163 ps in the router, because
+OpenSTA passes no rising edge through a clock gate that ``scan_en`` holds
+open. The design review (DR-24 and DR-27 to DR-31) gives each cause and its
+fix.
+
+Not compared: slews and loads between the tables' points, the minimum period
+and pulse width, port-to-port arcs (there are none), and the block's own
+timing in the sign-off tool, which the views' read-back takes from the
+router's timer.

@@ -10,9 +10,9 @@ slave on its own clock holds the enables and the conflict and squash
 counters. The block sustains two lookups, two updates and two retirements a
 cycle, and returns a lookup in 3 cycles.
 
-![Routed layout of lht, runs r15 and r16](runs/r15_final.png)
+![Routed layout of lht, runs r15 to r17](runs/r15_final.png)
 
-The picture is the routed layout of lht in runs r15 and r16: the eight banks (blue) in
+The picture is the routed layout of lht in runs r15 to r17: the eight banks (blue) in
 mirrored pairs along the south edge, the overlay entries (yellow) over the
 centre and above the banks, the overlay's pointers and pick and read logic
 (magenta), the lookup pipes (green) in a band under the north edge, the
@@ -21,60 +21,83 @@ the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 ## Status
 
-Both outlines are **signed off**, and this is **release 1.0**, built from
-commit 9241b18 (tag `v1.0`). One `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of that commit, with an empty build folder, took both
+Both outlines of this stepping are **signed off**, and this is **release
+1.0.1**, built from commit 5dc9697. One `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of that commit, with an empty build folder, took both
 outlines to GDS and views and ended SIGNOFF PASS for each in
-`signoff run --release` (runs r16 for lht and s03 for lht_shrink), with
-nothing pending and every own check passing. Its figures agree with the
-record of runs r15 and s02 in `runs/signoff.csv`, and its layouts are the
-same as theirs, byte for byte. The RTL is frozen at 68cbbb4.
+`signoff run --release` (runs r17 for lht and s04 for lht_shrink), with
+nothing pending and every own check passing. Its final layouts are those of
+release 1.0 (commit 9241b18, runs r16 and s03), byte for byte, and its
+figures agree with the record of runs r15 and s02 in `runs/signoff.csv`.
+Release 1.0.1 corrects the hand-off views only: the timing models now carry
+the block's derated timing in every arc, `rst_n` has recovery and removal
+arcs, the shift-mode constraint view times the block as its sign-off does,
+and the read-back compares all of it (`doc/design_review.rst`, DR-24 and
+DR-27 to DR-31). The RTL is frozen at 68cbbb4.
 
-There are two outlines of the one frozen design. lht is the first outline,
-and lht_shrink is lht with 18 rows (4.86 um) taken off the south edge for a
+The next stepping's outline, lht_shrink_peak, adds the occupancy peak
+register PEAK as patches (`eco/`) and a netlist and layout ECO on
+lht_shrink's closing layout, with 50 groups of spare cells. It is **not yet signed off**: its
+first layout (run p01) passed every sign-off group that was run on it with
+`--only`, but no whole sign-off run of it has ended, and release 1.1, one
+`make signoff SIGNOFF_FLAGS=--release` of all three outlines from a clean
+checkout, has not been made.
+
+There are three outlines of the one design. lht is the first outline, and
+lht_shrink is lht with 18 rows (4.86 um) taken off the south edge for a
 grown branch unit, built as a late change on lht's closing layout with the
-logic, scan order and pin order kept. The integration guide
-(`doc/integration.rst`) says which goes to which stepping.
+logic, scan order and pin order kept. lht_shrink_peak is lht_shrink with
+PEAK. The integration guide (`doc/integration.rst`) says which goes to which
+stepping.
 
 Figures marked (e) rest on the SRAM's typical-only timing and power views,
 so they are estimates: paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r16) | lht_shrink (s03) |
-|---|---|---|---|
-| Sustained operations a cycle | at least 6.0 | 6 | 6 |
-| Lookup latency without conflict | at most 4 cycles | 3 | 3 |
-| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met | +8.1 ps (e) | +9.4 ps (e) |
-| Hold at SS, TT and FF, both modes | met | +3.3 ps at FF | +6.4 ps at FF |
-| Fabric clock and scan shift | 2,500 ps, 10 ns | met | met |
-| Outline (die area) | at most 21,100 um2; shrink 19,632 um2 | 288.52 x 72.90 um, 21,033 um2 | 288.52 x 68.04 um, 19,631 um2 |
-| Utilization, the plan's definition | 50%; shrink 55% | 50.0% | 55.0% |
-| Planned size | about 50,000 cells | 43,859 synthesized, 56,663 routed | 56,505 routed |
-| Size ceiling | 150,000 synthesized | 43,859 | 43,859 |
-| SLVT share | at most 25% of cells | 4.8% | 6.1% |
-| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean, 0 violations | clean, 0 violations |
-| Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) |
-| Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps |
-| Port register skew from the mean arrival | at most 55.6 ps | 22.3 ps | 21.7 ps |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| Logic, scan order and pin order kept from lht | frozen | | pass |
-| Pins in place on the chip, south pins in x and order | own check | | pass, 656 pins |
-| Scan shift through the nine chains | own check | pass | pass |
-| No control output unknown after reset | own check | pass | pass |
-| Floorplan, pins on track, scan targets | own check | pass | pass |
-| Hand-off views built and read back, models within 2 ps | own check | pass | pass |
+| Target | Limit | lht (r17) | lht_shrink (s04) | lht_shrink_peak (p01) |
+|---|---|---|---|---|
+| Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 |
+| Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 |
+| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met | +8.1 ps (e) | +9.4 ps (e) | +11.1 ps (e) |
+| Hold at SS, TT and FF, both modes | met | +3.3 ps at FF | +6.4 ps at FF | +6.5 ps at FF |
+| Fabric clock and scan shift | 2,500 ps, 10 ns | met | met | met |
+| Outline (die area) | at most 21,100 um2; shrink 19,632 um2 | 288.52 x 72.90 um, 21,033 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 |
+| Utilization, the plan's definition | 50%; shrink 55% | 50.0% | 55.0% | not measured; 8,869 um2 of cells against 8,782 |
+| Planned size | about 50,000 cells | 43,859 synthesized, 56,663 routed | 56,505 routed | 43,955 in the ECO netlist, 57,383 routed |
+| Size ceiling | 150,000 synthesized | 43,859 | 43,859 | 43,955 |
+| SLVT share | at most 25% of cells | 4.8% | 6.1% | 6.0% |
+| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean, 0 violations | clean, 0 violations | clean, 0 violations |
+| Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) |
+| Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps | 34.2 ps |
+| Port register skew from the mean arrival | at most 55.6 ps | 22.3 ps | 21.7 ps | 21.7 ps |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (`make bench-peak`) |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% (`make bench-peak`) |
+| Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree; 878 cells added, 0 moved |
+| Pins in place on the chip, south pins in x and order | own check | | pass, 656 pins | pass, and equal to lht_shrink's |
+| Scan shift through the nine chains | own check | pass | pass | pass, chain 3 at 838 flops |
+| No control output unknown after reset | own check | pass | pass | pass, PEAK read included |
+| Floorplan, pins on track, scan targets | own check | pass | pass | not run (chains of unequal length) |
+| Timing models, every arc at SS, TT and FF, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off | pass |
+| Constraint views, ten worst endpoints a clock, within 2 ps | own check | pass | pass | pass |
 
-Every figure comes from the sign-off command's reports of the release runs
-r16 and s03 (commit 9241b18), or from the own checks that `make signoff` ran
-after them on the same layouts. The layouts are those of runs r15 and s02
-(commit 3e1e375), and lht's is also that of run r14, whose record in
-`runs/runs.rst` shows how setup at SS was closed.
+Every figure of lht and lht_shrink comes from the sign-off command's reports
+of the release runs r17 and s04 (commit 5dc9697), or from the own checks
+that `make signoff` ran after them on the same layouts. Those layouts are
+the ones of runs r15 and s02 (commit 3e1e375) and of release 1.0, and lht's
+is also that of run r14, whose record in `runs/runs.rst` shows how setup at
+SS was closed. The figures of lht_shrink_peak come from sign-off runs of some checks
+(`--only`) on run p01 (commit 9d6dae9), from `make bench-peak` and from the
+own checks on p01 (`runs/peak.rst`).
 
 What is closed: the specification and its review, the Murphi models, the
 reference model and testbench, the RTL and its freeze, constraints for func
 and shift, synthesis, floorplan, grid, scan, placement, clock trees, routing,
-the ECO stage, both outlines to GDS, the hand-off views of both, the
-integration guide, and CI from synthesis through placement of both outlines.
+the ECO stage, lht and lht_shrink to GDS, the hand-off views of both with
+derated timing models and constraint views that time the block as its
+sign-off does, the integration guide, and CI from synthesis through
+placement of both outlines. For the next stepping: PEAK's specification,
+plan and its review, the patches, the ECO netlist and its proofs, the ECO
+layout with its spare cells, and CI of the patched bench and the ECO's
+netlist and placement.
 
 What is open or weak, with its reason:
 
@@ -85,12 +108,15 @@ What is open or weak, with its reason:
 - The mutant of the bridge's `request_before` register is caught only by a
   test that stops `hclk` during a waiting access, which AHB-Lite does not
   allow; under the protocol it is not visible (`tb/README.rst`).
-- Release 1.0's timing models leave the derates out of their
-  clock-to-output arcs, and give `rst_n` a false setup arc. The views are
-  now remade with every arc from the block's derated timing and `rst_n`'s
-  recovery and removal, and the read-back compares every arc
-  (`doc/design_review.rst`, DR-24, DR-27 and DR-28); take the views of a
-  build after release 1.0.
+- The views' read-back takes the block's own timing from the router's
+  timer, not from the sign-off command's. OpenSTA, timed once at SS, asks
+  1 to 31 ps less than the router at about 400 setup and hold arcs, so there
+  the models are that much pessimistic against it (`doc/integration.rst`,
+  Hand-off views). Release 1.0's views must not be used: their
+  clock-to-output arcs lack the derates (DR-24).
+- lht_shrink_peak is not signed off: no whole sign-off run of it has
+  ended, and release 1.1 has not been made (`runs/peak.rst`). Its floorplan
+  check is not run, because chain 3 is eight flops longer than the others.
 - lht_shrink's M8 supply straps lie 4.86 um higher on the chip than lht's,
   because its grid is built from its own south edge.
 - The four-state reset check leaves out `scan_out`, which in functional mode
@@ -105,15 +131,16 @@ What is open or weak, with its reason:
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: testbench, coverage, mutants, synthesis through placement of both outlines, checks |
+| `bash .ci/run` | CI: testbench, coverage and mutants of the release and of the PEAK copy, synthesis through placement of both outlines, the ECO netlist with its proofs and placement, checks |
 | `make ci` | the test command that CI runs |
 | `make bench` | the sign-off testbench, coverage and mutants |
 | `make bench-peak` | the same on the copy with the PEAK patches of `eco/` applied |
 | `make synth`, `make floorplan`, `make place` | the flow, one stage at a time |
 | `make cts route eco finish` | clock trees, routing, ECO round, GDS and pictures |
 | `make ... CONFIG=lht_shrink` | the same stages for the shrunk outline, from lht's closing layout |
+| `make ... CONFIG=lht_shrink_peak` | the PEAK ECO on lht_shrink's closing layout; `make signoff-peak` signs it off |
 | `make views` | hand-off views of one outline: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | both outlines to GDS and views, the sign-off command, then the own checks |
+| `make signoff` | every outline to GDS and views, the sign-off command, then the own checks |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, judged by the release bars |
 | `make compare-pins CONFIG=lht_shrink` | pins of the two outlines compared in the chip frame |
 | `make equiv`, `make equiv-place` | equivalence of the netlists with the RTL |
@@ -126,7 +153,8 @@ record, and the four team tools (synthesis, place and route, simulation and
 equivalence); `tools/README.rst` names them, their versions and which runs
 each step. The pictures, the GDS merge and the views' read-back use OpenROAD,
 OpenSTA and KLayout. Build results go to `build/`, which can be a link to a
-cache folder. A whole `make signoff` took 92 minutes on 15 cores.
+cache folder. A whole `make signoff` of lht and lht_shrink took 92 minutes on
+15 cores for release 1.0, and 134 for release 1.0.1 on a shared machine.
 
 ## Documents
 
@@ -138,3 +166,4 @@ cache folder. A whole `make signoff` took 92 minutes on 15 cores.
 - `tb/README.rst`: the testbench and its notes
 - `model/README.rst`: the overlay models and their findings
 - `runs/runs.rst`: the table of runs and a record of each that decided something
+- `runs/peak.rst`: the runs of the peak outline

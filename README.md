@@ -21,7 +21,7 @@ the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 ## Status
 
-Both outlines of this stepping are **signed off**, and this is **release
+lht and lht_shrink are **signed off**, and the latest release is **release
 1.0.1**, built from commit 5dc9697. One `make signoff SIGNOFF_FLAGS=--release`
 on a clean checkout of that commit, with an empty build folder, took both
 outlines to GDS and views and ended SIGNOFF PASS for each in
@@ -37,8 +37,8 @@ DR-27 to DR-31). The RTL is frozen at 68cbbb4.
 
 The next stepping's outline, lht_shrink_peak, adds the occupancy peak
 register PEAK as patches (`eco/`) and a netlist and layout ECO on
-lht_shrink's closing layout, with 50 groups of spare cells. It is **not yet signed off**: its
-first layout (run p01) passed every sign-off group that was run on it with
+lht_shrink's closing layout, with 50 groups of spare cells. It is **not yet
+signed off**: its first layout (run p01) passed every sign-off group that was run on it with
 `--only`, but no whole sign-off run of it has ended, and release 1.1, one
 `make signoff SIGNOFF_FLAGS=--release` of all three outlines from a clean
 checkout, has not been made.

@@ -4,14 +4,15 @@ Runs of the peak outline
 ``lht_shrink_peak`` is ``lht_shrink`` with the occupancy peak register PEAK,
 built as an ECO on the closing layout of ``lht_shrink`` (run s03). The ECO
 netlist and the layout come from ``make ... CONFIG=lht_shrink_peak`` through
-``make/peak_eco.mk``. Slack is sign-off's at SS for setup and at FF for hold,
-from runs of some checks only (``--only``); no whole sign-off run has been
-made of this outline yet.
+``make/peak_eco.mk``. Slack is sign-off's at SS for setup and at FF for hold:
+for p01 from runs of some checks only (``--only``), for p02 from a whole
+sign-off run.
 
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 p01     s03        GDS       +11.1     +6.5    0        0     8,869     57,383
+p02     s04        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 p01: the first ECO layout
@@ -151,3 +152,50 @@ ECO netlist, gave the same final DEF byte for byte.
 
 The picture shows the new logic and occupancy buffers (red), the PEAK flops
 (yellow), the spare groups (cyan) and the retired cells (magenta).
+
+p02: the first whole sign-off run
+---------------------------------
+
+p02 rebuilt the outline from a clean checkout of commit 13aa07c with an
+empty build folder: lht and lht_shrink through the flow (their final DEF
+files are those of release 1.0.1, byte for byte), then ``make signoff-peak
+CONFIG=lht_shrink_peak SIGNOFF_FLAGS=--release``, which built the ECO
+netlist, the ECO layout and the views, and ran the sign-off command with the
+release bars. It took 91 minutes on a shared machine. Its final DEF equals
+p01's byte for byte::
+
+  aadd59ed89ac1edb4637a6d0e0580ec183df19f99f5e56132800d975407afa03  build/lht_shrink_peak/6_final.def
+
+Every check passed but one, and the run ended FAIL::
+
+  PASS  frozen, bench (16 runs), coverage, mutants, equiv, rtl, slack, ...
+  PASS  faults       1 of 1 items passed, 160 s
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for lht_shrink_peak: run once with --record, and commit it
+  SIGNOFF FAIL lht_shrink_peak (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The record check compares the main figures with a row of ``runs/signoff.csv``,
+which for this outline can only come from a run with ``--record``. That run
+was not made, so the item stands in ``signoff/pending``, and
+lht_shrink_peak is not signed off. Because the make target stops at the
+sign-off's verdict, the own checks after it did not run in p02. They ran on
+p01's layout, which is the same DEF: the scan shift and four-state
+simulations, the pin comparisons and the SLVT count (above).
+
+================================ ===================================
+Figure (p02)                     Value
+================================ ===================================
+Setup at SS, func                +11.1 ps (e)
+Hold at FF, func                 +6.5 ps
+Setup at SS, shift               +5,068 ps
+Bench, operations and latency    6 a cycle, 3 cycles
+Mutants caught                   30 of 30, 20 of 20
+Coverage, lines and branches     100%, 100%
+Power at the workload            32.0 mW (e)
+Static IR drop, worst rail       0.78%, 5.4 mV (e)
+Clock pin slew at TT             34.2 ps
+Port register skew               21.7 ps
+DRC and routing violations       0, 0
+Frozen: added, removed, resized  878, 0, 0
+Frozen: moved, nets rerouted     0, 841
+================================ ===================================

@@ -38,10 +38,12 @@ DR-27 to DR-31). The RTL is frozen at 68cbbb4.
 The next stepping's outline, lht_shrink_peak, adds the occupancy peak
 register PEAK as patches (`eco/`) and a netlist and layout ECO on
 lht_shrink's closing layout, with 50 groups of spare cells. It is **not yet
-signed off**: its first layout (run p01) passed every sign-off group that was run on it with
-`--only`, but no whole sign-off run of it has ended, and release 1.1, one
-`make signoff SIGNOFF_FLAGS=--release` of all three outlines from a clean
-checkout, has not been made.
+signed off**. Its first whole sign-off run (p02, a clean build of commit
+13aa07c, judged by the release bars) passed every check but one: the record
+check, which needs a row of `runs/signoff.csv` that only a run with
+`--record` writes, and that run was not made. The item stands in
+`signoff/pending`. Release 1.1, one `make signoff SIGNOFF_FLAGS=--release`
+of all three outlines from a clean checkout, has not been made.
 
 There are three outlines of the one design. lht is the first outline, and
 lht_shrink is lht with 18 rows (4.86 um) taken off the south edge for a
@@ -53,7 +55,7 @@ stepping.
 Figures marked (e) rest on the SRAM's typical-only timing and power views,
 so they are estimates: paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r17) | lht_shrink (s04) | lht_shrink_peak (p01) |
+| Target | Limit | lht (r17) | lht_shrink (s04) | lht_shrink_peak (p02) |
 |---|---|---|---|---|
 | Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 |
@@ -69,8 +71,8 @@ so they are estimates: paths through the banks, the power and the IR drop.
 | Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) |
 | Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps | 34.2 ps |
 | Port register skew from the mean arrival | at most 55.6 ps | 22.3 ps | 21.7 ps | 21.7 ps |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (`make bench-peak`) |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% (`make bench-peak`) |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20  |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100%  |
 | Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree; 878 cells added, 0 moved |
 | Pins in place on the chip, south pins in x and order | own check | | pass, 656 pins | pass, and equal to lht_shrink's |
 | Scan shift through the nine chains | own check | pass | pass | pass, chain 3 at 838 flops |
@@ -84,9 +86,10 @@ of the release runs r17 and s04 (commit 5dc9697), or from the own checks
 that `make signoff` ran after them on the same layouts. Those layouts are
 the ones of runs r15 and s02 (commit 3e1e375) and of release 1.0, and lht's
 is also that of run r14, whose record in `runs/runs.rst` shows how setup at
-SS was closed. The figures of lht_shrink_peak come from sign-off runs of some checks
-(`--only`) on run p01 (commit 9d6dae9), from `make bench-peak` and from the
-own checks on p01 (`runs/peak.rst`).
+SS was closed. The figures of lht_shrink_peak come from the sign-off command's report of
+run p02 (commit 13aa07c), and its own checks (pins, scan shift, four-state,
+SLVT count, views) from run p01, whose final DEF is the same byte for byte
+(`runs/peak.rst`).
 
 What is closed: the specification and its review, the Murphi models, the
 reference model and testbench, the RTL and its freeze, constraints for func
@@ -114,8 +117,9 @@ What is open or weak, with its reason:
   the models are that much pessimistic against it (`doc/integration.rst`,
   Hand-off views). Release 1.0's views must not be used: their
   clock-to-output arcs lack the derates (DR-24).
-- lht_shrink_peak is not signed off: no whole sign-off run of it has
-  ended, and release 1.1 has not been made (`runs/peak.rst`). Its floorplan
+- lht_shrink_peak is not signed off: the record check of run p02 failed
+  for want of a row in `runs/signoff.csv` (`signoff/pending`), and release
+  1.1 has not been made (`runs/peak.rst`). Its floorplan
   check is not run, because chain 3 is eight flops longer than the others.
 - lht_shrink's M8 supply straps lie 4.86 um higher on the chip than lht's,
   because its grid is built from its own south edge.

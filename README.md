@@ -120,6 +120,7 @@ What is open or weak, with its reason:
 - lht_shrink_peak is not signed off: the record check of run p02 failed
   for want of a row in `runs/signoff.csv` (`signoff/pending`), and release
   1.1 has not been made (`runs/peak.rst`). Its floorplan
+  check is not run, because chain 3 is eight flops longer than the others.
 - The ECO scripts of lht_shrink_peak repeat code of their own: the layout
   measuring procedures of `scripts/eco_room.tcl` stand again in
   `flow/lht_shrink_peak/eco_lib.tcl` and `spares.tcl`, and the pin reading
@@ -127,7 +128,6 @@ What is open or weak, with its reason:
   merged after p02, since that needs a rebuild of the outline. `make
   signoff-peak` alone does not build lht_shrink's closing layout, which
   `make signoff` builds first.
-  check is not run, because chain 3 is eight flops longer than the others.
 - lht_shrink's M8 supply straps lie 4.86 um higher on the chip than lht's,
   because its grid is built from its own south edge.
 - The four-state reset check leaves out `scan_out`, which in functional mode

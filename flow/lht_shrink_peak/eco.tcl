@@ -23,21 +23,7 @@ foreach net [$block getNets] {
 puts "eco: $released start nets released for repair"
 
 # Repair with the margins of the release, as the ECO stage of lht does
-set setup_margin 2.0
-set hold_margin 5.0
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and load violations" \
-  $setup_slack $hold_slack $electrical]
-if {$setup_slack < $setup_margin || $hold_slack < 0 || $electrical > 0} {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  unset_dont_use $delay_cells
-  source $::env(LHT_ROUTED_REPAIR)
-  set_dont_use $delay_cells
-} else {
-  puts "eco: nothing to repair"
-}
+repair_routed
 
 # Route whatever the repair left without wires, and extract again
 set unrouted {}

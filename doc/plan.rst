@@ -652,10 +652,12 @@ and an output folder of your own. Whole runs are made one at a time. The
 figures of a whole run of the peak outline go into ``runs/signoff.csv`` under
 ``lht_shrink_peak`` for the record check.
 
-The floorplan check is not run on the peak outline, because it expects chains
-of equal length and chain 3 is eight flops longer. The scan shift simulation
-traces the chains, and the pin comparisons and the frozen check hold the
-pins, the outline and the placement.
+The floorplan check runs on the peak outline as on ``lht_shrink``, with two
+differences. It counts the eight PEAK flops of chain 3 apart, so that chains
+0 to 7 must still differ by one flop at most without them, and it counts the
+spare flops, which stay off the chains, apart from the flops that must be
+scan flops. ``make ci`` runs it on the ECO's placement, with a damaged copy
+that must fail, and ``make signoff`` on the final layout.
 
 =================================== ==========================================
 Risk                                Measure and result in p01

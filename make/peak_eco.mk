@@ -135,6 +135,7 @@ compare-pins-shrink-bad: $(BUILD)/$(PIN_STAGE).def
 signoff-peak: finish equiv views
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks xstate-peak-bad compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
 
 else
@@ -151,6 +152,13 @@ ci-flow-peak: ci-flow-shrink
 ci-place-peak: $(PEAK_BUILD)/eco_patch.tsv
 	$(MAKE) CONFIG=lht_shrink_peak BUILD=$(PEAK_BUILD)/ci PEAK_START=$(SHRINK_BUILD)/3_place.odb PIN_STAGE=3_place \
 		place compare-pins-shrink compare-pins-shrink-bad
+	@echo "ci-place-peak: floorplan and scan check of the placed ECO, and of a damaged copy"
+	@LHT_CONFIG=lht_shrink_peak LHT_BUILD=$(PEAK_BUILD)/ci $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+		2>&1 | tee $(PEAK_BUILD)/ci/logs/check_floorplan.log
+	@if LHT_CONFIG=lht_shrink_peak LHT_BUILD=$(PEAK_BUILD)/ci LHT_CHECK_EDIT=tests/cases/check_floorplan_bad.tcl \
+		$(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(PEAK_BUILD)/ci/logs/check_floorplan_bad.log 2>&1; then \
+		echo "ci-place-peak: the floorplan check passed a damaged layout"; exit 1; fi
+	@grep -E '^check: (MISS|FAIL)' $(PEAK_BUILD)/ci/logs/check_floorplan_bad.log
 	@echo "ci-place-peak: early sign-off of the placed ECO"
 	signoff run signoff/lht_shrink_peak.toml --early $(PEAK_BUILD)/ci/3_place.def --out $(PEAK_BUILD)/ci/signoff-early
 

@@ -16,6 +16,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set misses 0
 
+# The peak outline is lht_shrink with the flops of PEAK added to one chain and
+# spare flops, which stay off the chains
+set shrunk [expr {$config in {lht_shrink lht_shrink_peak}}]
+set eco_flops [expr {$config eq "lht_shrink_peak" ? {u_regs.peak*} : {}}]
+set spare_flops [expr {$config eq "lht_shrink_peak" ? {spare_*_flop_*} : {}}]
+
 proc expect {condition message} {
   if {![uplevel 1 [list expr $condition]]} {
     puts "check: MISS $message"
@@ -65,9 +71,9 @@ set full_height [property plan_full_height]
 set strip [property plan_strip_height]
 set halo [property plan_macro_halo]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set expected_height [expr {$config eq "lht_shrink" ? $full_height - $strip : $full_height}]
-set expected_utilization [expr {$config eq "lht_shrink" ? 0.55 : 0.50}]
-set tolerance [expr {$config eq "lht_shrink" ? 0.02 : 0.005}]
+set expected_height [expr {$shrunk ? $full_height - $strip : $full_height}]
+set expected_utilization [expr {$shrunk ? 0.55 : 0.50}]
+set tolerance [expr {$shrunk ? 0.02 : 0.005}]
 expect {abs($height - $expected_height) < 0.001} "core height $height um, expected $expected_height um"
 expect {abs($full_height / $width - 0.25) < 0.01} "outline aspect [format %.3f [expr {$width / $full_height}]]:1, expected 4:1"
 expect {$strip >= 0.06 * $full_height && round($strip / $row_height) % 2 == 0} \
@@ -118,7 +124,7 @@ foreach inst $macros bank {0 1 2 3 4 5 6 7} {
   expect {[$inst getOrient] eq $orientation} "$name is [$inst getOrient], expected $orientation"
   expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is [$inst getPlacementStatus], not fixed"
   # The shrink raises the banks by under one M4 pitch, to keep their M4 pins on the chip's tracks
-  if {$config eq "lht_shrink"} {
+  if {$shrunk} {
     expect {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $m4_pitch} \
       "$name stands [um [expr {[$box yMin] - [$core yMin]}]] um above the south edge, an M4 pitch or more"
   } else {
@@ -173,9 +179,9 @@ foreach inst [$block getInsts] {
 expect {$intruders == 0} "$intruders rows or cells inside a macro halo"
 
 # Pins by interface and edge
-set chip_offset [expr {$config eq "lht_shrink" ? $strip : 0.0}]
+set chip_offset [expr {$shrunk ? $strip : 0.0}]
 set shrunk_macro_top [expr {[lindex $keepouts 0 3] - $halo + $strip}]
-set other_outline [expr {$config eq "lht_shrink" ? -$strip : $strip}]
+set other_outline [expr {$shrunk ? -$strip : $strip}]
 set rules {
   {lk0_* top M5 0.0 0.5} {up0_* top M5 0.0 0.5} {lk1_* top M5 0.5 1.0} {up1_* top M5 0.5 1.0}
   {clk top M5 0.45 0.55} {rst_n top M5 0.45 0.55}
@@ -296,10 +302,12 @@ foreach inst [$block getInsts] {
 set pairs [stitch_synchronizer_pairs $flops $synchronizer_patterns]
 set seen [dict create]
 set lengths {}
+set added {}
 for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set clock [expr {$chain < $scan_chains_core ? $scan_clock_core : $scan_clock_fabric}]
   set length 0
+  set eco_length 0
   set last NULL
   while {1} {
     set next [scan_input_behind $net]
@@ -315,10 +323,15 @@ for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
       expect 0 "chain $chain holds [$next getName], which is not on $clock"
     }
     set last $next
-    incr length
+    if {$eco_flops ne {} && [string match $eco_flops [$next getName]]} {
+      incr eco_length
+    } else {
+      incr length
+    }
     set net [[$next findITerm QN] getNet]
   }
   lappend lengths $length
+  lappend added $eco_length
   expect {$last ne "NULL"} "chain $chain is empty"
   if {$last ne "NULL"} {
     expect {![dict exists $pairs $last]} "chain $chain ends on the synchronizer stage [$last getName]"
@@ -345,18 +358,29 @@ for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
 }
 set core_lengths [lrange $lengths 0 end-1]
 puts "check: chain lengths $lengths"
+if {$eco_flops ne {}} {
+  puts "check: flops added by the ECO on each chain $added"
+}
 expect {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1} \
   "chains 0 to [expr {$scan_chains_core - 1}] differ in length ($core_lengths)"
 expect {[dict size $seen] == [llength $flops]} "[expr {[llength $flops] - [dict size $seen]}] scan flops are on no chain"
 set plain [scan_kept_flops $scan_keep_plain]
 expect {[llength $plain] == 2} "[llength $plain] plain flops, expected the two reset synchronizer stages"
 set others 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[scan_is_flop [$inst getMaster]] && [$inst findITerm SI] eq "NULL" && $inst ni $plain} {
-    incr others
+    if {$spare_flops ne {} && [string match $spare_flops [$inst getName]]} {
+      incr spares
+    } else {
+      incr others
+    }
   }
 }
 expect {$others == 0} "$others flops outside the reset synchronizer are not scan flops"
+if {$spare_flops ne {}} {
+  puts "check: $spares spare flops off the chains"
+}
 
 # Overlay left to the placer
 foreach region [$block getRegions] {

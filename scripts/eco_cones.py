@@ -162,30 +162,32 @@ class Netlist:
     def registers(self):
         return {register_base(cell): cell for cell in self.order if self.kind(cell) == "sequential"}
 
-    def alive(self):
-        """Cells from which a register, a macro or an output port is reached."""
-        work = [net for net, kind in self.ports.items() if kind == "output"]
-        for cell in self.order:
-            if self.kind(cell) != "logic":
-                work.extend(net for pin, net in self.cells[cell]["pins"].items()
-                            if self.direction(cell, pin) != "output")
-        reached = set()
+    def inputs(self, cell):
+        return [net for pin, net in self.cells[cell]["pins"].items() if self.direction(cell, pin) != "output"]
+
+    def fanin(self, nets):
+        """Each net once with its driving cell (None if undriven), back through the logic cells."""
+        work = list(nets)
         seen = set()
+        expanded = set()
         while work:
             net = work.pop()
             if net in seen:
                 continue
             seen.add(net)
-            if net not in self.driver:
-                continue
-            cell = self.driver[net][0]
-            if cell in reached:
-                continue
-            reached.add(cell)
-            if self.kind(cell) == "logic":
-                work.extend(net for pin, net in self.cells[cell]["pins"].items()
-                            if self.direction(cell, pin) != "output")
-        return reached
+            cell = self.driver[net][0] if net in self.driver else None
+            yield net, cell
+            if cell is not None and cell not in expanded and self.kind(cell) == "logic":
+                expanded.add(cell)
+                work.extend(self.inputs(cell))
+
+    def alive(self):
+        """Cells from which a register, a macro or an output port is reached."""
+        work = [net for net, kind in self.ports.items() if kind == "output"]
+        for cell in self.order:
+            if self.kind(cell) != "logic":
+                work.extend(self.inputs(cell))
+        return {cell for _, cell in self.fanin(work) if cell is not None}
 
     def area(self, cells):
         return sum(self.library[self.cells[cell]["master"]]["area"] for cell in cells)
@@ -193,31 +195,19 @@ class Netlist:
 
 def cone(netlist, registers):
     """Logic cells behind the data inputs of the registers, back to registers, macros and ports."""
-    cells = set()
-    inputs = set()
     work = []
     for register in registers:
         work.extend(net for pin, net in netlist.cells[register]["pins"].items()
                     if netlist.direction(register, pin) != "output" and pin != "CLK")
-    seen = set()
-    while work:
-        net = work.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if net not in netlist.driver:
-            if netlist.ports.get(net) != "input":
-                raise EcoError(f"{netlist.path}: net {net} in a cone has no driver")
+    cells = set()
+    inputs = set()
+    for net, cell in netlist.fanin(work):
+        if cell is None and netlist.ports.get(net) != "input":
+            raise EcoError(f"{netlist.path}: net {net} in a cone has no driver")
+        if cell is None or netlist.kind(cell) != "logic":
             inputs.add(net)
-            continue
-        cell, _ = netlist.driver[net]
-        if netlist.kind(cell) != "logic":
-            inputs.add(net)
-            continue
-        if cell not in cells:
+        else:
             cells.add(cell)
-            work.extend(net for pin, net in netlist.cells[cell]["pins"].items()
-                        if netlist.direction(cell, pin) != "output")
     return cells, inputs
 
 

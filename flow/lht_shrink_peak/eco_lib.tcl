@@ -8,9 +8,20 @@ proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
+proc box_center {box} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc inst_center {inst} {
+  return [box_center [$inst getBBox]]
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc inst_area {inst} {
+  return [master_area [$inst getMaster]]
 }
 
 proc manhattan {a b} {
@@ -20,7 +31,7 @@ proc manhattan {a b} {
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return $iterm
+      return [$iterm getInst]
     }
   }
   return NULL
@@ -33,6 +44,45 @@ proc is_fill {inst} {
 proc is_sink_cell {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [scan_is_flop $master] || [string match ICG* [$master getName]]}]
+}
+
+# Boxes of the cells other than macros, in um
+proc cell_boxes {insts} {
+  set boxes {}
+  foreach inst $insts {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  return $boxes
+}
+
+# Row area in a window that none of the boxes cover
+proc free_area {boxes x0 y0 x1 y1} {
+  set rows 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set dx [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
+    set dy [expr {min($y1, [um [$box yMax]]) - max($y0, [um [$box yMin]])}]
+    if {$dx > 0 && $dy > 0} {
+      set rows [expr {$rows + $dx * $dy}]
+    }
+  }
+  set used 0.0
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {min($x1, $bx1) - max($x0, $bx0)}]
+    if {$dx <= 0} {
+      continue
+    }
+    set dy [expr {min($y1, $by1) - max($y0, $by0)}]
+    if {$dy > 0} {
+      set used [expr {$used + $dx * $dy}]
+    }
+  }
+  return [expr {$rows - $used}]
 }
 
 # Logic cells from which a flop, clock gate, macro or output port is reached
@@ -60,12 +110,8 @@ proc alive_cells {block} {
       continue
     }
     dict set seen $net 1
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[dict exists $alive $inst] || [is_sink_cell $inst]} {
+    set inst [net_driver $net]
+    if {$inst eq "NULL" || [dict exists $alive $inst] || [is_sink_cell $inst]} {
       continue
     }
     dict set alive $inst 1
@@ -105,11 +151,10 @@ proc clock_root {net} {
     foreach bterm [$net getBTerms] {
       return "port [$bterm getName]"
     }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
+    set inst [net_driver $net]
+    if {$inst eq "NULL"} {
       return "undriven"
     }
-    set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       return "gate [$inst getName]"
     }
@@ -136,11 +181,10 @@ proc clock_sinks {net} {
 proc leaf_origin {net} {
   set driver [net_driver $net]
   if {$driver ne "NULL"} {
-    return [inst_center [$driver getInst]]
+    return [inst_center $driver]
   }
   foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    return [box_center [$bterm getBBox]]
   }
   return {}
 }
@@ -163,6 +207,23 @@ proc clock_leaves {block port} {
     }
   }
   return $leaves
+}
+
+# Nearest leaf within reach, under its limit of clock pins and its share of new ones
+proc nearest_leaf {place leaves limit reach {use {}} {share 1e9}} {
+  set best NULL
+  set best_distance $reach
+  foreach net $leaves {
+    if {([dict exists $use $net] && [dict get $use $net] >= $share) || [clock_sinks $net] >= $limit} {
+      continue
+    }
+    set distance [manhattan $place [leaf_origin $net]]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # Trace each scan chain from its input port: a list of flops per chain

@@ -257,19 +257,7 @@ foreach net $leaves {
 set leaf_use [dict create]
 foreach iterm $clock_pins {
   set inst [$iterm getInst]
-  set place [inst_center $inst]
-  set best NULL
-  set best_distance 1e9
-  foreach net $leaves {
-    if {([dict exists $leaf_use $net] && [dict get $leaf_use $net] >= $leaf_share) || [clock_sinks $net] >= $leaf_limit} {
-      continue
-    }
-    set distance [manhattan $place [leaf_origin $net]]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  set best [nearest_leaf [inst_center $inst] $leaves $leaf_limit 1e9 $leaf_use $leaf_share]
   if {$best eq "NULL"} {
     error "eco: no clock leaf left for [$inst getName]"
   }
@@ -284,8 +272,7 @@ set dead_after [dead_cells $block]
 set retired [lmap inst $dead_after {expr {$inst in $dead_before ? [continue] : $inst}}]
 set retired_area 0.0
 foreach inst $retired {
-  set master [$inst getMaster]
-  set retired_area [expr {$retired_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set retired_area [expr {$retired_area + [inst_area $inst]}]
 }
 puts [format "eco: retiring %d cells (%.1f um2): %s" [llength $retired] $retired_area [lmap inst $retired {$inst getName}]]
 set retired_names [lmap inst $retired {$inst getName}]

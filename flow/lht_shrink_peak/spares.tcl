@@ -18,50 +18,16 @@ set spare_first {20.27 8.5}
 set spare_reach 3.0
 set spare_leaf_reach 20.0
 
-set group_area [expr {[um [[$db findMaster $spare_tie] getWidth]] * [um [[$db findMaster $spare_tie] getHeight]]}]
+set group_area [master_area [$db findMaster $spare_tie]]
 foreach {kind master_name count} $spare_group {
-  set master [$db findMaster $master_name]
-  set group_area [expr {$group_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-
-# Free row area in a box, from the cells that stand there now
-proc free_area {boxes x0 y0 x1 y1} {
-  set rows 0.0
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set dx [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
-    set dy [expr {min($y1, [um [$box yMax]]) - max($y0, [um [$box yMin]])}]
-    if {$dx > 0 && $dy > 0} {
-      set rows [expr {$rows + $dx * $dy}]
-    }
-  }
-  set used 0.0
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1
-    set dx [expr {min($x1, $bx1) - max($x0, $bx0)}]
-    if {$dx <= 0} {
-      continue
-    }
-    set dy [expr {min($y1, $by1) - max($y0, $by0)}]
-    if {$dy > 0} {
-      set used [expr {$used + $dx * $dy}]
-    }
-  }
-  return [expr {$rows - $used}]
+  set group_area [expr {$group_area + $count * [master_area [$db findMaster $master_name]]}]
 }
 
 # Qualify the grid points on the layout as it stands after the new cells
 set core [$block getCoreArea]
 lassign $spare_pitch pitch_x pitch_y
 lassign $spare_first first_x first_y
-set boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
+set boxes [cell_boxes [$block getInsts]]
 set points {}
 set column 0
 for {set x $first_x} {$x < [um [$core xMax]]} {set x [expr {$x + $pitch_x}]} {
@@ -121,19 +87,7 @@ foreach inst $spare_flops {
     $clock connect [$block findNet [regsub {_flop_\d+$} [$inst getName] _low]]
     continue
   }
-  set place [inst_center $inst]
-  set best NULL
-  set best_distance $spare_leaf_reach
-  foreach net $leaves {
-    if {[clock_sinks $net] >= $leaf_limit} {
-      continue
-    }
-    set distance [manhattan $place [leaf_origin $net]]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  set best [nearest_leaf [inst_center $inst] $leaves $leaf_limit $spare_leaf_reach]
   if {$best eq "NULL"} {
     lappend unclocked $inst
     continue
@@ -167,8 +121,7 @@ close $file
 # Report the groups and how far each flop of the block is from one
 set spare_area 0.0
 foreach inst $spare_cells {
-  set master [$inst getMaster]
-  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set spare_area [expr {$spare_area + [inst_area $inst]}]
 }
 set farthest 0.0
 set farthest_flop ""

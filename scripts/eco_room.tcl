@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow lht setup.tcl]
 source $flow_root/lib/scan_swap.tcl
+source $flow_root/lht_shrink_peak/eco_lib.tcl
 
 set layout [expr {[info exists ::env(LHT_CHECK_DB)] ? $::env(LHT_CHECK_DB) : "$build_dir/6_final.odb"}]
 set unit_patterns [expr {[info exists ::env(LHT_ROOM_UNIT)] ? $::env(LHT_ROOM_UNIT) : {u_regs.* u_bridge_core.read_data*}}]
@@ -10,30 +11,6 @@ read_db $layout
 puts "room: $layout"
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc area {inst} {
-  set master [$inst getMaster]
-  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-}
-
-proc is_fill {inst} {
-  return [string match FILL* [[$inst getMaster] getName]]
-}
-
-proc is_boundary {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || [scan_is_flop $master] || [string match ICG* [$master getName]]}]
-}
 
 proc output_nets {inst} {
   set nets {}
@@ -43,15 +20,6 @@ proc output_nets {inst} {
     }
   }
   return $nets
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 # Data inputs of a cell, only D of a flop
@@ -70,29 +38,6 @@ proc data_nets {inst} {
   return $nets
 }
 
-# Free area in a box, with fill counted as free
-proc free_area {x0 y0 x1 y1} {
-  set rows 0.0
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set dx [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
-    set dy [expr {min($y1, [um [$box yMax]]) - max($y0, [um [$box yMin]])}]
-    if {$dx > 0 && $dy > 0} {
-      set rows [expr {$rows + $dx * $dy}]
-    }
-  }
-  set used 0.0
-  foreach inst $::placed {
-    set box [$inst getBBox]
-    set dx [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
-    set dy [expr {min($y1, [um [$box yMax]]) - max($y0, [um [$box yMin]])}]
-    if {$dx > 0 && $dy > 0} {
-      set used [expr {$used + $dx * $dy}]
-    }
-  }
-  return [expr {$rows - $used}]
-}
-
 # Sort the cells
 set placed {}
 set flops {}
@@ -100,12 +45,12 @@ set fill_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {[is_fill $inst]} {
-    set fill_area [expr {$fill_area + [area $inst]}]
+    set fill_area [expr {$fill_area + [inst_area $inst]}]
     continue
   }
   if {![[$inst getMaster] isBlock]} {
     lappend placed $inst
-    set cell_area [expr {$cell_area + [area $inst]}]
+    set cell_area [expr {$cell_area + [inst_area $inst]}]
   }
   if {[scan_is_flop [$inst getMaster]]} {
     lappend flops $inst
@@ -143,8 +88,8 @@ while {[llength $frontier] > 0} {
   set next {}
   foreach inst $frontier {
     foreach net [data_nets $inst] {
-      set driver [driver_of $net]
-      if {$driver eq "NULL" || [dict exists $members $driver] || [is_boundary $driver]} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [dict exists $members $driver] || [is_sink_cell $driver]} {
         continue
       }
       set only_unit 1
@@ -177,8 +122,8 @@ set sum_x 0.0
 set sum_y 0.0
 dict for {inst kind} $members {
   dict incr counts $kind
-  dict set areas $kind [expr {[dict get $areas $kind] + [area $inst]}]
-  lassign [center $inst] x y
+  dict set areas $kind [expr {[dict get $areas $kind] + [inst_area $inst]}]
+  lassign [inst_center $inst] x y
   set x0 [expr {min($x0, $x)}]
   set y0 [expr {min($y0, $y)}]
   set x1 [expr {max($x1, $x)}]
@@ -188,55 +133,30 @@ dict for {inst kind} $members {
 }
 set unit_x [expr {$sum_x / [dict size $members]}]
 set unit_y [expr {$sum_y / [dict size $members]}]
+set unit_centre [list $unit_x $unit_y]
 puts [format "room: unit {%s} has %d flops (%.1f um2) and %d logic cells (%.1f um2)" $unit_patterns \
   [dict get $counts flop] [dict get $areas flop] [dict get $counts logic] [dict get $areas logic]]
 puts [format "room: unit centre %.1f %.1f um, cell centres within x %.1f to %.1f and y %.1f to %.1f um" \
   $unit_x $unit_y $x0 $x1 $y0 $y1]
-puts [format "room: free %.1f um2 in the unit's box" [free_area $x0 $y0 $x1 $y1]]
+
+# Count fill as free room
+set boxes [cell_boxes $placed]
+puts [format "room: free %.1f um2 in the unit's box" [free_area $boxes $x0 $y0 $x1 $y1]]
 foreach half {5 10 20} {
   puts [format "room: free %.1f um2 within %d um of the unit centre (a square of %d um)" \
-    [free_area [expr {$unit_x - $half}] [expr {$unit_y - $half}] [expr {$unit_x + $half}] [expr {$unit_y + $half}]] \
+    [free_area $boxes [expr {$unit_x - $half}] [expr {$unit_y - $half}] [expr {$unit_x + $half}] [expr {$unit_y + $half}]] \
     $half [expr {2 * $half}]]
 }
 
-# Follow a clock net up through buffers to a clock gate or a port
-proc clock_source {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return "port [$bterm getName]"
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return "undriven"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return "gate [$driver getName]"
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return "cell [$driver getName]"
-    }
-    set net [$input getNet]
-  }
-  return "too deep"
-}
-
 proc leaf_line {net} {
-  set driver [driver_of $net]
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      incr sinks
-    }
-  }
+  set driver [net_driver $net]
+  set sinks [clock_sinks $net]
   if {$driver eq "NULL"} {
     return [format "%s: %d clock pins, no driver" [$net getName] $sinks]
   }
-  lassign [center $driver] x y
+  set place [inst_center $driver]
   return [format "%s: %s %s at %.1f %.1f um, %.1f um from the unit centre, %d clock pins, from %s" [$net getName] \
-    [$driver getName] [[$driver getMaster] getName] $x $y [expr {abs($x - $::unit_x) + abs($y - $::unit_y)}] $sinks \
-    [clock_source $net]]
+    [$driver getName] [[$driver getMaster] getName] {*}$place [manhattan $place $::unit_centre] $sinks [clock_root $net]]
 }
 
 # List the leaves of the unit's flops and the ungated leaves nearest to it
@@ -258,67 +178,42 @@ foreach inst $flops {
 }
 set near {}
 foreach net [dict keys $leaves] {
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || [clock_source $net] ne "port $scan_clock_core"} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [clock_root $net] ne "port $scan_clock_core"} {
     continue
   }
-  lassign [center $driver] x y
-  lappend near [list [expr {abs($x - $unit_x) + abs($y - $unit_y)}] $net]
+  lappend near [list [manhattan [inst_center $driver] $unit_centre] $net]
 }
 foreach entry [lrange [lsort -real -index 0 $near] 0 4] {
   puts "room: near leaf [leaf_line [lindex $entry 1]]"
 }
 set largest 0
 foreach net [dict keys $leaves] {
-  set sinks [llength [lsearch -all [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}] CLK]]
-  set largest [expr {max($largest, $sinks)}]
+  set largest [expr {max($largest, [clock_sinks $net])}]
 }
 puts "room: [llength $near] ungated leaf nets of [dict size $leaves], the largest with $largest clock pins"
 
 # Trace the scan chains and find the unit's flops on them
 set chain_of [dict create]
-for {set chain 0} {$chain < $scan_chains_core + 1} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+set chain 0
+foreach chain_flops [trace_chains $block [expr {$scan_chains_core + 1}]] {
   set length 0
   set unit_positions {}
-  while {1} {
-    set next NULL
-    set queue [list $net]
-    while {[llength $queue] > 0 && $next eq "NULL"} {
-      set queue [lassign $queue current]
-      foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} {
-          set next $inst
-          break
-        }
-        if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-          lappend queue [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    if {$next eq "NULL" || [dict exists $chain_of $next]} {
-      break
-    }
+  foreach inst $chain_flops {
     incr length
-    dict set chain_of $next [list $chain $length]
-    if {[dict exists $members $next]} {
+    dict set chain_of $inst [list $chain $length]
+    if {[dict exists $members $inst]} {
       lappend unit_positions $length
-    }
-    set net [[$next findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      break
     }
   }
   set where [expr {[llength $unit_positions] > 0 ? "[llength $unit_positions] unit flops at [lindex $unit_positions 0] to [lindex $unit_positions end]" : "no unit flops"}]
   puts "room: chain $chain has $length flops, $where"
+  incr chain
 }
 
 set nearest {}
 dict for {inst place} $chain_of {
-  lassign [center $inst] x y
-  lappend nearest [list [expr {abs($x - $unit_x) + abs($y - $unit_y)}] $inst {*}$place]
+  lappend nearest [list [manhattan [inst_center $inst] $unit_centre] $inst {*}$place]
 }
 foreach entry [lrange [lsort -real -index 0 $nearest] 0 2] {
   lassign $entry distance inst chain position
@@ -333,8 +228,8 @@ foreach inst $flops {
   dict lappend units $unit $inst
 }
 dict for {unit insts} $units {
-  set xs [lmap inst $insts {lindex [center $inst] 0}]
-  set ys [lmap inst $insts {lindex [center $inst] 1}]
+  set xs [lmap inst $insts {lindex [inst_center $inst] 0}]
+  set ys [lmap inst $insts {lindex [inst_center $inst] 1}]
   puts [format "room: unit %-16s %5d flops, x %.1f to %.1f, y %.1f to %.1f um" $unit [llength $insts] \
     [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
@@ -345,7 +240,7 @@ set group_area 1.589
 set sites {}
 for {set x $first_x} {$x < [um [$core xMax]]} {set x [expr {$x + $pitch_x}]} {
   for {set y $first_y} {$y < [um [$core yMax]]} {set y [expr {$y + $pitch_y}]} {
-    set free [free_area [expr {$x - 3}] [expr {$y - 3}] [expr {$x + 3}] [expr {$y + 3}]]
+    set free [free_area $boxes [expr {$x - 3}] [expr {$y - 3}] [expr {$x + 3}] [expr {$y + 3}]]
     if {$free >= 2 * $group_area} {
       lappend sites [list $x $y $free]
     } else {
@@ -358,15 +253,15 @@ foreach site $sites {
 }
 set reach [dict create]
 foreach inst $flops {
-  lassign [center $inst] x y
+  set place [inst_center $inst]
   set best 1e9
   foreach site $sites {
-    set best [expr {min($best, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
+    set best [expr {min($best, [manhattan $place $site])}]
   }
   set name [$inst getName]
   set unit [expr {[string match u_* $name] ? [lindex [split $name .] 0] : "top"}]
   if {![dict exists $reach $unit] || [lindex [dict get $reach $unit] 0] < $best} {
-    dict set reach $unit [list $best $x $y]
+    dict set reach $unit [list $best {*}$place]
   }
 }
 set leaf_reach 0.0
@@ -374,8 +269,7 @@ set near_leaf 0
 foreach site $sites {
   set best 1e9
   foreach entry $near {
-    lassign [center [driver_of [lindex $entry 1]]] x y
-    set best [expr {min($best, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
+    set best [expr {min($best, [manhattan [inst_center [net_driver [lindex $entry 1]]] $site])}]
   }
   set leaf_reach [expr {max($leaf_reach, $best)}]
   if {$best <= 20.0} {

@@ -121,13 +121,12 @@ What is open or weak, with its reason:
   for want of a row in `runs/signoff.csv` (`signoff/pending`), and release
   1.1 has not been made (`runs/peak.rst`). Its floorplan
   check is not run, because chain 3 is eight flops longer than the others.
-- The ECO scripts of lht_shrink_peak repeat code of their own: the layout
-  measuring procedures of `scripts/eco_room.tcl` stand again in
-  `flow/lht_shrink_peak/eco_lib.tcl` and `spares.tcl`, and the pin reading
-  of `scripts/compare_pins.py` in `scripts/eco_pins.py`. They were not
-  merged after p02, since that needs a rebuild of the outline. `make
-  signoff-peak` alone does not build lht_shrink's closing layout, which
-  `make signoff` builds first.
+- `scripts/eco_room.tcl` keeps its own copy of the spare grid and counts a
+  group as 1.589 um2, where `flow/lht_shrink_peak/spares.tcl` takes 1.516
+  um2 from the cells of a group. On lht_shrink's closing layout the script
+  finds the same 50 sites at which the ECO places groups, but its total of
+  79.5 um2 of spare groups is about 5% high. Reading the grid and area from
+  the spare stage would change the script's output, and has not been done.
 - lht_shrink's M8 supply straps lie 4.86 um higher on the chip than lht's,
   because its grid is built from its own south edge.
 - The four-state reset check leaves out `scan_out`, which in functional mode

@@ -5,14 +5,15 @@ Runs of the peak outline
 built as an ECO on the closing layout of ``lht_shrink`` (run s03). The ECO
 netlist and the layout come from ``make ... CONFIG=lht_shrink_peak`` through
 ``make/peak_eco.mk``. Slack is sign-off's at SS for setup and at FF for hold:
-for p01 from runs of some checks only (``--only``), for p02 from a whole
-sign-off run.
+for p01 from runs of some checks only (``--only``), for p02 and p03 from
+whole sign-off runs.
 
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 p01     s03        GDS       +11.1     +6.5    0        0     8,869     57,383
 p02     s04        GDS       +11.1     +6.5    0        0     8,869     57,383
+p03     p02        record    +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 p01: the first ECO layout
@@ -199,3 +200,21 @@ DRC and routing violations       0, 0
 Frozen: added, removed, resized  878, 0, 0
 Frozen: moved, nets rerouted     0, 841
 ================================ ===================================
+
+p03: the record of the peak outline
+-----------------------------------
+
+p03 judged p02's layout (the same final DEF, ``aadd59ed``) with the scripts
+of commit a8d834e and ``signoff run signoff/lht_shrink_peak.toml --record``,
+which writes the main figures into ``runs/signoff.csv`` in place of
+comparing them. Its figures equal p02's. The run ended FAIL on one item
+only, which was the pending row of the record check itself, since nothing
+failed under it any more::
+
+  FAIL  record       0 of 1 items passed, 0 s
+        fail pending/*: nothing fails under the pending row lht_shrink_peak:record: remove the row
+        note: 15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL lht_shrink_peak (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The row of ``lht_shrink_peak`` in ``runs/signoff.csv`` comes from this run,
+and the pending row is removed, so ``signoff/pending`` is empty again.

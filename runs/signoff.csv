@@ -29,3 +29,18 @@ lht_shrink,setup_slack_ns,0.009401
 lht_shrink,synth_cells,43859
 lht_shrink,timed_endpoints,28763
 lht_shrink,wire_length_um,723346
+lht_shrink_peak,bench_lookup_latency_cycles,3
+lht_shrink_peak,bench_ops_per_cycle,6
+lht_shrink_peak,cell_area_um2,8868.82
+lht_shrink_peak,core_area_um2,19631
+lht_shrink_peak,die_area_um2,19631
+lht_shrink_peak,excepted_endpoints,2462
+lht_shrink_peak,exceptions,12
+lht_shrink_peak,hold_slack_ns,0.00654
+lht_shrink_peak,max_delays_ns,13.611
+lht_shrink_peak,period_ns,1.111
+lht_shrink_peak,power_mw,31.9957
+lht_shrink_peak,setup_slack_ns,0.011052
+lht_shrink_peak,synth_cells,43955
+lht_shrink_peak,timed_endpoints,28796
+lht_shrink_peak,wire_length_um,726760

@@ -17,11 +17,13 @@ $inst setPlacementStatus PLACED
 $inst setOrient MY
 $inst setPlacementStatus FIRM
 
-# Cut a chain at one scan input
+# Cut a chain at one scan input, on an ECO layout whose start cells are held too
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
   if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
     puts "check case: cutting the chain at [$inst getName]"
+    $inst setDoNotTouch 0
+    [$scan_input getNet] setDoNotTouch 0
     $scan_input disconnect
     break
   }

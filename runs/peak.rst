@@ -5,7 +5,7 @@ Runs of the peak outline
 built as an ECO on the closing layout of ``lht_shrink`` (run s03). The ECO
 netlist and the layout come from ``make ... CONFIG=lht_shrink_peak`` through
 ``make/peak_eco.mk``. Slack is sign-off's at SS for setup and at FF for hold:
-for p01 from runs of some checks only (``--only``), for p02 and p03 from
+for p01 from runs of some checks only (``--only``), for p02 to p04 from
 whole sign-off runs.
 
 ======= ========== ========= ========= ======= ======== ===== ========= ======
@@ -14,6 +14,7 @@ Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
 p01     s03        GDS       +11.1     +6.5    0        0     8,869     57,383
 p02     s04        GDS       +11.1     +6.5    0        0     8,869     57,383
 p03     p02        record    +11.1     +6.5    0        0     8,869     57,383
+p04     s05        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 p01: the first ECO layout
@@ -218,3 +219,53 @@ failed under it any more::
 
 The row of ``lht_shrink_peak`` in ``runs/signoff.csv`` comes from this run,
 and the pending row is removed, so ``signoff/pending`` is empty again.
+
+p04: release 1.1
+----------------
+
+p04 is the peak outline's part of release 1.1: one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit 179b574 with an
+empty build folder, which built and signed off lht (r18) and lht_shrink
+(s05) first, and then the ECO netlist, the ECO layout on s05's closing
+layout and its views. The three outlines took 205 minutes on 15 cores. Since
+p02, the routed repair of the ECO stage is one procedure shared with lht,
+the ECO placement scripts share their procedures through
+``flow/lht_shrink_peak/eco_lib.tcl``, and the floorplan check runs on this
+outline. The final DEF equals that of p01 to p03 byte for byte::
+
+  aadd59ed89ac1edb4637a6d0e0580ec183df19f99f5e56132800d975407afa03  build/lht_shrink_peak/6_final.def
+
+The sign-off command passed every check under the release bars, the record
+among them, against the row that p03 wrote::
+
+  PASS  frozen, bench, coverage, mutants, equiv, rtl, slack, clocks, drc, lvs, ...
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lht_shrink_peak: 31 passed; not applicable: antenna, rebuilt, levels
+
+The own checks that ``make signoff`` ran after it all passed, and each that
+has a damaged input failed on it:
+
+================================= =========================================
+Own check                         Result in p04
+================================= =========================================
+Scan shift                        pass, 9 chains, chain 3 at 838 flops
+Four-state reset                  pass, PEAK read included; fails on PEAK
+                                  without an input (PEAK unknown at 450 ns)
+Pins against lht                  pass, 656 signal pins, 91 south pins up
+                                  4.86 um with the edge; damaged copy fails
+Pins against lht_shrink           pass, every pin equals the start layout's;
+                                  damaged copy fails on 3 pins
+Floorplan and scan                pass, chains of 831 and 830 flops without
+                                  the ECO's, 8 PEAK flops on chain 3, 40
+                                  spare flops off the chains
+SLVT share                        6.0% (3,449 of 57,383 cells)
+Timing models                     0 of 2,574 arcs off at SS, TT and FF
+Constraint views                  0 of 40 slacks more than 2 ps off, in
+                                  each mode and corner
+================================= =========================================
+
+The figures of p02 hold unchanged, among them the frozen ones (878 cells
+added, 0 removed, 0 resized, 0 moved, 841 nets rerouted). The record of p01
+gives the ECO's setup and hold before and after, the spare cells placed and
+the routed picture with the new cells and spares marked; p04's layout is the
+same.

@@ -30,6 +30,7 @@ r14 68cbbb4 (10) 66    GDS       +8.1      0.0        +3.3    0        0     8,8
 r15 68cbbb4 (11) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r16 68cbbb4 (12) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r17 68cbbb4 (13) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
+r18 68cbbb4 (14) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -56,6 +57,8 @@ every figure of its row is read from that folder.
 12. Release 1.0, commit 9241b18: ``make signoff SIGNOFF_FLAGS=--release``
     from a clean checkout.
 13. Release 1.0.1, commit 5dc9697: the same, with the corrected views.
+14. Release 1.1, commit 179b574: the same, with the peak outline after
+    lht_shrink (``runs/peak.rst``, p04).
 
 Rows for r11 give hold and area at the clock tree and placement, the last
 databases of that run. The runs of the shrunk outline have a table of their
@@ -443,6 +446,7 @@ s01     r14        GDS       +9.4      +6.4    0        0     8,782     56,505
 s02     r15        GDS       +9.4      +6.4    0        0     8,782     56,505
 s03     r16        GDS       +9.4      +6.4    0        0     8,782     56,505
 s04     r17        GDS       +9.4      +6.4    0        0     8,782     56,505
+s05     r18        GDS       +9.4      +6.4    0        0     8,782     56,505
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 1. Slack of the flow on the global routes, before detailed routing.
@@ -604,3 +608,32 @@ Not compared: slews and loads between the tables' points, the minimum period
 and pulse width, port-to-port arcs (there are none), and the block's own
 timing in the sign-off tool, which the views' read-back takes from the
 router's timer.
+
+r18 and s05: release 1.1
+------------------------
+
+Release 1.1 adds the peak outline and changes neither layout of lht and
+lht_shrink. Its runs are one ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit 179b574 with an empty build folder, which built
+and judged lht, lht_shrink and lht_shrink_peak in turn (p04 in
+``runs/peak.rst``), in 205 minutes on 15 cores that other work shared. The ECO stage's repair now sits in one procedure that
+both the lht and the peak ECO scripts call, and the ECO stage of each
+outline ran it::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lht: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lht_shrink: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both final DEF files equal those of release 1.0.1 (r17 and s04) byte for
+byte::
+
+  ad6ed3a98d1baaa70c70c87a95aac98f4527a4351289a21162e6971c427078f1  build/lht/6_final.def
+  e59130858ce6ea9d4de0ef9d1ae5672d6e4bd16c38006412ecdc8522739522f4  build/lht_shrink/6_final.def
+
+Every figure of r17 and s04 held, and so did the own checks: scan shift
+through nine chains, the four-state simulation, the floorplan and scan
+check, the SLVT count (4.8% and 6.1%), the pin comparison of the shrink,
+and the views' read-back (0 of 2,574 arcs off at each of SS, TT and FF, 0
+of 40 slacks more than 2 ps off in each mode and corner, and each
+comparison failing on its damaged input).

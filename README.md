@@ -21,29 +21,29 @@ the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 ## Status
 
-lht and lht_shrink are **signed off**, and the latest release is **release
-1.0.1**, built from commit 5dc9697. One `make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of that commit, with an empty build folder, took both
-outlines to GDS and views and ended SIGNOFF PASS for each in
-`signoff run --release` (runs r17 for lht and s04 for lht_shrink), with
-nothing pending and every own check passing. Its final layouts are those of
-release 1.0 (commit 9241b18, runs r16 and s03), byte for byte, and its
-figures agree with the record of runs r15 and s02 in `runs/signoff.csv`.
-Release 1.0.1 corrects the hand-off views only: the timing models now carry
-the block's derated timing in every arc, `rst_n` has recovery and removal
-arcs, the shift-mode constraint view times the block as its sign-off does,
-and the read-back compares all of it (`doc/design_review.rst`, DR-24 and
-DR-27 to DR-31). The RTL is frozen at 68cbbb4.
+All three outlines, lht, lht_shrink and lht_shrink_peak, are **signed
+off**, and the latest release is **release 1.1**, built from commit
+179b574. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+that commit, with an empty build folder, took the three outlines to GDS and
+views and ended SIGNOFF PASS for each in `signoff run --release` (runs r18
+for lht, s05 for lht_shrink and p04 for lht_shrink_peak), with nothing
+pending and every own check passing. The final layouts of lht and
+lht_shrink are those of release 1.0.1 (commit 5dc9697, runs r17 and s04),
+byte for byte, and lht_shrink_peak's is that of runs p01 to p03. Each
+outline's figures agree with its row of `runs/signoff.csv`. The RTL of
+lht and lht_shrink is frozen at 68cbbb4.
 
-The next stepping's outline, lht_shrink_peak, adds the occupancy peak
-register PEAK as patches (`eco/`) and a netlist and layout ECO on
-lht_shrink's closing layout, with 50 groups of spare cells. It is **not yet
-signed off**. Its first whole sign-off run (p02, a clean build of commit
-13aa07c, judged by the release bars) passed every check but one: the record
-check, which needs a row of `runs/signoff.csv` that only a run with
-`--record` writes, and that run was not made. The item stands in
-`signoff/pending`. Release 1.1, one `make signoff SIGNOFF_FLAGS=--release`
-of all three outlines from a clean checkout, has not been made.
+Release 1.1 adds the next stepping's outline, lht_shrink_peak, which
+carries the occupancy peak register PEAK (the patched copy of
+`doc/interface.rst`, sections Control registers and Resets). The change
+stands as patches against the release RTL,
+testbench and specification (`eco/`), applied by make to a copy, and as a
+netlist and layout ECO on lht_shrink's closing layout with 50 groups of
+spare cells for later metal-only fixes (`doc/plan.rst`, section Next
+stepping: occupancy peak register). Its runs are recorded in
+`runs/peak.rst`. Release 1.0.1 corrected the hand-off views of lht and
+lht_shrink (`doc/design_review.rst`, DR-24 and DR-27 to DR-31), and release
+1.1 builds them, and those of lht_shrink_peak, in the same way.
 
 There are three outlines of the one design. lht is the first outline, and
 lht_shrink is lht with 18 rows (4.86 um) taken off the south edge for a
@@ -55,7 +55,7 @@ stepping.
 Figures marked (e) rest on the SRAM's typical-only timing and power views,
 so they are estimates: paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r17) | lht_shrink (s04) | lht_shrink_peak (p02) |
+| Target | Limit | lht (r18) | lht_shrink (s05) | lht_shrink_peak (p04) |
 |---|---|---|---|---|
 | Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 |
@@ -77,30 +77,28 @@ so they are estimates: paths through the banks, the power and the IR drop.
 | Pins in place on the chip, south pins in x and order | own check | | pass, 656 pins | pass, and equal to lht_shrink's |
 | Scan shift through the nine chains | own check | pass | pass | pass, chain 3 at 838 flops |
 | No control output unknown after reset | own check | pass | pass | pass, PEAK read included |
-| Floorplan, pins on track, scan targets | own check | pass | pass | not run (chains of unequal length) |
+| Floorplan, pins on track, scan targets | own check | pass | pass | pass, with the 8 PEAK flops of chain 3 counted apart |
 | Timing models, every arc at SS, TT and FF, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off | pass |
 | Constraint views, ten worst endpoints a clock, within 2 ps | own check | pass | pass | pass |
 
-Every figure of lht and lht_shrink comes from the sign-off command's reports
-of the release runs r17 and s04 (commit 5dc9697), or from the own checks
-that `make signoff` ran after them on the same layouts. Those layouts are
-the ones of runs r15 and s02 (commit 3e1e375) and of release 1.0, and lht's
-is also that of run r14, whose record in `runs/runs.rst` shows how setup at
-SS was closed. The figures of lht_shrink_peak come from the sign-off command's report of
-run p02 (commit 13aa07c), and its own checks (pins, scan shift, four-state,
-SLVT count, views) from run p01, whose final DEF is the same byte for byte
-(`runs/peak.rst`).
+Every figure comes from the sign-off command's reports of the release 1.1
+runs r18, s05 and p04 (commit 179b574), or from the own checks that `make
+signoff` ran after them on the same layouts. The layouts of lht and
+lht_shrink are also those of release 1.0.1 (runs r17 and s04), of release
+1.0 and of runs r15 and s02 (commit 3e1e375), and lht's is that of run
+r14, whose record in `runs/runs.rst` shows how setup at SS was closed.
+lht_shrink_peak's layout is that of runs p01 to p03 (`runs/peak.rst`).
 
 What is closed: the specification and its review, the Murphi models, the
 reference model and testbench, the RTL and its freeze, constraints for func
 and shift, synthesis, floorplan, grid, scan, placement, clock trees, routing,
-the ECO stage, lht and lht_shrink to GDS, the hand-off views of both with
-derated timing models and constraint views that time the block as its
-sign-off does, the integration guide, and CI from synthesis through
-placement of both outlines. For the next stepping: PEAK's specification,
-plan and its review, the patches, the ECO netlist and its proofs, the ECO
-layout with its spare cells, and CI of the patched bench and the ECO's
-netlist and placement.
+the ECO stage, the three outlines to GDS and sign-off, the hand-off views of
+each with derated timing models and constraint views that time the block as
+its sign-off does, the integration guide, and CI from synthesis through
+placement of lht and lht_shrink. For the next stepping: PEAK's
+specification, plan and review, the patches, the ECO netlist and its proofs,
+the ECO layout with its spare cells, and CI of the patched bench and of the
+ECO's netlist and placement.
 
 What is open or weak, with its reason:
 
@@ -117,10 +115,14 @@ What is open or weak, with its reason:
   the models are that much pessimistic against it (`doc/integration.rst`,
   Hand-off views). Release 1.0's views must not be used: their
   clock-to-output arcs lack the derates (DR-24).
-- lht_shrink_peak is not signed off: the record check of run p02 failed
-  for want of a row in `runs/signoff.csv` (`signoff/pending`), and release
-  1.1 has not been made (`runs/peak.rst`). Its floorplan
-  check is not run, because chain 3 is eight flops longer than the others.
+- `make signoff-peak` alone does not build lht_shrink's closing layout,
+  from which the ECO starts. `make signoff` builds it first, and so does
+  `make finish CONFIG=lht_shrink`.
+- CI's placement of the ECO starts from lht_shrink's placed layout, which
+  has no clock tree yet. A group gets its spare flop only near a clock
+  leaf, so that placement holds 1 spare flop, where the routed layout holds
+  40. The spare flops and their clocks are judged only on the routed
+  layout, by `make signoff`.
 - `scripts/eco_room.tcl` keeps its own copy of the spare grid and counts a
   group as 1.589 um2, where `flow/lht_shrink_peak/spares.tcl` takes 1.516
   um2 from the cells of a group. On lht_shrink's closing layout the script
@@ -150,7 +152,7 @@ What is open or weak, with its reason:
 | `make ... CONFIG=lht_shrink` | the same stages for the shrunk outline, from lht's closing layout |
 | `make ... CONFIG=lht_shrink_peak` | the PEAK ECO on lht_shrink's closing layout; `make signoff-peak` signs it off |
 | `make views` | hand-off views of one outline: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | every outline to GDS and views, the sign-off command, then the own checks |
+| `make signoff` | the three outlines to GDS and views, the sign-off command, then the own checks |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, judged by the release bars |
 | `make compare-pins CONFIG=lht_shrink` | pins of the two outlines compared in the chip frame |
 | `make equiv`, `make equiv-place` | equivalence of the netlists with the RTL |
@@ -163,8 +165,9 @@ record, and the four team tools (synthesis, place and route, simulation and
 equivalence); `tools/README.rst` names them, their versions and which runs
 each step. The pictures, the GDS merge and the views' read-back use OpenROAD,
 OpenSTA and KLayout. Build results go to `build/`, which can be a link to a
-cache folder. A whole `make signoff` of lht and lht_shrink took 92 minutes on
-15 cores for release 1.0, and 134 for release 1.0.1 on a shared machine.
+cache folder. A whole `make signoff` took 92 minutes on 15 cores for lht
+and lht_shrink in release 1.0, and 205 minutes for the three outlines of
+release 1.1, on a machine that other work shared.
 
 ## Documents
 

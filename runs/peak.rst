@@ -238,7 +238,10 @@ outline. The final DEF equals that of p01 to p03 byte for byte::
 The sign-off command passed every check under the release bars, the record
 among them, against the row that p03 wrote::
 
-  PASS  frozen, bench, coverage, mutants, equiv, rtl, slack, clocks, drc, lvs, ...
+  PASS  slack        42 of 42 items passed, 613 s
+  PASS  frozen       6 of 6 items passed, 640 s
+  PASS  lvs          7 of 7 items passed, 790 s
+  PASS  drc          3 of 3 items passed, 1192 s
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS lht_shrink_peak: 31 passed; not applicable: antenna, rebuilt, levels
 

@@ -616,9 +616,11 @@ Release 1.1 adds the peak outline and changes neither layout of lht and
 lht_shrink. Its runs are one ``make signoff SIGNOFF_FLAGS=--release`` on a
 clean checkout of commit 179b574 with an empty build folder, which built
 and judged lht, lht_shrink and lht_shrink_peak in turn (p04 in
-``runs/peak.rst``), in 205 minutes on 15 cores that other work shared. The ECO stage's repair now sits in one procedure that
-both the lht and the peak ECO scripts call, and the ECO stage of each
-outline ran it::
+``runs/peak.rst``), in 205 minutes on 15 cores that other work shared.
+The ECO stage's repair now sits in one procedure that both the lht and the
+peak ECO scripts call. In lht it repaired (setup -7.5 ps on the flow's own
+extraction before it), and in lht_shrink it found nothing to repair (+16.4
+ps)::
 
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS lht: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -22,6 +22,9 @@ CTS_FLAGS := -max_slew 45 -max_skew 40
 # Routed repair of the ECO stage, with the router's own command
 PNR_ROUTED_REPAIR := tools/routed_repair.tcl
 
+# Layer range of single nets, for the metal revision's routing
+PNR_NET_LAYERS := tools/net_layers.tcl
+
 # Messages of the layout stages that fail CI: an unconstrained endpoint, a
 # constraint that matches nothing, an illegal placement or macro, and a supply
 # that is not connected

@@ -29,7 +29,7 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
 include make/shrink.mk make/views.mk
-include make/peak.mk make/peak_eco.mk
+include make/peak.mk make/peak_eco.mk make/metal_eco.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -96,7 +96,7 @@ define run-stage
 @mkdir -p $(LOGS)
 @LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) \
 	LHT_NETLIST=$(NETLIST_BUILD)/synth.v LHT_SDC=$(NETLIST_BUILD)/synth.sdc LHT_CTS_FLAGS="$(CTS_FLAGS)" \
-	LHT_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
+	LHT_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) LHT_NET_LAYERS=$(PNR_NET_LAYERS) \
 	$(PNR) $(PNR_FLAGS) $(or $2,flow/stages/$1.tcl) 2>&1 | tee $(LOGS)/$1.log
 endef
 
@@ -142,19 +142,24 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 eco: $(BUILD)/5_eco.odb
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb flow/stages/eco.tcl flow/$(CONFIG)/eco.tcl $(PNR_ROUTED_REPAIR) $(STAGE_FILES) FORCE
+# A configuration may bring its own ECO and finishing stages
+ECO_STAGE ?= flow/stages/eco.tcl
+ECO_INPUTS ?= $(BUILD)/5_route.odb flow/stages/eco.tcl flow/$(CONFIG)/eco.tcl $(PNR_ROUTED_REPAIR)
+FINISH_STAGE ?= flow/stages/finish.tcl
+
+$(STAMPS)/eco: $(ECO_INPUTS) $(STAGE_FILES) FORCE
 	$(call update-stamp,$(CONFIG))
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
-	$(call run-stage,eco)
+	$(call run-stage,eco,$(ECO_STAGE))
 
 finish: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_density.png
 
-$(STAMPS)/finish: $(BUILD)/5_eco.odb flow/stages/finish.tcl $(STAGE_FILES) FORCE
+$(STAMPS)/finish: $(BUILD)/5_eco.odb $(FINISH_STAGE) $(STAGE_FILES) FORCE
 	$(call update-stamp,$(CONFIG))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
-	$(call run-stage,finish)
+	$(call run-stage,finish,$(FINISH_STAGE))
 
 # Merge the kit's cell layouts into the routed layout, and draw it
 PYTHON_EXE ?= python3

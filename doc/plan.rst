@@ -679,3 +679,169 @@ planted fault                       The faults check plants the stall patch
                                     in a copy of the project. On p01 the
                                     patched bench caught it.
 =================================== ==========================================
+
+Metal revision of the peak outline
+----------------------------------
+
+The next stepping takes ``lht_shrink_peak`` with one change made in metal
+alone. In release 1.1 an AHB-Lite access to an offset without a register
+(0x01C to 0xFFC) reads 0, ignores a write and ends with OKAY. In the metal
+revision, ``lht_shrink_peak_metal``, such an access gets the two-cycle ERROR
+response that an access of the wrong size gets, and nothing is passed across
+the bridge. IDLE and BUSY transfers keep their zero-wait OKAY at any address,
+and the offsets 0x000 to 0x018 behave as in release 1.1. The base layers of
+the peak outline are kept: every cell, spare and filler keeps its place and
+size, and the logic is built from the spare cells that release 1.1 placed.
+
+RTL patch
+~~~~~~~~~
+
+The slave decides in the address phase whether an access is served. Its
+``legal`` term gains the address check.
+
+.. code-block:: systemverilog
+
+   assign legal = (ahb_hsize == 3'b010) & (ahb_haddr[11:2] <= 10'd6) & core_ready_sync;
+
+An access that is not legal already sets HRESP with HREADYOUT low in its
+first data cycle, sets HREADYOUT in the second, and leaves ``waiting`` low,
+so the request to the core side never rises. Nothing else in the RTL
+changes. The patch is ``eco/metal/01-lht_ahb_slave.patch``, applied after
+release 1.1's patches to a copy in ``build/lht_shrink_peak_metal/src``,
+with the patches of the reference model, the testbench, its README, the
+interface specification and ``design.json``.
+
+Logic patch
+~~~~~~~~~~~
+
+In the peak outline's netlist the size check is one OR4 (``_81028_``), whose
+inputs are size bit 1 through an inverter (``_81027_``), size bits 0 and 2
+and the inverted ``core_ready_sync``. Its output passes two hold delay cells
+that the flow added (``hold23154``, ``hold23155``) and sets HRESP and clears
+``waiting`` at the start of a transfer. The smallest join is the inverter's
+input: size bit 1 is replaced by size bit 1 AND the address check, so an
+unmapped access looks to the rest of the slave exactly like one of the wrong
+size. One connection is cut (the net of the size bit's input buffer,
+``net8080``, to the inverter), no existing gate changes function, and the
+HRESP and ``waiting`` paths keep their hold delay cells.
+
+The address check is true when bits 11:5 are 0 and bits 4:2 are not all 1.
+It reads each address bit on the net that the bit's input buffer drives,
+behind the two hold delay cells that the flow put on every address bit for
+the phase registers. The gates map onto one spare group.
+
+========= ===== ============================= ==================================
+Net       Kind  Inputs                        Function
+========= ===== ============================= ==================================
+one       INV   tie                           constant 1
+n1        NOR2  a11, a10                      neither set
+n2        NOR2  a9, a8                        neither set
+n3        OAI21 a7, a6, one                   neither set
+z         NAND2 a3, a2                        not both set
+zi        INV   z                             a3 and a2
+g         AOI21 a4, zi, a5                    neither a5 nor a4 a3 a2
+p         NAND2 n1, n2                        one of 11:8 set
+q         AOI22 n3, g, tie, tie               one of 7:5 set, or 4:2 all set
+ok        OAI22 p, q, one, tie                offset 0x000 to 0x018
+size      AO22  size bit 1, ok, tie, tie      size bit 1 of a mapped access
+========= ===== ============================= ==================================
+
+The output nets are named ``unmapped_<net>``. The script
+``flow/lht_shrink_peak_metal/netlist.tcl`` finds every join point by query
+in the start layout: it follows each port through its input buffer and delay
+cells to the net that the logic reads, and takes the nearest spare group (by
+Manhattan distance from the centre of those pins) in which every needed cell
+still has its inputs on the group's tie and its output open. It writes the
+ECO netlist, the patch list and the edited database.
+
+The patch makes or cuts the connections of 23 nets, which bounds
+``nets_rerouted``:
+
+=========================================== =====
+Nets                                        Count
+=========================================== =====
+address bits 11:2, each gains a spare input 10
+size bit 1, loses the inverter and gains    1
+the AO22
+the group's tie, loses 22 inputs            1
+new gate outputs                            11
+total                                       23
+=========================================== =====
+
+Spare cells
+~~~~~~~~~~~
+
+The patch takes 11 of the group's 13 gates: two of its four inverters, both
+NAND2, both NOR2, and the AOI21, OAI21, AOI22, OAI22 and AO22. The flop and two inverters of that group stay free, and so do the 49
+other groups. The mix is short of NOR gates for a seven-bit zero check, so
+the OAI cells serve as NOR gates with a spare inverter for the high level.
+
+The nearest group, ``spare_c00_r3`` (20.9 um from the join points), was
+tried first. Its ``nand2_2`` lies under an M3 jog of a held net
+(``net18764``): routing with that net free moved it, and routing with it
+fixed left a short inside the NAND2. That cell is listed as unreachable in
+``flow/lht_shrink_peak_metal/patch.tcl``, so the script takes the next
+group, ``spare_c00_r2`` (39.3 um).
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+``flow/lht_shrink_peak_metal/route.tcl`` reads the edited database and takes
+the wires off the two nets that lost pins (the size bit and the tie), which
+would otherwise still reach them. The address nets keep their wires and get
+a branch to the new input. Every other net is held, and the wires of the held
+nets within 2 um of the patch's cells are fixed for the run, because the
+router otherwise moves them aside to reach the spare pins. The changed nets
+may use M2 to M4 only, so V4 and every layer above it keep their masks. The
+masks that change are those of M1 to M4 and V1 to V3 around the group, the
+join and the address paths. No cell is added, so hold must be met with the
+delay already in the paths (below).
+
+Three routing attempts led to this script, each on the start layout:
+
+============================================ ===================================
+Attempt                                      Result
+============================================ ===================================
+take the wires off all 23 nets               26 nets rerouted, one with a new
+                                             V4 and M5 shape (mask change)
+keep the wires of nets that only gained pins 24 nets rerouted, ``net18764``
+                                             moved, no mask above M4 changed
+also fix the held wires around the patch     23 nets, one short inside
+                                             ``spare_c00_r3_nand2_2``
+the same, with that cell unusable            23 nets, no violation
+============================================ ===================================
+
+Timing
+~~~~~~
+
+The new paths run from the address and size ports (hclk, input delay 1,250 ps
+at most and 0 at least) to ``ahb_hresp`` and ``waiting``. Setup has the rest
+of the 2,500 ps period less the slave's logic, and hold gains the delay of
+the two hold cells on each address bit, the patch's gates and the two hold
+cells behind the OR4, all of it longer than the size path that already met
+hold. The figures are in the run record.
+
+What becomes unreachable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side now sees only offsets 0x000 to 0x018. ``held_address`` loads
+only when a request rises, which only a legal access makes, so its bits 11:5
+hold 0 after the first access (and any value before it, which nothing reads).
+In the register unit ``access_address`` bits 9:3 are then 0 at every access,
+so the default branch of the read mux and the upper bits of each offset
+compare can no longer change an output. Mutants there, and coverage items
+of the default branch, cannot be reached by any input, and are listed with
+this reason in the run record.
+
+Order of runs
+~~~~~~~~~~~~~
+
+``make metal-src`` copies the peak sources and applies ``eco/metal/``.
+``make bench-metal`` runs the sign-off command's lock, design, bench, mutants
+and coverage checks on that copy. With ``CONFIG=lht_shrink_peak_metal``,
+``make finish`` builds the ECO netlist, the routed layout and its GDS (and
+the peak layout first, if it is missing), ``make equiv`` proves the ECO
+netlist equal to the patched RTL and shows that the peak outline's ECO
+netlist fails against it on exactly ``ahb_hresp`` and ``waiting``, and
+``make signoff-metal`` builds the views, makes a whole sign-off run and the
+netlist simulations and pin comparisons.

@@ -62,6 +62,10 @@ $(PEAK_BUILD)/equiv/frozen/fails: $(PEAK_FROZEN) $(PEAK_BUILD)/synth.v $(EQUIV_J
 
 ifeq ($(CONFIG),lht_shrink_peak)
 
+# The start layout, when it is missing
+$(PEAK_START):
+	$(MAKE) CONFIG=lht_shrink BUILD=$(patsubst %/,%,$(dir $@)) $@
+
 # Layout: the ECO's placement as the floorplan stage, then the stages of the
 # flow, whose repairs reach only the new cells and nets
 FLOORPLAN_STAGE := flow/lht_shrink_peak/floorplan.tcl
@@ -94,9 +98,24 @@ xstate-peak-bad:
 		echo "xstate-peak-bad: the check passed a netlist with PEAK unknown"; exit 1; fi
 	@grep -E '^xstate: ahb_hrdata of PEAK' $(LOGS)/xstate_bad.log
 
-# Pins against lht's, as for the shrink, and against lht_shrink's, which they must equal
+.PHONY: signoff-peak
 
-.PHONY: compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad signoff-peak
+# Sign-off of the peak outline, then its own checks: the netlist simulations,
+# the pin comparisons, and the floorplan and threshold checks
+signoff-peak: finish equiv views
+	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) checks xstate-peak-bad compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
+
+endif
+
+ifneq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
+
+# Pins against lht's, as for the shrink, and against those of the start
+# layout, which they must equal
+
+.PHONY: compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad
 
 PEAK_LHT_DEF := build/lht/6_final.def
 PEAK_SHRINK_DEF := $(PEAK_START:.odb=.def)
@@ -128,17 +147,9 @@ compare-pins-shrink-bad: $(BUILD)/$(PIN_STAGE).def
 		echo "compare-pins-shrink-bad: the comparison passed a damaged layout"; exit 1; fi
 	@grep -E '^pins: (DIFFERS|FAIL)' $(LOGS)/compare_pins_shrink_bad.log
 
-# Sign-off of the peak outline. The floorplan check is left out: it expects
-# chains of equal length, and chain 3 is eight flops longer by design. The
-# scan shift check traces the chains, and the pins, outline and placement are
-# held to lht_shrink's by the pin comparison and the frozen check.
-signoff-peak: finish equiv views
-	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) checks xstate-peak-bad compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad
-	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
-	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
+endif
 
-else
+ifeq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
 
 # CI for the ECO: the netlist and its proofs, and the ECO's placement on the
 # shrink's placed layout with an early sign-off of it. The proofs run beside

@@ -39,6 +39,8 @@ def main():
     parser.add_argument("reference", help="reference netlist of the proof")
     parser.add_argument("--allow", nargs="+", action="extend", required=True,
                         help="registers that may differ or lack a partner, with [*] for every bit")
+    parser.add_argument("--exact", action="store_true",
+                        help="each allowed register must also differ or lack a partner")
     arguments = parser.parse_args()
     patterns = [re.compile(re.escape(name).replace(r"\*", r"\d+")) for name in arguments.allow]
 
@@ -66,6 +68,7 @@ def main():
         return 1
 
     failures = 0
+    reached = []
     for kind, point in points:
         try:
             register = register_of(point, names)
@@ -73,11 +76,17 @@ def main():
             print(f"frozen proof: FAIL {error}")
             failures += 1
             continue
+        reached.append(register)
         allowed = any(pattern.fullmatch(register) for pattern in patterns)
         print(f"frozen proof: {register} {kind}{'' if allowed else ', which the change does not allow'}")
         failures += not allowed
+    if arguments.exact:
+        for name, pattern in zip(arguments.allow, patterns):
+            if not any(pattern.fullmatch(register) for register in reached):
+                print(f"frozen proof: {name} does not differ, which the change needs")
+                failures += 1
     if failures:
-        print(f"frozen proof: FAIL, {failures} points outside the changed registers")
+        print(f"frozen proof: FAIL, {failures} points outside the changed registers or changed registers that agree")
         return 1
     print(f"frozen proof: PASS, the frozen netlist fails only on the changed registers ({len(points)} points)")
     return 0

@@ -1,0 +1,210 @@
+# Metal revision: the ECO netlist on the spare cells
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
+source $flow_root/lht_shrink_peak_metal/patch.tcl
+
+read_db $::env(LHT_START)
+set block [ord::get_db_block]
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  expr {[llength $inputs] == 1 && [regexp {^(BUF|HB)} [$master getName]]}
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Follow each port through its input buffer and hold delay cells to the
+# net that the logic reads
+set signal_nets [dict create]
+dict for {signal port} $patch_signals {
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set net [output_net [[lindex $loads 0] getInst]]
+  }
+  dict set signal_nets $signal $net
+  puts [format "metal: %-6s is %s, read by %d pins" $signal [$net getName] [llength $loads]]
+}
+
+# Join points: the pins that read each joined signal
+set join_pins {}
+dict for {signal gate} $patch_joins {
+  foreach iterm [[dict get $signal_nets $signal] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend join_pins [list $iterm $gate]
+      puts "metal: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from $signal to $gate"
+    }
+  }
+}
+if {![llength $join_pins]} {
+  error "metal: no pin reads a joined signal"
+}
+
+# Centre of the pins that the patch reads and joins
+set points {}
+foreach entry $join_pins {
+  lappend points [[lindex $entry 0] getInst]
+}
+foreach signal [dict keys $patch_signals] {
+  set net [dict get $signal_nets $signal]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend points [$iterm getInst]
+    }
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach inst $points {
+  lassign [$inst getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {$sum_x / [llength $points]}]
+set centre_y [expr {$sum_y / [llength $points]}]
+
+# Free spare cells by group: every input on the group's tie, the output open
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_c\d+_r\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group kind] || $kind in {flop tie}
+      || [$inst getName] in $patch_unusable} {
+    continue
+  }
+  set tie [$block findNet ${group}_low]
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} {
+      set free 0
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set free 0
+    }
+  }
+  if {$free} {
+    dict lappend groups $group [list $kind $inst]
+  }
+}
+
+# Take the nearest group that holds every kind the patch needs
+set needed [dict create]
+foreach {gate kind inputs} $patch_gates {
+  dict incr needed $kind
+}
+set best ""
+foreach group [dict keys $groups] {
+  set count [dict create]
+  foreach entry [dict get $groups $group] {
+    dict incr count [lindex $entry 0]
+  }
+  set fits 1
+  dict for {kind number} $needed {
+    if {![dict exists $count $kind] || [dict get $count $kind] < $number} {
+      set fits 0
+    }
+  }
+  if {!$fits} {
+    continue
+  }
+  lassign [[lindex [dict get $groups $group] 0 1] getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best $group
+    set best_distance $distance
+  }
+}
+if {$best eq ""} {
+  error "metal: no spare group holds every kind of the patch"
+}
+puts [format "metal: group %s, %.1f um from the centre of the patch's pins" $best [expr {$best_distance / 1000.0}]]
+
+# Assign a spare of the group to each gate, in the group's own order
+set spares [lsort -index 1 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $groups $best]]
+set gate_inst [dict create]
+foreach {gate kind inputs} $patch_gates {
+  set index [lsearch -index 0 $spares $kind]
+  dict set gate_inst $gate [lindex $spares $index 1]
+  set spares [lreplace $spares $index $index]
+}
+
+# Connect the gates. The spares and the tie net are held, so let go of them first.
+set tie [$block findNet ${best}_low]
+$tie setDoNotTouch 0
+set edits {}
+set changed [dict create [$tie getName] 1]
+foreach {gate kind inputs} $patch_gates {
+  set inst [dict get $gate_inst $gate]
+  $inst setDoNotTouch 0
+  set output [odb::dbNet_create $block unmapped_$gate]
+  [$inst findITerm Y] connect $output
+  lappend edits [list make [$inst getName] Y [$output getName]]
+  dict set changed [$output getName] 1
+}
+foreach {gate kind inputs} $patch_gates {
+  set inst [dict get $gate_inst $gate]
+  foreach {pin source} $inputs {
+    if {$source eq "tie"} {
+      continue
+    }
+    if {[dict exists $signal_nets $source]} {
+      set net [dict get $signal_nets $source]
+    } else {
+      set net [$block findNet unmapped_$source]
+    }
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    lappend edits [list cut [$inst getName] $pin [$tie getName]]
+    lappend edits [list make [$inst getName] $pin [$net getName]]
+    dict set changed [$net getName] 1
+  }
+}
+
+# Move the join pins to the patch
+foreach entry $join_pins {
+  lassign $entry iterm gate
+  set old [$iterm getNet]
+  set new [$block findNet unmapped_$gate]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $new
+  $inst setDoNotTouch $held
+  lappend edits [list cut [$inst getName] [[$iterm getMTerm] getName] [$old getName]]
+  lappend edits [list make [$inst getName] [[$iterm getMTerm] getName] [$new getName]]
+  dict set changed [$old getName] 1
+}
+
+# Hold the used spares and the tie again
+foreach {gate kind inputs} $patch_gates {
+  [dict get $gate_inst $gate] setDoNotTouch 1
+}
+$tie setDoNotTouch 1
+
+# Write the ECO netlist, the database and the patch
+write_verilog $build_dir/synth.v
+write_db $build_dir/1_eco.odb
+set file [open $build_dir/eco_patch.tsv w]
+puts $file "# group\t$best"
+foreach {gate kind inputs} $patch_gates {
+  puts $file "gate\t$gate\t$kind\t[[dict get $gate_inst $gate] getName]"
+}
+foreach edit $edits {
+  puts $file [join $edit "\t"]
+}
+foreach name [lsort [dict keys $changed]] {
+  puts $file "net\t$name"
+}
+close $file
+puts "metal: [llength [dict keys $gate_inst]] spare cells of $best used, [llength $edits] connections made or cut, [dict size $changed] nets changed"

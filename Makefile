@@ -38,11 +38,13 @@ LOGS := $(BUILD)/logs
 
 all: place
 
-# Rewrite a stamp only when the hash of its inputs or of the settings ($1) changes
+# Rewrite a stamp only when the hash of its inputs or of the settings ($1)
+# changes. The new hash goes to a file of this shell's own, since the make
+# calls of two outlines may weigh a shared stamp at once.
 define update-stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $1)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo '$(strip $1)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(@F) changed"; fi
 endef
 
 # Synthesis
@@ -216,27 +218,71 @@ bench:
 model:
 	model/run.sh
 
-# The whole sign-off of the three outlines. Each is taken to GDS and its
+# The whole sign-off of the four outlines. Each is taken to GDS and its
 # views, judged by the sign-off command, and then by the own checks of its
-# final netlist and layout. The peak outline's own checks differ, so it has
-# a target of its own. SIGNOFF_FLAGS can add --record and --release.
+# final netlist and layout. The layouts are built one after the other, each
+# at NUM_THREADS as in release 1.1 so that they repeat byte for byte, and
+# each outline is judged while the next ones are built. Two judgements may
+# run side by side, each with SIGNOFF_JOBS cores. A judgement that fails
+# does not stop the others, and the status of each is printed at the end.
+# SIGNOFF_FLAGS can add --record and --release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIGS := lht lht_shrink lht_shrink_peak lht_shrink_peak_metal
+SIGNOFF_STATUS := build/signoff/status
 
-.PHONY: signoff signoff-outline
+# The target that judges each outline
+signoff-judge-target = $(if $(filter lht lht_shrink,$1),signoff-outline,$(if $(filter lht_shrink_peak,$1),signoff-peak,signoff-metal))
+
+# The layouts in order, and each outline's judgement after its layout and
+# the judgement two places before it
+define signoff-outline-rules
+.PHONY: signoff-layout-$1 signoff-judge-$1
+signoff-layout-$1: $(if $2,signoff-layout-$2)
+	@echo "signoff: building $1 from $$$$(date -u +%H:%M)"
+	$$(MAKE) CONFIG=$1 BUILD=build/$1 finish equiv views $(if $(filter lht_shrink_peak_metal,$1),build/$1/reports/start_timing.rpt)
+	@echo "signoff: $1 built at $$$$(date -u +%H:%M)"
+
+signoff-judge-$1: signoff-layout-$1 $(if $3,signoff-judge-$3)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "signoff: judging $1 from $$$$(date -u +%H:%M)"
+	@if $$(MAKE) CONFIG=$1 BUILD=build/$1 $(call signoff-judge-target,$1) SIGNOFF_JOBS=$$(SIGNOFF_JOBS) \
+		SIGNOFF_FLAGS="$$(SIGNOFF_FLAGS)"; then echo pass > $(SIGNOFF_STATUS)/$1; else echo fail > $(SIGNOFF_STATUS)/$1; fi
+	@echo "signoff: $1 judged at $$$$(date -u +%H:%M): $$$$(cat $(SIGNOFF_STATUS)/$1)"
+endef
+$(eval $(call signoff-outline-rules,lht,,))
+$(eval $(call signoff-outline-rules,lht_shrink,lht,))
+$(eval $(call signoff-outline-rules,lht_shrink_peak,lht_shrink,lht))
+$(eval $(call signoff-outline-rules,lht_shrink_peak_metal,lht_shrink_peak,lht_shrink))
+
+.PHONY: signoff signoff-outline signoff-all
 
 signoff:
-	@status=0; \
-	for config in lht lht_shrink; do \
-		$(MAKE) signoff-outline CONFIG=$$config BUILD=build/$$config || status=1; \
-	done; \
-	$(MAKE) signoff-peak CONFIG=lht_shrink_peak BUILD=build/lht_shrink_peak || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STATUS)
+	@start=$$(date +%s); $(MAKE) -j 3 --output-sync=target signoff-all; \
+		echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+		result=$$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null || echo "not judged"); \
+		echo "signoff: $$config $$result"; [ "$$result" = pass ] || status=1; \
+	done; exit $$status
+
+signoff-all: $(addprefix signoff-judge-,$(SIGNOFF_CONFIGS))
 
 signoff-outline: finish equiv views
-	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
+
+# Utilization by the plan's definition: the cells of the netlist that the
+# outline implements, every flop counted as a scan flop, over the core
+# outside the macros
+.PHONY: utilization
+UTIL_NETLIST ?= $(NETLIST_BUILD)/synth.v
+
+utilization: $(BUILD)/6_final.def
+	@LHT_UTIL_NETLIST=$(UTIL_NETLIST) LHT_UTIL_DEF=$< $(PNR) $(PNR_FLAGS) scripts/plan_utilization.tcl 2>&1 \
+		| tee $(LOGS)/utilization.log | grep -E '^utilization'
 
 # Own checks of the netlist: scan shift and four-state reset simulations
 .PHONY: checks scan-shift xstate

@@ -442,3 +442,175 @@ of run p01, the first layout run of ``lht_shrink_peak``.
        run. The whole run is made by ``make signoff-peak``, one at a time.
      - Run p01 (``faults`` passed, and the workload run of the patched
        bench caught the planted stall)
+
+Metal revision of the peak outline
+----------------------------------
+
+The plan of the metal revision (plan, section Metal revision of the peak
+outline) was reviewed against the specification of release 1.1, the limits
+and that plan alone, before the layout and its records were final. The
+review checked the logic table over all 1,024 values of address bits 11:2
+and the join against the patched ``legal`` term over every size and ready
+value, with no mismatch. Run m01 is the first layout of
+``lht_shrink_peak_metal`` (``runs/metal.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - The peak layout is missing and make rebuilds it. A rebuild that
+       differs in any cell would give a metal revision that does not fit
+       the base layers already on the wafers, and no step would notice.
+     - high
+     - The routing stage stops unless the start DEF has the hash of release
+       1.1's peak layout, kept in ``flow/lht_shrink_peak_metal/start.sha256``.
+     - ``make signoff-metal`` (the start check, and ``metal-start-bad``,
+       which must fail on the layout of ``lht_shrink``); the frozen check's
+       base layers against that start
+   * - DR-40
+     - The router moves held wires aside to reach spare pins, and a moved
+       wire with a via above M4 changes an upper mask although the changed
+       nets stay on M2 to M4.
+     - medium
+     - Held wires that reach into the box around every pin of the changed
+       nets (2 um wider) are fixed for the routing run, groups whose tie is
+       wired above M4 are not used, and the plan says which masks change
+       (M1 to M4 and V1 to V3, M1 for the router's pin access).
+     - The frozen check of run m01 (layers V4 to Pad unchanged,
+       ``nets_rerouted`` 23), and DRC, antenna and LVS of the same run
+   * - DR-41
+     - Setup on the new address paths (input delay up to 1,250 ps, two hold
+       cells, about 40 um to the group and back, eight gate levels, two more
+       hold cells) is not given, and no buffer can be added.
+     - medium
+     - The plan names the tap (the input buffer's output, behind the hold
+       cells), and the record gives setup and hold of each clock before and
+       after the change.
+     - Run m01 (``hclk`` setup at SS +433.1 ps against +657.3 ps on the
+       start, flow extraction), and the sign-off slack check
+   * - DR-42
+     - The size net and the tie are routed again, and each address net gains
+       a branch, which can change hold or slew on existing endpoints.
+     - medium
+     - None beyond timing every endpoint: a metal-only change can only
+       reroute, so the whole design is timed again at every corner.
+     - Run m01 (hold at FF of each clock against the start, and the
+       sign-off slack, electrical and corners checks)
+   * - DR-43
+     - The expected failing points of the start netlist's proof come from
+       the plan, not the netlist, and the gate table gives no pin names,
+       on which the AOI21's function depends.
+     - low
+     - The table names every pin, and the script reports each join pin.
+       The failing points are those the proof finds, which the check
+       compares with the changed registers in both directions.
+     - ``make equiv`` with ``CONFIG=lht_shrink_peak_metal``: the ECO
+       netlist passes, and the peak outline's fails on exactly
+       ``ahb_hresp`` and ``waiting``; the check must fail when one of them
+       may not differ and when a register that agrees is required to differ
+   * - DR-44
+     - On a group whose tie drives high the patch takes every offset below
+       0x100 as mapped and ignores the size.
+     - low
+     - The netlist script stops unless the group's tie is driven by one
+       TIELO cell.
+     - ``metal-tie-bad`` in CI (a start whose ties drive high must be
+       refused)
+   * - DR-45
+     - 23 rerouted nets is the least the patch can give, not a bound, if
+       held nets may move, and the plan's "one connection is cut" was
+       loose.
+     - low
+     - ``nets_rerouted`` at most 23 is a goal of the sign-off configuration
+       with the four cell counts at 0, and the plan counts the 23 cut
+       connections.
+     - The goals check of the whole sign-off run of the metal revision
+   * - DR-46
+     - The plan called the default branch unreachable because address bits
+       9:3 are 0, which word 7 also satisfies, and excluded compare
+       mutants by location.
+     - medium
+     - The rule is now that the access address is at most 6 at every
+       core-side access, and a survivor is listed only after the whole
+       bench has run and only where that rule shows no input reaches it.
+     - ``make bench-metal`` (mutants and coverage of the patched copy)
+   * - DR-47
+     - The read data during the ERROR response is not stated, and it now
+       holds the last read data where release 1.1 returned 0.
+     - low
+     - The specification patch states it.
+     - The ``unmapped`` run of the patched bench
+   * - DR-48
+     - The specification still says that other offsets read 0 with OKAY,
+       lists two causes of ERROR, and says an access after a fabric reset is
+       held in wait states.
+     - medium
+     - The specification patch changes sections AHB-Lite slave, Control
+       registers and Resets, with the outcome where the cases meet.
+     - ``make bench-metal`` (the bench and model follow the patched text)
+   * - DR-49
+     - No test is named for IDLE and BUSY at unmapped offsets, for the
+       bridge staying idle, for accesses back to back, or for the first
+       cycles after each reset.
+     - medium
+     - The patched bench gains a run for these cases.
+     - The ``unmapped`` run of the patched bench
+   * - DR-50
+     - Scan patterns made for release 1.1 capture a different HRESP and
+       ``waiting`` value on the metal revision, and no pattern targets the
+       new gates.
+     - medium
+     - The project makes no test patterns. The integration guide says that
+       the patterns must be made again from the metal revision's netlist.
+     - Open (integration guide, section on the metal revision)
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-51
+     - The timing models take the block's timing from the router's timer,
+       which at about 400 setup and hold arcs asks 1 to 31 ps more than
+       OpenSTA with the handed-off netlist and SPEF, and at 17 arcs up to
+       0.16 ps less, so the chip loses margin at those ports.
+     - medium
+     - Every arc, and the block timing it is compared with, comes from
+       OpenSTA on the handed-off netlist, SPEF and constraints with the
+       block's derates.
+     - ``make views`` (the comparison, 0 to 2 ps pessimistic at every arc,
+       and a damaged model that must fail)
+   * - DR-52
+     - ``make signoff-peak`` alone failed where ``lht_shrink`` had not been
+       built, since its start layout had no rule.
+     - low
+     - The peak and metal outlines build their start layouts when they are
+       missing.
+     - ``make signoff`` from an empty build folder
+   * - DR-53
+     - The README gave the peak outline's utilization as not measured.
+     - low
+     - ``make utilization`` measures it by the plan's definition on the
+       netlist that the outline implements.
+     - ``make signoff-peak`` (55.1%)
+   * - DR-54
+     - With a fourth outline, a release run in a row would take about four
+       and a half hours.
+     - low
+     - ``make signoff`` builds the layouts in order at the thread count of
+       release 1.1 and judges each beside the next builds, two judgements
+       at most side by side.
+     - The release run of release 1.2 (time in the README)

@@ -11,18 +11,21 @@ the core, with no margin, so every pin lies on the outline.
 Outlines
 --------
 
-The frozen design is laid out in two outlines of the same width, and a
-third outline adds one register to the shrunk one.
+The frozen design is laid out in two outlines of the same width, a third
+outline adds one register to the shrunk one, and a fourth changes the third
+in metal alone.
 
-=================== ================ ==========================================
-Outline             Size (um)        Stepping
-=================== ================ ==========================================
-``lht``             288.52 x 72.90   first stepping
-``lht_shrink``      288.52 x 68.04   release 1.0 build of the shrunk outline,
-                                     without PEAK
-``lht_shrink_peak`` 288.52 x 68.04   the next stepping, in which the branch
-                                     unit grows
-=================== ================ ==========================================
+========================= ================ ====================================
+Outline                   Size (um)        Stepping
+========================= ================ ====================================
+``lht``                   288.52 x 72.90   first stepping
+``lht_shrink``            288.52 x 68.04   release 1.0 build of the shrunk
+                                           outline, without PEAK
+``lht_shrink_peak``       288.52 x 68.04   the next stepping, in which the
+                                           branch unit grows
+``lht_shrink_peak_metal`` 288.52 x 68.04   the metal revision of the next
+                                           stepping, on its base layers
+========================= ================ ====================================
 
 ``lht_shrink`` is ``lht`` with 18 rows (4.86 um) taken off the south edge for
 the grown branch unit. It is an ECO on the final layout of ``lht`` and keeps
@@ -41,6 +44,19 @@ reset or its last write, where the other outlines read 0 as an unused offset.
 The interface specification, section Control registers, states it. The scan
 chains change as given under Scan and test mode. The README gives the sign-off
 status of each outline.
+
+``lht_shrink_peak_metal`` is ``lht_shrink_peak`` with one change made in
+metal alone, for a revision of the next stepping whose base layers are
+already made. Every cell, spare and filler keeps its place and size, and
+only wires and vias of M1 to M4 and V1 to V3 change, so the masks of V4 and
+above and every pin, strap, clock and port budget are those of
+``lht_shrink_peak``. At its boundary the chip sees the same block. Software
+sees one change: an access to an offset without a register (0x01C to 0xFFC)
+now ends with the two-cycle ERROR response and has no effect, where
+``lht_shrink_peak`` reads 0, ignores a write and answers OKAY. The patched
+interface specification, section AHB-Lite slave, states it, and software
+that touches those offsets now takes a bus error. The change uses 11 spare
+cells of one group (below).
 
 Every outline delivers a cell named ``lht`` under the same file names, so each
 stepping takes the views of one outline only.
@@ -199,6 +215,11 @@ in ``build/lht_shrink_peak/logs/floorplan.log``. Chain 3 keeps an even
 length, so it still returns its input uninverted, but with that outline your
 shift sequence must run 838 ``clk`` shifts to unload every chain. The spare
 flops of that outline are not scan flops and lie on no chain.
+``lht_shrink_peak_metal`` keeps the chains of ``lht_shrink_peak``, but the
+capture logic of two ``hclk`` flops (``u_ahb_slave.ahb_hresp`` and
+``u_ahb_slave.waiting``) changes and 11 spare gates now carry logic, so
+test patterns made for ``lht_shrink_peak`` do not fit it. Make the patterns
+again from its final netlist. This project makes no test patterns.
 
 For shift, set ``scan_mode`` and ``scan_en`` to 1 and run both clocks at
 10 ns. ``scan_mode`` bypasses the core reset synchronizer, so ``rst_n`` acts
@@ -241,6 +262,17 @@ it needs metal only for ``D`` and ``QN``. The ten groups without such a leaf
 have no flop. The 34 cells that fed only the old read multiplexer of the
 register unit also stay in place, with their inputs tied low to four cells
 named ``peak_retired_tie_*``. The figures are those of run p01.
+
+``lht_shrink_peak_metal`` uses 11 gates of group ``spare_c01_r3``: two of its
+inverters and its NAND2, NOR2, AOI21, OAI21, AOI22, OAI22 and AO22 cells. Its
+flop and two inverters stay free, and so do the other 49 groups, which leaves
+639 gates and 40 flops for later fixes. Two groups nearer the AHB-Lite pins
+are less useful than the grid suggests. The tie of ``spare_c00_r2`` is wired
+up to M5, so a fix there changes a mask above M4, and ``nand2_2`` of
+``spare_c00_r3`` lies under a held wire. Groups ``c00_r1``, ``c02_r0``,
+``c03_r1``, ``c03_r2``, ``c05_r2``, ``c06_r2``, ``c07_r1``, ``c07_r2``,
+``c08_r1``, ``c09_r3``, ``c10_r0``, ``c11_r2``, ``c11_r3`` and ``c12_r2``
+have a tie on M4, and ``c09_r1``, ``c10_r3`` and ``c12_r1`` one on M5.
 
 Corners and estimates
 ---------------------

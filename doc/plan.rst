@@ -721,30 +721,36 @@ that the flow added (``hold23154``, ``hold23155``) and sets HRESP and clears
 ``waiting`` at the start of a transfer. The smallest join is the inverter's
 input: size bit 1 is replaced by size bit 1 AND the address check, so an
 unmapped access looks to the rest of the slave exactly like one of the wrong
-size. One connection is cut (the net of the size bit's input buffer,
-``net8080``, to the inverter), no existing gate changes function, and the
-HRESP and ``waiting`` paths keep their hold delay cells.
+size. Of the existing connections only the inverter's input is cut from the
+net of the size bit's input buffer (``net8080``), which has no other load;
+the other 22 cuts free spare inputs from their tie. No existing gate changes
+function, and the HRESP and ``waiting`` paths keep their hold delay cells.
+The proof of the peak outline's ECO netlist against the patched RTL shows
+which registers the join reaches: it fails on ``ahb_hresp`` and ``waiting``
+and nowhere else.
 
 The address check is true when bits 11:5 are 0 and bits 4:2 are not all 1.
-It reads each address bit on the net that the bit's input buffer drives,
-behind the two hold delay cells that the flow put on every address bit for
-the phase registers. The gates map onto one spare group.
+It reads each address bit on the net that the bit's input buffer drives. That
+buffer sits behind the two hold delay cells that the flow put on every
+address bit for the phase registers, so the tap is after them. The gates map onto one spare group.
 
-========= ===== ============================= ==================================
-Net       Kind  Inputs                        Function
-========= ===== ============================= ==================================
-one       INV   tie                           constant 1
-n1        NOR2  a11, a10                      neither set
-n2        NOR2  a9, a8                        neither set
-n3        OAI21 a7, a6, one                   neither set
-z         NAND2 a3, a2                        not both set
-zi        INV   z                             a3 and a2
-g         AOI21 a4, zi, a5                    neither a5 nor a4 a3 a2
-p         NAND2 n1, n2                        one of 11:8 set
-q         AOI22 n3, g, tie, tie               one of 7:5 set, or 4:2 all set
-ok        OAI22 p, q, one, tie                offset 0x000 to 0x018
-size      AO22  size bit 1, ok, tie, tie      size bit 1 of a mapped access
-========= ===== ============================= ==================================
+========= ===== =================================== ============================
+Net       Kind  Inputs                              Function
+========= ===== =================================== ============================
+one       INV   A tie                               constant 1
+n1        NOR2  A a11, B a10                        neither set
+n2        NOR2  A a9, B a8                          neither set
+n3        OAI21 A1 a7, A2 a6, B one                 neither set
+z         NAND2 A a3, B a2                          not both set
+zi        INV   A z                                 a3 and a2
+g         AOI21 A1 a4, A2 zi, B a5                  neither a5 nor a4 a3 a2
+p         NAND2 A n1, B n2                          one of 11:8 set
+q         AOI22 A1 n3, A2 g, B1 tie, B2 tie         one of 7:5 set, or 4:2 all
+                                                    set
+ok        OAI22 A1 p, A2 q, B1 one, B2 tie          offset 0x000 to 0x018
+size      AO22  A1 size bit 1, A2 ok, B1 tie,       size bit 1 of a mapped
+                B2 tie                              access
+========= ===== =================================== ============================
 
 The output nets are named ``unmapped_<net>``. The script
 ``flow/lht_shrink_peak_metal/netlist.tcl`` finds every join point by query
@@ -776,12 +782,16 @@ NAND2, both NOR2, and the AOI21, OAI21, AOI22, OAI22 and AO22. The flop and two 
 other groups. The mix is short of NOR gates for a seven-bit zero check, so
 the OAI cells serve as NOR gates with a spare inverter for the high level.
 
-The nearest group, ``spare_c00_r3`` (20.9 um from the join points), was
-tried first. Its ``nand2_2`` lies under an M3 jog of a held net
-(``net18764``): routing with that net free moved it, and routing with it
-fixed left a short inside the NAND2. That cell is listed as unreachable in
-``flow/lht_shrink_peak_metal/patch.tcl``, so the script takes the next
-group, ``spare_c00_r2`` (39.3 um).
+Two groups nearer the join points cannot serve. In ``spare_c00_r3`` (20.9 um
+away) the ``nand2_2`` cell lies under an M3 jog of a held net (``net18764``):
+routing with that net free moved it, and routing with it fixed left a short
+inside the NAND2, so ``flow/lht_shrink_peak_metal/patch.tcl`` lists that cell
+as unusable. The tie of ``spare_c00_r2`` (39.3 um) is wired up to M5, and the
+tie is routed again once it loses its inputs, which removes a V4 via and an
+M5 piece. The script therefore takes only groups whose tie stays on the
+patch's layers, and picks ``spare_c01_r3``, 40.7 um away. It also stops
+unless the group's tie is driven by a TIELO cell, because on a high tie the
+patch would take every offset below 0x100 as mapped and ignore the size.
 
 Routing and masks
 ~~~~~~~~~~~~~~~~~
@@ -790,26 +800,39 @@ Routing and masks
 the wires off the two nets that lost pins (the size bit and the tie), which
 would otherwise still reach them. The address nets keep their wires and get
 a branch to the new input. Every other net is held, and the wires of the held
-nets within 2 um of the patch's cells are fixed for the run, because the
-router otherwise moves them aside to reach the spare pins. The changed nets
+nets that reach into the box around every pin of the changed nets, widened by
+2 um, are fixed for the run, because the router otherwise moves them aside to
+reach the spare pins. The changed nets
 may use M2 to M4 only, so V4 and every layer above it keep their masks. The
 masks that change are those of M1 to M4 and V1 to V3 around the group, the
 join and the address paths. No cell is added, so hold must be met with the
 delay already in the paths (below).
 
-Three routing attempts led to this script, each on the start layout:
+Five routing attempts led to this script, each on the start layout:
 
 ============================================ ===================================
 Attempt                                      Result
 ============================================ ===================================
-take the wires off all 23 nets               26 nets rerouted, one with a new
-                                             V4 and M5 shape (mask change)
-keep the wires of nets that only gained pins 24 nets rerouted, ``net18764``
-                                             moved, no mask above M4 changed
-also fix the held wires around the patch     23 nets, one short inside
-                                             ``spare_c00_r3_nand2_2``
-the same, with that cell unusable            23 nets, no violation
+``spare_c00_r3``, the wires taken off all    26 nets rerouted, one with a new
+23 nets                                      V4 and M5 shape (mask change)
+the same, keeping the wires of nets that     24 nets rerouted, ``net18764``
+only gained pins                             moved, no mask above M4 changed
+the same, with the held wires around the     23 nets, one short inside
+patch fixed                                  ``spare_c00_r3_nand2_2``
+``spare_c00_r2``, that cell unusable         23 nets, no violation, but the
+                                             tie's V4 via and M5 piece removed
+``spare_c01_r3``, groups with a tie above    23 nets, no violation
+M4 left out
 ============================================ ===================================
+
+The start layout must be the peak outline's final DEF of release 1.1 (its
+hash is kept in ``flow/lht_shrink_peak_metal/start.sha256``), because the
+base layers are already on the wafers. Make rebuilds the peak layout when it
+is missing, and the routing stage stops unless the rebuilt DEF has that
+hash. The bound on ``nets_rerouted`` is a goal of the sign-off configuration
+``signoff/lht_shrink_peak_metal.toml``, beside zero cells added, removed,
+resized and moved, and the masks of V4 and above are held by its frozen
+check.
 
 Timing
 ~~~~~~
@@ -825,13 +848,16 @@ What becomes unreachable
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core side now sees only offsets 0x000 to 0x018. ``held_address`` loads
-only when a request rises, which only a legal access makes, so its bits 11:5
-hold 0 after the first access (and any value before it, which nothing reads).
-In the register unit ``access_address`` bits 9:3 are then 0 at every access,
-so the default branch of the read mux and the upper bits of each offset
-compare can no longer change an output. Mutants there, and coverage items
-of the default branch, cannot be reached by any input, and are listed with
-this reason in the run record.
+only when a request rises, which only a legal access makes, so it holds a
+word offset of 6 or less at every core-side access (and any value before the
+first, which nothing reads). In the register unit ``access_address`` is then
+at most 6 at every access. The default branch of the read mux, which word 7
+and above reach, can no longer change an output, and neither can a change
+that makes a compare also match word 7 or above (a PEAK compare that ignores
+bit 0, say). A mutant that changes a compared constant so that its own
+offset no longer matches is still caught by an access to that offset. Each
+survivor is listed only after the whole bench has run and only where this
+rule shows that no input reaches it.
 
 Order of runs
 ~~~~~~~~~~~~~

@@ -1,8 +1,8 @@
 # Metal revision of the peak outline: ECO netlist on the spare cells, and the
 # layout that reroutes only the changed nets
 
-METAL_BUILD := build/lht_shrink_peak_metal
-METAL_SRC ?= $(METAL_BUILD)/src
+METAL_BUILD ?= build/lht_shrink_peak_metal
+METAL_SRC ?= build/lht_shrink_peak_metal/src
 METAL_START ?= build/lht_shrink_peak/6_final.odb
 METAL_FROZEN ?= build/lht_shrink_peak/synth.v
 METAL_FILES := flow/lht_shrink_peak_metal/patch.tcl flow/lht/setup.tcl
@@ -26,6 +26,20 @@ $(METAL_BUILD)/synth.v $(METAL_BUILD)/eco_patch.tsv $(METAL_BUILD)/1_eco.odb &: 
 	@mkdir -p $(METAL_BUILD)/logs
 	@LHT_CONFIG=lht_shrink_peak_metal LHT_BUILD=$(METAL_BUILD) LHT_THREADS=$(NUM_THREADS) LHT_START=$(METAL_START) \
 		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/netlist.tcl 2>&1 | tee $(METAL_BUILD)/logs/netlist.log
+
+# The script must refuse a group whose tie is high, on which the patch would
+# take every offset below 0x100 and ignore the size
+.PHONY: metal-tie-bad
+
+metal-tie-bad: $(METAL_START)
+	@echo "metal-tie-bad: the ECO netlist must not be built on a tie-high group"
+	@rm -rf $(METAL_BUILD)/tie_bad
+	@mkdir -p $(METAL_BUILD)/tie_bad
+	@if LHT_CONFIG=lht_shrink_peak_metal LHT_BUILD=$(METAL_BUILD)/tie_bad LHT_THREADS=$(NUM_THREADS) \
+		LHT_START=$(METAL_START) LHT_CHECK_EDIT=tests/cases/metal_tie_high.tcl \
+		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/netlist.tcl > $(METAL_BUILD)/tie_bad/netlist.log 2>&1; then \
+		echo "metal-tie-bad: the ECO netlist was built on a tie-high group"; exit 1; fi
+	@grep -E 'is not driven by one TIELO' $(METAL_BUILD)/tie_bad/netlist.log
 
 # Proofs against the patched RTL: the ECO netlist must pass, and the start
 # netlist must fail on exactly the registers that the change reaches
@@ -55,6 +69,21 @@ $(METAL_BUILD)/equiv/frozen/fails: $(METAL_FROZEN) $(METAL_SRC)/.applied $(EQUIV
 	@grep -E '^frozen proof: FAIL' $(@D)/check_missing.log
 	@touch $@
 
+ifeq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
+
+# CI for the metal revision: the ECO netlist on the spare cells of the peak
+# outline's CI placement, which has no hold delay cells yet, and both proofs.
+# The routing and the frozen masks need the routed peak layout, and are left
+# to make signoff.
+.PHONY: ci-flow-metal
+
+ci-flow-metal: ci-flow-peak metal-src
+	$(MAKE) -j 2 --output-sync=target METAL_BUILD=$(METAL_BUILD)/ci METAL_START=$(PEAK_BUILD)/ci/3_place.odb \
+		$(METAL_BUILD)/ci/equiv/eco/pass $(METAL_BUILD)/ci/equiv/frozen/fails metal-tie-bad
+	@echo "ci-flow-metal: passed"
+
+endif
+
 ifeq ($(CONFIG),lht_shrink_peak_metal)
 
 # The start layout, when it is missing
@@ -63,7 +92,24 @@ $(METAL_START):
 
 # Layout: the patch's nets routed on the start layout, every other wire held
 ECO_STAGE := flow/lht_shrink_peak_metal/route.tcl
-ECO_INPUTS := $(BUILD)/1_eco.odb $(BUILD)/eco_patch.tsv flow/lht_shrink_peak_metal/route.tcl $(PNR_NET_LAYERS)
+ECO_INPUTS := $(BUILD)/1_eco.odb $(BUILD)/eco_patch.tsv flow/lht_shrink_peak_metal/route.tcl $(PNR_NET_LAYERS) \
+	$(BUILD)/start.checked
+
+# The start must be the peak layout of release 1.1, whose base layers the
+# wafers already carry, and the check must fail on another layout
+METAL_START_RECORD := flow/lht_shrink_peak_metal/start.sha256
+
+$(BUILD)/start.checked: $(METAL_START) $(METAL_START_RECORD) scripts/check_start.sh
+	@scripts/check_start.sh $(METAL_START_RECORD) $(METAL_START:.odb=.def)
+	@touch $@
+
+.PHONY: metal-start-bad
+
+metal-start-bad: $(METAL_START_RECORD)
+	@echo "metal-start-bad: the start check must fail on the layout of lht_shrink"
+	@if scripts/check_start.sh $(METAL_START_RECORD) $(PEAK_START:.odb=.def) > $(LOGS)/start_bad.log 2>&1; then \
+		echo "metal-start-bad: the start check passed another layout"; exit 1; fi
+	@grep -E '^start: FAIL' $(LOGS)/start_bad.log
 FINISH_STAGE := flow/lht_shrink_peak_metal/finish.tcl
 
 equiv: metal-equiv
@@ -75,14 +121,21 @@ $(BUILD)/reports/start_timing.rpt: $(METAL_START) flow/lht_shrink_peak_metal/tim
 		LHT_TIMING_DB=$(METAL_START) LHT_TIMING_REPORT=$@ \
 		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/timing.tcl 2>&1 | tee $(LOGS)/start_timing.log
 
+# The routed picture of the west part of the die, with the used spares and
+# the changed nets marked
+$(BUILD)/6_metal.png: $(BUILD)/6_final.def $(BUILD)/eco_patch.tsv scripts/metal_picture.tcl scripts/read_layout.tcl
+	@echo "picture: drawing $@"
+	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PATCH=$(BUILD)/eco_patch.tsv LAYOUT_AREA="0 46 46 68.04" LAYOUT_PNG=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads 2 scripts/metal_picture.tcl > $(LOGS)/metal_picture.log 2>&1
+
 # Pins against lht's and the peak outline's, and sign-off. The floorplan and
 # threshold checks of the peak outline are not run again, because the frozen
 # check holds every cell to its place and size in the peak layout.
 .PHONY: signoff-metal
 
-signoff-metal: finish equiv views $(BUILD)/reports/start_timing.rpt
-	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) checks compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad \
+signoff-metal: finish equiv views $(BUILD)/reports/start_timing.rpt $(BUILD)/6_metal.png
+	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) checks compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad metal-start-bad \
 		PEAK_SHRINK_DEF=$(METAL_START:.odb=.def)
 
 endif

@@ -18,9 +18,9 @@ peak-netlist: $(PEAK_BUILD)/synth.v
 
 $(PEAK_BUILD)/stamps/resynth: $(PEAK_SRC)/.applied $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE $(PEAK_SRC)/.applied,$^) $(peak-rtl); echo '$(THRESHOLDS) $(PLATFORM_DIR)'; } \
-		| sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE $(PEAK_SRC)/.applied,$^) $(peak-rtl); \
+		echo '$(THRESHOLDS) $(PLATFORM_DIR)'; } | sha256sum > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(@F) changed"; fi
 
 $(PEAK_RESYNTH)/synth.v: $(PEAK_BUILD)/stamps/resynth
 	@echo "peak: synthesizing the patched RTL at the slow corner with $(THRESHOLDS)"
@@ -77,6 +77,8 @@ $(BUILD)/2_floorplan.odb: export LHT_ECO_PATCH = $(PEAK_BUILD)/eco_patch.tsv
 
 $(addprefix $(BUILD)/stamps/,floorplan place cts route eco finish): flow/lht/setup.tcl flow/lht_shrink_peak/eco_lib.tcl
 
+UTIL_NETLIST := $(PEAK_BUILD)/synth.v
+
 equiv: peak-equiv
 
 # The chains that the ECO logged, which the scan shift check expects
@@ -103,8 +105,8 @@ xstate-peak-bad:
 # Sign-off of the peak outline, then its own checks: the netlist simulations,
 # the pin comparisons, and the floorplan and threshold checks
 signoff-peak: finish equiv views
-	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) checks xstate-peak-bad compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad
+	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) checks xstate-peak-bad compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad utilization
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
 

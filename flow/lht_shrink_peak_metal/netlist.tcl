@@ -5,6 +5,9 @@ source $flow_root/lht_shrink_peak_metal/patch.tcl
 
 read_db $::env(LHT_START)
 set block [ord::get_db_block]
+if {[info exists ::env(LHT_CHECK_EDIT)]} {
+  source $::env(LHT_CHECK_EDIT)
+}
 
 proc is_buffer {inst} {
   set master [$inst getMaster]
@@ -74,7 +77,31 @@ foreach inst $points {
 set centre_x [expr {$sum_x / [llength $points]}]
 set centre_y [expr {$sum_y / [llength $points]}]
 
-# Free spare cells by group: every input on the group's tie, the output open
+# Highest routing level that a net's wire reaches
+proc wire_top_level {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set top 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && $layer ne ""} {
+      set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set top [expr {max($top, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+set top_level [[[ord::get_db] getTech] findLayer [lindex [split $patch_layers -] 1]]
+set top_level [$top_level getRoutingLevel]
+
+# Free spare cells by group: every input on the group's tie, the output open,
+# and the tie wired no higher than the patch may route
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_c\d+_r\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group kind] || $kind in {flop tie}
@@ -82,6 +109,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set tie [$block findNet ${group}_low]
+  if {[wire_top_level $tie] > $top_level} {
+    continue
+  }
   set free 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} {
@@ -128,6 +158,13 @@ if {$best eq ""} {
 }
 puts [format "metal: group %s, %.1f um from the centre of the patch's pins" $best [expr {$best_distance / 1000.0}]]
 
+# The patch needs the group's tie low
+set tie [$block findNet ${best}_low]
+set drivers [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]}}]
+if {[llength $drivers] != 1 || ![string match TIELO* [[lindex $drivers 0] getName]]} {
+  error "metal: the tie of $best is not driven by one TIELO cell"
+}
+
 # Assign a spare of the group to each gate, in the group's own order
 set spares [lsort -index 1 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $groups $best]]
 set gate_inst [dict create]
@@ -138,7 +175,6 @@ foreach {gate kind inputs} $patch_gates {
 }
 
 # Connect the gates. The spares and the tie net are held, so let go of them first.
-set tie [$block findNet ${best}_low]
 $tie setDoNotTouch 0
 set edits {}
 set changed [dict create [$tie getName] 1]

@@ -47,3 +47,8 @@ set patch_signals {
 set patch_unusable {
   spare_c00_r3_nand2_2
 }
+
+# Layers of the changed nets. The masks of V4 and every layer above it stay
+# as they are, so a group whose tie is wired above M4 cannot be used, since
+# the tie is routed again.
+set patch_layers M2-M4

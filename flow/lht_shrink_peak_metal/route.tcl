@@ -3,6 +3,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/corners.tcl
 source $flow_root/lib/read_design.tcl
+source $flow_root/lht_shrink_peak_metal/patch.tcl
 
 read_stage_design $build_dir/1_eco.odb -corners both -constraints propagated
 set block [ord::get_db_block]
@@ -78,7 +79,7 @@ foreach net [$block getNets] {
   }
 }
 puts "route: [llength $held] other nets held, [llength $fixed] of them fixed"
-set net_layers M2-M4
+set net_layers $patch_layers
 set net_names [lmap net $changed {$net getName}]
 source $::env(LHT_NET_LAYERS)
 

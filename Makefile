@@ -30,6 +30,7 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 include tools/tools.mk
 include make/shrink.mk make/views.mk
 include make/peak.mk make/peak_eco.mk
+include make/metal.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs

@@ -196,13 +196,14 @@ ci-flow: place equiv-place
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
 	@echo "ci-flow: passed"
 
-# Run the benches of the release and of the patched copy side by side
+# Run the benches of the release and of the two patched copies side by
+# side, with four threads each, which is the twelve that two benches took
 .PHONY: ci-bench
 
 ci-bench:
-	$(MAKE) -j 2 --output-sync=target bench bench-peak
+	$(MAKE) -j 3 --output-sync=target bench bench-peak bench-metal NUM_THREADS=4
 
-ci: ci-bench peak-patches-bad ci-flow ci-flow-shrink ci-flow-peak
+ci: ci-bench peak-patches-bad metal-patches-bad ci-flow ci-flow-shrink ci-flow-peak
 
 # Sign-off, testbench and models
 

@@ -1,8 +1,8 @@
-Testbench notes: the cases at offsets without a register and why they share the registers run
+Testbench notes: the cases at offsets without a register, why they share the registers run, and the short core resets
 
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -22,8 +22,8 @@
+@@ -22,10 +22,11 @@
  mispredicts  random traffic with late redirects, mispredicts in a row,
               stale updates, squashed and reused tags, the epoch bound
  limits       full queue, high-water mark, over-retirement, illegal tags
@@ -11,9 +11,13 @@ Testbench notes: the cases at offsets without a register and why they share the 
 +registers    reset values, reads and writes, byte and halfword accesses,
 +             then the offsets without a register (see below)
  core_reset   ``rst_n`` alone during wait states and with accesses, in test
-              mode, and a request left high across a core reset
+-             mode, and a request left high across a core reset
++             mode, short resets as the request of a write crosses, and a
++             request left high across a core reset
  fabric_reset ``ahb_hresetn`` across a write with core traffic running, and a
-@@ -35,6 +35,53 @@
+              one-cycle reset during a read
+ random       random traffic, seeds 1 to 3
+@@ -35,6 +36,53 @@
               edges, and each reset alone with an access right after it
  ============ ==============================================================
  

@@ -114,6 +114,9 @@ FINISH_STAGE := flow/lht_shrink_peak_metal/finish.tcl
 
 equiv: metal-equiv
 
+# The chains are those that the peak outline's ECO logged
+scan-shift: export LHT_SCAN_RECORD = $(dir $(METAL_START))logs/floorplan.log
+
 # The timing of the start layout, for the record's comparison
 $(BUILD)/reports/start_timing.rpt: $(METAL_START) flow/lht_shrink_peak_metal/timing.tcl
 	@mkdir -p $(@D) $(LOGS)

@@ -539,13 +539,17 @@ value, with no mismatch. Run m01 is the first layout of
      - The rule is now that the access address is at most 6 at every
        core-side access, and a survivor is listed only after the whole
        bench has run and only where that rule shows no input reaches it.
-     - ``make bench-metal`` (mutants and coverage of the patched copy)
+     - ``make bench-metal`` (30 of 30 and 20 of 20 mutants caught; lines
+       430 of 431 and branches 222 of 223, the one miss being the read
+       mux's default branch, which no input reaches)
    * - DR-47
      - The read data during the ERROR response is not stated, and it now
        holds the last read data where release 1.1 returned 0.
      - low
-     - The specification patch states it.
-     - The ``unmapped`` run of the patched bench
+     - The specification patch states it: the data of the last OKAY access,
+       or 0 after a fabric reset.
+     - The ``registers`` run of the patched bench, whose unmapped-offset
+       cases also run alone as ``+test=unmapped``
    * - DR-48
      - The specification still says that other offsets read 0 with OKAY,
        lists two causes of ERROR, and says an access after a fabric reset is
@@ -559,8 +563,13 @@ value, with no mismatch. Run m01 is the first layout of
        bridge staying idle, for accesses back to back, or for the first
        cycles after each reset.
      - medium
-     - The patched bench gains a run for these cases.
-     - The ``unmapped`` run of the patched bench
+     - The patched bench gains these cases at the end of its ``registers``
+       run, since the bench already has the twelve runs that sign-off
+       allows. The bench cannot look inside the slave, so its monitor
+       requires each refused access to end exactly two cycles after its
+       address phase, which a request crossing the bridge would lengthen.
+     - The ``registers`` run of the patched bench (``make bench-metal``),
+       and the proof of the ECO netlist against the patched RTL
    * - DR-50
      - Scan patterns made for release 1.1 capture a different HRESP and
        ``waiting`` value on the metal revision, and no pattern targets the

@@ -44,3 +44,18 @@ lht_shrink_peak,setup_slack_ns,0.011052
 lht_shrink_peak,synth_cells,43955
 lht_shrink_peak,timed_endpoints,28796
 lht_shrink_peak,wire_length_um,726760
+lht_shrink_peak_metal,bench_lookup_latency_cycles,3
+lht_shrink_peak_metal,bench_ops_per_cycle,6
+lht_shrink_peak_metal,cell_area_um2,8868.82
+lht_shrink_peak_metal,core_area_um2,19631
+lht_shrink_peak_metal,die_area_um2,19631
+lht_shrink_peak_metal,excepted_endpoints,2462
+lht_shrink_peak_metal,exceptions,12
+lht_shrink_peak_metal,hold_slack_ns,0.006541
+lht_shrink_peak_metal,max_delays_ns,13.611
+lht_shrink_peak_metal,period_ns,1.111
+lht_shrink_peak_metal,power_mw,31.9975
+lht_shrink_peak_metal,setup_slack_ns,0.01107
+lht_shrink_peak_metal,synth_cells,57383
+lht_shrink_peak_metal,timed_endpoints,28796
+lht_shrink_peak_metal,wire_length_um,727295

@@ -223,8 +223,9 @@ model:
 # The whole sign-off of the four outlines. Each is taken to GDS and its
 # views, judged by the sign-off command, and then by the own checks of its
 # final netlist and layout. The layouts are built one after the other, each
-# at NUM_THREADS as in release 1.1 so that they repeat byte for byte, and
-# each outline is judged while the next ones are built. Two judgements may
+# at NUM_THREADS and each by a make call of one job, as in release 1.1, so
+# that they repeat byte for byte, and each outline is judged while the next
+# ones are built. Two judgements may
 # run side by side, each with SIGNOFF_JOBS cores. A judgement that fails
 # does not stop the others, and the status of each is printed at the end.
 # SIGNOFF_FLAGS can add --record and --release.
@@ -242,13 +243,13 @@ define signoff-outline-rules
 .PHONY: signoff-layout-$1 signoff-judge-$1
 signoff-layout-$1: $(if $2,signoff-layout-$2)
 	@echo "signoff: building $1 from $$$$(date -u +%H:%M)"
-	$$(MAKE) CONFIG=$1 BUILD=build/$1 finish equiv views $(if $(filter lht_shrink_peak_metal,$1),build/$1/reports/start_timing.rpt)
+	$$(MAKE) -j 1 CONFIG=$1 BUILD=build/$1 finish equiv views $(if $(filter lht_shrink_peak_metal,$1),build/$1/reports/start_timing.rpt)
 	@echo "signoff: $1 built at $$$$(date -u +%H:%M)"
 
 signoff-judge-$1: signoff-layout-$1 $(if $3,signoff-judge-$3)
 	@mkdir -p $(SIGNOFF_STATUS)
 	@echo "signoff: judging $1 from $$$$(date -u +%H:%M)"
-	@if $$(MAKE) CONFIG=$1 BUILD=build/$1 $(call signoff-judge-target,$1) SIGNOFF_JOBS=$$(SIGNOFF_JOBS) \
+	@if $$(MAKE) -j 1 CONFIG=$1 BUILD=build/$1 $(call signoff-judge-target,$1) SIGNOFF_JOBS=$$(SIGNOFF_JOBS) \
 		SIGNOFF_FLAGS="$$(SIGNOFF_FLAGS)"; then echo pass > $(SIGNOFF_STATUS)/$1; else echo fail > $(SIGNOFF_STATUS)/$1; fi
 	@echo "signoff: $1 judged at $$$$(date -u +%H:%M): $$$$(cat $(SIGNOFF_STATUS)/$1)"
 endef

@@ -1,0 +1,122 @@
+Runs of the metal revision
+==========================
+
+``lht_shrink_peak_metal`` is the peak outline of release 1.1 with the
+unmapped-offset check built from its spare cells, in metal alone (plan,
+section Metal revision of the peak outline). The ECO netlist and the layout
+come from ``make ... CONFIG=lht_shrink_peak_metal`` through
+``make/metal_eco.mk``, and start from the final layout of ``lht_shrink_peak``
+in release 1.1 (run p04, DEF ``aadd59ed``). Slack is sign-off's at SS for
+setup and at FF for hold.
+
+======= ========== ========= ========= ======= ======== ===== ========= ======
+Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
+======= ========== ========= ========= ======= ======== ===== ========= ======
+m01     p04        GDS       +11.1     +6.5    0        0     8,869     57,383
+======= ========== ========= ========= ======= ======== ===== ========= ======
+
+m01: the first metal layout
+---------------------------
+
+The netlist stage follows each address and size port through its input
+buffer and hold delay cells, and takes the nearest spare group that can
+serve: every needed cell free, its tie driven by a TIELO, and its tie wired
+no higher than M4. That is ``spare_c01_r3``, 40.7 um from the centre of the
+join points. The patch makes or cuts 57 connections on 23 nets. The
+equivalence checker proves the ECO netlist equal to the patched RTL, and the
+same proof of the peak outline's ECO netlist fails on the two registers that
+the change reaches and nowhere else::
+
+  metal: group spare_c01_r3, 40.7 um from the centre of the patch's pins
+  metal: 11 spare cells of spare_c01_r3 used, 57 connections made or cut, 23 nets changed
+  frozen proof: u_ahb_slave.ahb_hresp[0] differs
+  frozen proof: u_ahb_slave.waiting[0] differs
+  frozen proof: PASS, the frozen netlist fails only on the changed registers (2 points)
+
+The routing stage takes the wires off the size net and the tie, keeps those
+of the address nets, holds every other net, and fixes the held wires in the
+box of the changed nets' pins widened by 2 um (4,290 nets). Global routing
+took 13 nets, and detailed routing ended with no violation::
+
+  route: held wires fixed within (-1.89 52.81) (45.04 68.15) um
+  route: 56499 other nets held, 4290 of them fixed
+  route: 0 violations after detailed routing
+
+The whole sign-off run, with ``--record``, ended SIGNOFF PASS, 30 checks
+passed and antenna, rebuilt, levels and record not applicable. It wrote the
+outline's rows of ``runs/signoff.csv``::
+
+  PASS  frozen       18 of 18 items passed, 516 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS lht_shrink_peak_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+================================ ==============================================
+Frozen against p04               Figure
+================================ ==============================================
+cells added, removed, resized,   0, 0, 0, 0 (goal: 0 each)
+moved
+nets rerouted                    23 (goal: at most 23)
+ports, pins, pin order, outline, no change
+base layers, clock tree
+V4, M5, V5, M6, V6, M7, V7, M8,  no change
+V8, M9, V9, Pad
+masks changed                    M1, M2, M3, M4, V1, V2, V3, on the 23 nets
+================================ ==============================================
+
+================== ===================================== =========================
+Spare cells        Used                                  Left
+================== ===================================== =========================
+``spare_c01_r3``   ``inv_1``, ``inv_2``, ``nand2_1``,    ``inv_3``, ``inv_4``,
+                   ``nand2_2``, ``nor2_1``, ``nor2_2``,  ``flop_1``
+                   ``aoi21_1``, ``oai21_1``,
+                   ``aoi22_1``, ``oai22_1``, ``ao22_1``
+other 49 groups    none                                  every cell: 639 gates
+                                                         and 40 flops in all
+================== ===================================== =========================
+
+Timing before (p04's layout) and after, on the flow's own extraction, setup
+at the slow corner and hold at the fast one
+(``reports/start_timing.rpt`` and ``reports/6_final_timing.rpt``), and from
+the sign-off runs:
+
+=============================== ========== ==========
+Worst slack (ps)                p04        m01
+=============================== ========== ==========
+``clk`` setup, flow             +16.9      +16.9
+``hclk`` setup, flow            +657.3     +433.1
+``clk`` hold, flow              +5.2       +5.2
+``hclk`` hold, flow             +10.1      +10.2
+setup at SS, sign-off           +11.05     +11.07
+hold at FF, sign-off            +6.54      +6.54
+=============================== ========== ==========
+
+The worst ``hclk`` setup path now runs through the patch, from
+``ahb_haddr[3]`` to ``u_ahb_slave.waiting``, over about 40 um of wire to the
+group and back. The patch's paths hold with 77.4 ps to spare, the worst of
+them from ``ahb_hsize[1]``, since the address taps sit behind two hold
+delay cells and the join in front of two more. The ``clk`` paths and their
+slack are unchanged.
+
+The own checks of ``make signoff-metal`` passed: the scan shift through the
+nine chains (838 flops in chain 3, from the peak outline's stitch record),
+the four-state reset check, the pin comparison against ``lht`` and against
+the peak outline (658 pins, every one equal to the start layout's), each
+with its damaged copy failing, and the start check failing on the layout of
+``lht_shrink``. The patched bench (``make bench-metal``) ran its twelve runs,
+caught 30 of 30 and 20 of 20 mutants, and covered 430 of 431 lines and 222
+of 223 branches. The one line and branch left is the default branch of the
+register unit's read mux, which no input reaches once the slave refuses word
+offsets above 6.
+
+.. image:: m01_metal.png
+
+The picture shows the west part of the die (x 0 to 46 um, y 46 to 68 um)
+with the used spare cells in red, the changed nets in yellow and the other
+spare cells in cyan. The address nets run from the AHB-Lite input buffers
+at the west edge to the group at x 40.8 um, and the size net from its input
+buffer to the group and back to the size decode.
+
+Not checked: the views of this outline were built and read back by
+``make views`` with the model arcs of release 1.1's method, and no test
+patterns were made for the changed capture logic (integration guide,
+Scan and test mode).

@@ -21,69 +21,72 @@ the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 ## Status
 
-All three outlines, lht, lht_shrink and lht_shrink_peak, are **signed
-off**, and the latest release is **release 1.1**, built from commit
-179b574. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-that commit, with an empty build folder, took the three outlines to GDS and
-views and ended SIGNOFF PASS for each in `signoff run --release` (runs r18
-for lht, s05 for lht_shrink and p04 for lht_shrink_peak), with nothing
-pending and every own check passing. The final layouts of lht and
-lht_shrink are those of release 1.0.1 (commit 5dc9697, runs r17 and s04),
-byte for byte, and lht_shrink_peak's is that of runs p01 to p03. Each
-outline's figures agree with its row of `runs/signoff.csv`. The RTL of
-lht and lht_shrink is frozen at 68cbbb4.
+The latest release is **release 1.1** (commit 179b574), in which lht,
+lht_shrink and lht_shrink_peak are signed off: one `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder
+ended SIGNOFF PASS for each (runs r18, s05 and p04), with nothing pending
+and every own check passing.
 
-Release 1.1 adds the next stepping's outline, lht_shrink_peak, which
-carries the occupancy peak register PEAK (the patched copy of
-`doc/interface.rst`, sections Control registers and Resets). The change
-stands as patches against the release RTL,
-testbench and specification (`eco/`), applied by make to a copy, and as a
-netlist and layout ECO on lht_shrink's closing layout with 50 groups of
-spare cells for later metal-only fixes (`doc/plan.rst`, section Next
-stepping: occupancy peak register). Its runs are recorded in
-`runs/peak.rst`. Release 1.0.1 corrected the hand-off views of lht and
-lht_shrink (`doc/design_review.rst`, DR-24 and DR-27 to DR-31), and release
-1.1 builds them, and those of lht_shrink_peak, in the same way.
+**Release 1.2 is in progress.** It adds a fourth outline,
+lht_shrink_peak_metal, a metal-only revision of lht_shrink_peak in which an
+access to an offset without a register (0x01C to 0xFFC) gets the two-cycle
+ERROR response instead of OKAY (the patched copy of `doc/interface.rst`,
+sections AHB-Lite slave, Control registers and Resets). The change stands
+as patches in `eco/metal/`, applied after release 1.1's, and as 11 spare
+cells of group `spare_c01_r3` connected on lht_shrink_peak's final layout
+of release 1.1, with only the 23 changed nets routed on M2 to M4 (`doc/plan.rst`,
+section Metal revision of the peak outline). Its first whole sign-off run,
+m01 (commit 4c21b57), ended SIGNOFF PASS with the frozen check's base layers
+and the masks of V4 and above unchanged, no cell added, removed, resized or
+moved, and 23 nets rerouted (`runs/metal.rst`). The release run of the four
+outlines from one `make signoff SIGNOFF_FLAGS=--release` had not ended when
+this README was written, so release 1.2 is not made.
 
-There are three outlines of the one design. lht is the first outline, and
+There are four outlines of the one design. lht is the first outline, and
 lht_shrink is lht with 18 rows (4.86 um) taken off the south edge for a
 grown branch unit, built as a late change on lht's closing layout with the
 logic, scan order and pin order kept. lht_shrink_peak is lht_shrink with
-PEAK. The integration guide (`doc/integration.rst`) says which goes to which
+PEAK, and lht_shrink_peak_metal is lht_shrink_peak with the unmapped-offset
+ERROR, made in metal alone. The integration guide (`doc/integration.rst`) says which goes to which
 stepping.
 
 Figures marked (e) rest on the SRAM's typical-only timing and power views,
 so they are estimates: paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r18) | lht_shrink (s05) | lht_shrink_peak (p04) |
-|---|---|---|---|---|
-| Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 |
-| Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 |
-| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met | +8.1 ps (e) | +9.4 ps (e) | +11.1 ps (e) |
-| Hold at SS, TT and FF, both modes | met | +3.3 ps at FF | +6.4 ps at FF | +6.5 ps at FF |
-| Fabric clock and scan shift | 2,500 ps, 10 ns | met | met | met |
-| Outline (die area) | at most 21,100 um2; shrink 19,632 um2 | 288.52 x 72.90 um, 21,033 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 |
-| Utilization, the plan's definition | 50%; shrink 55% | 50.0% | 55.0% | not measured; 8,869 um2 of cells against 8,782 |
-| Planned size | about 50,000 cells | 43,859 synthesized, 56,663 routed | 56,505 routed | 43,955 in the ECO netlist, 57,383 routed |
-| Size ceiling | 150,000 synthesized | 43,859 | 43,859 | 43,955 |
-| SLVT share | at most 25% of cells | 4.8% | 6.1% | 6.0% |
-| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean, 0 violations | clean, 0 violations | clean, 0 violations |
-| Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) |
-| Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps | 34.2 ps |
-| Port register skew from the mean arrival | at most 55.6 ps | 22.3 ps | 21.7 ps | 21.7 ps |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20  |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100%  |
-| Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree; 878 cells added, 0 moved |
-| Pins in place on the chip, south pins in x and order | own check | | pass, 656 pins | pass, and equal to lht_shrink's |
-| Scan shift through the nine chains | own check | pass | pass | pass, chain 3 at 838 flops |
-| No control output unknown after reset | own check | pass | pass | pass, PEAK read included |
-| Floorplan, pins on track, scan targets | own check | pass | pass | pass, with the 8 PEAK flops of chain 3 counted apart |
-| Timing models, every arc at SS, TT and FF, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off | pass |
-| Constraint views, ten worst endpoints a clock, within 2 ps | own check | pass | pass | pass |
+| Target | Limit | lht (r18) | lht_shrink (s05) | lht_shrink_peak (p04) | lht_shrink_peak_metal (m01) |
+|---|---|---|---|---|---|
+| Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 |
+| Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 |
+| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met | +8.1 ps (e) | +9.4 ps (e) | +11.1 ps (e) | +11.1 ps (e) |
+| Hold at SS, TT and FF, both modes | met | +3.3 ps at FF | +6.4 ps at FF | +6.5 ps at FF | +6.5 ps at FF |
+| Fabric clock and scan shift | 2,500 ps, 10 ns | met | met | met | met |
+| Outline (die area) | at most 21,100 um2; shrink 19,632 um2 | 288.52 x 72.90 um, 21,033 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 |
+| Utilization, the plan's definition | 50%; shrink 55% | 50.0% | 55.0% | 55.1%, 7,716 um2 of ECO netlist cells over 14,013 um2 | 55.1%, as p04 (no cell changed) |
+| Planned size | about 50,000 cells | 43,859 synthesized, 56,663 routed | 56,505 routed | 43,955 in the ECO netlist, 57,383 routed | 57,383 in the ECO netlist (the peak layout's, with the patch), 57,383 routed |
+| Size ceiling | 150,000 synthesized | 43,859 | 43,859 | 43,955 | 57,383 |
+| SLVT share | at most 25% of cells | 4.8% | 6.1% | 6.0% | not measured; no cell changed from p04 |
+| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean, 0 violations | clean, 0 violations | clean, 0 violations | clean, 0 violations |
+| Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) |
+| Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps | 34.2 ps | 34.2 ps |
+| Port register skew from the mean arrival | at most 55.6 ps | 22.3 ps | 21.7 ps | 21.7 ps | 21.7 ps |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20  | 30 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100%  | 99.8%, 99.6%; the read mux's default branch is unreachable |
+| Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree; 878 cells added, 0 moved | ports, pins, pin order, outline, base layers, clock tree, V4 to Pad; 0 cells added, removed, resized or moved, 23 nets rerouted |
+| Pins in place on the chip, south pins in x and order | own check | | pass, 656 pins | pass, and equal to lht_shrink's | pass, and equal to lht_shrink_peak's |
+| Scan shift through the nine chains | own check | pass | pass | pass, chain 3 at 838 flops | pass, chain 3 at 838 flops |
+| No control output unknown after reset | own check | pass | pass | pass, PEAK read included | pass |
+| Floorplan, pins on track, scan targets | own check | pass | pass | pass, with the 8 PEAK flops of chain 3 counted apart | not run; every cell is held to p04 by the frozen check |
+| Timing models, every arc at SS, TT and FF, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off | pass | pass, with the router-timed arcs of release 1.1 |
+| Constraint views, ten worst endpoints a clock, within 2 ps | own check | pass | pass | pass | pass |
 
-Every figure comes from the sign-off command's reports of the release 1.1
-runs r18, s05 and p04 (commit 179b574), or from the own checks that `make
-signoff` ran after them on the same layouts. The layouts of lht and
+Every figure of the first three columns comes from the sign-off command's
+reports of the release 1.1 runs r18, s05 and p04 (commit 179b574), or from
+the own checks that `make signoff` ran after them on the same layouts, but
+lht_shrink_peak's utilization, which `make utilization` measured on the
+layout and ECO netlist of p04 (commit 2e45bd1). The last column comes from
+run m01 (commit 4c21b57, `make signoff-metal SIGNOFF_FLAGS=--record`) and
+the own checks that it ran, with the bench, mutant and coverage figures of
+the metal copy. The layouts of lht and
 lht_shrink are also those of release 1.0.1 (runs r17 and s04), of release
 1.0 and of runs r15 and s02 (commit 3e1e375), and lht's is that of run
 r14, whose record in `runs/runs.rst` shows how setup at SS was closed.
@@ -98,7 +101,11 @@ its sign-off does, the integration guide, and CI from synthesis through
 placement of lht and lht_shrink. For the next stepping: PEAK's
 specification, plan and review, the patches, the ECO netlist and its proofs,
 the ECO layout with its spare cells, and CI of the patched bench and of the
-ECO's netlist and placement.
+ECO's netlist and placement. For the metal revision: its specification
+patch, plan and plan review, the patches and bench, the ECO netlist on spare
+cells with its proofs, the metal-only layout and its first whole sign-off
+(m01), the start-layout and tie checks, the peak outline's utilization, and
+`make signoff` building and judging the four outlines side by side.
 
 What is open or weak, with its reason:
 
@@ -109,15 +116,32 @@ What is open or weak, with its reason:
 - The mutant of the bridge's `request_before` register is caught only by a
   test that stops `hclk` during a waiting access, which AHB-Lite does not
   allow; under the protocol it is not visible (`tb/README.rst`).
-- The views' read-back takes the block's own timing from the router's
-  timer, not from the sign-off command's. OpenSTA, timed once at SS, asks
-  1 to 31 ps less than the router at about 400 setup and hold arcs, so there
-  the models are that much pessimistic against it (`doc/integration.rst`,
-  Hand-off views). Release 1.0's views must not be used: their
-  clock-to-output arcs lack the derates (DR-24).
-- `make signoff-peak` alone does not build lht_shrink's closing layout,
-  from which the ECO starts. `make signoff` builds it first, and so does
-  `make finish CONFIG=lht_shrink`.
+- Release 1.2 is not made: its release run of the four outlines had not
+  ended when this README was written.
+- The timing models still take each arc from the router's timer, which at
+  about 400 setup and hold arcs asks 1 to 31 ps more than OpenSTA with the
+  handed-off netlist and SPEF, and at 17 arcs up to 0.16 ps less (DR-51).
+  Moving the arcs and the comparison to OpenSTA on the views is not merged.
+  Release 1.0's views must not be used: their clock-to-output arcs lack the
+  derates (DR-24).
+- The metal revision's bench cannot look inside the slave, so it shows that
+  nothing crosses the bridge only by the two-cycle length of each refused
+  access; the proof of the ECO netlist against the patched RTL covers the
+  rest. The first `hclk` cycle after the core-ready bit rises is reached by
+  polling every four cycles, not hit exactly.
+- CI builds the metal revision's ECO netlist on the peak outline's CI
+  placement, which has no hold delay cells, and proves it. The routing of
+  the changed nets and the frozen masks are judged only by `make signoff`.
+- No test patterns are made. Those of lht_shrink_peak do not fit the metal
+  revision, whose capture logic of `ahb_hresp` and `waiting` changed.
+- The spare group's mix is short of NOR gates for a seven-bit zero check, so
+  the patch uses its OAI cells as NOR gates with a spare inverter on the tie
+  for the high level. `nand2_2` of `spare_c00_r3` is listed by hand as
+  unusable, from the routing attempts of the plan, because it lies under a
+  held wire of this layout.
+- The metal copy's coverage misses the register unit's default read branch
+  (430 of 431 lines), which no input reaches once the slave refuses word
+  offsets above 6. It is counted as a miss, with no exclusion.
 - CI's placement of the ECO starts from lht_shrink's placed layout, which
   has no clock tree yet. A group gets its spare flop only near a clock
   leaf, so that placement holds 1 spare flop, where the routed layout holds
@@ -143,16 +167,19 @@ What is open or weak, with its reason:
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: testbench, coverage and mutants of the release and of the PEAK copy, synthesis through placement of both outlines, the ECO netlist with its proofs and placement, checks |
+| `bash .ci/run` | CI: testbench, coverage and mutants of the release, the PEAK copy and the metal copy, synthesis through placement of both outlines, the peak ECO netlist with its proofs and placement, the metal ECO netlist on that placement with its proofs, checks |
 | `make ci` | the test command that CI runs |
 | `make bench` | the sign-off testbench, coverage and mutants |
 | `make bench-peak` | the same on the copy with the PEAK patches of `eco/` applied |
+| `make bench-metal` | the same on the copy with the patches of `eco/metal/` applied after those |
 | `make synth`, `make floorplan`, `make place` | the flow, one stage at a time |
 | `make cts route eco finish` | clock trees, routing, ECO round, GDS and pictures |
 | `make ... CONFIG=lht_shrink` | the same stages for the shrunk outline, from lht's closing layout |
 | `make ... CONFIG=lht_shrink_peak` | the PEAK ECO on lht_shrink's closing layout; `make signoff-peak` signs it off |
+| `make ... CONFIG=lht_shrink_peak_metal` | the metal revision on lht_shrink_peak's final layout (`finish`, `equiv`); `make signoff-metal` signs it off |
+| `make utilization CONFIG=...` | utilization by the plan's definition, of the netlist that the outline implements |
 | `make views` | hand-off views of one outline: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | the three outlines to GDS and views, the sign-off command, then the own checks |
+| `make signoff` | the four outlines to GDS and views, the sign-off command, then the own checks, each judged beside the next builds |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, judged by the release bars |
 | `make compare-pins CONFIG=lht_shrink` | pins of the two outlines compared in the chip frame |
 | `make equiv`, `make equiv-place` | equivalence of the netlists with the RTL |
@@ -180,3 +207,4 @@ release 1.1, on a machine that other work shared.
 - `model/README.rst`: the overlay models and their findings
 - `runs/runs.rst`: the table of runs and a record of each that decided something
 - `runs/peak.rst`: the runs of the peak outline
+- `runs/metal.rst`: the runs of the metal revision

@@ -628,9 +628,8 @@ Order of runs and risks
 You build the peak outline with make and ``CONFIG=lht_shrink_peak``, through
 make includes of its own (``make/peak.mk`` and ``make/peak_eco.mk``), which
 leave the targets of ``lht`` and ``lht_shrink`` as they are. The layout
-starts from ``build/lht_shrink/6_final.odb``, which ``make signoff-peak``
-does not build, so build ``lht_shrink`` first. ``make signoff`` builds it,
-because it runs ``lht_shrink`` before the peak outline.
+starts from ``build/lht_shrink/6_final.odb``, which make builds first when
+it is missing.
 
 1. ``make peak-src`` copies the release sources to the build folder and
    applies the patches of ``eco/``. A patch that does not apply stops the

@@ -15,6 +15,27 @@ proc is_buffer {inst} {
   expr {[llength $inputs] == 1 && [regexp {^(BUF|HB)} [$master getName]]}
 }
 
+# Move a pin to a net. Cells and nets that the flow holds are let go for the
+# move and held again.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set held [list [list $inst [$inst isDoNotTouch]] [list $net [$net isDoNotTouch]]]
+  if {$old ne "NULL"} {
+    lappend held [list $old [$old isDoNotTouch]]
+  }
+  foreach pair $held {
+    [lindex $pair 0] setDoNotTouch 0
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach pair [lreverse $held] {
+    [lindex $pair 0] setDoNotTouch [lindex $pair 1]
+  }
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -174,15 +195,13 @@ foreach {gate kind inputs} $patch_gates {
   set spares [lreplace $spares $index $index]
 }
 
-# Connect the gates. The spares and the tie net are held, so let go of them first.
-$tie setDoNotTouch 0
+# Connect the gates
 set edits {}
 set changed [dict create [$tie getName] 1]
 foreach {gate kind inputs} $patch_gates {
   set inst [dict get $gate_inst $gate]
-  $inst setDoNotTouch 0
   set output [odb::dbNet_create $block unmapped_$gate]
-  [$inst findITerm Y] connect $output
+  move_pin [$inst findITerm Y] $output
   lappend edits [list make [$inst getName] Y [$output getName]]
   dict set changed [$output getName] 1
 }
@@ -197,9 +216,7 @@ foreach {gate kind inputs} $patch_gates {
     } else {
       set net [$block findNet unmapped_$source]
     }
-    set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    $iterm connect $net
+    move_pin [$inst findITerm $pin] $net
     lappend edits [list cut [$inst getName] $pin [$tie getName]]
     lappend edits [list make [$inst getName] $pin [$net getName]]
     dict set changed [$net getName] 1
@@ -212,21 +229,11 @@ foreach entry $join_pins {
   set old [$iterm getNet]
   set new [$block findNet unmapped_$gate]
   set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $new
-  $inst setDoNotTouch $held
+  move_pin $iterm $new
   lappend edits [list cut [$inst getName] [[$iterm getMTerm] getName] [$old getName]]
   lappend edits [list make [$inst getName] [[$iterm getMTerm] getName] [$new getName]]
   dict set changed [$old getName] 1
 }
-
-# Hold the used spares and the tie again
-foreach {gate kind inputs} $patch_gates {
-  [dict get $gate_inst $gate] setDoNotTouch 1
-}
-$tie setDoNotTouch 1
 
 # Write the ECO netlist, the database and the patch
 write_verilog $build_dir/synth.v

@@ -597,11 +597,12 @@ Review of release 1.1
        OpenSTA with the handed-off netlist and SPEF, and at 17 arcs up to
        0.16 ps less, so the chip loses margin at those ports.
      - medium
-     - Every arc, and the block timing it is compared with, comes from
+     - Planned: every arc, and the block timing it is compared with, from
        OpenSTA on the handed-off netlist, SPEF and constraints with the
-       block's derates.
-     - ``make views`` (the comparison, 0 to 2 ps pessimistic at every arc,
-       and a damaged model that must fail)
+       block's derates, and a damaged model on which the comparison must
+       fail. It is not merged, so the views of release 1.2 keep release
+       1.1's method.
+     - Open (README, open items)
    * - DR-52
      - ``make signoff-peak`` alone failed where ``lht_shrink`` had not been
        built, since its start layout had no rule.

@@ -601,7 +601,9 @@ Review of release 1.1
        OpenSTA on the handed-off netlist, SPEF and constraints with the
        block's derates, and a damaged model on which the comparison must
        fail. It is not merged, so the views of release 1.2 keep release
-       1.1's method.
+       1.1's method. A trial of it found the early clock-to-output arcs of
+       the present models up to 2.9 ps (lht) and 9.1 ps (lht_shrink)
+       optimistic against OpenSTA, which raises this item's weight.
      - Open (README, open items)
    * - DR-52
      - ``make signoff-peak`` alone failed where ``lht_shrink`` had not been

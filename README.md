@@ -122,8 +122,13 @@ What is open or weak, with its reason:
   about 400 setup and hold arcs asks 1 to 31 ps more than OpenSTA with the
   handed-off netlist and SPEF, and at 17 arcs up to 0.16 ps less (DR-51).
   Moving the arcs and the comparison to OpenSTA on the views is not merged.
-  Release 1.0's views must not be used: their clock-to-output arcs lack the
-  derates (DR-24).
+  A trial of that change, not committed, timed lht's and lht_shrink's views
+  in OpenSTA and found the early clock-to-output arcs of the present models
+  optimistic by up to 2.9 ps (lht) and 9.1 ps (lht_shrink), and their
+  clock-to-output tables off by up to 9.9 ps at loads above 5 fF, which a
+  comparison at the closing point alone does not see. In that trial each
+  corner's model took 16 to 17 minutes to time. Release 1.0's views must
+  not be used: their clock-to-output arcs lack the derates (DR-24).
 - The metal revision's bench cannot look inside the slave, so it shows that
   nothing crosses the bridge only by the two-cycle length of each refused
   access; the proof of the ECO netlist against the patched RTL covers the

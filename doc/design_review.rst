@@ -596,14 +596,14 @@ Review of release 1.1
        which at about 400 setup and hold arcs asks 1 to 31 ps more than
        OpenSTA with the handed-off netlist and SPEF, and at 17 arcs up to
        0.16 ps less, so the chip loses margin at those ports.
-     - medium
+     - high
      - Planned: every arc, and the block timing it is compared with, from
        OpenSTA on the handed-off netlist, SPEF and constraints with the
        block's derates, and a damaged model on which the comparison must
        fail. It is not merged, so the views of release 1.2 keep release
        1.1's method. A trial of it found the early clock-to-output arcs of
        the present models up to 2.9 ps (lht) and 9.1 ps (lht_shrink)
-       optimistic against OpenSTA, which raises this item's weight.
+       optimistic against OpenSTA.
      - Open (README, open items)
    * - DR-52
      - ``make signoff-peak`` alone failed where ``lht_shrink`` had not been

@@ -13,6 +13,7 @@ setup and at FF for hold.
 Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 m01     p04        GDS       +11.1     +6.5    0        0     8,869     57,383
+m02     p05        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 m01: the first metal layout
@@ -120,3 +121,13 @@ Not checked: the views of this outline were built and read back by
 ``make views`` with the model arcs of release 1.1's method, and no test
 patterns were made for the changed capture logic (integration guide,
 Scan and test mode).
+
+m02: release 1.2
+----------------
+
+m02 is the metal revision's part of release 1.2: one ``make signoff
+SIGNOFF_FLAGS=--release`` of commit c08e70b on a clean checkout built the
+peak layout again (byte for byte p04's, which the start check confirmed),
+then this outline, and judged it after the peak outline. It ended SIGNOFF
+PASS under the release bars with the figures of m01, its final DEF equals
+m01's byte for byte (``dce9667d``), and its own checks passed as in m01.

@@ -5,7 +5,7 @@ Runs of the peak outline
 built as an ECO on the closing layout of ``lht_shrink`` (run s03). The ECO
 netlist and the layout come from ``make ... CONFIG=lht_shrink_peak`` through
 ``make/peak_eco.mk``. Slack is sign-off's at SS for setup and at FF for hold:
-for p01 from runs of some checks only (``--only``), for p02 to p04 from
+for p01 from runs of some checks only (``--only``), for p02 to p05 from
 whole sign-off runs.
 
 ======= ========== ========= ========= ======= ======== ===== ========= ======
@@ -15,6 +15,7 @@ p01     s03        GDS       +11.1     +6.5    0        0     8,869     57,383
 p02     s04        GDS       +11.1     +6.5    0        0     8,869     57,383
 p03     p02        record    +11.1     +6.5    0        0     8,869     57,383
 p04     s05        GDS       +11.1     +6.5    0        0     8,869     57,383
+p05     s06        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 p01: the first ECO layout
@@ -272,3 +273,14 @@ added, 0 removed, 0 resized, 0 moved, 841 nets rerouted). The record of p01
 gives the ECO's setup and hold before and after, the spare cells placed and
 the routed picture with the new cells and spares marked; p04's layout is the
 same.
+
+p05: release 1.2
+----------------
+
+p05 is the peak outline's part of release 1.2, the same ``make signoff
+SIGNOFF_FLAGS=--release`` of commit c08e70b as r19 and s06 in
+``runs/runs.rst``. It ended SIGNOFF PASS with every figure of p04, and its
+final DEF equals p04's byte for byte (``aadd59ed``). Its own checks passed
+as in p04, and ``make utilization`` gave 55.1%: 7,716 um2 of ECO netlist
+cells, every flop counted as a scan flop, over the 14,013 um2 of core
+outside the macros.

@@ -31,6 +31,7 @@ r15 68cbbb4 (11) 66    GDS       +8.1      0.0        +3.3    0        0     8,8
 r16 68cbbb4 (12) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r17 68cbbb4 (13) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r18 68cbbb4 (14) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
+r19 68cbbb4 (15) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -59,6 +60,9 @@ every figure of its row is read from that folder.
 13. Release 1.0.1, commit 5dc9697: the same, with the corrected views.
 14. Release 1.1, commit 179b574: the same, with the peak outline after
     lht_shrink (``runs/peak.rst``, p04).
+15. Release 1.2, commit c08e70b: the same, with the metal revision after the
+    peak outline (``runs/metal.rst``, m02), each judged beside the next
+    builds.
 
 Rows for r11 give hold and area at the clock tree and placement, the last
 databases of that run. The runs of the shrunk outline have a table of their
@@ -447,6 +451,7 @@ s02     r15        GDS       +9.4      +6.4    0        0     8,782     56,505
 s03     r16        GDS       +9.4      +6.4    0        0     8,782     56,505
 s04     r17        GDS       +9.4      +6.4    0        0     8,782     56,505
 s05     r18        GDS       +9.4      +6.4    0        0     8,782     56,505
+s06     r19        GDS       +9.4      +6.4    0        0     8,782     56,505
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 1. Slack of the flow on the global routes, before detailed routing.
@@ -639,3 +644,24 @@ check, the SLVT count (4.8% and 6.1%), the pin comparison of the shrink,
 and the views' read-back (0 of 2,574 arcs off at each of SS, TT and FF, 0
 of 40 slacks more than 2 ps off in each mode and corner, and each
 comparison failing on its damaged input).
+
+r19 and s06: release 1.2
+------------------------
+
+Release 1.2 adds the metal revision of the peak outline (m02 in
+``runs/metal.rst``) and changes no layout of the other three. Its runs are
+one ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+c08e70b with an empty build folder. Make built the four layouts one after the
+other, each at six threads and by a make call of one job, and judged each
+outline beside the builds that followed, with two sign-off runs at most side
+by side at four cores each. The whole run took 216 minutes on 15 cores,
+against 205 minutes for the three outlines of release 1.1 in a row. The
+final DEF files of lht, lht_shrink and lht_shrink_peak equal release 1.1's
+byte for byte::
+
+  ad6ed3a98d1baaa70c70c87a95aac98f4527a4351289a21162e6971c427078f1  build/lht/6_final.def
+  e59130858ce6ea9d4de0ef9d1ae5672d6e4bd16c38006412ecdc8522739522f4  build/lht_shrink/6_final.def
+  aadd59ed89ac1edb4637a6d0e0580ec183df19f99f5e56132800d975407afa03  build/lht_shrink_peak/6_final.def
+
+Every figure of r18, s05 and p04 held in r19, s06 and p05, and so did the own
+checks.

@@ -21,26 +21,32 @@ the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 ## Status
 
-The latest release is **release 1.1** (commit 179b574), in which lht,
-lht_shrink and lht_shrink_peak are signed off: one `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder
-ended SIGNOFF PASS for each (runs r18, s05 and p04), with nothing pending
-and every own check passing.
+All four outlines, lht, lht_shrink, lht_shrink_peak and
+lht_shrink_peak_metal, are **signed off**, and the latest release is
+**release 1.2**, built from commit c08e70b. One `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of that commit, with an empty
+build folder, took the four outlines to GDS and views and ended SIGNOFF PASS
+for each in `signoff run --release` (runs r19 for lht, s06 for lht_shrink,
+p05 for lht_shrink_peak and m02 for lht_shrink_peak_metal), with nothing
+pending and every own check passing. The final layouts of lht, lht_shrink
+and lht_shrink_peak are those of release 1.1 byte for byte (ad6ed3a9,
+e5913085, aadd59ed), and lht_shrink_peak_metal's is that of run m01
+(dce9667d). Each outline's figures agree with its row of
+`runs/signoff.csv`. The RTL of lht and lht_shrink is frozen at 68cbbb4.
 
-**Release 1.2 is in progress.** It adds a fourth outline,
-lht_shrink_peak_metal, a metal-only revision of lht_shrink_peak in which an
-access to an offset without a register (0x01C to 0xFFC) gets the two-cycle
-ERROR response instead of OKAY (the patched copy of `doc/interface.rst`,
-sections AHB-Lite slave, Control registers and Resets). The change stands
-as patches in `eco/metal/`, applied after release 1.1's, and as 11 spare
-cells of group `spare_c01_r3` connected on lht_shrink_peak's final layout
-of release 1.1, with only the 23 changed nets routed on M2 to M4 (`doc/plan.rst`,
-section Metal revision of the peak outline). Its first whole sign-off run,
-m01 (commit 4c21b57), ended SIGNOFF PASS with the frozen check's base layers
-and the masks of V4 and above unchanged, no cell added, removed, resized or
-moved, and 23 nets rerouted (`runs/metal.rst`). The release run of the four
-outlines from one `make signoff SIGNOFF_FLAGS=--release` had not ended when
-this README was written, so release 1.2 is not made.
+Release 1.2 adds lht_shrink_peak_metal, a metal-only revision of
+lht_shrink_peak in which an access to an offset without a register (0x01C
+to 0xFFC) gets the two-cycle ERROR response instead of OKAY (the patched
+copy of `doc/interface.rst`, sections AHB-Lite slave, Control registers and
+Resets). The change stands as patches in `eco/metal/`, applied after
+release 1.1's, and as 11 spare cells of group `spare_c01_r3` connected on
+lht_shrink_peak's final layout of release 1.1, with only the 23 changed
+nets routed, on M1 to M4 (`doc/plan.rst`, section Metal revision of the
+peak outline). The frozen check holds every cell, filler and pin, the clock
+tree and the masks of V4 and above to that layout. Its runs are recorded in
+`runs/metal.rst`. Release 1.1 added lht_shrink_peak, with the register PEAK,
+as patches in `eco/` and an ECO on lht_shrink's closing layout with 50 groups
+of spare cells (`runs/peak.rst`).
 
 There are four outlines of the one design. lht is the first outline, and
 lht_shrink is lht with 18 rows (4.86 um) taken off the south edge for a
@@ -53,7 +59,7 @@ stepping.
 Figures marked (e) rest on the SRAM's typical-only timing and power views,
 so they are estimates: paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r18) | lht_shrink (s05) | lht_shrink_peak (p04) | lht_shrink_peak_metal (m01) |
+| Target | Limit | lht (r19) | lht_shrink (s06) | lht_shrink_peak (p05) | lht_shrink_peak_metal (m02) |
 |---|---|---|---|---|---|
 | Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 |
@@ -79,14 +85,13 @@ so they are estimates: paths through the banks, the power and the IR drop.
 | Timing models, every arc at SS, TT and FF, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off | pass | pass, with the router-timed arcs of release 1.1 |
 | Constraint views, ten worst endpoints a clock, within 2 ps | own check | pass | pass | pass | pass |
 
-Every figure of the first three columns comes from the sign-off command's
-reports of the release 1.1 runs r18, s05 and p04 (commit 179b574), or from
-the own checks that `make signoff` ran after them on the same layouts, but
-lht_shrink_peak's utilization, which `make utilization` measured on the
-layout and ECO netlist of p04 (commit 2e45bd1). The last column comes from
-run m01 (commit 4c21b57, `make signoff-metal SIGNOFF_FLAGS=--record`) and
-the own checks that it ran, with the bench, mutant and coverage figures of
-the metal copy. The layouts of lht and
+Every figure comes from the sign-off command's reports of the release 1.2
+runs r19, s06, p05 and m02 (commit c08e70b), or from the own checks that
+`make signoff` ran after them on the same layouts, and the bench, mutant
+and coverage figures of the last column from the metal copy. Each figure of
+r19, s06 and p05 equals that of r18, s05 and p04 (release 1.1, commit
+179b574), and each of m02 that of m01, the metal revision's first whole run
+(commit 4c21b57), which wrote its rows of `runs/signoff.csv`. The layouts of lht and
 lht_shrink are also those of release 1.0.1 (runs r17 and s04), of release
 1.0 and of runs r15 and s02 (commit 3e1e375), and lht's is that of run
 r14, whose record in `runs/runs.rst` shows how setup at SS was closed.
@@ -116,8 +121,10 @@ What is open or weak, with its reason:
 - The mutant of the bridge's `request_before` register is caught only by a
   test that stops `hclk` during a waiting access, which AHB-Lite does not
   allow; under the protocol it is not visible (`tb/README.rst`).
-- Release 1.2 is not made: its release run of the four outlines had not
-  ended when this README was written.
+- CI fails on the release commit c08e70b itself: on the peak outline's CI
+  placement, which holds its address nets, the metal netlist script could
+  not move a pin onto a held net. Commit 76f2d26 mends that, CI passed on
+  it, and the final layout's ECO netlist is byte-identical with the mend.
 - The timing models still take each arc from the router's timer, which at
   about 400 setup and hold arcs asks 1 to 31 ps more than OpenSTA with the
   handed-off netlist and SPEF, and at 17 arcs up to 0.16 ps less (DR-51).
@@ -198,8 +205,10 @@ equivalence); `tools/README.rst` names them, their versions and which runs
 each step. The pictures, the GDS merge and the views' read-back use OpenROAD,
 OpenSTA and KLayout. Build results go to `build/`, which can be a link to a
 cache folder. A whole `make signoff` took 92 minutes on 15 cores for lht
-and lht_shrink in release 1.0, and 205 minutes for the three outlines of
-release 1.1, on a machine that other work shared.
+and lht_shrink in release 1.0, 205 minutes for the three outlines of
+release 1.1 judged in a row, and 216 minutes for the four outlines of
+release 1.2, each judged beside the next builds, on a machine that other
+work shared.
 
 ## Documents
 

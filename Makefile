@@ -225,9 +225,9 @@ model:
 # final netlist and layout. The layouts are built one after the other, each
 # at NUM_THREADS and each by a make call of one job, as in release 1.1, so
 # that they repeat byte for byte, and each outline is judged while the next
-# ones are built. Two judgements may
-# run side by side, each with SIGNOFF_JOBS cores. A judgement that fails
-# does not stop the others, and the status of each is printed at the end.
+# ones are built. Two judgements may run side by side, each with
+# SIGNOFF_JOBS cores. A judgement that fails does not stop the others, and
+# the status of each is printed at the end.
 # SIGNOFF_FLAGS can add --record and --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4

@@ -35,6 +35,7 @@ endef
 
 # Keep the stamps of pattern rules, which make would delete as intermediate files
 .SECONDARY: $(addprefix $(VIEW_STAMPS)/views-model-,$(VIEW_CORNERS)) $(addprefix $(VIEW_STAMPS)/views-sdc-,$(VIEW_MODES)) \
+	$(addprefix $(VIEW_STAMPS)/views-router-model-,$(VIEW_CORNERS)) \
 	$(addprefix $(VIEWS)/work/block_,$(addsuffix .txt,$(VIEW_CORNERS))) \
 	$(addprefix $(VIEWS)/work/$(TOP)_,$(addsuffix _router.lib,$(VIEW_CORNERS))) \
 	$(patsubst $(VIEWS)/work/timing_%.txt,$(VIEW_STAMPS)/views-timing-%,$(VIEW_TIMING))
@@ -101,24 +102,35 @@ $(VIEWS)/work/$(TOP)_func_damaged.sdc: $(VIEWS)/$(TOP)_func.sdc
 		echo "views: $@ does not lack exactly one set_max_delay"; rm -f $@; exit 1; fi
 
 # Timing model of each corner, from the functional constraints without the
-# driving cells. The router writes the model as release 1.0 delivered it into
-# work/ (its clock-to-output arcs without the derates), and model.tcl makes
-# the views' model from it with every arc timed in the block with derates,
-# and the block's rows for the comparison.
+# driving cells. The router writes its own model into work/ as the template
+# (release 1.0 delivered it so, its clock-to-output arcs without the derates).
+# model.tcl keeps the template's cell and pins and times every arc, and the
+# block's rows for the comparison, in OpenSTA from the views alone: the
+# netlist, the corner's parasitics and libraries, and these constraints.
 
 $(VIEWS)/work/func_model.sdc: constraints/lht_func.sdc constraints/lht_common.sdc
 	@mkdir -p $(@D)
 	@awk '/^source .*lht_common\.sdc/ { while ((getline line < "constraints/lht_common.sdc") > 0) \
 		if (line !~ /^set_driving_cell/) print line; next } { print }' $< > $@
 
-$(VIEW_STAMPS)/views-model-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc \
-		scripts/views/model.tcl scripts/views/liberty.tcl $(VIEW_MODEL_TOOL) FORCE
+$(VIEW_STAMPS)/views-router-model-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc \
+		scripts/views/router_model.tcl $(VIEW_MODEL_TOOL) FORCE
 	$(call update-stamp,$(PLATFORM_DIR))
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/work/block_%.txt $(VIEWS)/work/$(TOP)_%_router.lib &: $(VIEW_STAMPS)/views-model-%
-	@echo "views: timing model at $*"
-	@$(VIEW_ENV) LHT_VIEW_CORNER=$* LHT_TIMING_MODEL=$(VIEW_MODEL_TOOL) $(PNR) $(PNR_FLAGS) scripts/views/model.tcl \
-		2>&1 | tee $(VIEW_LOGS)/model_$*.log
+$(VIEWS)/work/$(TOP)_%_router.lib: $(VIEW_STAMPS)/views-router-model-%
+	@echo "views: the router's timing model at $*"
+	@$(VIEW_ENV) LHT_VIEW_CORNER=$* LHT_TIMING_MODEL=$(VIEW_MODEL_TOOL) $(PNR) $(PNR_FLAGS) scripts/views/router_model.tcl \
+		2>&1 | tee $(VIEW_LOGS)/router_model_$*.log
+	$(call check-log,$(VIEW_LOGS)/router_model_$*.log)
+
+$(VIEW_STAMPS)/views-model-%: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc \
+		$(VIEWS)/work/$(TOP)_%_router.lib scripts/views/model.tcl scripts/views/liberty.tcl $(VIEW_MODEL_TOOL) FORCE
+	$(call update-stamp,$(PLATFORM_DIR) $(LIBERTY))
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/work/block_%.txt &: $(VIEW_STAMPS)/views-model-%
+	@echo "views: timing model at $*, timed in OpenSTA from the views"
+	@LHT_VIEWS=$(VIEWS) LHT_VIEW_CORNER=$* LHT_LIBERTY="$(LIBERTY)" LHT_TIMING_MODEL=$(VIEW_MODEL_TOOL) \
+		sta -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/views/model.tcl 2>&1 | tee $(VIEW_LOGS)/model_$*.log
 	$(call check-log,$(VIEW_LOGS)/model_$*.log)
 
 # Read each view back once, and compare the models with the block

@@ -1,8 +1,9 @@
 # Timing model against the block
 #
 # Each row of work/block_<corner>.txt is an arc of the block at one port and
-# edge, timed with the block's derates at the closing condition (no slew at
-# the clock pins and ports, the closing load on outputs). The model is read
+# edge, timed by OpenSTA from the netlist, parasitics and functional
+# constraints of the views, with the block's derates, at the closing condition
+# (no slew at the clock pins and ports, the closing load on outputs). The model is read
 # alone, wrapped in a top with the block's ports, and timed at the same
 # condition. The pessimism of an arc is how much more the model asks or
 # promises than the block: model - block for setup, recovery, hold, removal,
@@ -205,10 +206,11 @@ if {[catch {
     lappend head [format "%-30s %5d %6s %6s %7d" $key [llength $numbers] $least $most $failed]
   }
   set tail [list "" "[llength $failures] of [llength $rows] arcs fail" \
+    "The block's side is OpenSTA on the netlist, the parasitics and the functional constraints" \
+    "of the views, the session that also times the model's tables." \
     "Not compared: other slews and loads than the closing ones, the minimum period and pulse" \
     "width, pin capacitances, output slews and limits, the shift mode, ports that the" \
-    "functional constraints leave without an arc, and the sign-off tool's timing: the block's" \
-    "side is the router's timer (doc/integration.rst, Hand-off views)."]
+    "functional constraints leave without an arc, and the sign-off tool's own timing."]
   set file [open $report w]
   puts $file [join [concat $lines $head $tail] \n]
   close $file

@@ -1,40 +1,53 @@
 # Timing model of one corner
-#
-# The router writes the model, but its arcs cannot be delivered as they are:
-# its clock-to-output and clock tree arcs leave out the timing derates, and
-# some of its hold arcs fall short of the block's (tools/timing_model.tcl).
-# So this script keeps the router's cell, pins, capacitances, limits, output
-# slews, minimum periods and pulse widths, and makes every other arc from
-# the block's own derated timing, at the slews and loads of the router's
-# tables.
 
-set views_script_dir [file dirname [file normalize [info script]]]
-source [file join [file dirname [file dirname $views_script_dir]] flow lht setup.tcl]
-source $views_script_dir/liberty.tcl
-source $::env(LHT_TIMING_MODEL)
 set views_dir $::env(LHT_VIEWS)
 set corner $::env(LHT_VIEW_CORNER)
+set top lht
+source [file join [file dirname [file normalize [info script]]] liberty.tcl]
+source $::env(LHT_TIMING_MODEL)
 
-# Read this corner's libraries alone. With several corners in one session the
-# fast model takes the slow clock-to-output. The SRAM has one view for all.
-foreach liberty $liberty_files {
+# Read the views of this corner alone
+# Every arc is timed by OpenSTA from what the chip receives, because the
+# router's timer asks up to 31 ps more than OpenSTA at some checks and a
+# little less at others. With several corners loaded the fast model takes the
+# slow delays. The SRAM has one view for all corners.
+foreach liberty $::env(LHT_LIBERTY) {
   read_liberty [string map [list _SS_ _[string toupper $corner]_] $liberty]
 }
-read_db $build_dir/6_final.odb
+read_verilog $views_dir/$top.v
+link_design $top
 read_spef $views_dir/${top}_$corner.spef
+puts "model: $top.v and ${top}_$corner.spef read, [llength [get_cells *]] instances"
 
-# Read the functional constraints without set_driving_cell, which would put
-# the clock port's driver into every arc
+# Read the functional constraints without set_driving_cell
+# A driving cell would put the clock port's driver into every arc. The
+# constraints are read as before the clock tree, so that at_mean_arrival
+# gives the port budgets no reference pin: OpenSTA cannot remove a port delay
+# that has one, and every port delay is replaced below.
 set model_sdc $views_dir/work/func_model.sdc
-set ::clock_tree_built 1
-read_sdc $model_sdc
-set_propagated_clock [all_clocks]
-regexp {set_load\s+(\S+)\s+\[all_outputs\]} [read [set file [open $model_sdc]]] -> output_load
+set text [read [set file [open $model_sdc]]]
 close $file
+if {![regexp -line {^set_load\s+(\S+)\s+\[all_outputs\]\s*$} $text -> output_load]} {
+  error "model: [file tail $model_sdc] sets no load on all outputs"
+}
 
-# The router's model, kept in work/ as the model that release 1.0 delivered
+# Leave the load on all outputs to the tables
+# OpenSTA takes set_load on several ports as a wire load, which a later
+# set_load on one port neither replaces nor lowers, so each table point would
+# see 5 fF more. The closing load is set port by port below.
+set session_sdc $views_dir/work/func_model_$corner.sdc
+set file [open $session_sdc w]
+puts $file [regsub -all -line {^set_load\s+\S+\s+\[all_outputs\]\s*$} $text {}]
+close $file
+set ::clock_tree_built 0
+read_sdc $session_sdc
+set_propagated_clock [all_clocks]
+
+# Take the router's model as the template
+# Its cell, pins, capacitances, limits, output slews, minimum periods and
+# pulse widths are kept. Its port and clock tree arcs are replaced below,
+# since its clock-to-output and clock tree arcs also leave out the derates.
 set router_lib $views_dir/work/${top}_${corner}_router.lib
-write_router_model ${top}_$corner $top $router_lib
 lassign [liberty::read_file $router_lib] lines groups
 if {[llength [liberty::children $groups cell]] != 1} {
   error "model: expected one cell in $router_lib"
@@ -110,7 +123,7 @@ proc output_arrivals {ports delay edge} {
   foreach path [find_timing_paths -${edge}_to [get_ports $ports] -path_delay $delay \
                   -group_path_count 1000000 -endpoint_path_count 1] {
     dict set found [get_full_name [get_property $path endpoint]] \
-      [list [get_name [get_property $path startpoint_clock]] [get_property $path arrival]]
+      [list [get_name [get_property $path startpoint_clock]] [get_property [lindex [get_property $path points] end] arrival]]
   }
   return $found
 }
@@ -135,6 +148,30 @@ proc input_check {port clock delay edge {to {}}} {
     return [expr {[get_property [get_clocks $clock] period] - $start - $slack}]
   }
   return [expr {$start - $slack}]
+}
+
+# The same checks of every input at once, from the worst slack at its pin, as
+# {port {arc {edge value}}}. OpenSTA takes about 0.2 s to search from one port
+# for its worst path, over three hours for the grid of one corner, so the grid
+# is timed from the slacks at the pins, and the worst paths are searched at
+# the closing point alone, where the two must agree.
+proc pin_checks {ports} {
+  set found {}
+  dict for {name clock} $ports {
+    set pin [sta::get_port_pin [get_ports $name]]
+    set period [get_property [get_clocks $clock] period]
+    foreach {delay arc} {max setup min hold} {
+      foreach edge {rise fall} {
+        set slack [get_property $pin slack_${delay}_$edge]
+        set start [get_property $pin arrival_${delay}_$edge]
+        if {![string is double -strict $slack] || abs($slack) >= 1e29 || ![string is double -strict $start]} {
+          continue
+        }
+        dict set found $name $arc $edge [expr {$delay eq "max" ? $period - $start - $slack : $start - $slack}]
+      }
+    }
+  }
+  return $found
 }
 
 # Values at 0.001 ps, rounded to the pessimistic side: up for late arrivals
@@ -188,9 +225,62 @@ dict for {name clock} $outputs {
 }
 set load_count [tcl::mathfunc::max {*}[lmap {name entry} $output_loads {llength [lindex $entry 1]}]]
 set output_names [dict keys $outputs]
+
+# rst_n clears the two flops of the synchronizer at once and is released
+# through them, so its arcs are the recovery and removal of their reset pins
+# to the clock. The functional constraints bound its paths by one period,
+# drop their hold and take the paths behind the synchronizer as false; here
+# those exceptions give way to the two checks alone.
+set reset_pins [get_pins -quiet {u_reset_sync.*/RESETN}]
+if {[llength $reset_pins] != 2} {
+  error "model: expected two synchronizer reset pins, found [llength $reset_pins]"
+}
+set reset_clock ""
+foreach clock [all_clocks] {
+  foreach register [all_registers -clock $clock -cells] {
+    if {[string match u_reset_sync.* [get_full_name $register]]} {
+      set reset_clock [get_name $clock]
+    }
+  }
+}
+unset_path_exceptions -from [get_ports $reset_port]
+set_input_delay 0 -clock $reset_clock [get_ports $reset_port]
+set check_ports [concat [dict keys $inputs] $reset_port]
+
+# Clock tree arcs, in place of the router's: the earliest early and the
+# latest late arrival of each clock at the clock pins of its registers and
+# banks, after its edge at the clock pin (the fall edge at half the period)
+proc clock_latencies {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  set half [expr {[get_property $clock period] / 2.0}]
+  set found {}
+  foreach {delay edge offset} [list min rise 0 max rise 0 min fall $half max fall $half] {
+    set values [lmap pin $pins {get_property $pin arrival_${delay}_$edge}]
+    set values [lsearch -all -inline -regexp $values {^-?[0-9.]+([eE][-+]?[0-9]+)?$}]
+    if {![llength $values]} {
+      error "model: no $edge arrival of [get_name $clock] at its registers"
+    }
+    dict set found $delay $edge [expr {[tcl::mathfunc::$delay {*}$values] - $offset}]
+  }
+  return $found
+}
+
+# Time every point of the tables, one clock slew at a time
+# A new clock slew retimes the whole block, so every table is measured at it
+# before the next. The block's rows are taken at the closing point: no slew,
+# the closing load on outputs.
 set measured {}
+set latencies {}
+set checks {}
+set closing {}
 for {set slew 0} {$slew < $slew_count} {incr slew} {
+  puts "model: clock slew [lindex $clock_slews $slew] ps, [clock format [clock seconds] -format %T]"
   set_input_transition [lindex $clock_slews $slew] [get_ports $clock_ports]
+  foreach port $clock_ports {
+    dict set latencies $port $slew [clock_latencies [get_clocks [dict get $clock_of_port $port]]]
+  }
+
+  # Clock-to-output at each load
   for {set load 0} {$load < $load_count} {incr load} {
     dict for {name entry} $output_loads {
       lassign $entry pin_load loads
@@ -205,7 +295,78 @@ for {set slew 0} {$slew < $slew_count} {incr slew} {
       }
     }
   }
+  foreach name $output_names {
+    set_load $output_load [get_ports $name]
+  }
+  if {$slew == 0} {
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        dict for {name timing} [output_arrivals $output_names $delay $edge] {
+          lassign $timing clock arrival
+          lappend table_rows [list $name ${delay}_clock_to_output $edge $clock \
+            [get_property [get_clocks $clock] period] $arrival]
+        }
+      }
+    }
+  }
+
+  # Checks at each input slew
+  for {set input_slew 0} {$input_slew < $slew_count} {incr input_slew} {
+    set_input_transition [lindex $clock_slews $input_slew] [get_ports $check_ports]
+    dict for {name arcs} [pin_checks $inputs] {
+      dict for {arc edges} $arcs {
+        dict for {edge value} $edges {
+          dict set checks $name $arc $edge $slew $input_slew $value
+        }
+      }
+    }
+    foreach {delay arc} {max recovery min removal} {
+      foreach edge {rise fall} {
+        set value [input_check $reset_port $reset_clock $delay $edge $reset_pins]
+        if {$value ne ""} {
+          dict set checks $reset_port $arc $edge $slew $input_slew $value
+          if {$slew == 0 && $input_slew == 0} {
+            dict set closing $reset_port $arc $edge $value
+          }
+        }
+      }
+    }
+
+    # Find the worst path of each input at the closing point, which the
+    # pins' slacks must match
+    if {$slew == 0 && $input_slew == 0} {
+      puts "model: worst paths of [dict size $inputs] inputs at the closing point"
+      set largest 0.0
+      dict for {name clock} $inputs {
+        foreach {delay arc} {max setup min hold} {
+          foreach edge {rise fall} {
+            set value [input_check $name $clock $delay $edge]
+            set exists [dict exists $checks $name $arc $edge 0 0]
+            if {$value eq "" && !$exists} {
+              continue
+            }
+            if {$value eq "" || !$exists} {
+              error "model: the $arc of $edge at $name is found [expr {$exists ? "at the pin alone" : "on a path alone"}]"
+            }
+            set difference [expr {abs([dict get $checks $name $arc $edge 0 0] - $value)}]
+            set largest [expr {max($largest, $difference)}]
+            if {$difference > 0.01} {
+              error "model: the $arc of $edge at $name is [dict get $checks $name $arc $edge 0 0] ps at the pin\
+                and $value ps on its worst path"
+            }
+            dict set closing $name $arc $edge $value
+            dict set checks $name $arc $edge 0 0 [expr {max($value, [dict get $checks $name $arc $edge 0 0])}]
+          }
+        }
+      }
+      puts "model: the pins' checks are within [format %.4f $largest] ps of the worst paths"
+    }
+  }
+  set_input_transition 0 [get_ports $check_ports]
 }
+set_input_transition 0 [get_ports $clock_ports]
+
+# Clock-to-output tables, in place of the router's
 foreach entry $output_tables {
   lassign $entry name clock delay edge table
   set loads [lindex [dict get $output_loads $name] 1]
@@ -229,43 +390,8 @@ foreach entry $output_tables {
   lappend edits [list [dict get $group start] [dict get $group end] [join [liberty::table_lines \
     [dict get $group type] [dict get $group name] $clock_slews $loads $rows $indent] \n]]
 }
-set_input_transition 0 [get_ports $clock_ports]
-set_load $output_load [get_ports $output_names]
-foreach delay {max min} {
-  foreach edge {rise fall} {
-    dict for {name timing} [output_arrivals $output_names $delay $edge] {
-      lassign $timing clock arrival
-      lappend table_rows [list $name ${delay}_clock_to_output $edge $clock \
-        [get_property [get_clocks $clock] period] $arrival]
-    }
-  }
-}
 
-# Clock tree arcs, in place of the router's: the earliest early and the
-# latest late arrival of each clock at the clock pins of its registers and
-# banks, after its edge at the clock pin (the fall edge at half the period)
-proc clock_latencies {clock} {
-  set pins [all_registers -clock $clock -clock_pins]
-  set half [expr {[get_property $clock period] / 2.0}]
-  set found {}
-  foreach {delay edge offset} [list min rise 0 max rise 0 min fall $half max fall $half] {
-    set values [lmap pin $pins {get_property $pin arrival_${delay}_$edge}]
-    set values [lsearch -all -inline -regexp $values {^-?[0-9.]+([eE][-+]?[0-9]+)?$}]
-    if {![llength $values]} {
-      error "model: no $edge arrival of [get_name $clock] at its registers"
-    }
-    dict set found $delay $edge [expr {[tcl::mathfunc::$delay {*}$values] - $offset}]
-  }
-  return $found
-}
-set latencies {}
-for {set slew 0} {$slew < $slew_count} {incr slew} {
-  set_input_transition [lindex $clock_slews $slew] [get_ports $clock_ports]
-  foreach port $clock_ports {
-    dict set latencies $port $slew [clock_latencies [get_clocks [dict get $clock_of_port $port]]]
-  }
-}
-set_input_transition 0 [get_ports $clock_ports]
+# Clock tree tables, in place of the router's
 foreach port $clock_ports {
   set clock [dict get $clock_of_port $port]
   set found {}
@@ -293,34 +419,10 @@ foreach port $clock_ports {
   }
 }
 
-# Checks of inputs against their clock, on a grid of clock and input slews,
-# as {port {arc {edge rows}}}, with rows over the clock slews
-proc measure_checks {ports arcs {to {}}} {
-  set checks {}
-  for {set slew 0} {$slew < $::slew_count} {incr slew} {
-    set_input_transition [lindex $::clock_slews $slew] [get_ports $::clock_ports]
-    for {set input_slew 0} {$input_slew < $::slew_count} {incr input_slew} {
-      set_input_transition [lindex $::clock_slews $input_slew] [get_ports [dict keys $ports]]
-      dict for {name clock} $ports {
-        foreach {delay arc} $arcs {
-          foreach edge {rise fall} {
-            set value [input_check $name $clock $delay $edge $to]
-            if {$value ne ""} {
-              dict set checks $name $arc $edge $slew $input_slew $value
-            }
-          }
-        }
-      }
-    }
-  }
-  set_input_transition 0 [get_ports [concat $::clock_ports [dict keys $ports]]]
-  return $checks
-}
-
 # Timing groups of an input's checks, in place of the router's, and the
-# block's rows of the closing condition
+# block's rows of the closing condition from the worst paths
 set template lht_check
-proc replace_checks {name clock checks types} {
+proc replace_checks {name clock checks closing types} {
   global groups model_pins edits table_rows clock_slews slew_count template
   set pin [dict get $model_pins $name]
   foreach timing [liberty::children $groups timing $pin] {
@@ -349,7 +451,7 @@ proc replace_checks {name clock checks types} {
         lappend rows $row
       }
       lappend text {*}[liberty::table_lines ${edge}_constraint $template $clock_slews $clock_slews $rows "        "]
-      lappend table_rows [list $name $arc $edge $clock $period [dict get $checks $name $arc $edge 0 0]]
+      lappend table_rows [list $name $arc $edge $clock $period [dict get $closing $name $arc $edge]]
     }
     lappend text "      \}"
   }
@@ -357,36 +459,13 @@ proc replace_checks {name clock checks types} {
   lappend edits [list $end [expr {$end - 1}] [join $text \n]]
 }
 
-set checks [measure_checks $inputs {max setup min hold}]
 dict for {name clock} $inputs {
-  replace_checks $name $clock $checks {setup setup_rising hold hold_rising}
+  replace_checks $name $clock $checks $closing {setup setup_rising hold hold_rising}
 }
-
-# rst_n clears the two flops of the synchronizer at once and is released
-# through them, so its arcs are the recovery and removal of their reset pins
-# to the clock. The functional constraints bound its paths by one period,
-# drop their hold and take the paths behind the synchronizer as false; here
-# those exceptions give way to the two checks alone.
-set reset_pins [get_pins -quiet {u_reset_sync.*/RESETN}]
-if {[llength $reset_pins] != 2} {
-  error "model: expected two synchronizer reset pins, found [llength $reset_pins]"
-}
-set reset_clock ""
-foreach clock [all_clocks] {
-  foreach register [all_registers -clock $clock -cells] {
-    if {[string match u_reset_sync.* [get_full_name $register]]} {
-      set reset_clock [get_name $clock]
-    }
-  }
-}
-unset_path_exceptions -from [get_ports $reset_port]
-set_input_delay 0 -clock $reset_clock [get_ports $reset_port]
-set reset [dict create $reset_port $reset_clock]
-set checks [measure_checks $reset {max recovery min removal} $reset_pins]
 if {![dict exists $checks $reset_port recovery rise] || ![dict exists $checks $reset_port removal rise]} {
   error "model: no recovery or removal check from a rise of $reset_port at the synchronizer"
 }
-replace_checks $reset_port $reset_clock $checks {recovery recovery_rising removal removal_rising}
+replace_checks $reset_port $reset_clock $checks $closing {recovery recovery_rising removal removal_rising}
 
 # The checks' template, and a note of what was remade
 set text [list "  lu_table_template($template) \{" "    variable_1 : related_pin_transition;" \
@@ -397,9 +476,9 @@ lappend edits [list $cell_start [expr {$cell_start - 1}] [join $text \n]]
 set library_start [dict get [lindex $groups [lindex [liberty::children $groups library] 0]] start]
 lappend edits [list [expr {$library_start + 1}] $library_start [join [list \
   "  /* Made by scripts/views/model.tcl from the router's model: the arcs of the ports and" \
-  "     the clock tree arcs are timed in the block with its derates, which the router's" \
-  "     clock-to-output and clock tree arcs leave out, and rst_n has the recovery and removal" \
-  "     of the reset synchronizer. */"] \n]]
+  "     the clock tree arcs are timed by OpenSTA from $top.v, ${top}_$corner.spef and the" \
+  "     functional constraints, with the block's derates, and rst_n has the recovery and" \
+  "     removal of the reset synchronizer. */"] \n]]
 liberty::write_file $views_dir/${top}_$corner.lib $lines $edits
 
 set table [open $views_dir/work/block_$corner.txt w]
@@ -409,4 +488,4 @@ foreach row $table_rows {
 }
 close $table
 puts "model: [llength $output_tables] clock-to-output tables and the checks of [dict size $inputs] inputs\
-  and $reset_port made, [llength $table_rows] arcs timed in the block at $corner"
+  and $reset_port made, [llength $table_rows] arcs timed by OpenSTA at $corner"

@@ -133,6 +133,13 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/work/block_%.txt &: $(VIEW_STAMPS)/views-model-%
 		sta -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/views/model.tcl 2>&1 | tee $(VIEW_LOGS)/model_$*.log
 	$(call check-log,$(VIEW_LOGS)/model_$*.log)
 
+# The SS model with the hold of a rise at one input 0.5 ps optimistic and the
+# setup of a fall there taken out, on which the comparison must fail
+$(VIEWS)/work/$(TOP)_ss_damaged.lib: $(VIEWS)/$(TOP)_ss.lib scripts/views/damage_model.tcl scripts/views/liberty.tcl
+	@LHT_MODEL_LIB=$< LHT_DAMAGED_LIB=$@ sta -no_init -no_splash -exit scripts/views/damage_model.tcl \
+		2>&1 | tee $(VIEW_LOGS)/damage_model.log
+	$(call check-log,$(VIEW_LOGS)/damage_model.log)
+
 # Read each view back once, and compare the models with the block
 
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v \
@@ -142,7 +149,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v \
 
 $(VIEWS)/read_back.pass: $(VIEW_FILES) $(addprefix $(VIEWS)/work/block_,$(addsuffix .txt,$(VIEW_CORNERS))) \
 		$(addprefix $(VIEWS)/work/$(TOP)_,$(addsuffix _router.lib,$(VIEW_CORNERS))) \
-		$(VIEW_TIMING) $(VIEWS)/work/$(TOP)_func_damaged.sdc scripts/views/endpoints.tcl \
+		$(VIEW_TIMING) $(VIEWS)/work/$(TOP)_func_damaged.sdc $(VIEWS)/work/$(TOP)_ss_damaged.lib scripts/views/endpoints.tcl \
 		scripts/views/read_back.tcl scripts/views/abstract_check.tcl scripts/views/compare.tcl scripts/views/gds_check.py
 	@rm -f $@
 	@echo "views: reading the abstract back"
@@ -196,5 +203,18 @@ $(VIEWS)/read_back.pass: $(VIEW_FILES) $(addprefix $(VIEWS)/work/block_,$(addsuf
 		{ echo "views: the comparison missed the underated clock-to-output"; exit 1; }
 	@echo "views: $$(grep -c -E '^\S+ +max_clock_to_output .* optimistic$$' $(VIEWS)/work/compare_underated.txt)" \
 		"late clock-to-output arcs of release 1.0's model found optimistic"
+	@echo "views: the comparison must fail on the damaged model of SS"
+	@if LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=ss LHT_BLOCK_CORNER=ss LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		LHT_MODEL_LIB=$(VIEWS)/work/$(TOP)_ss_damaged.lib LHT_COMPARE_ARCS="$(VIEW_COMPARE_ARCS)" \
+		LHT_COMPARE_REPORT=$(VIEWS)/work/compare_damaged.txt \
+		sta -no_init -no_splash -exit scripts/views/compare.tcl > $(VIEW_LOGS)/compare_damaged.log 2>&1; then \
+		echo "views: the comparison passed the damaged model"; exit 1; fi
+	@grep -E '^compare: FAIL: 2 arcs ' $(VIEW_LOGS)/compare_damaged.log
+	@pin=$$(sed -n 's/^damage_model: pin //p' $(VIEW_LOGS)/damage_model.log); \
+	found=$$(awk -v pin="$$pin" '$$1 == pin && (($$2 == "hold" && $$3 == "rise" && $$NF == "optimistic") || \
+		($$2 == "setup" && $$3 == "fall" && $$NF == "missing"))' $(VIEWS)/work/compare_damaged.txt | wc -l); \
+	if [ -z "$$pin" ] || [ "$$found" -ne 2 ]; then \
+		echo "views: the comparison did not find the hold optimistic and the setup missing at '$$pin'"; exit 1; fi; \
+	echo "views: the damaged hold and the missing setup at $$pin were found, and no other arc"
 	@ls -l $(VIEW_FILES)
 	@touch $@

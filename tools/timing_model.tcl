@@ -10,9 +10,13 @@
 # ideal, whatever the analysis type, and with -scene or set_signoff_aim. Its
 # setup and minimum period checks take the derates, but at some inputs its
 # hold falls short of the block's (10.4 ps at SS in release 1.0). No setting
-# of the writer carries the derates into those arcs, so
-# scripts/views/model.tcl remakes every arc of the ports from the block's
-# derated timing and keeps the rest of the router's model.
+# of the writer carries the derates into those arcs. laypnr's timer also
+# differs from OpenSTA on the handed-off netlist and SPEF: with the derates,
+# it asks up to 31 ps more at some setup and hold arcs, and gives early
+# clock-to-output arcs up to 2.9 ps late. So scripts/views/model.tcl keeps
+# the rest of the router's model as a template and times every arc of the
+# ports, and the clock tree arcs, in OpenSTA from the views. It sources this
+# file there for the writer's mark of early arcs.
 
 # Write the router's model of the loaded block
 proc write_router_model {library cell file} {

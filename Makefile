@@ -220,37 +220,51 @@ bench:
 model:
 	model/run.sh
 
-# The whole sign-off of the four outlines. Each is taken to GDS and its
-# views, judged by the sign-off command, and then by the own checks of its
-# final netlist and layout. The layouts are built one after the other, each
-# at NUM_THREADS and each by a make call of one job, as in release 1.1, so
-# that they repeat byte for byte, and each outline is judged while the next
-# ones are built. Two judgements may run side by side, each with
-# SIGNOFF_JOBS cores. A judgement that fails does not stop the others, and
-# the status of each is printed at the end.
-# SIGNOFF_FLAGS can add --record and --release.
+# The whole sign-off of the four outlines. Each is taken to GDS, judged by
+# the sign-off command and then by the own checks of its final netlist and
+# layout, and given its views. The layouts are built one after the other,
+# each at NUM_THREADS and each by a make call of one job, as in release 1.1,
+# so that they repeat byte for byte. Each outline is judged while the next
+# ones are built, and two judgements may run side by side, each with
+# SIGNOFF_JOBS cores. The views, which no judgement reads, are made one
+# outline at a time in a lane of their own, each with VIEW_JOBS jobs (the
+# three corners' timing models side by side). A judgement or view set that
+# fails does not stop the others, and the status of each is printed at the
+# end. SIGNOFF_FLAGS can add --record and --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
+VIEW_JOBS ?= 3
 SIGNOFF_CONFIGS := lht lht_shrink lht_shrink_peak lht_shrink_peak_metal
 SIGNOFF_STATUS := build/signoff/status
+# The views that the judging targets build first; make signoff builds them
+# in the views lane instead
+SIGNOFF_VIEWS ?= views
 
 # The target that judges each outline
 signoff-judge-target = $(if $(filter lht lht_shrink,$1),signoff-outline,$(if $(filter lht_shrink_peak,$1),signoff-peak,signoff-metal))
 
-# The layouts in order, and each outline's judgement after its layout and
-# the judgement two places before it
+# The layouts in order; each outline's views after its layout and the views
+# before it; its judgement after its layout and the judgement two places
+# before it
 define signoff-outline-rules
-.PHONY: signoff-layout-$1 signoff-judge-$1
+.PHONY: signoff-layout-$1 signoff-views-$1 signoff-judge-$1
 signoff-layout-$1: $(if $2,signoff-layout-$2)
 	@echo "signoff: building $1 from $$$$(date -u +%H:%M)"
-	$$(MAKE) -j 1 CONFIG=$1 BUILD=build/$1 finish equiv views $(if $(filter lht_shrink_peak_metal,$1),build/$1/reports/start_timing.rpt)
+	$$(MAKE) -j 1 CONFIG=$1 BUILD=build/$1 finish equiv $(if $(filter lht_shrink_peak_metal,$1),build/$1/reports/start_timing.rpt)
 	@echo "signoff: $1 built at $$$$(date -u +%H:%M)"
+
+signoff-views-$1: signoff-layout-$1 $(if $2,signoff-views-$2)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "signoff: views of $1 from $$$$(date -u +%H:%M)"
+	@if $$(MAKE) -j $$(VIEW_JOBS) CONFIG=$1 BUILD=build/$1 views; then echo pass > $(SIGNOFF_STATUS)/$1.views; \
+		else echo fail > $(SIGNOFF_STATUS)/$1.views; fi
+	@echo "signoff: views of $1 made at $$$$(date -u +%H:%M): $$$$(cat $(SIGNOFF_STATUS)/$1.views)"
 
 signoff-judge-$1: signoff-layout-$1 $(if $3,signoff-judge-$3)
 	@mkdir -p $(SIGNOFF_STATUS)
 	@echo "signoff: judging $1 from $$$$(date -u +%H:%M)"
 	@if $$(MAKE) -j 1 CONFIG=$1 BUILD=build/$1 $(call signoff-judge-target,$1) SIGNOFF_JOBS=$$(SIGNOFF_JOBS) \
-		SIGNOFF_FLAGS="$$(SIGNOFF_FLAGS)"; then echo pass > $(SIGNOFF_STATUS)/$1; else echo fail > $(SIGNOFF_STATUS)/$1; fi
+		SIGNOFF_FLAGS="$$(SIGNOFF_FLAGS)" SIGNOFF_VIEWS=; then echo pass > $(SIGNOFF_STATUS)/$1; else echo fail > $(SIGNOFF_STATUS)/$1; fi
 	@echo "signoff: $1 judged at $$$$(date -u +%H:%M): $$$$(cat $(SIGNOFF_STATUS)/$1)"
 endef
 $(eval $(call signoff-outline-rules,lht,,))
@@ -262,16 +276,18 @@ $(eval $(call signoff-outline-rules,lht_shrink_peak_metal,lht_shrink_peak,lht_sh
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
-	@start=$$(date +%s); $(MAKE) -j 3 --output-sync=target signoff-all; \
+	@start=$$(date +%s); $(MAKE) -j 4 --output-sync=target signoff-all; \
 		echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 		result=$$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null || echo "not judged"); \
-		echo "signoff: $$config $$result"; [ "$$result" = pass ] || status=1; \
+		views=$$(cat $(SIGNOFF_STATUS)/$$config.views 2>/dev/null || echo "not made"); \
+		echo "signoff: $$config $$result, views $$views"; \
+		[ "$$result" = pass ] && [ "$$views" = pass ] || status=1; \
 	done; exit $$status
 
-signoff-all: $(addprefix signoff-judge-,$(SIGNOFF_CONFIGS))
+signoff-all: $(addprefix signoff-judge-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-views-,$(SIGNOFF_CONFIGS))
 
-signoff-outline: finish equiv views
+signoff-outline: finish equiv $(SIGNOFF_VIEWS)
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl

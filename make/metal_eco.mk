@@ -136,7 +136,7 @@ $(BUILD)/6_metal.png: $(BUILD)/6_final.def $(BUILD)/eco_patch.tsv scripts/metal_
 # check holds every cell to its place and size in the peak layout.
 .PHONY: signoff-metal
 
-signoff-metal: finish equiv views $(BUILD)/reports/start_timing.rpt $(BUILD)/6_metal.png
+signoff-metal: finish equiv $(SIGNOFF_VIEWS) $(BUILD)/reports/start_timing.rpt $(BUILD)/6_metal.png
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad metal-start-bad \
 		PEAK_SHRINK_DEF=$(METAL_START:.odb=.def)

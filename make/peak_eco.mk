@@ -104,7 +104,7 @@ xstate-peak-bad:
 
 # Sign-off of the peak outline, then its own checks: the netlist simulations,
 # the pin comparisons, and the floorplan and threshold checks
-signoff-peak: finish equiv views
+signoff-peak: finish equiv $(SIGNOFF_VIEWS)
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks xstate-peak-bad compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad utilization
 	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl

@@ -13,6 +13,10 @@ VIEW_COMPARE_ARCS ?= late early
 
 # The router's timing model writer, whose arcs model.tcl remakes
 VIEW_MODEL_TOOL := tools/timing_model.tcl
+# Threads of each OpenSTA session that times a model. The three corners are
+# separate sessions, which make -j 3 runs side by side (about 12 minutes each
+# at 6 threads on an idle machine, for lht).
+VIEW_THREADS ?= 4
 
 # The constraint views are compared with the block's own timing at this many
 # worst endpoints of each clock, for setup at SS and hold at FF
@@ -130,7 +134,7 @@ $(VIEW_STAMPS)/views-model-%: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_%.spef $(VIEWS)/
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/work/block_%.txt &: $(VIEW_STAMPS)/views-model-%
 	@echo "views: timing model at $*, timed in OpenSTA from the views"
 	@LHT_VIEWS=$(VIEWS) LHT_VIEW_CORNER=$* LHT_LIBERTY="$(LIBERTY)" LHT_TIMING_MODEL=$(VIEW_MODEL_TOOL) \
-		sta -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/views/model.tcl 2>&1 | tee $(VIEW_LOGS)/model_$*.log
+		sta -no_init -no_splash -exit -threads $(VIEW_THREADS) scripts/views/model.tcl 2>&1 | tee $(VIEW_LOGS)/model_$*.log
 	$(call check-log,$(VIEW_LOGS)/model_$*.log)
 
 # The SS model with the hold of a rise at one input 0.5 ps optimistic and the

@@ -597,14 +597,19 @@ Review of release 1.1
        OpenSTA with the handed-off netlist and SPEF, and at 17 arcs up to
        0.16 ps less, so the chip loses margin at those ports.
      - high
-     - Planned: every arc, and the block timing it is compared with, from
-       OpenSTA on the handed-off netlist, SPEF and constraints with the
-       block's derates, and a damaged model on which the comparison must
-       fail. It is not merged, so the views of release 1.2 keep release
-       1.1's method. A trial of it found the early clock-to-output arcs of
-       the present models up to 2.9 ps (lht) and 9.1 ps (lht_shrink)
-       optimistic against OpenSTA.
-     - Open (README, open items)
+     - Every arc of the models, and the block's side of the comparison, is
+       timed in OpenSTA from the handed-off netlist, the corner's SPEF and
+       the functional constraints with the block's derates; the router's
+       model gives only the cell, pins, capacitances, limits, output slews,
+       minimum periods and pulse widths. The comparison stays at 0 to 2 ps
+       pessimistic and must fail on a damaged SS model (one hold 0.5 ps
+       optimistic, one setup missing) at exactly those two arcs. The first
+       release 1.2 run (c08e70b) still had the router-timed arcs, whose
+       early clock-to-output arcs were up to 2.9 ps (lht) and 9.1 ps
+       (lht_shrink) optimistic against OpenSTA; the release run that
+       follows it makes all four outlines' views the new way.
+     - The views' read-back of each outline (``make views``), run by
+       ``make signoff``
    * - DR-52
      - ``make signoff-peak`` alone failed where ``lht_shrink`` had not been
        built, since its start layout had no rule.
@@ -624,5 +629,8 @@ Review of release 1.1
      - low
      - ``make signoff`` builds the layouts in order at the thread count of
        release 1.1 and judges each beside the next builds, two judgements
-       at most side by side.
+       at most side by side. Once the models were timed in OpenSTA (DR-51),
+       which takes about 12 minutes a corner, the views moved to a lane of
+       their own beside the judgements, with the three corners side by
+       side, since no judgement reads them.
      - The release run of release 1.2 (time in the README)

@@ -289,8 +289,9 @@ results of each outline, with their run and commit, are in the README.
 Hand-off views
 --------------
 
-Build the views of an outline with ``make views CONFIG=`` and its name
-(``lht``, ``lht_shrink`` or ``lht_shrink_peak``). The target first brings the layout up to date and writes
+Build the views of an outline with ``make -j 3 views CONFIG=`` and its name
+(``lht``, ``lht_shrink``, ``lht_shrink_peak`` or ``lht_shrink_peak_metal``);
+``-j 3`` times the three corners' models side by side. The target first brings the layout up to date and writes
 everything to ``build/<config>/views/``. The views are build outputs and are
 never committed. A view set is complete when ``read_back.pass`` is written.
 
@@ -326,14 +327,17 @@ Each timing model is made in a session that loads only its own corner,
 because with several corners loaded the fast model takes the slow
 clock-to-output, and from the functional constraints without
 ``set_driving_cell``, so that no driver of the block's own constraints is
-built into the arcs. The router writes the model first (its
+built into the arcs. The router writes a model first (its
 ``write_timing_model``), and its cell, pins, pin capacitances, limits, output
 slews, minimum periods and pulse widths are kept. Its other arcs are not
 delivered as it writes them: its clock-to-output and clock tree arcs leave
-out the timing derates, whatever the derates name, and some of its hold arcs
-fall short of the block's (``tools/timing_model.tcl``). So
-``scripts/views/model.tcl`` times each of these arcs in the block, with the
-block's derates, and writes the result in its place:
+out the timing derates, whatever the derates name, some of its hold arcs
+fall short of the block's, and its timer differs from OpenSTA
+(``tools/timing_model.tcl``). So ``scripts/views/model.tcl`` times each of
+these arcs in OpenSTA from the views alone, as the chip can time them: the
+netlist ``lht.v``, the corner's SPEF and libraries, and the functional
+constraints without ``set_driving_cell``, with the block's derates. It
+writes the result in place of the router's arcs:
 
 - the setup and hold of every input against its clock, for a rise and a
   fall at the pin, on a grid of six clock slews by six input slews from 0 to
@@ -375,9 +379,13 @@ for a rise and a fall, the recovery and removal of ``rst_n``, and the late
 and early clock latency of ``clk`` and ``hclk``. Every group that the chip
 uses (``lk0_``, ``lk1_``, ``up0_``, ``up1_``, ``mp_``, ``rt_``, ``bu_``,
 ``ahb_`` and ``rst_n``) must have arcs, and the scan ports are compared too.
-The block is timed in the router as the model is used: each port's delay is
+The block is timed in OpenSTA from the views, in the session that times the
+tables, as the model is used: each port's delay is
 0 against its clock at the clock pin, with no reference pin and no clock
-uncertainty, no slew at the pins and 5 fF on each output. OpenSTA reads the
+uncertainty, no slew at the pins and 5 fF on each output. Each input's
+checks at that point come from its worst path, searched from the port, and
+the session stops unless they agree within 0.01 ps with the checks that the
+tables take from the slack at the pin. OpenSTA then reads the
 model alone, wraps it in a top with the block's ports and times it the same
 way. The pessimism of an arc is how much more the model asks or promises
 than the block: the model's value less the block's for setup, recovery,
@@ -385,10 +393,13 @@ hold, removal and the late clock-to-output and clock latency, and the
 block's less the model's for the early clock-to-output and clock latency.
 Rounded to 0.01 ps, it must lie from 0 to 2 ps at every arc, so a model is
 never optimistic. The report of each corner is
-``views/compare_<corner>.txt``. The comparison must also fail on two damaged
-inputs: the fast model against the slow block, and release 1.0's model of
+``views/compare_<corner>.txt``. The comparison must also fail on three damaged
+inputs: the fast model against the slow block; release 1.0's model of
 SS, which the router writes into ``views/work/lht_ss_router.lib`` and in
-which it must find late clock-to-output arcs optimistic.
+which it must find late clock-to-output arcs optimistic; and a copy of the
+SS model with the hold of a rise at one input 0.5 ps lower and the setup of
+a fall there taken out, in which it must find exactly those two arcs, the
+one optimistic and the other missing.
 
 The read-back leaves out:
 
@@ -402,17 +413,17 @@ The read-back leaves out:
   functional mode, and ``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot`` and
   ``ahb_htrans[0]``, which reach no register.
 - the shift mode, which has no model. Its constraints are read back alone.
-- the sign-off tool's timing. The block's side is the router's timer, which
-  also times the tables, so the comparison shows that each Liberty file, as
-  OpenSTA reads it, carries the router's derated timing of the block.
-  Timed once in OpenSTA from the netlist and SPEF (``lht`` at SS, a third
-  of the arcs, and one path in OpenROAD, which agreed), the block agrees
-  with the router within 0.05 ps at most arcs. At 17 arcs OpenSTA is 0.05
-  to 0.16 ps less kind than the model (a later late or a sooner early
-  clock-to-output, or more setup). At about 400 setup and hold arcs it asks
-  1 to 31 ps less than the router, which times some gates' arcs otherwise
-  (``AO32`` gates on the earliest path, for one), so there the models are
-  that much pessimistic against it.
+- the sign-off tool's own timing and the router's. The block's side is
+  OpenSTA on the views, so the comparison shows that each Liberty file, as
+  OpenSTA reads it, carries the block's derated timing as OpenSTA takes it
+  from the handed-off netlist, SPEF and constraints. The models of releases
+  1.0.1 and 1.1, and of the first release 1.2 run (commit c08e70b), took
+  each arc from the router's timer, which
+  at about 400 setup and hold arcs asks 1 to 31 ps more than OpenSTA (it
+  times some gates' arcs otherwise, ``AO32`` gates on the earliest path for
+  one), and whose early clock-to-output arcs were up to 2.9 ps (``lht``) and
+  9.1 ps (``lht_shrink``) optimistic against OpenSTA. Use only views whose
+  Liberty header says that OpenSTA timed the arcs.
 
 The constraint views hold what the committed constraints hold, written once the
 clock tree is built. In the shift view the enables that ``scan_en`` holds at 1

@@ -205,12 +205,20 @@ ci-flow: place equiv-place
 
 # Run the benches of the release and of the two patched copies side by
 # side, with four threads each, which is the twelve that two benches took
-.PHONY: ci-bench
+.PHONY: ci-bench ci-flows
 
 ci-bench:
 	$(MAKE) -j 3 --output-sync=target bench bench-peak bench-metal NUM_THREADS=4
 
-ci: ci-bench peak-patches-bad metal-patches-bad ci-flow ci-flow-shrink ci-flow-peak ci-flow-metal
+ci-flows:
+	$(MAKE) -j 1 peak-patches-bad metal-patches-bad ci-flow ci-flow-shrink ci-flow-peak ci-flow-metal
+
+# The benches run beside the flows, which take the outlines through
+# placement one after the other. The patched copies, which both read, are
+# made first.
+ci:
+	$(MAKE) peak-src metal-src
+	$(MAKE) -j 2 --output-sync=target ci-bench ci-flows
 
 # Sign-off, testbench and models
 

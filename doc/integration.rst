@@ -340,14 +340,14 @@ constraints without ``set_driving_cell``, with the block's derates. It
 writes the result in place of the router's arcs:
 
 - the setup and hold of every input against its clock, for a rise and a
-  fall at the pin, on a grid of six clock slews by six input slews from 0 to
-  about 320 ps,
+  fall at the pin, on a grid of the router's clock slews (six at SS, seven
+  at TT and FF, from 0 to about 320 ps) by the same input slews,
 - the late and the early clock-to-output of every output, for a rise and a
-  fall, on the six clock slews by the router's loads, to which the closing
+  fall, on the clock slews by the router's loads, to which the closing
   load (5 fF and the pin's own capacitance) is added,
 - the latest late and the earliest early arrival of each clock at the
   registers and banks (``max_clock_tree_path`` and ``min_clock_tree_path``),
-  on the six clock slews,
+  on the clock slews,
 - the recovery and removal of ``rst_n`` (below).
 
 Each time counts from the clock edge at the clock pin, and is rounded to

@@ -190,8 +190,8 @@ What is open or weak, with its reason:
 | `make ... CONFIG=lht_shrink_peak` | the PEAK ECO on lht_shrink's closing layout; `make signoff-peak` signs it off |
 | `make ... CONFIG=lht_shrink_peak_metal` | the metal revision on lht_shrink_peak's final layout (`finish`, `equiv`); `make signoff-metal` signs it off |
 | `make utilization CONFIG=...` | utilization by the plan's definition, of the netlist that the outline implements |
-| `make views` | hand-off views of one outline: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | the four outlines to GDS and views, the sign-off command, then the own checks, each judged beside the next builds |
+| `make -j 3 views CONFIG=...` | hand-off views of one outline: GDS, LEF, Liberty, netlist, SPEF, SDC; `-j 3` times the three corners' models side by side |
+| `make signoff` | the four outlines to GDS, the sign-off command, then the own checks, each judged beside the next builds, and their views in a lane of their own |
 | `make signoff SIGNOFF_FLAGS=--release` | the same, judged by the release bars |
 | `make compare-pins CONFIG=lht_shrink` | pins of the two outlines compared in the chip frame |
 | `make equiv`, `make equiv-place` | equivalence of the netlists with the RTL |

@@ -48,6 +48,16 @@ define update-stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(@F) changed"; fi
 endef
 
+# Apply the patches $2 in name order to the copy $1 with no fuzz, naming the
+# series $3 on each line, and mark the copy applied
+define apply-patches
+@for patch in $2; do \
+	echo "$3: applying $$patch"; \
+	patch -p1 -d $1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
+done
+@touch $1/.applied
+endef
+
 # Synthesis
 
 synth: $(NETLIST_BUILD)/synth.v

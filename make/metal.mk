@@ -18,11 +18,7 @@ $(METAL_SRC)/.applied: $(METAL_STAMP) $(PEAK_SRC)/.applied
 	@rm -rf $(METAL_SRC)
 	@mkdir -p $(METAL_SRC)
 	@cp -r $(PEAK_SRC)/rtl $(PEAK_SRC)/tb $(PEAK_SRC)/doc $(PEAK_SRC)/design.json $(METAL_SRC)/
-	@for patch in $(METAL_PATCHES); do \
-		echo "metal: applying $$patch"; \
-		patch -p1 -d $(METAL_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done
-	@touch $@
+	$(call apply-patches,$(METAL_SRC),$(METAL_PATCHES),metal)
 
 # Testbench, coverage and mutants of the metal copy
 bench-metal: $(METAL_SRC)/.applied

@@ -20,11 +20,7 @@ $(PEAK_SRC)/.applied: $(PEAK_STAMP)
 	@cp -r rtl tb $(PEAK_SRC)/
 	@cp doc/interface.rst $(PEAK_SRC)/doc/
 	@cp design.json $(PEAK_SRC)/
-	@for patch in $(PEAK_PATCHES); do \
-		echo "peak: applying $$patch"; \
-		patch -p1 -d $(PEAK_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done
-	@touch $@
+	$(call apply-patches,$(PEAK_SRC),$(PEAK_PATCHES),peak)
 
 # Testbench, coverage and mutants of the patched copy
 bench-peak: $(PEAK_SRC)/.applied

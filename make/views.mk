@@ -35,6 +35,18 @@ define check-log
 @if grep -E -H '^\[ERROR|^Error|FAIL' $1; then echo "views: $1 has the errors above"; exit 1; fi
 endef
 
+# Compare a model with the block where the comparison must fail: the model's
+# corner ($1), the block's ($2), the arcs ($3), the report ($4), the log's
+# name ($5), a model file in place of the corner's own ($6, or empty), and
+# what the model is ($7)
+define compare-must-fail
+@if LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=$1 LHT_BLOCK_CORNER=$2 LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+	$(if $(strip $6),LHT_MODEL_LIB=$(strip $6)) LHT_COMPARE_ARCS="$3" LHT_COMPARE_REPORT=$4 \
+	sta -no_init -no_splash -exit scripts/views/compare.tcl > $(VIEW_LOGS)/$5.log 2>&1; then \
+	echo "views: the comparison passed $7"; exit 1; fi
+@grep -E '^compare: FAIL' $(VIEW_LOGS)/$5.log
+endef
+
 .PHONY: views
 
 # Keep the stamps of pattern rules, which make would delete as intermediate files
@@ -191,29 +203,19 @@ $(VIEWS)/read_back.pass: $(VIEW_FILES) $(addprefix $(VIEWS)/work/block_,$(addsuf
 	done
 	$(call check-log,$(addprefix $(VIEW_LOGS)/compare_,$(addsuffix .log,$(VIEW_CORNERS))))
 	@echo "views: the comparison must fail on the fast model against the slow block"
-	@if LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=ff LHT_BLOCK_CORNER=ss LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
-		LHT_COMPARE_ARCS=late LHT_COMPARE_REPORT=$(VIEWS)/work/compare_bad.txt \
-		sta -no_init -no_splash -exit scripts/views/compare.tcl > $(VIEW_LOGS)/compare_bad.log 2>&1; then \
-		echo "views: the comparison passed a model of the wrong corner"; exit 1; fi
-	@grep -E '^compare: FAIL' $(VIEW_LOGS)/compare_bad.log
+	$(call compare-must-fail,ff,ss,late,$(VIEWS)/work/compare_bad.txt,compare_bad,,a model of the wrong corner)
 	@echo "views: the comparison must fail on the model of release 1.0, whose clock-to-output lacks the derates"
-	@if LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=ss LHT_BLOCK_CORNER=ss LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
-		LHT_MODEL_LIB=$(VIEWS)/work/$(TOP)_ss_router.lib LHT_COMPARE_ARCS="$(VIEW_COMPARE_ARCS)" \
-		LHT_COMPARE_REPORT=$(VIEWS)/work/compare_underated.txt \
-		sta -no_init -no_splash -exit scripts/views/compare.tcl > $(VIEW_LOGS)/compare_underated.log 2>&1; then \
-		echo "views: the comparison passed clock-to-output arcs without the derates"; exit 1; fi
-	@grep -E '^compare: FAIL' $(VIEW_LOGS)/compare_underated.log
+	$(call compare-must-fail,ss,ss,$(VIEW_COMPARE_ARCS),$(VIEWS)/work/compare_underated.txt,compare_underated,\
+		$(VIEWS)/work/$(TOP)_ss_router.lib,clock-to-output arcs without the derates)
 	@grep -q -E '^\S+ +max_clock_to_output .* optimistic$$' $(VIEWS)/work/compare_underated.txt || \
 		{ echo "views: the comparison missed the underated clock-to-output"; exit 1; }
 	@echo "views: $$(grep -c -E '^\S+ +max_clock_to_output .* optimistic$$' $(VIEWS)/work/compare_underated.txt)" \
 		"late clock-to-output arcs of release 1.0's model found optimistic"
 	@echo "views: the comparison must fail on the damaged model of SS"
-	@if LHT_VIEWS=$(VIEWS) LHT_MODEL_CORNER=ss LHT_BLOCK_CORNER=ss LHT_VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
-		LHT_MODEL_LIB=$(VIEWS)/work/$(TOP)_ss_damaged.lib LHT_COMPARE_ARCS="$(VIEW_COMPARE_ARCS)" \
-		LHT_COMPARE_REPORT=$(VIEWS)/work/compare_damaged.txt \
-		sta -no_init -no_splash -exit scripts/views/compare.tcl > $(VIEW_LOGS)/compare_damaged.log 2>&1; then \
-		echo "views: the comparison passed the damaged model"; exit 1; fi
-	@grep -E '^compare: FAIL: 2 arcs ' $(VIEW_LOGS)/compare_damaged.log
+	$(call compare-must-fail,ss,ss,$(VIEW_COMPARE_ARCS),$(VIEWS)/work/compare_damaged.txt,compare_damaged,\
+		$(VIEWS)/work/$(TOP)_ss_damaged.lib,the damaged model)
+	@grep -q -E '^compare: FAIL: 2 arcs ' $(VIEW_LOGS)/compare_damaged.log || \
+		{ echo "views: the comparison did not fail at exactly two arcs of the damaged model"; exit 1; }
 	@pin=$$(sed -n 's/^damage_model: pin //p' $(VIEW_LOGS)/damage_model.log); \
 	found=$$(awk -v pin="$$pin" '$$1 == pin && (($$2 == "hold" && $$3 == "rise" && $$NF == "optimistic") || \
 		($$2 == "setup" && $$3 == "fall" && $$NF == "missing"))' $(VIEWS)/work/compare_damaged.txt | wc -l); \

@@ -3,6 +3,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/corners.tcl
 source $flow_root/lib/read_design.tcl
+source $flow_root/lib/final_reports.tcl
 
 # Read the routed design at the slow and fast corners
 read_stage_design $build_dir/5_eco.odb -corners both -constraints propagated
@@ -15,16 +16,10 @@ global_connect
 check_placement -verbose
 
 # Write the final views before extraction, which drops the router's patches
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_final_views
 
-# Time the final layout on extracted parasitics, setup at the slow corner and hold at the fast one
-annotate_corners finish $build_dir/6_final.spef $platform_dir/rcx_patterns.rules
-report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} \
-  -digits 1 > $report_dir/6_final_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/6_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
+# Time the final layout on extracted parasitics
+report_final_timing
 report_clock_skew -digits 1 > $report_dir/6_final_skew.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/6_final_skew.rpt
 report_clock_latency -digits 1 > $report_dir/6_final_latency.rpt
@@ -36,9 +31,4 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 }
 close $endpoints
 
-# Summarize
-report_worst_slack -max -digits 1 > $report_dir/6_final_summary.rpt
-report_tns -digits 1 >> $report_dir/6_final_summary.rpt
-report_worst_slack -min -digits 1 >> $report_dir/6_final_summary.rpt
-report_design_area >> $report_dir/6_final_summary.rpt
-puts [read [set file [open $report_dir/6_final_summary.rpt]]][close $file]
+report_final_summary

@@ -606,10 +606,12 @@ Review of release 1.1
        optimistic, one setup missing) at exactly those two arcs. The first
        release 1.2 run (c08e70b) still had the router-timed arcs, whose
        early clock-to-output arcs were up to 2.9 ps (lht) and 9.1 ps
-       (lht_shrink) optimistic against OpenSTA; the release run that
-       follows it makes all four outlines' views the new way.
+       (lht_shrink) optimistic against OpenSTA. The release 1.2 run of
+       ba401a4 made all four outlines' views the new way.
      - The views' read-back of each outline (``make views``), run by
-       ``make signoff``
+       ``make signoff``: in the release 1.2 run of ba401a4, 0 of 2,574 arcs
+       off at SS, TT and FF for each outline, and the damaged model failed
+       at exactly its two arcs
    * - DR-52
      - ``make signoff-peak`` alone failed where ``lht_shrink`` had not been
        built, since its start layout had no rule.
@@ -633,4 +635,5 @@ Review of release 1.1
        which takes about 12 minutes a corner, the views moved to a lane of
        their own beside the judgements, with the three corners side by
        side, since no judgement reads them.
-     - The release run of release 1.2 (time in the README)
+     - The release 1.2 runs: 216 minutes for c08e70b, 174 minutes for
+       ba401a4 with the views in their own lane (README)

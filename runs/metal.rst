@@ -14,6 +14,7 @@ Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 m01     p04        GDS       +11.1     +6.5    0        0     8,869     57,383
 m02     p05        GDS       +11.1     +6.5    0        0     8,869     57,383
+m03     p06        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 m01: the first metal layout
@@ -131,3 +132,15 @@ peak layout again (byte for byte p04's, which the start check confirmed),
 then this outline, and judged it after the peak outline. It ended SIGNOFF
 PASS under the release bars with the figures of m01, its final DEF equals
 m01's byte for byte (``dce9667d``), and its own checks passed as in m01.
+
+m03: release 1.2, with the models timed in OpenSTA
+--------------------------------------------------
+
+m03 is the metal revision's part of the release 1.2 run of commit ba401a4
+(``runs/runs.rst``, r20 and s07). It ended SIGNOFF PASS under the release
+bars with the figures of m02, its final DEF equals m02's byte for byte
+(``dce9667d``), and its own checks passed as in m02. Its views were made
+with every model arc timed in OpenSTA and read back with 0 of 2,574 arcs
+off at each corner. Against the router-timed models of m02, the setup arcs
+of a falling ``ahb_haddr`` bit, whose paths now run through the patch's
+spare gates, were up to 0.52 ps (SS) and 0.70 ps (FF) optimistic.

@@ -5,7 +5,7 @@ Runs of the peak outline
 built as an ECO on the closing layout of ``lht_shrink`` (run s03). The ECO
 netlist and the layout come from ``make ... CONFIG=lht_shrink_peak`` through
 ``make/peak_eco.mk``. Slack is sign-off's at SS for setup and at FF for hold:
-for p01 from runs of some checks only (``--only``), for p02 to p05 from
+for p01 from runs of some checks only (``--only``), for p02 to p06 from
 whole sign-off runs.
 
 ======= ========== ========= ========= ======= ======== ===== ========= ======
@@ -16,6 +16,7 @@ p02     s04        GDS       +11.1     +6.5    0        0     8,869     57,383
 p03     p02        record    +11.1     +6.5    0        0     8,869     57,383
 p04     s05        GDS       +11.1     +6.5    0        0     8,869     57,383
 p05     s06        GDS       +11.1     +6.5    0        0     8,869     57,383
+p06     s07        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 p01: the first ECO layout
@@ -284,3 +285,14 @@ final DEF equals p04's byte for byte (``aadd59ed``). Its own checks passed
 as in p04, and ``make utilization`` gave 55.1%: 7,716 um2 of ECO netlist
 cells, every flop counted as a scan flop, over the 14,013 um2 of core
 outside the macros.
+
+p06: release 1.2, with the models timed in OpenSTA
+--------------------------------------------------
+
+p06 is the peak outline's part of the release 1.2 run of commit ba401a4
+(``runs/runs.rst``, r20 and s07). It ended SIGNOFF PASS with every figure
+of p05, its final DEF equals p05's byte for byte (``aadd59ed``), and its
+own checks passed as in p05. Its views were made the new way: every arc of
+the three timing models timed in OpenSTA from the handed-off netlist, SPEF
+and constraints, and read back with 0 of 2,574 arcs off at each of SS, TT
+and FF.

@@ -32,6 +32,7 @@ r16 68cbbb4 (12) 66    GDS       +8.1      0.0        +3.3    0        0     8,8
 r17 68cbbb4 (13) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r18 68cbbb4 (14) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r19 68cbbb4 (15) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
+r20 68cbbb4 (16) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -63,6 +64,8 @@ every figure of its row is read from that folder.
 15. Release 1.2, commit c08e70b: the same, with the metal revision after the
     peak outline (``runs/metal.rst``, m02), each judged beside the next
     builds.
+16. Release 1.2, commit ba401a4: the same, with the timing models timed in
+    OpenSTA and the views made in a lane of their own.
 
 Rows for r11 give hold and area at the clock tree and placement, the last
 databases of that run. The runs of the shrunk outline have a table of their
@@ -452,6 +455,7 @@ s03     r16        GDS       +9.4      +6.4    0        0     8,782     56,505
 s04     r17        GDS       +9.4      +6.4    0        0     8,782     56,505
 s05     r18        GDS       +9.4      +6.4    0        0     8,782     56,505
 s06     r19        GDS       +9.4      +6.4    0        0     8,782     56,505
+s07     r20        GDS       +9.4      +6.4    0        0     8,782     56,505
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 1. Slack of the flow on the global routes, before detailed routing.
@@ -665,3 +669,56 @@ byte for byte::
 
 Every figure of r18, s05 and p04 held in r19, s06 and p05, and so did the own
 checks.
+
+r20 and s07: release 1.2, with the models timed in OpenSTA
+----------------------------------------------------------
+
+The first release 1.2 run (r19, s06, p05, m02) still made the timing models
+from the router's timer. Commit ba401a4 times every arc of the models, and
+the block's side of their comparison, in OpenSTA from the handed-off
+netlist, SPEF and constraints (review item DR-51), and makes each
+outline's views in a lane of their own beside the judgements, since no
+judgement reads them. One ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of ba401a4 with an empty build folder (HOME empty) ended
+SIGNOFF PASS for the four outlines (r20, s07, p06 and m03), with nothing
+pending, every own check passing and every view set read back. It took 174
+minutes on 15 cores, against 216 for r19's run: the layouts were done at
+36 minutes, the views (34 to 42 minutes an outline, the three corners side
+by side, on a loaded machine) at 160, and the last judgement at 174. The
+four final DEF files equal those of r19, s06, p05 and m02 byte for byte::
+
+  ad6ed3a98d1baaa70c70c87a95aac98f4527a4351289a21162e6971c427078f1  build/lht/6_final.def
+  e59130858ce6ea9d4de0ef9d1ae5672d6e4bd16c38006412ecdc8522739522f4  build/lht_shrink/6_final.def
+  aadd59ed89ac1edb4637a6d0e0580ec183df19f99f5e56132800d975407afa03  build/lht_shrink_peak/6_final.def
+  dce9667d39d33765f71a4e32df2a6a83efeb846ee95bf589498a1da8cf669679  build/lht_shrink_peak_metal/6_final.def
+
+Every sign-off figure of r19, s06, p05 and m02 held. Each outline's models
+were read back with 0 of 2,574 arcs off at SS, TT and FF, and each
+comparison failed on its three damaged inputs (the damaged SS model at
+exactly its two arcs, at ``ahb_hready``). Set against the rows that the
+router's timer gave in r19's run, OpenSTA's rows of the same layouts
+differ, over the three corners, by:
+
+======================= ============================= ============================
+Outline                 Router's rows optimistic      Router's rows pessimistic
+                        by up to (ps)                 by up to (ps)
+======================= ============================= ============================
+lht                     2.88 early clock-to-output    31.36 hold, 19.14 setup,
+                        (``up1_tag[6]``, SS), 0.18    3.13 late clock-to-output
+                        hold, 0.11 setup
+lht_shrink              9.06 early clock-to-output    30.16 hold, 21.15 setup,
+                        (``lk1_rsp_row[44]``, SS),    10.01 late clock-to-output
+                        0.20 hold, 0.14 setup
+lht_shrink_peak         9.06 early clock-to-output,   as lht_shrink
+                        0.21 hold, 0.14 setup
+lht_shrink_peak_metal   9.06 early clock-to-output,   as lht_shrink
+                        0.21 hold, 0.70 setup
+                        (``ahb_haddr[3]`` fall, FF)
+======================= ============================= ============================
+
+The models of r19's run were made from those rows, so they were that much
+optimistic at those arcs against the timing that the chip can reproduce
+from the views. Their read-back passed because it compared them with the
+same router rows. The figures come from ``work/block_<corner>.txt`` of each
+outline's views in the two runs' build folders, compared arc by arc by a
+scratch script that is not committed.

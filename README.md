@@ -23,16 +23,25 @@ the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 All four outlines, lht, lht_shrink, lht_shrink_peak and
 lht_shrink_peak_metal, are **signed off**, and the latest release is
-**release 1.2**, built from commit c08e70b. One `make signoff
+**release 1.2**, built from commit ba401a4. One `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit, with an empty
-build folder, took the four outlines to GDS and views and ended SIGNOFF PASS
-for each in `signoff run --release` (runs r19 for lht, s06 for lht_shrink,
-p05 for lht_shrink_peak and m02 for lht_shrink_peak_metal), with nothing
-pending and every own check passing. The final layouts of lht, lht_shrink
-and lht_shrink_peak are those of release 1.1 byte for byte (ad6ed3a9,
+build folder, took the four outlines to GDS and views in 174 minutes and
+ended SIGNOFF PASS for each in `signoff run --release` (runs r20 for lht,
+s07 for lht_shrink, p06 for lht_shrink_peak and m03 for
+lht_shrink_peak_metal), with nothing pending, every own check passing and
+every view set read back. The final layouts of lht, lht_shrink and
+lht_shrink_peak are those of release 1.1 byte for byte (ad6ed3a9,
 e5913085, aadd59ed), and lht_shrink_peak_metal's is that of run m01
 (dce9667d). Each outline's figures agree with its row of
 `runs/signoff.csv`. The RTL of lht and lht_shrink is frozen at 68cbbb4.
+
+This run replaces the first release 1.2 run, of commit c08e70b (r19, s06,
+p05, m02), whose layouts and figures it repeats: that run's timing models
+still took their arcs from the router's timer, and were up to 2.9 ps (lht)
+and 9.1 ps (the other three) optimistic at early clock-to-output arcs
+against OpenSTA on the handed-off views. The models of release 1.2 are now
+timed in OpenSTA from those views (`runs/runs.rst`, record of r20 and s07;
+integration guide, section Hand-off views).
 
 Release 1.2 adds lht_shrink_peak_metal, a metal-only revision of
 lht_shrink_peak in which an access to an offset without a register (0x01C
@@ -59,7 +68,7 @@ stepping.
 Figures marked (e) rest on the SRAM's typical-only timing and power views,
 so they are estimates: paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r19) | lht_shrink (s06) | lht_shrink_peak (p05) | lht_shrink_peak_metal (m02) |
+| Target | Limit | lht (r20) | lht_shrink (s07) | lht_shrink_peak (p06) | lht_shrink_peak_metal (m03) |
 |---|---|---|---|---|---|
 | Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 |
@@ -82,16 +91,18 @@ so they are estimates: paths through the banks, the power and the IR drop.
 | Scan shift through the nine chains | own check | pass | pass | pass, chain 3 at 838 flops | pass, chain 3 at 838 flops |
 | No control output unknown after reset | own check | pass | pass | pass, PEAK read included | pass |
 | Floorplan, pins on track, scan targets | own check | pass | pass | pass, with the 8 PEAK flops of chain 3 counted apart | not run; every cell is held to p04 by the frozen check |
-| Timing models, every arc at SS, TT and FF, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off | pass | pass, with the router-timed arcs of release 1.1 |
+| Timing models timed in OpenSTA, every arc at SS, TT and FF, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off | pass, 0 of 2,574 arcs off |
 | Constraint views, ten worst endpoints a clock, within 2 ps | own check | pass | pass | pass | pass |
 
 Every figure comes from the sign-off command's reports of the release 1.2
-runs r19, s06, p05 and m02 (commit c08e70b), or from the own checks that
-`make signoff` ran after them on the same layouts, and the bench, mutant
-and coverage figures of the last column from the metal copy. Each figure of
-r19, s06 and p05 equals that of r18, s05 and p04 (release 1.1, commit
-179b574), and each of m02 that of m01, the metal revision's first whole run
-(commit 4c21b57), which wrote its rows of `runs/signoff.csv`. The layouts of lht and
+runs r20, s07, p06 and m03 (commit ba401a4), or from the own checks and
+views that `make signoff` made in the same run on the same layouts, and the
+bench, mutant and coverage figures of the last column from the metal copy.
+Each figure equals that of the first release 1.2 run (r19, s06, p05, m02,
+commit c08e70b). Each figure of r19, s06 and p05 equals that of r18, s05
+and p04 (release 1.1, commit 179b574), and each of m02 that of m01, the
+metal revision's first whole run (commit 4c21b57), which wrote its rows of
+`runs/signoff.csv`. The layouts of lht and
 lht_shrink are also those of release 1.0.1 (runs r17 and s04), of release
 1.0 and of runs r15 and s02 (commit 3e1e375), and lht's is that of run
 r14, whose record in `runs/runs.rst` shows how setup at SS was closed.
@@ -110,7 +121,10 @@ ECO's netlist and placement. For the metal revision: its specification
 patch, plan and plan review, the patches and bench, the ECO netlist on spare
 cells with its proofs, the metal-only layout and its first whole sign-off
 (m01), the start-layout and tie checks, the peak outline's utilization, and
-`make signoff` building and judging the four outlines side by side.
+`make signoff` building and judging the four outlines side by side. From
+the review of release 1.1: the timing models and their comparison timed in
+OpenSTA from the handed-off views, with a damaged model on which the
+comparison must fail (DR-51), and the views made in a lane of their own.
 
 What is open or weak, with its reason:
 
@@ -121,21 +135,17 @@ What is open or weak, with its reason:
 - The mutant of the bridge's `request_before` register is caught only by a
   test that stops `hclk` during a waiting access, which AHB-Lite does not
   allow; under the protocol it is not visible (`tb/README.rst`).
-- CI fails on the release commit c08e70b itself: on the peak outline's CI
-  placement, which holds its address nets, the metal netlist script could
-  not move a pin onto a held net. Commit 76f2d26 mends that, CI passed on
-  it, and the final layout's ECO netlist is byte-identical with the mend.
-- The timing models still take each arc from the router's timer, which at
-  about 400 setup and hold arcs asks 1 to 31 ps more than OpenSTA with the
-  handed-off netlist and SPEF, and at 17 arcs up to 0.16 ps less (DR-51).
-  Moving the arcs and the comparison to OpenSTA on the views is not merged.
-  A trial of that change, not committed, timed lht's and lht_shrink's views
-  in OpenSTA and found the early clock-to-output arcs of the present models
-  optimistic by up to 2.9 ps (lht) and 9.1 ps (lht_shrink), and their
-  clock-to-output tables off by up to 9.9 ps at loads above 5 fF, which a
-  comparison at the closing point alone does not see. In that trial each
-  corner's model took 16 to 17 minutes to time. Release 1.0's views must
-  not be used: their clock-to-output arcs lack the derates (DR-24).
+- CI was not run on the release commit ba401a4 itself. It passed on the
+  commits after it (see the closing paragraph of Using the repository),
+  which change how CI orders its work, share two make loops and the
+  finishing stages' reports (the finishing stages wrote the same DEF files
+  and reports byte for byte), and the records.
+- The views take 34 to 42 minutes an outline in `make signoff` (about 12
+  minutes a corner's model in OpenSTA on an idle machine, the three side
+  by side), against about 20 before; they run beside the judgements, and
+  the whole run took 174 minutes. The comparison reads back each model at
+  the closing point only; the tables' other points are timed the same way
+  but not compared (integration guide, section Hand-off views).
 - The metal revision's bench cannot look inside the slave, so it shows that
   nothing crosses the bridge only by the two-cycle length of each refused
   access; the proof of the ECO netlist against the patched RTL covers the
@@ -206,9 +216,10 @@ each step. The pictures, the GDS merge and the views' read-back use OpenROAD,
 OpenSTA and KLayout. Build results go to `build/`, which can be a link to a
 cache folder. A whole `make signoff` took 92 minutes on 15 cores for lht
 and lht_shrink in release 1.0, 205 minutes for the three outlines of
-release 1.1 judged in a row, and 216 minutes for the four outlines of
-release 1.2, each judged beside the next builds, on a machine that other
-work shared.
+release 1.1 judged in a row, 216 minutes for the four outlines in the first
+release 1.2 run, each judged beside the next builds, and 174 minutes in the
+release 1.2 run of ba401a4, with the views in a lane of their own, on a
+machine that other work shared.
 
 ## Documents
 

@@ -722,3 +722,19 @@ from the views. Their read-back passed because it compared them with the
 same router rows. The figures come from ``work/block_<corner>.txt`` of each
 outline's views in the two runs' build folders, compared arc by arc by a
 scratch script that is not committed.
+
+Excerpt of the run's log (``make signoff`` and ``signoff run --release``)::
+
+  signoff: views of lht made at 07:32: pass
+  signoff: views of lht_shrink made at 08:12: pass
+  signoff: views of lht_shrink_peak made at 08:54: pass
+  signoff: views of lht_shrink_peak_metal made at 09:28: pass
+  SIGNOFF PASS lht: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS lht_shrink: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS lht_shrink_peak: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS lht_shrink_peak_metal: 31 passed; not applicable: antenna, rebuilt, levels
+  signoff: 174 minutes
+  views: the damaged hold and the missing setup at ahb_hready were found, and no other arc
+
+The layouts, and so their pictures, are those of r19's run (``runs/r15_final.png``
+for lht; ``runs/peak.rst`` and ``runs/metal.rst`` for the others).

@@ -65,10 +65,12 @@ synth: $(NETLIST_BUILD)/synth.v
 $(NETLIST_BUILD)/stamps/synth: design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call update-stamp,$(THRESHOLDS) $(PLATFORM_DIR))
 
-$(NETLIST_BUILD)/synth.v: $(NETLIST_BUILD)/stamps/synth
+# The netlist and the constraints that the layout reads with it, written
+# together, so that a parallel make waits for both
+$(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc &: $(NETLIST_BUILD)/stamps/synth
 	@echo "synth: $(TOP) at the slow corner with $(THRESHOLDS)"
 	@mkdir -p $(NETLIST_BUILD)/logs
-	@rm -f $@
+	@rm -f $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc
 	@LHT_BUILD=$(NETLIST_BUILD) LHT_PLATFORM=$(PLATFORM_DIR) LHT_THRESHOLDS="$(THRESHOLDS)" \
 		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=constraints/lht_func.sdc \
 		$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) 2>&1 | tee $(NETLIST_BUILD)/logs/synth.log
@@ -195,9 +197,16 @@ $(BUILD)/6_density.png: $(BUILD)/6_final.def scripts/density_picture.tcl scripts
 	@DENSITY_DEF=$(BUILD)/6_final.def DENSITY_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit -no_splash -threads 2 scripts/density_picture.tcl > $(LOGS)/density.log 2>&1
 
-# Flow for CI, from synthesis through placement
+# Flow for CI, from synthesis through placement: the checks of the placed
+# layout, and its early sign-off, which can run beside the next outline's
+# flow
 
-ci-flow: place equiv-place
+.PHONY: ci-flow-checks ci-early
+
+ci-flow: ci-flow-checks ci-early
+	@echo "ci-flow: passed"
+
+ci-flow-checks: place equiv-place
 	@echo "ci-flow: searching the layout logs of $(CONFIG)"
 	@if grep -E -H '$(PNR_FAULTS)' $(LOGS)/floorplan.log $(LOGS)/place.log $$(ls $(BUILD)/reports/* 2>/dev/null); then \
 		echo "ci-flow: failed on the lines above"; exit 1; fi
@@ -209,9 +218,10 @@ ci-flow: place equiv-place
 		$(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "ci-flow: the floorplan check passed a damaged layout"; exit 1; fi
 	@grep -E '^check: (MISS|FAIL)' $(LOGS)/check_floorplan_bad.log
-	@echo "ci-flow: early sign-off of the placed design"
+
+ci-early: place
+	@echo "ci-early: early sign-off of the placed design of $(CONFIG)"
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff-early
-	@echo "ci-flow: passed"
 
 # Run the benches of the release and of the two patched copies side by
 # side, with four threads each, which is the twelve that two benches took
@@ -220,12 +230,14 @@ ci-flow: place equiv-place
 ci-bench:
 	$(MAKE) -j 3 --output-sync=target bench bench-peak bench-metal NUM_THREADS=4
 
+# The flows: each outline's placement starts as soon as the one it starts
+# from is placed, and the early sign-offs and the proofs run beside them
 ci-flows:
-	$(MAKE) -j 1 peak-patches-bad metal-patches-bad ci-flow ci-flow-shrink ci-flow-peak ci-flow-metal
+	$(MAKE) -j 4 --output-sync=target peak-patches-bad metal-patches-bad ci-flow ci-flow-shrink ci-early-shrink \
+		ci-flow-peak ci-early-peak ci-flow-metal
 
-# The benches run beside the flows, which take the outlines through
-# placement one after the other. The patched copies, which both read, are
-# made first.
+# The benches run beside the flows. The patched copies, which both read,
+# are made first.
 ci:
 	$(MAKE) peak-src metal-src
 	$(MAKE) -j 2 --output-sync=target ci-bench ci-flows

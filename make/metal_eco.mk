@@ -72,12 +72,12 @@ $(METAL_BUILD)/equiv/frozen/fails: $(METAL_FROZEN) $(METAL_SRC)/.applied $(EQUIV
 ifeq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
 
 # CI for the metal revision: the ECO netlist on the spare cells of the peak
-# outline's CI placement, which has no hold delay cells yet, and both proofs.
-# The routing and the frozen masks need the routed peak layout, and are left
-# to make signoff.
+# outline's CI placement, which has no hold delay cells yet, and both proofs,
+# once that placement is made. The routing and the frozen masks need the
+# routed peak layout, and are left to make signoff.
 .PHONY: ci-flow-metal
 
-ci-flow-metal: ci-flow-peak metal-src
+ci-flow-metal: ci-place-peak metal-src
 	$(MAKE) -j 2 --output-sync=target METAL_BUILD=$(METAL_BUILD)/ci METAL_START=$(PEAK_BUILD)/ci/3_place.odb \
 		$(METAL_BUILD)/ci/equiv/eco/pass $(METAL_BUILD)/ci/equiv/frozen/fails metal-tie-bad
 	@echo "ci-flow-metal: passed"

@@ -153,16 +153,16 @@ endif
 
 ifeq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
 
-# CI for the ECO: the netlist and its proofs, and the ECO's placement on the
-# shrink's placed layout with an early sign-off of it. The proofs run beside
-# the placement, since the failing one is the longest step.
-.PHONY: ci-place-peak
+# CI for the ECO: the netlist and its proofs, which start once lht is
+# synthesized, and the ECO's placement on the shrink's placed layout with an
+# early sign-off of it, once the shrink is placed
+.PHONY: ci-place-peak ci-early-peak
 
-ci-flow-peak: ci-flow-shrink
-	$(MAKE) -j 3 --output-sync=target $(PEAK_BUILD)/equiv/eco/pass $(PEAK_BUILD)/equiv/frozen/fails ci-place-peak
+ci-flow-peak: $(PEAK_BUILD)/synth.v
+	$(MAKE) -j 2 --output-sync=target $(PEAK_BUILD)/equiv/eco/pass $(PEAK_BUILD)/equiv/frozen/fails
 	@echo "ci-flow-peak: passed"
 
-ci-place-peak: $(PEAK_BUILD)/eco_patch.tsv
+ci-place-peak: $(PEAK_BUILD)/eco_patch.tsv ci-flow-shrink
 	$(MAKE) CONFIG=lht_shrink_peak BUILD=$(PEAK_BUILD)/ci PEAK_START=$(SHRINK_BUILD)/3_place.odb PIN_STAGE=3_place \
 		place compare-pins-shrink compare-pins-shrink-bad
 	@echo "ci-place-peak: floorplan and scan check of the placed ECO, and of a damaged copy"
@@ -172,7 +172,9 @@ ci-place-peak: $(PEAK_BUILD)/eco_patch.tsv
 		$(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(PEAK_BUILD)/ci/logs/check_floorplan_bad.log 2>&1; then \
 		echo "ci-place-peak: the floorplan check passed a damaged layout"; exit 1; fi
 	@grep -E '^check: (MISS|FAIL)' $(PEAK_BUILD)/ci/logs/check_floorplan_bad.log
-	@echo "ci-place-peak: early sign-off of the placed ECO"
+
+ci-early-peak: ci-place-peak
+	@echo "ci-early-peak: early sign-off of the placed ECO"
 	signoff run signoff/lht_shrink_peak.toml --early $(PEAK_BUILD)/ci/3_place.def --out $(PEAK_BUILD)/ci/signoff-early
 
 endif

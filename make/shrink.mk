@@ -47,11 +47,16 @@ signoff-outline: compare-pins
 
 else
 
-# CI for the shrink, from lht's placed layout
-.PHONY: ci-flow-shrink
+# CI for the shrink, from lht's placed layout, and the shrink's early
+# sign-off once it is placed
+.PHONY: ci-flow-shrink ci-early-shrink
 
-ci-flow-shrink: ci-flow
-	$(MAKE) CONFIG=lht_shrink BUILD=$(SHRINK_BUILD) SHRINK_START=$(BUILD)/3_place.odb PIN_STAGE=3_place \
-		ci-flow compare-pins compare-pins-bad
+SHRINK_CI = $(MAKE) CONFIG=lht_shrink BUILD=$(SHRINK_BUILD) SHRINK_START=$(BUILD)/3_place.odb PIN_STAGE=3_place
+
+ci-flow-shrink: ci-flow-checks
+	$(SHRINK_CI) ci-flow-checks compare-pins compare-pins-bad
+
+ci-early-shrink: ci-flow-shrink
+	$(SHRINK_CI) ci-early
 
 endif

@@ -607,11 +607,12 @@ Review of release 1.1
        release 1.2 run (c08e70b) still had the router-timed arcs, whose
        early clock-to-output arcs were up to 2.9 ps (lht) and 9.1 ps
        (lht_shrink) optimistic against OpenSTA. The release 1.2 run of
-       ba401a4 made all four outlines' views the new way.
+       ba401a4 made all four outlines' views the new way, and so did that
+       of f6a0d7e.
      - The views' read-back of each outline (``make views``), run by
-       ``make signoff``: in the release 1.2 run of ba401a4, 0 of 2,574 arcs
-       off at SS, TT and FF for each outline, and the damaged model failed
-       at exactly its two arcs
+       ``make signoff``: in the release 1.2 runs of ba401a4 and f6a0d7e, 0
+       of 2,574 arcs off at SS, TT and FF for each outline, and the damaged
+       model failed at exactly its two arcs
    * - DR-52
      - ``make signoff-peak`` alone failed where ``lht_shrink`` had not been
        built, since its start layout had no rule.
@@ -636,4 +637,19 @@ Review of release 1.1
        their own beside the judgements, with the three corners side by
        side, since no judgement reads them.
      - The release 1.2 runs: 216 minutes for c08e70b, 174 minutes for
-       ba401a4 with the views in their own lane (README)
+       ba401a4 with the views in their own lane, and 198 minutes for
+       f6a0d7e with CI beside it for its first 97 minutes (README)
+   * - DR-55
+     - CI, which should stay near 20 minutes with the fourth outline, took
+       43 minutes beside a release run (commit f6a0d7e): its flows lane ran
+       each outline's early sign-off (7 to 12 minutes each) and the peak
+       proofs before the next outline's placement.
+     - low
+     - Each outline is placed as soon as the one it starts from is placed;
+       the early sign-offs run beside the flow, the peak proofs start once
+       lht is synthesized, and the metal ECO netlist once the peak ECO is
+       placed. The synthesis rule names ``synth.sdc`` as its second output,
+       which the parallel make needs before the floorplan (the first try
+       stopped there with no rule for it).
+     - CI of commit ac14564: 12 minutes on an idle machine, 27 beside a
+       release run (README, Using the repository)

@@ -15,6 +15,7 @@ Run     Start      Stage     WNS (ps)  Hold    Overflow DRC   Area um2  Cells
 m01     p04        GDS       +11.1     +6.5    0        0     8,869     57,383
 m02     p05        GDS       +11.1     +6.5    0        0     8,869     57,383
 m03     p06        GDS       +11.1     +6.5    0        0     8,869     57,383
+m04     p07        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 m01: the first metal layout
@@ -144,3 +145,13 @@ with every model arc timed in OpenSTA and read back with 0 of 2,574 arcs
 off at each corner. Against the router-timed models of m02, the setup arcs
 of a falling ``ahb_haddr`` bit, whose paths now run through the patch's
 spare gates, were up to 0.52 ps (SS) and 0.70 ps (FF) optimistic.
+
+m04: release 1.2 rebuilt from f6a0d7e
+-------------------------------------
+
+m04 is the metal revision's part of the release 1.2 run of commit f6a0d7e
+(``runs/runs.rst``, r21 and s08). It ended SIGNOFF PASS under the release
+bars with every figure of m03, its final DEF equals m03's byte for byte
+(``dce9667d``), its own checks passed as in m03 (the netlist simulations, the pin
+comparisons and the start check), and its models were read back with 0 of
+2,574 arcs off at each corner. Its picture is m01's.

@@ -5,7 +5,7 @@ Runs of the peak outline
 built as an ECO on the closing layout of ``lht_shrink`` (run s03). The ECO
 netlist and the layout come from ``make ... CONFIG=lht_shrink_peak`` through
 ``make/peak_eco.mk``. Slack is sign-off's at SS for setup and at FF for hold:
-for p01 from runs of some checks only (``--only``), for p02 to p06 from
+for p01 from runs of some checks only (``--only``), for p02 to p07 from
 whole sign-off runs.
 
 ======= ========== ========= ========= ======= ======== ===== ========= ======
@@ -17,6 +17,7 @@ p03     p02        record    +11.1     +6.5    0        0     8,869     57,383
 p04     s05        GDS       +11.1     +6.5    0        0     8,869     57,383
 p05     s06        GDS       +11.1     +6.5    0        0     8,869     57,383
 p06     s07        GDS       +11.1     +6.5    0        0     8,869     57,383
+p07     s08        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 p01: the first ECO layout
@@ -296,3 +297,12 @@ own checks passed as in p05. Its views were made the new way: every arc of
 the three timing models timed in OpenSTA from the handed-off netlist, SPEF
 and constraints, and read back with 0 of 2,574 arcs off at each of SS, TT
 and FF.
+
+p07: release 1.2 rebuilt from f6a0d7e
+-------------------------------------
+
+p07 is the peak outline's part of the release 1.2 run of commit f6a0d7e
+(``runs/runs.rst``, r21 and s08). It ended SIGNOFF PASS with every figure
+of p06, its final DEF equals p06's byte for byte (``aadd59ed``), its own
+checks passed as in p06, and its models were read back with 0 of 2,574 arcs
+off at each corner. Its picture is p01's.

@@ -33,6 +33,7 @@ r17 68cbbb4 (13) 66    GDS       +8.1      0.0        +3.3    0        0     8,8
 r18 68cbbb4 (14) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r19 68cbbb4 (15) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r20 68cbbb4 (16) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
+r21 68cbbb4 (17) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -66,6 +67,8 @@ every figure of its row is read from that folder.
     builds.
 16. Release 1.2, commit ba401a4: the same, with the timing models timed in
     OpenSTA and the views made in a lane of their own.
+17. Release 1.2, commit f6a0d7e: the same, with the finishing stages'
+    reports and the patch loops shared, rebuilt from a clean checkout.
 
 Rows for r11 give hold and area at the clock tree and placement, the last
 databases of that run. The runs of the shrunk outline have a table of their
@@ -456,6 +459,7 @@ s04     r17        GDS       +9.4      +6.4    0        0     8,782     56,505
 s05     r18        GDS       +9.4      +6.4    0        0     8,782     56,505
 s06     r19        GDS       +9.4      +6.4    0        0     8,782     56,505
 s07     r20        GDS       +9.4      +6.4    0        0     8,782     56,505
+s08     r21        GDS       +9.4      +6.4    0        0     8,782     56,505
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 1. Slack of the flow on the global routes, before detailed routing.
@@ -738,3 +742,42 @@ Excerpt of the run's log (``make signoff`` and ``signoff run --release``)::
 
 The layouts, and so their pictures, are those of r19's run (``runs/r15_final.png``
 for lht; ``runs/peak.rst`` and ``runs/metal.rst`` for the others).
+
+r21 and s08: release 1.2 rebuilt from f6a0d7e
+---------------------------------------------
+
+After ba401a4, commits 8e32e53 and e09badc moved the finishing stages'
+views and reports into ``flow/lib/final_reports.tcl`` and the patch loops of
+the peak and metal copies and the views' failing comparisons into make
+functions, and a444da5 changed the order of CI. r20's run did not cover
+them, so one ``make signoff SIGNOFF_FLAGS=--release`` ran again on a clean
+checkout of f6a0d7e with an empty build folder (HOME empty). It ended
+SIGNOFF PASS for the four outlines (r21, s08, p07 and m04), with nothing
+pending, every own check passing and every view set read back (0 of 2,574
+arcs off at each of SS, TT and FF for each outline, and the damaged SS
+model failing at its two arcs at ``ahb_hready``). It took 198 minutes on
+15 cores, against 174 for r20's run, while three CI runs shared the machine
+for the first 97 minutes: the layouts were done at 40 minutes, the views at
+176 (34 to 49 minutes an outline), and the last judgement at 198. The four
+final DEF files equal those of r20's run byte for byte::
+
+  ad6ed3a98d1baaa70c70c87a95aac98f4527a4351289a21162e6971c427078f1  build/lht/6_final.def
+  e59130858ce6ea9d4de0ef9d1ae5672d6e4bd16c38006412ecdc8522739522f4  build/lht_shrink/6_final.def
+  aadd59ed89ac1edb4637a6d0e0580ec183df19f99f5e56132800d975407afa03  build/lht_shrink_peak/6_final.def
+  dce9667d39d33765f71a4e32df2a6a83efeb846ee95bf589498a1da8cf669679  build/lht_shrink_peak_metal/6_final.def
+
+Each of the 60 figures of ``runs/signoff.csv`` equals the run's
+``report.json`` to the CSV's rounding (read by a scratch script that is not
+committed). Excerpt of the run's log::
+
+  signoff: views of lht made at 10:56: pass
+  signoff: views of lht_shrink made at 11:43: pass
+  signoff: views of lht_shrink_peak made at 12:17: pass
+  signoff: views of lht_shrink_peak_metal made at 12:52: pass
+  SIGNOFF PASS lht: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS lht_shrink: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS lht_shrink_peak: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS lht_shrink_peak_metal: 31 passed; not applicable: antenna, rebuilt, levels
+  signoff: 198 minutes
+
+The layouts, and so their pictures, are those of r19's run.

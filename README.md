@@ -23,20 +23,24 @@ the entries' clock gates (red). Labels mark the pin groups of each edge.
 
 All four outlines, lht, lht_shrink, lht_shrink_peak and
 lht_shrink_peak_metal, are **signed off**, and the latest release is
-**release 1.2**, built from commit ba401a4. One `make signoff
+**release 1.2**, built from commit f6a0d7e. One `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of that commit, with an empty
-build folder, took the four outlines to GDS and views in 174 minutes and
-ended SIGNOFF PASS for each in `signoff run --release` (runs r20 for lht,
-s07 for lht_shrink, p06 for lht_shrink_peak and m03 for
-lht_shrink_peak_metal), with nothing pending, every own check passing and
-every view set read back. The final layouts of lht, lht_shrink and
+build folder, took the four outlines to GDS and views in 198 minutes, with
+CI runs sharing the machine for the first 97, and ended SIGNOFF PASS for
+each in `signoff run --release` (runs r21 for lht, s08 for lht_shrink, p07
+for lht_shrink_peak and m04 for lht_shrink_peak_metal), with nothing
+pending, every own check passing and every view set read back. The final layouts of lht, lht_shrink and
 lht_shrink_peak are those of release 1.1 byte for byte (ad6ed3a9,
 e5913085, aadd59ed), and lht_shrink_peak_metal's is that of run m01
 (dce9667d). Each outline's figures agree with its row of
 `runs/signoff.csv`. The RTL of lht and lht_shrink is frozen at 68cbbb4.
 
-This run replaces the first release 1.2 run, of commit c08e70b (r19, s06,
-p05, m02), whose layouts and figures it repeats: that run's timing models
+This run repeats, on the commit that shares the finishing stages' reports
+and the patch loops, the release 1.2 run of commit ba401a4 (r20, s07, p06,
+m03, 174 minutes), whose layouts and figures it gives again byte for byte
+and figure for figure (`runs/runs.rst`, record of r21 and s08). That run
+replaced the first release 1.2 run, of commit c08e70b (r19, s06, p05,
+m02), whose layouts and figures it repeated: that run's timing models
 still took their arcs from the router's timer, and were up to 2.9 ps (lht)
 and 9.1 ps (the other three) optimistic at early clock-to-output arcs
 against OpenSTA on the handed-off views. The models of release 1.2 are now
@@ -68,7 +72,7 @@ stepping.
 Figures marked (e) rest on the SRAM's typical-only timing and power views,
 so they are estimates: paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r20) | lht_shrink (s07) | lht_shrink_peak (p06) | lht_shrink_peak_metal (m03) |
+| Target | Limit | lht (r21) | lht_shrink (s08) | lht_shrink_peak (p07) | lht_shrink_peak_metal (m04) |
 |---|---|---|---|---|---|
 | Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 |
@@ -95,11 +99,12 @@ so they are estimates: paths through the banks, the power and the IR drop.
 | Constraint views, ten worst endpoints a clock, within 2 ps | own check | pass | pass | pass | pass |
 
 Every figure comes from the sign-off command's reports of the release 1.2
-runs r20, s07, p06 and m03 (commit ba401a4), or from the own checks and
+runs r21, s08, p07 and m04 (commit f6a0d7e), or from the own checks and
 views that `make signoff` made in the same run on the same layouts, and the
 bench, mutant and coverage figures of the last column from the metal copy.
-Each figure equals that of the first release 1.2 run (r19, s06, p05, m02,
-commit c08e70b). Each figure of r19, s06 and p05 equals that of r18, s05
+Each figure equals that of the release 1.2 run of ba401a4 (r20, s07, p06,
+m03) and of the first release 1.2 run (r19, s06, p05, m02, commit
+c08e70b). Each figure of r19, s06 and p05 equals that of r18, s05
 and p04 (release 1.1, commit 179b574), and each of m02 that of m01, the
 metal revision's first whole run (commit 4c21b57), which wrote its rows of
 `runs/signoff.csv`. The layouts of lht and
@@ -124,7 +129,8 @@ cells with its proofs, the metal-only layout and its first whole sign-off
 `make signoff` building and judging the four outlines side by side. From
 the review of release 1.1: the timing models and their comparison timed in
 OpenSTA from the handed-off views, with a damaged model on which the
-comparison must fail (DR-51), and the views made in a lane of their own.
+comparison must fail (DR-51), the views made in a lane of their own, and
+CI with the outlines' flows, early sign-offs and proofs side by side (DR-55).
 
 What is open or weak, with its reason:
 
@@ -135,15 +141,16 @@ What is open or weak, with its reason:
 - The mutant of the bridge's `request_before` register is caught only by a
   test that stops `hclk` during a waiting access, which AHB-Lite does not
   allow; under the protocol it is not visible (`tb/README.rst`).
-- CI was not run on the release commit ba401a4 itself. It passed on the
-  commits after it (see the closing paragraph of Using the repository),
-  which change how CI orders its work, share two make loops and the
-  finishing stages' reports (the finishing stages wrote the same DEF files
-  and reports byte for byte), and the records.
-- The views take 34 to 42 minutes an outline in `make signoff` (about 12
-  minutes a corner's model in OpenSTA on an idle machine, the three side
-  by side), against about 20 before; they run beside the judgements, and
-  the whole run took 174 minutes. The comparison reads back each model at
+- `make signoff` was not run again on the commits after the release commit
+  f6a0d7e. They change how CI orders its work, name `synth.sdc` as the
+  synthesis rule's second output (which a parallel make needs; the recipe
+  is unchanged), and the records. CI passed on them and on f6a0d7e (see the
+  closing paragraph of Using the repository).
+- The views take 34 to 49 minutes an outline in `make signoff` on a loaded
+  machine (about 12 minutes a corner's model in OpenSTA on an idle one, the
+  three side by side), against about 20 before; they run beside the
+  judgements, and the whole run took 174 minutes for ba401a4 and 198 for
+  f6a0d7e, the latter with CI beside it. The comparison reads back each model at
   the closing point only; the tables' other points are timed the same way
   but not compared (integration guide, section Hand-off views).
 - The metal revision's bench cannot look inside the slave, so it shows that
@@ -219,7 +226,16 @@ and lht_shrink in release 1.0, 205 minutes for the three outlines of
 release 1.1 judged in a row, 216 minutes for the four outlines in the first
 release 1.2 run, each judged beside the next builds, and 174 minutes in the
 release 1.2 run of ba401a4, with the views in a lane of their own, on a
-machine that other work shared.
+machine that other work shared, and 198 minutes in the release 1.2 run of
+f6a0d7e, with three CI runs beside it for its first 97 minutes.
+
+CI (`bash .ci/run`) runs the three benches beside the flows. In the flows,
+each outline is placed as soon as the one it starts from is placed, and the
+early sign-offs of the placed layouts and the ECO proofs run beside them.
+On commit ac14564 CI passed in 12 minutes on an idle machine and in 27
+minutes beside a release run. With the earlier order, in which the flows
+lane ran each outline's early sign-off and proofs before the next outline
+(commit f6a0d7e), it passed in 43 minutes beside the same release run.
 
 ## Documents
 

@@ -162,9 +162,10 @@ ci-flow-peak: $(PEAK_BUILD)/synth.v
 	$(MAKE) -j 2 --output-sync=target $(PEAK_BUILD)/equiv/eco/pass $(PEAK_BUILD)/equiv/frozen/fails
 	@echo "ci-flow-peak: passed"
 
+PEAK_CI = $(MAKE) CONFIG=lht_shrink_peak BUILD=$(PEAK_BUILD)/ci PEAK_START=$(SHRINK_BUILD)/3_place.odb PIN_STAGE=3_place
+
 ci-place-peak: $(PEAK_BUILD)/eco_patch.tsv ci-flow-shrink
-	$(MAKE) CONFIG=lht_shrink_peak BUILD=$(PEAK_BUILD)/ci PEAK_START=$(SHRINK_BUILD)/3_place.odb PIN_STAGE=3_place \
-		place compare-pins-shrink compare-pins-shrink-bad
+	$(PEAK_CI) place compare-pins-shrink compare-pins-shrink-bad
 	@echo "ci-place-peak: floorplan and scan check of the placed ECO, and of a damaged copy"
 	@LHT_CONFIG=lht_shrink_peak LHT_BUILD=$(PEAK_BUILD)/ci $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
 		2>&1 | tee $(PEAK_BUILD)/ci/logs/check_floorplan.log
@@ -174,7 +175,6 @@ ci-place-peak: $(PEAK_BUILD)/eco_patch.tsv ci-flow-shrink
 	@grep -E '^check: (MISS|FAIL)' $(PEAK_BUILD)/ci/logs/check_floorplan_bad.log
 
 ci-early-peak: ci-place-peak
-	@echo "ci-early-peak: early sign-off of the placed ECO"
-	signoff run signoff/lht_shrink_peak.toml --early $(PEAK_BUILD)/ci/3_place.def --out $(PEAK_BUILD)/ci/signoff-early
+	$(PEAK_CI) ci-early
 
 endif

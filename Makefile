@@ -25,12 +25,15 @@ LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 # Sources
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/lht_func.sdc constraints/lht_common.sdc constraints/lht_shift.sdc
+FUNC_SDC ?= constraints/lht_func.sdc
+SYNTH_INPUTS ?= design.json $(RTL_FILES)
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
 include make/shrink.mk make/views.mk
 include make/peak.mk make/peak_eco.mk
 include make/metal.mk make/metal_eco.mk
+include make/fast.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -62,7 +65,7 @@ endef
 
 synth: $(NETLIST_BUILD)/synth.v
 
-$(NETLIST_BUILD)/stamps/synth: design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(NETLIST_BUILD)/stamps/synth: $(SYNTH_INPUTS) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call update-stamp,$(THRESHOLDS) $(PLATFORM_DIR))
 
 # The netlist and the constraints that the layout reads with it, written
@@ -72,11 +75,10 @@ $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc &: $(NETLIST_BUILD)/stamps/s
 	@mkdir -p $(NETLIST_BUILD)/logs
 	@rm -f $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc
 	@LHT_BUILD=$(NETLIST_BUILD) LHT_PLATFORM=$(PLATFORM_DIR) LHT_THRESHOLDS="$(THRESHOLDS)" \
-		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=constraints/lht_func.sdc \
+		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=$(FUNC_SDC) \
 		$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) 2>&1 | tee $(NETLIST_BUILD)/logs/synth.log
 	@echo "synth: writing $(NETLIST_BUILD)/synth.sdc"
-	@awk '/^source .*lht_common\.sdc/ { while ((getline line < "constraints/lht_common.sdc") > 0) print line; next } { print }' \
-		constraints/lht_func.sdc > $(NETLIST_BUILD)/synth.sdc
+	@awk -f scripts/inline_sdc.awk $(FUNC_SDC) > $(NETLIST_BUILD)/synth.sdc
 
 # Equivalence of a netlist ($1) with the RTL, in the working folder $2, which
 # must be a real path with the inputs one folder below it

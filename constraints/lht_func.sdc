@@ -1,7 +1,11 @@
 # Talakmau-LHT functional mode
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
+# A faster grade sets clk_period before it reads this file.
+if {![info exists clk_period]} {
+    set clk_period 1111
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 # Hold scan shift and test mode off in functional operation.

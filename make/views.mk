@@ -124,10 +124,9 @@ $(VIEWS)/work/$(TOP)_func_damaged.sdc: $(VIEWS)/$(TOP)_func.sdc
 # block's rows for the comparison, in OpenSTA from the views alone: the
 # netlist, the corner's parasitics and libraries, and these constraints.
 
-$(VIEWS)/work/func_model.sdc: constraints/lht_func.sdc constraints/lht_common.sdc
+$(VIEWS)/work/func_model.sdc: $(FUNC_SDC) $(SDC_FILES) scripts/inline_sdc.awk
 	@mkdir -p $(@D)
-	@awk '/^source .*lht_common\.sdc/ { while ((getline line < "constraints/lht_common.sdc") > 0) \
-		if (line !~ /^set_driving_cell/) print line; next } { print }' $< > $@
+	@awk -v drop='^set_driving_cell' -f scripts/inline_sdc.awk $< > $@
 
 $(VIEW_STAMPS)/views-router-model-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc \
 		scripts/views/router_model.tcl $(VIEW_MODEL_TOOL) FORCE

@@ -3,7 +3,7 @@ design = "$design"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lht_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -3,6 +3,7 @@ include = ["signoff/lht.limits.toml", "signoff/lht.shared.toml"]
 
 [vars]
 design = "design.json"
+func_sdc = "constraints/lht_func.sdc"
 layout = "build/lht"
 
 [files]

@@ -3,6 +3,7 @@ include = ["signoff/lht.limits.toml", "signoff/lht.shared.toml"]
 
 [vars]
 design = "build/lht_shrink_peak/src/design.json"
+func_sdc = "constraints/lht_func.sdc"
 layout = "build/lht_shrink_peak"
 start = "build/lht_shrink/6_final.def"
 

@@ -3,6 +3,7 @@ include = ["signoff/lht.limits.toml", "signoff/lht.shared.toml"]
 
 [vars]
 design = "build/lht_shrink_peak_metal/src/design.json"
+func_sdc = "constraints/lht_func.sdc"
 layout = "build/lht_shrink_peak_metal"
 start = "build/lht_shrink_peak/6_final.def"
 

@@ -25,6 +25,11 @@ set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN*_* DHLx*_* DLLx*_* SDF*_*}
 # Bar inferred clock gates; the wrappers instantiate their own
 set_dont_use {ICG*_*}
 
+# Bar the cells that an outline keeps out of its netlist
+if {[info exists ::env(LHT_DONT_USE)] && $::env(LHT_DONT_USE) ne ""} {
+    set_dont_use $::env(LHT_DONT_USE)
+}
+
 # Keep every register of the RTL under its own name and polarity
 set_register_policy keep
 set_keep_registers
@@ -41,7 +46,8 @@ set_clock_latency 0 [all_clocks]
 
 # Build
 file delete -force $build/stages
-synthesize -effort high -stages $build/stages
+set options [expr {[info exists ::env(LHT_SYNTH_OPTIONS)] ? $::env(LHT_SYNTH_OPTIONS) : {}}]
+synthesize -effort high {*}$options -stages $build/stages
 write_netlist $build/synth.v
 
 # Report

@@ -10,6 +10,8 @@ NUM_THREADS ?= 4
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_FLAGS :=
+# Options of the synthesis command that an outline may add
+SYNTH_OPTIONS ?=
 
 # Place and route, one stage script a run
 PNR_FLAGS := -exit -no_splash -threads $(NUM_THREADS)

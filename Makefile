@@ -66,7 +66,7 @@ endef
 synth: $(NETLIST_BUILD)/synth.v
 
 $(NETLIST_BUILD)/stamps/synth: $(SYNTH_INPUTS) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call update-stamp,$(THRESHOLDS) $(PLATFORM_DIR))
+	$(call update-stamp,$(THRESHOLDS) $(PLATFORM_DIR) $(SYNTH_DONT_USE) $(SYNTH_OPTIONS))
 
 # The netlist and the constraints that the layout reads with it, written
 # together, so that a parallel make waits for both
@@ -75,6 +75,7 @@ $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc &: $(NETLIST_BUILD)/stamps/s
 	@mkdir -p $(NETLIST_BUILD)/logs
 	@rm -f $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc
 	@LHT_BUILD=$(NETLIST_BUILD) LHT_PLATFORM=$(PLATFORM_DIR) LHT_THRESHOLDS="$(THRESHOLDS)" \
+		LHT_DONT_USE="$(SYNTH_DONT_USE)" LHT_SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=$(FUNC_SDC) \
 		$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) 2>&1 | tee $(NETLIST_BUILD)/logs/synth.log
 	@echo "synth: writing $(NETLIST_BUILD)/synth.sdc"
@@ -266,18 +267,19 @@ model:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 VIEW_JOBS ?= 3
-SIGNOFF_CONFIGS := lht lht_shrink lht_shrink_peak lht_shrink_peak_metal
+SIGNOFF_CONFIGS := lht lht_shrink lht_shrink_peak lht_shrink_peak_metal lht_fast
 SIGNOFF_STATUS := build/signoff/status
 # The views that the judging targets build first; make signoff builds them
 # in the views lane instead
 SIGNOFF_VIEWS ?= views
 
 # The target that judges each outline
-signoff-judge-target = $(if $(filter lht lht_shrink,$1),signoff-outline,$(if $(filter lht_shrink_peak,$1),signoff-peak,signoff-metal))
+signoff-judge-target = $(if $(filter lht lht_shrink,$1),signoff-outline,$(if $(filter lht_shrink_peak,$1),signoff-peak,\
+	$(if $(filter lht_shrink_peak_metal,$1),signoff-metal,signoff-fast-judge compare-pins-chip)))
 
 # The layouts in order; each outline's views after its layout and the views
-# before it; its judgement after its layout and the judgement two places
-# before it
+# before it ($4, else the layout before it); its judgement after its layout
+# and the judgement two places before it
 define signoff-outline-rules
 .PHONY: signoff-layout-$1 signoff-views-$1 signoff-judge-$1
 signoff-layout-$1: $(if $2,signoff-layout-$2)
@@ -285,7 +287,7 @@ signoff-layout-$1: $(if $2,signoff-layout-$2)
 	$$(MAKE) -j 1 CONFIG=$1 BUILD=build/$1 finish equiv $(if $(filter lht_shrink_peak_metal,$1),build/$1/reports/start_timing.rpt)
 	@echo "signoff: $1 built at $$$$(date -u +%H:%M)"
 
-signoff-views-$1: signoff-layout-$1 $(if $2,signoff-views-$2)
+signoff-views-$1: signoff-layout-$1 $(if $(or $4,$2),signoff-views-$(or $4,$2))
 	@mkdir -p $(SIGNOFF_STATUS)
 	@echo "signoff: views of $1 from $$$$(date -u +%H:%M)"
 	@if $$(MAKE) -j $$(VIEW_JOBS) CONFIG=$1 BUILD=build/$1 views; then echo pass > $(SIGNOFF_STATUS)/$1.views; \
@@ -304,7 +306,17 @@ $(eval $(call signoff-outline-rules,lht_shrink,lht,))
 $(eval $(call signoff-outline-rules,lht_shrink_peak,lht_shrink,lht))
 $(eval $(call signoff-outline-rules,lht_shrink_peak_metal,lht_shrink_peak,lht_shrink))
 
-.PHONY: signoff signoff-outline signoff-all
+# lht_fast is laid out from the start, beside the others. It is judged after
+# the peak outline, so that two judgements run at most, and once lht and the
+# metal revision are laid out, since its pins are compared with theirs.
+$(eval $(call signoff-outline-rules,lht_fast,,lht_shrink_peak,lht_shrink_peak_metal))
+signoff-judge-lht_fast: signoff-layout-lht_shrink_peak_metal
+
+.PHONY: signoff signoff-outline signoff-all signoff-fast
+
+# The 1 GHz grade alone, with its views
+signoff-fast:
+	$(MAKE) CONFIG=lht_fast BUILD=build/lht_fast signoff-fast-judge
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)

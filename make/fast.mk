@@ -14,7 +14,7 @@ fast-rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 fast-src: $(FAST_SRC)/.applied
 
 # The metal stamp stands for the release sources and the peak and metal patches
-$(FAST_STAMP): $(METAL_STAMP) $(FAST_PATCHES) make/fast.mk FORCE
+$(FAST_STAMP): $(METAL_STAMP) $(FAST_PATCHES) FORCE
 	$(call update-stamp,$(FAST_PATCHES))
 
 # Copy the patched metal sources and apply every patch of the grade in name order, with no fuzz
@@ -40,9 +40,56 @@ SYNTH_INPUTS := $(FAST_STAMP) $(FAST_SRC)/.applied
 FUNC_SDC := constraints/lht_fast_func.sdc
 SDC_FILES += constraints/lht_fast_func.sdc scripts/inline_sdc.awk
 
+# Bar the full adder, whose sum output took 207 ps into a load of 7 fF at
+# the slow corner on the drain count paths of the first placement
+SYNTH_DONT_USE := FAx1_ASAP7_75t_*
+
 # Every stage reads lht's setup, and the clock and ECO stages their scripts
 $(addprefix $(BUILD)/stamps/,floorplan place cts route eco finish): flow/lht/setup.tcl
+$(BUILD)/stamps/floorplan: flow/lht_fast/outline.tsv
 $(BUILD)/stamps/cts: flow/lht/clock.tcl flow/lht_shrink_peak/spares.tcl flow/lht_shrink_peak/eco_lib.tcl
 $(BUILD)/stamps/eco: flow/lht/eco.tcl
+
+
+# Pins, banks and M4 tracks against the record, and a damaged copy on which
+# the comparison must fail
+.PHONY: compare-outline compare-outline-bad signoff-fast-judge
+FAST_RECORD := flow/lht_fast/outline.tsv
+OUTLINE_STAGE ?= 6_final
+
+compare-outline: $(BUILD)/$(OUTLINE_STAGE).def
+	@mkdir -p $(LOGS)
+	@python3 scripts/record_outline.py --def $< --compare $(FAST_RECORD) 2>&1 | tee $(LOGS)/compare_outline.log
+
+compare-outline-bad: $(BUILD)/$(OUTLINE_STAGE).def
+	@echo "compare-outline-bad: the comparison must fail on a damaged copy"
+	@mkdir -p $(LOGS)
+	@python3 tests/cases/compare_pins_bad.py $< $(BUILD)/compare_outline_bad.def
+	@if python3 scripts/record_outline.py --def $(BUILD)/compare_outline_bad.def --compare $(FAST_RECORD) \
+		> $(LOGS)/compare_outline_bad.log 2>&1; then \
+		echo "compare-outline-bad: the comparison passed a damaged layout"; exit 1; fi
+	@grep -E '^outline: DIFFERS' $(LOGS)/compare_outline_bad.log
+
+# Sign-off of the grade, then its own checks: the netlist simulations, the
+# pins against the record, and the floorplan and threshold checks
+signoff-fast-judge: finish equiv $(SIGNOFF_VIEWS)
+	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) checks compare-outline compare-outline-bad utilization
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
+
+endif
+
+ifeq ($(CONFIG),lht_fast)
+
+# Pins against lht's in the chip frame, as the shrink's are, and the record
+# against the metal revision's final layout, whose pins it holds
+.PHONY: compare-pins-chip
+
+compare-pins-chip: $(BUILD)/6_final.def
+	@mkdir -p $(LOGS)
+	@python3 scripts/compare_pins.py build/lht/6_final.def $< 2>&1 | tee $(LOGS)/compare_pins.log
+	@python3 scripts/record_outline.py --def build/lht_shrink_peak_metal/6_final.def --compare $(FAST_RECORD) \
+		2>&1 | tee $(LOGS)/compare_outline_metal.log
 
 endif

@@ -25,7 +25,7 @@ VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(VIEWS)/work/timing_$(mode)_ss.txt 
 # The router's own commands that the view scripts use
 VIEW_PNR_COMMANDS := tools/views.tcl
 
-VIEW_ENV = LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_VIEWS=$(VIEWS) \
+VIEW_ENV = LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_VIEWS=$(VIEWS) LHT_FUNC_SDC=$(FUNC_SDC) \
 	LHT_PNR_VIEWS=$(VIEW_PNR_COMMANDS)
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_STAMPS := $(BUILD)/stamps

@@ -18,9 +18,9 @@ set misses 0
 
 # The peak outline is lht_shrink with the flops of PEAK added to one chain and
 # spare flops, which stay off the chains
-set shrunk [expr {$config in {lht_shrink lht_shrink_peak}}]
+set shrunk [expr {$config in {lht_shrink lht_shrink_peak lht_fast}}]
 set eco_flops [expr {$config eq "lht_shrink_peak" ? {u_regs.peak*} : {}}]
-set spare_flops [expr {$config eq "lht_shrink_peak" ? {spare_*_flop_*} : {}}]
+set spare_flops [expr {$config in {lht_shrink_peak lht_fast} ? {spare_*_flop_*} : {}}]
 
 proc expect {condition message} {
   if {![uplevel 1 [list expr $condition]]} {
@@ -72,7 +72,8 @@ set strip [property plan_strip_height]
 set halo [property plan_macro_halo]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set expected_height [expr {$shrunk ? $full_height - $strip : $full_height}]
-set expected_utilization [expr {$shrunk ? 0.55 : 0.50}]
+# The 1 GHz grade's netlist is larger on the shrunk outline, at 56% as planned
+set expected_utilization [expr {$config eq "lht_fast" ? 0.56 : ($shrunk ? 0.55 : 0.50)}]
 set tolerance [expr {$shrunk ? 0.02 : 0.005}]
 expect {abs($height - $expected_height) < 0.001} "core height $height um, expected $expected_height um"
 expect {abs($full_height / $width - 0.25) < 0.01} "outline aspect [format %.3f [expr {$width / $full_height}]]:1, expected 4:1"

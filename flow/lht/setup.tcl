@@ -39,6 +39,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* DHL*
 # Keep RVT for leakage recovery after routing
 set dont_use_until_recovery {*_ASAP7_75t_R}
 
+# Setup repair by sizing and buffering alone, which keeps each cell's threshold
+set setup_repair_moves {-sequence "unbuffer,sizeup,swap,buffer"}
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -64,3 +67,8 @@ set synchronizer_patterns {*synchronizer.*}
 
 # Overlay search registers, reported on their own
 set search_endpoints {u_overlay.s0_* u_overlay.s1_*}
+
+# Read the outline's own settings, where it has them
+if {[file exists $flow_root/$config/settings.tcl]} {
+  source $flow_root/$config/settings.tcl
+}

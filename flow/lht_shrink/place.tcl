@@ -20,7 +20,7 @@ unset_dont_touch $scan_enable_net
 # Repair slew, load and setup before legalizing
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup {*}$setup_repair_moves
 detailed_placement
 optimize_mirroring
 check_placement -verbose

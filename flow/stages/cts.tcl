@@ -25,7 +25,7 @@ report_checks -path_delay min -corner fast -digits 1 > $report_dir/4_cts_hold_be
 # Repair setup, then hold with a margin for routing, at both corners
 set hold_margin 10
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup {*}$setup_repair_moves
 
 # Pad hold with the delay cells, which need far fewer cells than buffers on
 # the scan paths between branches of the tree

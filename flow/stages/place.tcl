@@ -39,7 +39,7 @@ foreach port [get_ports *] {
 # judges the netlist rather than unsized drivers on long wires
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup {*}$setup_repair_moves
 detailed_placement
 optimize_mirroring
 check_placement -verbose

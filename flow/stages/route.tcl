@@ -21,7 +21,7 @@ puts [read [set file [open $report_dir/5_global_route_summary.rpt]]][close $file
 # Repair what the global routes broke, and route the changed nets again
 global_route -start_incremental
 repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup {*}$setup_repair_moves
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10

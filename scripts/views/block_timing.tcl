@@ -22,7 +22,7 @@ source $::env(LHT_PNR_VIEWS)
 views_time_as_signoff
 
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/lht_$mode.sdc
+read_sdc $project_root/[expr {$mode eq "func" ? $::env(LHT_FUNC_SDC) : "constraints/lht_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 report_worst_slack -$min_max -digits 1
 

@@ -14,7 +14,7 @@ read_spef $views_dir/${top}_ss.spef
 # Read the committed constraints once the tree is built, so that each port
 # budget refers to the register nearest the mean clock arrival
 set ::clock_tree_built 1
-read_sdc $project_root/constraints/lht_$mode.sdc
+read_sdc $project_root/[expr {$mode eq "func" ? $::env(LHT_FUNC_SDC) : "constraints/lht_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

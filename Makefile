@@ -236,13 +236,13 @@ ci-bench:
 # The flows: each outline's placement starts as soon as the one it starts
 # from is placed, and the early sign-offs and the proofs run beside them
 ci-flows:
-	$(MAKE) -j 4 --output-sync=target peak-patches-bad metal-patches-bad ci-flow ci-flow-shrink ci-early-shrink \
-		ci-flow-peak ci-early-peak ci-flow-metal
+	$(MAKE) -j 4 --output-sync=target peak-patches-bad metal-patches-bad ci-flow ci-flow-fast ci-flow-shrink \
+		ci-early-shrink ci-outline-shrink ci-flow-peak ci-early-peak ci-flow-metal ci-early-fast
 
 # The benches run beside the flows. The patched copies, which both read,
 # are made first.
 ci:
-	$(MAKE) peak-src metal-src
+	$(MAKE) peak-src metal-src fast-src
 	$(MAKE) -j 2 --output-sync=target ci-bench ci-flows
 
 # Sign-off, testbench and models

@@ -93,3 +93,23 @@ compare-pins-chip: $(BUILD)/6_final.def
 		2>&1 | tee $(LOGS)/compare_outline_metal.log
 
 endif
+
+ifneq ($(CONFIG),lht_fast)
+
+# CI for the grade: synthesis and placement with their checks, the proof of
+# the placed netlist, the pins against the record, the record against the
+# shrink's placed layout, and the early sign-off of the placement
+.PHONY: ci-flow-fast ci-early-fast ci-outline-shrink
+
+FAST_CI = $(MAKE) CONFIG=lht_fast BUILD=$(FAST_BUILD) OUTLINE_STAGE=3_place
+
+ci-flow-fast: $(FAST_SRC)/.applied
+	$(FAST_CI) ci-flow-checks compare-outline compare-outline-bad
+
+ci-early-fast: ci-flow-fast
+	$(FAST_CI) ci-early
+
+ci-outline-shrink: ci-flow-shrink
+	python3 scripts/record_outline.py --def $(SHRINK_BUILD)/3_place.def --compare flow/lht_fast/outline.tsv
+
+endif

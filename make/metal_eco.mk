@@ -5,7 +5,7 @@ METAL_BUILD ?= build/lht_shrink_peak_metal
 METAL_SRC ?= build/lht_shrink_peak_metal/src
 METAL_START ?= build/lht_shrink_peak/6_final.odb
 METAL_FROZEN ?= build/lht_shrink_peak/synth.v
-METAL_FILES := flow/lht_shrink_peak_metal/patch.tcl flow/lht/setup.tcl
+METAL_FILES := flow/lht_shrink_peak_metal/patch.tcl flow/lht_shrink_peak_metal/spare_access.tcl flow/lht/setup.tcl
 METAL_REGISTERS := u_ahb_slave.ahb_hresp[0] u_ahb_slave.waiting[0]
 
 # RTL of the patched copy, read once the patches are applied

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lht_shrink_peak_metal/patch.tcl
+source $flow_root/lht_shrink_peak_metal/spare_access.tcl
 
 read_db $::env(LHT_START)
 set block [ord::get_db_block]
@@ -121,12 +122,11 @@ proc wire_top_level {net} {
 set top_level [[[ord::get_db] getTech] findLayer [lindex [split $patch_layers -] 1]]
 set top_level [$top_level getRoutingLevel]
 
-# Free spare cells by group: every input on the group's tie, the output open,
-# and the tie wired no higher than the patch may route
-set groups [dict create]
+# Free spare cells: every input on the group's tie, the output open, and
+# the tie wired no higher than the patch may route
+set candidates {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(spare_c\d+_r\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group kind] || $kind in {flop tie}
-      || [$inst getName] in $patch_unusable} {
+  if {![regexp {^(spare_c\d+_r\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group kind] || $kind in {flop tie}} {
     continue
   }
   set tie [$block findNet ${group}_low]
@@ -143,6 +143,23 @@ foreach inst [$block getInsts] {
     }
   }
   if {$free} {
+    lappend candidates [list $group $kind $inst]
+  }
+}
+
+# Leave out the cells with a pin that the held wires block, and group the
+# others. Only the signals that the patch reads, and each cell's own tie,
+# are not held.
+set changed_nets [lsort -unique [lmap net [dict values $signal_nets] {$net getName}]]
+set blocked [spare_access::blocked_cells $block [lmap entry $candidates {lindex $entry 2}] $patch_layers $changed_nets]
+dict for {name reason} $blocked {
+  puts "metal: $name left out, $reason"
+}
+puts "metal: [dict size $blocked] of [llength $candidates] free spare cells left out, their pins blocked by held wires"
+set groups [dict create]
+foreach entry $candidates {
+  lassign $entry group kind inst
+  if {![dict exists $blocked [$inst getName]]} {
     dict lappend groups $group [list $kind $inst]
   }
 }

@@ -42,12 +42,6 @@ set patch_signals {
   size1  ahb_hsize[1]
 }
 
-
-# Spare cells that cannot be reached without moving a held wire
-set patch_unusable {
-  spare_c00_r3_nand2_2
-}
-
 # Layers of the changed nets. The masks of V4 and every layer above it stay
 # as they are, so a group whose tie is wired above M4 cannot be used, since
 # the tie is routed again.

@@ -41,6 +41,28 @@ metal-tie-bad: $(METAL_START)
 		echo "metal-tie-bad: the ECO netlist was built on a tie-high group"; exit 1; fi
 	@grep -E 'is not driven by one TIELO' $(METAL_BUILD)/tie_bad/netlist.log
 
+# The spare group and cells that the script chose, against the expectation
+# for its start layout. The comparison must fail when held wires cover the
+# input pin of every group's first inverter, which the spare query must then
+# leave out.
+METAL_SPARES_EXPECTED ?= tests/cases/metal_spares.tsv
+.PHONY: metal-spares
+
+metal-spares: $(METAL_BUILD)/eco_patch.tsv
+	@echo "metal-spares: the spare cells of $< against $(METAL_SPARES_EXPECTED)"
+	@python3 scripts/compare_spares.py $(METAL_SPARES_EXPECTED) $<
+	@echo "metal-spares: the comparison must fail when held wires block the first inverter of each group"
+	@rm -rf $(METAL_BUILD)/spares_bad
+	@mkdir -p $(METAL_BUILD)/spares_bad
+	@LHT_CONFIG=lht_shrink_peak_metal LHT_BUILD=$(METAL_BUILD)/spares_bad LHT_THREADS=$(NUM_THREADS) \
+		LHT_START=$(METAL_START) LHT_CHECK_EDIT=tests/cases/metal_spare_blocked.tcl \
+		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/netlist.tcl > $(METAL_BUILD)/spares_bad/netlist.log 2>&1
+	@grep -E -m 1 '_inv_1 left out, every access point of A is blocked' $(METAL_BUILD)/spares_bad/netlist.log
+	@if python3 scripts/compare_spares.py $(METAL_SPARES_EXPECTED) $(METAL_BUILD)/spares_bad/eco_patch.tsv \
+		> $(METAL_BUILD)/spares_bad/compare.log 2>&1; then \
+		echo "metal-spares: the comparison passed the cells chosen past the blocked inverters"; exit 1; fi
+	@grep -E '^spares: (expected|FAIL)' $(METAL_BUILD)/spares_bad/compare.log
+
 # Proofs against the patched RTL: the ECO netlist must pass, and the start
 # netlist must fail on exactly the registers that the change reaches
 
@@ -131,14 +153,15 @@ $(BUILD)/6_metal.png: $(BUILD)/6_final.def $(BUILD)/eco_patch.tsv scripts/metal_
 	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PATCH=$(BUILD)/eco_patch.tsv LAYOUT_AREA="0 46 46 68.04" LAYOUT_PNG=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads 2 scripts/metal_picture.tcl > $(LOGS)/metal_picture.log 2>&1
 
-# Pins against lht's and the peak outline's, and sign-off. The floorplan and
-# threshold checks of the peak outline are not run again, because the frozen
-# check holds every cell to its place and size in the peak layout.
+# Pins against lht's and the peak outline's, the spare cells that the netlist
+# script chose, and sign-off. The floorplan and threshold checks of the peak
+# outline are not run again, because the frozen check holds every cell to its
+# place and size in the peak layout.
 .PHONY: signoff-metal
 
 signoff-metal: finish equiv $(SIGNOFF_VIEWS) $(BUILD)/reports/start_timing.rpt $(BUILD)/6_metal.png
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad metal-start-bad \
-		PEAK_SHRINK_DEF=$(METAL_START:.odb=.def)
+		metal-spares PEAK_SHRINK_DEF=$(METAL_START:.odb=.def)
 
 endif

@@ -153,15 +153,18 @@ $(BUILD)/6_metal.png: $(BUILD)/6_final.def $(BUILD)/eco_patch.tsv scripts/metal_
 	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PATCH=$(BUILD)/eco_patch.tsv LAYOUT_AREA="0 46 46 68.04" LAYOUT_PNG=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads 2 scripts/metal_picture.tcl > $(LOGS)/metal_picture.log 2>&1
 
-# Pins against lht's and the peak outline's, the spare cells that the netlist
-# script chose, and sign-off. The floorplan and threshold checks of the peak
-# outline are not run again, because the frozen check holds every cell to its
-# place and size in the peak layout.
+# Sign-off, then the own checks: the netlist simulations, the pins against
+# lht's and the peak outline's, the start check, the spare cells that the
+# netlist script chose, and the floorplan, scan and threshold checks of the
+# final layout, which count the PEAK flops of chain 3 and the spare flops
+# apart as for the peak outline
 .PHONY: signoff-metal
 
 signoff-metal: finish equiv $(SIGNOFF_VIEWS) $(BUILD)/reports/start_timing.rpt $(BUILD)/6_metal.png
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad metal-start-bad \
 		metal-spares PEAK_SHRINK_DEF=$(METAL_START:.odb=.def)
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
 
 endif

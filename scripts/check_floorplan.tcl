@@ -17,10 +17,12 @@ set dbu [$block getDbUnitsPerMicron]
 set misses 0
 
 # The peak outline is lht_shrink with the flops of PEAK added to one chain and
-# spare flops, which stay off the chains
-set shrunk [expr {$config in {lht_shrink lht_shrink_peak}}]
-set eco_flops [expr {$config eq "lht_shrink_peak" ? {u_regs.peak*} : {}}]
-set spare_flops [expr {$config eq "lht_shrink_peak" ? {spare_*_flop_*} : {}}]
+# spare flops, which stay off the chains. Its metal revision keeps every cell
+# and chain of the peak outline, and uses spare gates only.
+set shrunk [expr {$config in {lht_shrink lht_shrink_peak lht_shrink_peak_metal}}]
+set peak [expr {$config in {lht_shrink_peak lht_shrink_peak_metal}}]
+set eco_flops [expr {$peak ? {u_regs.peak*} : {}}]
+set spare_flops [expr {$peak ? {spare_*_flop_*} : {}}]
 
 proc expect {condition message} {
   if {![uplevel 1 [list expr $condition]]} {

@@ -94,14 +94,16 @@ $(METAL_BUILD)/equiv/frozen/fails: $(METAL_FROZEN) $(METAL_SRC)/.applied $(EQUIV
 ifeq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
 
 # CI for the metal revision: the ECO netlist on the spare cells of the peak
-# outline's CI placement, which has no hold delay cells yet, and both proofs,
-# once that placement is made. The routing and the frozen masks need the
-# routed peak layout, and are left to make signoff.
+# outline's CI placement, which has no hold delay cells yet, both proofs, and
+# its spare cells against those expected on that placement, once it is made.
+# The placement has no wires, so the spare cells that held wires block on the
+# routed layout, the routing and the frozen masks are left to make signoff.
 .PHONY: ci-flow-metal
 
 ci-flow-metal: ci-place-peak metal-src
 	$(MAKE) -j 2 --output-sync=target METAL_BUILD=$(METAL_BUILD)/ci METAL_START=$(PEAK_BUILD)/ci/3_place.odb \
-		$(METAL_BUILD)/ci/equiv/eco/pass $(METAL_BUILD)/ci/equiv/frozen/fails metal-tie-bad
+		METAL_SPARES_EXPECTED=tests/cases/metal_spares_ci.tsv \
+		$(METAL_BUILD)/ci/equiv/eco/pass $(METAL_BUILD)/ci/equiv/frozen/fails metal-tie-bad metal-spares
 	@echo "ci-flow-metal: passed"
 
 endif

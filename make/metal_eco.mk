@@ -155,6 +155,19 @@ $(BUILD)/6_metal.png: $(BUILD)/6_final.def $(BUILD)/eco_patch.tsv scripts/metal_
 	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PATCH=$(BUILD)/eco_patch.tsv LAYOUT_AREA="0 46 46 68.04" LAYOUT_PNG=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads 2 scripts/metal_picture.tcl > $(LOGS)/metal_picture.log 2>&1
 
+# The spare cells left for later fixes, by group, from the final layout
+# (integration guide, section Spare cells)
+.PHONY: spare-table
+
+spare-table: $(BUILD)/reports/spare_table.rst
+
+$(BUILD)/reports/spare_table.rst: $(BUILD)/6_final.odb scripts/spare_table.tcl flow/lht_shrink_peak_metal/spare_access.tcl \
+		flow/lht_shrink_peak_metal/patch.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$< LHT_SPARE_TABLE=$@ \
+		$(PNR) $(PNR_FLAGS) scripts/spare_table.tcl 2>&1 | tee $(LOGS)/spare_table.log | grep -E '^spares: [^s]'
+	@cat $@
+
 # Sign-off, then the own checks: the netlist simulations, the pins against
 # lht's and the peak outline's, the start check, the spare cells that the
 # netlist script chose, and the floorplan, scan and threshold checks of the

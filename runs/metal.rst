@@ -155,3 +155,85 @@ bars with every figure of m03, its final DEF equals m03's byte for byte
 (``dce9667d``), its own checks passed as in m03 (the netlist simulations, the pin
 comparisons and the start check), and its models were read back with 0 of
 2,574 arcs off at each corner. Its picture is m01's.
+
+Review of release 1.2: spare query and own checks on m04's layout
+-----------------------------------------------------------------
+
+On branch ``metal-review`` (commits 82283de to 4529f89), in a build folder
+holding copies of release 1.2's four layouts (run m04: the peak outline's
+final DEF ``aadd59ed``, the metal revision's ``dce9667d``). Every tool run
+used 4 threads. The release built this outline at the Makefile's default of
+6 threads (``NUM_THREADS ?= 6``, which ``make signoff``'s layout calls do not
+override); the routing and finishing stages run at 4 threads on the
+release's ``1_eco.odb`` gave its final DEF byte for byte, so this record's
+layout is comparable.
+
+The netlist script now finds the spare cells whose pins held wires block by
+query (``flow/lht_shrink_peak_metal/spare_access.tcl``) in place of the hand
+list. ``make CONFIG=lht_shrink_peak_metal finish NUM_THREADS=4`` ran the
+netlist, routing and finishing stages again::
+
+  metal: spare_c00_r3_nand2_2 left out, B and Y are left with one M2 track (y 60.327 um), 0.054 um apart, under 0.092 um; held: _20390_, _20397_, _20560_, net18764
+  metal: 32 of 598 free spare cells left out, their pins blocked by held wires
+  metal: group spare_c01_r3, 40.7 um from the centre of the patch's pins
+  route: 0 violations after detailed routing
+
+``synth.v``, ``eco_patch.tsv`` and ``1_eco.odb`` equal m04's byte for byte,
+and so does the final DEF (``dce9667d39d3``). Three trials of the netlist
+and routing stages, in scratch folders, tie the query to the layout: with
+no cell left out the script takes ``spare_c00_r3`` and routing ends with one
+short on M2 between the wires of that NAND2's B and Y pins (``unmapped_n2``
+and ``unmapped_p``, at x 20.335 to 20.345 um, y 60.318 to 60.336 um); with
+the wires of ``net18764`` taken off the start, the query leaves out 31 cells,
+not ``nand2_2``, and the script takes ``spare_c00_r3``; and the patch forced
+onto ``spare_c08_r2`` (202 um away) ended with 24 violations, among them an
+end-of-line conflict between its ``nand2_2``'s B and Y wires on the M2 track
+that the query names (y 41.931 um). ``make CONFIG=lht_shrink_peak_metal
+metal-spares NUM_THREADS=4`` passed::
+
+  spares: PASS, group spare_c01_r3 and its 11 cells as in tests/cases/metal_spares.tsv
+  spares: expected gate one inv spare_c01_r3_inv_1, found gate one inv spare_c01_r3_inv_2
+  spares: expected gate zi inv spare_c01_r3_inv_2, found gate zi inv spare_c01_r3_inv_3
+  spares: FAIL, 2 of 12 lines differ from tests/cases/metal_spares.tsv (found group spare_c01_r3, 11 cells)
+
+The last three lines are its must-fail case, with held wires over every
+group's first inverter. With an expectation whose ``nand2_2`` was edited to
+``spare_c00_r3_nand2_2`` the target failed on that line.
+
+The floorplan, scan and threshold checks ran on the final layout, by the two
+lines that ``make signoff-metal`` now runs after its other own checks
+(``scripts/check_floorplan.tcl`` and ``scripts/slvt_share.tcl`` with
+``LHT_CONFIG=lht_shrink_peak_metal`` and
+``LHT_CHECK_DB=build/lht_shrink_peak_metal/6_final.odb``), and passed::
+
+  check: utilization 55.0% as planned, 63.3% placed, 2623 taps
+  check: 658 pins checked
+  check: chain lengths 831 830 830 830 830 830 830 830 97
+  check: flops added by the ECO on each chain 0 0 0 8 0 0 0 0 0
+  check: 40 spare flops off the chains
+  check: PASS
+  slvt share: 3449 of 57383 cells (6.0%), LVT 53934, RVT 0, limit 25%
+  slvt share: PASS
+
+The figures equal those of the peak outline's final layout, which the same
+checks gave with ``LHT_CONFIG=lht_shrink_peak``. Before the check took the
+metal revision as the peak outline (PEAK flops of chain 3 and spare flops
+counted apart, the shrunk outline), it failed the layout with 126 misses.
+With the damaged copy of ``tests/cases/check_floorplan_bad.tcl`` it failed
+the metal layout with 11 misses. ``make spare-table
+CONFIG=lht_shrink_peak_metal`` wrote the table of the integration guide's
+section Spare cells: 679 free cells in 50 groups, 34 left out by held wires.
+
+In a clone of the branch with lht's build copied from the release (the
+placement that CI makes), the shrink and peak CI placements were made at 4
+threads and ``make ci-flow-metal NUM_THREADS=4`` passed in 271 s, the proofs
+included. On the CI placement, which has no wires, the query leaves no cell
+out and the script takes ``spare_c00_r3``, 23.4 um from the centre of the
+patch's pins, against 39.8 um for the next group, ``spare_c00_r2``, which
+CI took before with the hand list. ``metal-spares`` took about 5 s there,
+its must-fail case included.
+
+Not run: ``make signoff`` and ``make signoff-metal`` as a whole (the
+sign-off command, the views, the netlist simulations and the pin
+comparisons), and ``bash .ci/run`` as a whole (the benches, the early
+sign-offs, and CI's placements at its 6 threads).

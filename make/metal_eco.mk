@@ -5,7 +5,7 @@ METAL_BUILD ?= build/lht_shrink_peak_metal
 METAL_SRC ?= build/lht_shrink_peak_metal/src
 METAL_START ?= build/lht_shrink_peak/6_final.odb
 METAL_FROZEN ?= build/lht_shrink_peak/synth.v
-METAL_FILES := flow/lht_shrink_peak_metal/patch.tcl flow/lht/setup.tcl
+METAL_FILES := flow/lht_shrink_peak_metal/patch.tcl flow/lht_shrink_peak_metal/spare_access.tcl flow/lht/setup.tcl
 METAL_REGISTERS := u_ahb_slave.ahb_hresp[0] u_ahb_slave.waiting[0]
 
 # RTL of the patched copy, read once the patches are applied
@@ -41,6 +41,28 @@ metal-tie-bad: $(METAL_START)
 		echo "metal-tie-bad: the ECO netlist was built on a tie-high group"; exit 1; fi
 	@grep -E 'is not driven by one TIELO' $(METAL_BUILD)/tie_bad/netlist.log
 
+# The spare group and cells that the script chose, against the expectation
+# for its start layout. The comparison must fail when held wires cover the
+# input pin of every group's first inverter, which the spare query must then
+# leave out.
+METAL_SPARES_EXPECTED ?= tests/cases/metal_spares.tsv
+.PHONY: metal-spares
+
+metal-spares: $(METAL_BUILD)/eco_patch.tsv
+	@echo "metal-spares: the spare cells of $< against $(METAL_SPARES_EXPECTED)"
+	@python3 scripts/compare_spares.py $(METAL_SPARES_EXPECTED) $<
+	@echo "metal-spares: the comparison must fail when held wires block the first inverter of each group"
+	@rm -rf $(METAL_BUILD)/spares_bad
+	@mkdir -p $(METAL_BUILD)/spares_bad
+	@LHT_CONFIG=lht_shrink_peak_metal LHT_BUILD=$(METAL_BUILD)/spares_bad LHT_THREADS=$(NUM_THREADS) \
+		LHT_START=$(METAL_START) LHT_CHECK_EDIT=tests/cases/metal_spare_blocked.tcl \
+		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/netlist.tcl > $(METAL_BUILD)/spares_bad/netlist.log 2>&1
+	@grep -E -m 1 '_inv_1 left out, every access point of A is blocked' $(METAL_BUILD)/spares_bad/netlist.log
+	@if python3 scripts/compare_spares.py $(METAL_SPARES_EXPECTED) $(METAL_BUILD)/spares_bad/eco_patch.tsv \
+		> $(METAL_BUILD)/spares_bad/compare.log 2>&1; then \
+		echo "metal-spares: the comparison passed the cells chosen past the blocked inverters"; exit 1; fi
+	@grep -E '^spares: (expected|FAIL)' $(METAL_BUILD)/spares_bad/compare.log
+
 # Proofs against the patched RTL: the ECO netlist must pass, and the start
 # netlist must fail on exactly the registers that the change reaches
 
@@ -72,14 +94,16 @@ $(METAL_BUILD)/equiv/frozen/fails: $(METAL_FROZEN) $(METAL_SRC)/.applied $(EQUIV
 ifeq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
 
 # CI for the metal revision: the ECO netlist on the spare cells of the peak
-# outline's CI placement, which has no hold delay cells yet, and both proofs,
-# once that placement is made. The routing and the frozen masks need the
-# routed peak layout, and are left to make signoff.
+# outline's CI placement, which has no hold delay cells yet, both proofs, and
+# its spare cells against those expected on that placement, once it is made.
+# The placement has no wires, so the spare cells that held wires block on the
+# routed layout, the routing and the frozen masks are left to make signoff.
 .PHONY: ci-flow-metal
 
 ci-flow-metal: ci-place-peak metal-src
 	$(MAKE) -j 2 --output-sync=target METAL_BUILD=$(METAL_BUILD)/ci METAL_START=$(PEAK_BUILD)/ci/3_place.odb \
-		$(METAL_BUILD)/ci/equiv/eco/pass $(METAL_BUILD)/ci/equiv/frozen/fails metal-tie-bad
+		METAL_SPARES_EXPECTED=tests/cases/metal_spares_ci.tsv \
+		$(METAL_BUILD)/ci/equiv/eco/pass $(METAL_BUILD)/ci/equiv/frozen/fails metal-tie-bad metal-spares
 	@echo "ci-flow-metal: passed"
 
 endif
@@ -131,14 +155,31 @@ $(BUILD)/6_metal.png: $(BUILD)/6_final.def $(BUILD)/eco_patch.tsv scripts/metal_
 	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PATCH=$(BUILD)/eco_patch.tsv LAYOUT_AREA="0 46 46 68.04" LAYOUT_PNG=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads 2 scripts/metal_picture.tcl > $(LOGS)/metal_picture.log 2>&1
 
-# Pins against lht's and the peak outline's, and sign-off. The floorplan and
-# threshold checks of the peak outline are not run again, because the frozen
-# check holds every cell to its place and size in the peak layout.
+# The spare cells left for later fixes, by group, from the final layout
+# (integration guide, section Spare cells)
+.PHONY: spare-table
+
+spare-table: $(BUILD)/reports/spare_table.rst
+
+$(BUILD)/reports/spare_table.rst: $(BUILD)/6_final.odb scripts/spare_table.tcl flow/lht_shrink_peak_metal/spare_access.tcl \
+		flow/lht_shrink_peak_metal/patch.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$< LHT_SPARE_TABLE=$@ \
+		$(PNR) $(PNR_FLAGS) scripts/spare_table.tcl 2>&1 | tee $(LOGS)/spare_table.log | grep -E '^spares: [^s]'
+	@cat $@
+
+# Sign-off, then the own checks: the netlist simulations, the pins against
+# lht's and the peak outline's, the start check, the spare cells that the
+# netlist script chose, and the floorplan, scan and threshold checks of the
+# final layout, which count the PEAK flops of chain 3 and the spare flops
+# apart as for the peak outline
 .PHONY: signoff-metal
 
 signoff-metal: finish equiv $(SIGNOFF_VIEWS) $(BUILD)/reports/start_timing.rpt $(BUILD)/6_metal.png
 	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks compare-pins compare-pins-bad compare-pins-shrink compare-pins-shrink-bad metal-start-bad \
-		PEAK_SHRINK_DEF=$(METAL_START:.odb=.def)
+		metal-spares PEAK_SHRINK_DEF=$(METAL_START:.odb=.def)
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
 
 endif

@@ -7,6 +7,6 @@ func_sdc = "constraints/lht_fast_func.sdc"
 layout = "build/lht_fast"
 
 [files]
-synth = "build/lht_fast/synth.v"
+synth = "$layout/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"

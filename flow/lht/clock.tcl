@@ -19,9 +19,8 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # Build the trees of clk and hclk
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_flags [expr {[info exists ::env(LHT_CTS_FLAGS)] ? $::env(LHT_CTS_FLAGS) : ""}]
-clock_tree_synthesis {*}$cts_flags -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis {*}$cts_flags -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

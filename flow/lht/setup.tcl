@@ -58,6 +58,10 @@ set scan_cell SDFHx1_ASAP7_75t_L
 set scan_inverter_cell INVx2_ASAP7_75t_L
 set scan_enable_buffer_cell BUFx4f_ASAP7_75t_L
 
+# Clock tree cells
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
 # Clock tree sink clusters: most sinks and widest span in um
 set clock_cluster_size 40
 set clock_cluster_diameter 60

@@ -870,3 +870,373 @@ netlist equal to the patched RTL and shows that the peak outline's ECO
 netlist fails against it on exactly ``ahb_hresp`` and ``waiting``, and
 ``make signoff-metal`` builds the views, makes a whole sign-off run and the
 netlist simulations and pin comparisons.
+
+Timing budget of the 1 GHz grade
+--------------------------------
+
+The 1 GHz grade, ``lht_fast``, has the function of the metal revision of the
+peak outline (PEAK, the ERROR response on unmapped offsets, overlay depth 66)
+and is laid out anew on the shrunk outline of 288.52 by 68.04 um. Its core
+clock has a period of 1,000 ps with the uncertainty of the 900 MHz grade, 35 ps
+for setup and 8 ps for hold. The port budgets, ``hclk``, the derates and the
+outline are those of ``lht_shrink``. The derates act on the delays and not on
+the period, so a layout that met 1,111 ps loses exactly 111 ps on every path
+of ``clk``, and a port path loses all of it from the part of the cycle that
+the block owns.
+
+Budget
+~~~~~~
+
+The core clock leaves 1,000 - 35 = 965 ps before setup. The slowest scan
+flop's setup is about 45 ps and the 5% derate costs about 45 ps on a full
+path, so a register-to-register path has about 875 ps. The flops that capture
+the south inputs set up in 15 to 25 ps at SS, and 22 ps is used for the port
+paths below. The enables of the entries' clock gates need 41 ps (ICGx2 in
+SLVT) to 85 ps (ICGx8DC in LVT) and the SRAM inputs 50 ps.
+
+============================ ======= ===========================================
+Path                         Budget  Derivation
+============================ ======= ===========================================
+register to register         875 ps  1,000 - 35 - 45 setup - 45 derate
+north inputs                 543 ps  1,000 - 400 - 35 - 22 setup
+south inputs                 393 ps  1,000 - 550 - 35 - 22 setup
+north outputs                515 ps  1,000 - 450 - 35, for the clock to output
+                                     of a port register and the wire to the pin
+south outputs                465 ps  1,000 - 500 - 35
+============================ ======= ===========================================
+
+The port budgets are counted from the mean clock arrival at the registers,
+and sign-off lets a port register stand up to 50 ps (5% of the period) either
+side of it. A capture register 50 ps ahead of the mean leaves 343 ps on the
+south inputs and 493 ps on the north inputs. One 50 ps behind the mean gains
+those 50 ps on its inputs and loses them on every path that it launches, its
+own output included.
+
+The paths show one more term. The constraints take the register nearest the
+mean as the reference, and a port path starts from its late clock arrival and
+ends at the capture register's early one. The two lie apart even with the
+capture register at the mean, because the 5% derate acts on the clock paths too
+and the early and late slews differ. In s08 the reference's late arrival is
+about 20 ps after the mean and the capture register's early arrival 18 ps
+before its own, so the term costs about 39 ps, 26.6 ps of it the derate (found
+by timing the second run of ``lht_fast`` below again without the clock derate).
+The south inputs then keep about 354 ps for their port buffer, logic and wire
+with the capture register at the mean, and about 304 ps with it 50 ps early. In
+s08 the capture registers of the south inputs stand 1 to 15 ps ahead of the
+mean, and in the second run up to 18 ps, so the measured term on the pointers,
+staging, masks and retirement is 47 to 54 ps.
+
+Hold does not depend on the period. An input has a minimum delay of 0 from the
+mean arrival, so its path must take longer at FF than the 8 ps of uncertainty,
+the capture register's hold time and the distance by which that register is
+clocked after the mean. In sign-off run s08 at FF the south inputs meet hold by
+27.9 ps at the least (``mp_row`` into the entries' rows), by 32.7 ps into the
+drain staging, 37.1 ps into ``inflight_q`` and 41.3 ps into ``retire_q``, and
+the north inputs by 30.2 ps (``up0_row``). Every picosecond by which a port
+register is clocked later comes off these figures. At FF the tree's delays are
+about 0.56 of those at SS (a mean arrival of about 142 ps against 252 ps in
+s08), so a register clocked later by a given time at SS moves by little more
+than half of it at FF. Register-to-register hold keeps the 8 ps and the tree of
+the 900 MHz grade, and its worst in s08 is +6.4 ps at FF, on the scan inputs of
+the entries.
+
+Paths near the limit
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs r21 and s08 at SS list every endpoint with its worst path. The
+table groups the endpoints of s08 within 12% of 1,111 ps (133 ps) of failing
+into families, and adds the families further off that the 1 GHz grade also
+has to watch. Used is the time of the family's worst path in s08 after its
+launch, and Budget is what the same path has at 1,000 ps with its clock term
+and setup, so Budget less Used is that path's slack less 111 ps. Both come
+from s08's final layout timed in OpenSTA on the flow's extraction, which gives
++5.8 ps where sign-off gives +9.4 ps. The last column is the final layout of
+the second run of ``lht_fast`` at 1,000 ps, timed the same way.
+
+================= =============================== ========= ======== ======== ====== ====== ==========
+Family            Start and end                   Endpoints r21 (ps) s08 (ps) Used   Budget Second run
+                                                  in s08                      (ps)   (ps)   (ps)
+================= =============================== ========= ======== ======== ====== ====== ==========
+pointers, counts  ``mp_tag`` to ``retire_q``,     73        +8.1     +9.4     456    351    -48.7
+                  ``alloc_q``, ``occupancy_q``,
+                  ``inflight_q``, the epoch and
+                  the pending counts
+drain staging     ``mp_tag`` to ``d0_row``,       130       +28.3    +12.7    455    353    -40.8
+                  ``d1_row`` and their valid
+                  flags
+gate enables      ``mp_tag`` to the enables of    66        +24.1    +20.4    287    194    -48.2
+                  the entries' clock gates
+entry masks       ``mp_tag`` to ``young_mp_q``,   262       +25.9    +35.2    417    338    -37.4
+                  ``old_mp_q``, ``retire_mp_q``
+                  and ``speculative_mp_q``
+retirement        ``rt_two``, ``rt_valid`` to     108       +87.6    +86.6    378    346    +7.5
+                  the kept masks
+mispredict rows   ``mp_row`` to the entries'      48        +108.9   +90.2    392    369    +47.7
+                  rows
+search            entry index to ``s0_row_q``,    121       +49.8    +56.2    976    917    +13.5
+                  ``s1_row_q``, ``s1_tag_q``
+drain to SRAM     ``occupancy_q`` to the SRAMs'   27        +114.6   +84.3    945    904    +86.8
+                  ``wd_in``
+update rows       ``up1_row`` to the entries'     3         +136.2   +131.4   483    497    +80.9
+                  rows
+update counts     ``up0_epoch``, ``up1_epoch``    n/l       n/l      +56.5    562    507    -1.3
+                  to ``inflight_q`` and
+                  ``occupancy_q`` (1)
+update masks      ``up1_epoch`` to the kept       0         +155.0   +157.2   455    499    +58.7
+                  masks
+index copies      ``lk1_req_addr`` to the         0         +158.1   +157.0   442    470    +102.6
+                  search index copies
+counters          squash and conflict counts      0         +195.3   +140.6   902    924    +116.1
+bank read         bank read pins through the      0         +539.1   +411.5   636    924    +225.4
+                  merge to ``rsp_row``
+drain flags       ``head_q``, ``retire_q`` to     n/l       n/l      n/l                    +4.6
+                  ``d0_valid_q`` and
+                  ``d1_valid_q`` (2)
+================= =============================== ========= ======== ======== ====== ====== ==========
+
+n/l: not listed, because sign-off lists only the worst path of each endpoint.
+
+1. The worst paths of these endpoints come from ``mp_tag``. The s08 figure is
+   OpenSTA's on the flow's extraction.
+2. The worst paths of these endpoints come from ``mp_tag`` in s08.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The next table breaks the same worst paths of s08 down, in ps at 1,111 ps.
+Launch is the input budget of a port path, or the clock to output of the
+register or SRAM that starts the path. Clock is the late clock arrival at the
+launch (for a port path, at the reference register) less the early one at the
+capture, with the shared part credited. Port is the neighbour's driver into
+the pin and the port buffer, and Buffers are those that repair inserted. Gates
+are counted by threshold, with their number in parentheses. The uncertainty of
+35 ps completes each row to 1,111 ps.
+
+================= ====== ===== ===== ========== ========== ========== ===== ===== =====
+Family            Launch Clock Port  Buffers    LVT gates  SLVT gates Wire  Setup Slack
+================= ====== ===== ===== ========== ========== ========== ===== ===== =====
+pointers, counts  550.0  48.9  53.6  88.2 (5)   0          304.1 (10) 10.1  15.4  5.8
+drain staging     550.0  46.7  53.5  160.9 (9)  76.0 (2)   136.5 (4)  27.8  15.0  9.9
+gate enables      550.0  174.3 52.5  85.9 (4)   128.6 (3)  0          19.7  46.8  18.3
+entry masks       550.0  53.2  54.9  120.2 (4)  85.5 (2)   137.5 (5)  18.8  24.3  31.4
+retirement        550.0  49.7  48.8  77.6 (2)   172.0 (3)  56.2 (2)   23.5  19.7  78.6
+mispredict rows   550.0  23.7  73.4  200.0 (4)  83.9 (2)   0          35.0  22.8  87.1
+update counts     400.0  40.9  24.4  85.9 (3)   116.9 (3)  310.0 (7)  24.7  16.8  56.5
+update rows       400.0  45.2  65.7  277.9 (6)  98.0 (2)   0          40.9  23.3  125.0
+update masks      400.0  50.3  67.1  149.6 (4)  130.0 (5)  90.9 (3)   17.8  15.3  154.9
+index copies      400.0  53.6  45.0  82.9 (1)   263.9 (5)  0          50.6  41.5  138.5
+search            90.4   34.4        251.6 (8)  239.8 (6)  343.9 (11) 49.9  13.9  51.7
+drain to SRAM     93.5   11.2        274.7 (7)  77.0 (1)   385.8 (10) 113.6 50.0  70.4
+bank read         239.8  17.1        0          128.4 (2)  0          267.5 23.8  399.4
+counters          82.7   18.1        0          812.3 (25) 0          6.9   22.9  133.1
+================= ====== ===== ===== ========== ========== ========== ===== ===== =====
+
+The south families are the ones that fail. In the pointers and counts every
+gate is SLVT already and the wire takes 10 ps. The time goes into the ten
+gates of the legality check and the select, the five buffers that carry the
+tag and the accept to 73 registers, and a clock term of 49 ps. The gate
+enables have the shortest logic and the largest clock term, 174 ps, because
+each entry's gate is clocked about 140 ps ahead of the mean, above the three
+levels that feed its entry's 76 flops. The masks' time is the decode of the
+tag and its fanout to 262 registers. The search and the drain into the SRAM
+pins are register paths with about 250 ps of buffers each, and the drain also
+has 114 ps of wire to bank 7 at the east end. The bank read and merge spends
+268 ps on wire from the bank's read pins and keeps about 300 ps at 1,000 ps.
+Its SRAM access of 239.8 ps is the 218 ps of the view with the 10% derate.
+
+State of lht_fast
+~~~~~~~~~~~~~~~~~
+
+================================= ============================ =============================
+Figure                            First synthesis and          Second run (commit 9e44424)
+                                  placement
+================================= ============================ =============================
+synthesized cells, cell area      43,865, 7,226 um2            46,947, 7,374 um2
+SLVT share of the synthesis       5.3%                         5.0%
+synthesis estimate                -133.4 ps                    -63.7 ps
+placement: worst, total           -43.4 ps, -442.8 ps          +6.8 ps, 0.0 ps
+placed cells, area, SLVT share    51,482, 8,413 um2, 13.6%     55,021, 8,418 um2, 13.8%
+clock tree: worst                 not run                      -33.4 ps
+global routing: worst             not run                      -117.3 ps, -66.9 ps after
+                                                               repair
+final layout: worst, total, hold  not run                      -56.6 ps, -10,812 ps, +5.3 ps
+final cells, area, SLVT share     not run                      61,655, 9,090 um2, 14.0%
+================================= ============================ =============================
+
+Slacks are the flow's at SS on its own estimates or extraction, with ideal
+clocks at placement. The second run bars the full adder in synthesis and lets
+the repair of every stage change thresholds, rebuild logic and move cells.
+The first placement's worst path ran from ``retire_q[1]`` to ``d1_valid_q``
+through a full adder (FAx1, 207 ps with 258 ps of output slew), followed by
+the south inputs into the pointers at -33.4 ps. The second run's final layout
+fails by up to 56.6 ps, on 463 endpoints that all lie in the south families
+above, and the search follows at +7.1 ps.
+
+What gives each family its time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lower threshold
+  At SS an SLVT cell is 17% to 19% faster than its LVT twin in every kind on
+  these paths, read from the Liberty tables at 20 ps of input slew and
+  2.88 fF: INVx2 14.5 and 11.9 ps, BUFx4f 23.5 and 19.5 ps, NAND2x1 23.1 and
+  19.0 ps, AO21x2 32.3 and 26.3 ps, AO32x1 42.3 and 34.6 ps, AO332x1 53.9 and
+  43.8 ps. A swap thus gives about 18% of the LVT time on a path. In the
+  second run's final layout the worst paths of the four south families have
+  no LVT cell left. Swapping the LVT cells of a worst path there gives the
+  search +34.6 ps (7 cells), the retirement +31.3 ps (5), the update counts
+  +9.2 ps (4) and the drain valid flags +62.5 ps (16). The final layout has
+  8,640 SLVT cells of 61,655 (14.0%), so the ceiling of 25% leaves about 6,800
+  cells to swap.
+
+Sizing and buffering
+  The repair has sized these paths already. The buffers left on the south
+  paths carry one tag bit to several hundred loads (39 to 123 ps in the second
+  run), which sizing does not remove.
+
+Synthesis at the new clock
+  After the pin, the worst path of the south inputs into the pointers took
+  469.5 ps in r21's placement, 425.3 ps in the first placement of
+  ``lht_fast`` and 381.8 ps in the second, and 395.4 ps in the second run's
+  final layout. Synthesis at 1,000 ps and the repair of every stage have given
+  about 75 ps, and what is left is logic.
+
+Placement
+  The south paths have 10 to 35 ps of wire. That is close to the best wire for
+  their distance (record r14), so a region beside the south pins gives little.
+  The wire to the end banks (71 to 114 ps on the drain, 268 to 400 ps on the
+  read) follows from the banks' places, and both paths have slack.
+
+Port registers
+  The capture registers of the south families stand up to 18 ps ahead of the
+  mean in the second run, and moving them to the mean gives that much. Moving
+  them later is bounded by hold at FF (35.6 ps into ``retire_q``, 50.3 ps into
+  the masks and 29.9 ps into the search's ``s1_row_q`` in s08) and by the
+  paths that they launch, which in the second run keep 56.6 ps from
+  ``retire_q``, 69.1 ps from ``accepted_q``, 86.8 ps from ``occupancy_q``,
+  165.7 ps from the masks and 467 ps from ``s0_row_q`` and ``s1_row_q``. About
+  35 ps behind the mean is safe for the pointers and 40 ps for the masks.
+
+Clock gates
+  Each entry's gate sits above three levels of buffers, which in the second
+  run take 39, 62 and 39 ps with their wires. Building the entry's branch one
+  level shallower lets the gate be clocked that much later. Five of the 66
+  gates of the second run are ICGx8DC cells, whose enable needs 85.0 ps of
+  setup at SS in LVT against 40.6 ps for ICGx2 in SLVT, and one of them
+  carries the worst enable. The gate cell and one level give 44 and 39 ps,
+  which bring the -48.2 ps of the second run to about +35 ps without an RTL
+  change.
+
+SRAM clocks
+  The flow hangs each SRAM on the tree net that arrives about 50 ps ahead of
+  the mean. At the pins of s08 only bank 4 is that early (47 ps ahead of the
+  mean). Banks 0 to 3 are 10 to 13 ps ahead and banks 5 to 7 up to 10 ps
+  behind, and in the second run no bank is more than about 19 ps ahead. The
+  early clock helps the bank read, which keeps 225 ps at 1,000 ps, and costs
+  the drain into the SRAM pins, which keeps 86.8 ps. The SRAM clocks can stay
+  where the tree puts them as long as their inputs keep hold (25.9 ps at the
+  least in s08 at FF).
+
+============================ ========== ============================================= ========
+Family                       Second run Remedy                                        Expected
+                             (ps)                                                     (ps)
+============================ ========== ============================================= ========
+pointers and counts          -48.7      RTL change (below), capture registers at the  +100 (1)
+                                        mean
+drain staging                -40.8      the same RTL change                           +100 (1)
+gate enables                 -48.2      ICGx2 or ICGx3 in SLVT, one tree level less   +35
+                                        below each gate
+entries' masks               -37.4      capture registers from 15 ps ahead of the     +18
+                                        mean to 40 ps behind it
+update counts                -1.3       SLVT on four gates, capture registers at the  +26
+                                        mean (18 ps ahead now)
+retirement into kept masks   +7.5       SLVT on three gates                           +39
+overlay search               +13.5      SLVT on the LVT gates of its worst paths      +50
+                                        (+9.7 ps over its 20 worst), capture
+                                        registers 30 ps later
+drain valid flags            +4.6       SLVT on 16 gates                              +67
+============================ ========== ============================================= ========
+
+The expected figures add the measured gain of each remedy to the second run's
+slack, and none of the remedies has been run. The masks stay 12 ps short of
+the aim of +30 ps, which the routed repair has to find.
+
+1. At the registered accept flag. The mispredict versions of the registers
+   have no legality check on their paths and were not timed.
+
+RTL change
+~~~~~~~~~~
+
+The pointers, counts and drain staging need an RTL change, because no layout
+gives them their time. Their logic after the pin takes 395 ps in the second
+run, all of it SLVT, against the 354 ps that the south budget leaves with the
+capture register at the mean. The clock gives about 10 ps at the mean and
+about 35 ps more before hold at FF or the path from ``retire_q`` binds, which
+leaves them near -5 ps against an aim of +30 ps.
+
+In the second run these paths share their first 241 ps after the input delay,
+the decode of the tag and the legality check, and the select by the accept and
+its fanout to the registers take the other 144 to 154 ps. The masks already
+avoid that select. Since record r08 the overlay holds each mask that a
+mispredict changes both with and without it, picked in the next cycle by a
+registered accept flag (``accepted_q``, four copies). The change extends this
+to every register that the accept selects for: the pointers, the counts, the
+epoch, the pending drop and entry counts, the error bits and the drain staging.
+Each keeps a mispredict version and a kept version, and the value that the rest
+of the block sees in the next cycle is the select of the two by the flag. The
+state in every cycle is the same, so the ports keep their behaviour cycle for
+cycle, and a lookup keeps its three cycles.
+
+The south inputs into these registers then end at the flag, about 100 ps
+inside the budget, and at the mispredict versions, whose paths have no
+legality check and were not timed. Every reader of these registers pays one
+AO22 (32.9 ps in SLVT at SS) and the flag's fanout at the start of the next
+cycle. The tightest reader in the second run is ``retire_q`` into
+``d1_valid_q`` with 56.6 ps, which the swaps of the drain valid flags raise.
+The flag's copies already reach the search with 69.1 ps and need more copies
+for the new loads. The outputs ``bu_inflight``, ``bu_oldest_tag``, ``up0_tag``
+and ``up1_tag`` keep 118 ps and more, and then leave through a select of two
+registers, so still no input reaches an output. The change adds about 200
+flops with their selects, about 100 um2 or 0.7 points of utilization.
+
+Utilization and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+By the plan's definition the first synthesis of ``lht_fast`` fills the shrunk
+core to 55.1% (7,718 um2 of cells with every flop counted as a scan flop, over
+the 14,013 um2 outside the SRAMs), and the second to 56.1% (7,866 um2). The
+floorplan stage records these as ``plan_cell_area``. ``lht_shrink`` routes at
+55.0% by the same definition and 62.7% placed (run s02).
+
+Placed and routed, the second run holds 9,090 um2 of cells without taps and
+fill, or 64.9% of the same area. Its global routing used 39.7% of the tracks
+(M4 60.3%, M6 59.2%) against 38.5% in s08 and ended with no overflow, and
+detailed routing left no violation. The share of the die that asks for more
+than detailed routing can fill rose from 17.8% in s08 (tightest 122%) to
+25.7% (tightest 125%). Runs r10 and r11, which did not route clean, had 34%
+and 40%. Routing therefore holds at this density with less reserve, and the
+0.7 points of the RTL change above leave most of it.
+
+Margins for the flow
+~~~~~~~~~~~~~~~~~~~~
+
+lht's records lose about 28 ps from placement to sign-off (r12, +29.4 ps placed
+and +1.4 ps signed off), and 19.7 ps in r21 (+27.8 ps and +8.1 ps). A placement
+of ``lht_fast`` is timed with ideal clocks and so misses two clock terms, about
+50 ps on the south inputs and 150 to 175 ps on the gate enables. The second run
+went from +6.8 ps at placement to -33.4 ps at the clock tree, the gate enables
+first. When you read a placement of ``lht_fast``, take those terms off the
+families that they concern.
+
+================================== ============================================
+Stage                              Aim
+================================== ============================================
+placement                          worst slack within 5% of the period (-50 ps)
+                                   before a clock tree is built, with the south
+                                   inputs read 50 ps lower and the gate enables
+                                   150 ps lower
+clock tree and global routing      about +30 ps and no overflow before detailed
+                                   routing
+================================== ============================================
+
+Not measured: sign-off of any layout of ``lht_fast``, hold at FF in the second
+run, and the effect of the remedies, which are estimates from the paths above.

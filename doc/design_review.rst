@@ -653,3 +653,61 @@ Review of release 1.1
        stopped there with no rule for it).
      - CI of commit ac14564: 12 minutes on an idle machine, 27 beside a
        release run (README, Using the repository)
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-56
+     - The README had grown long. Its Status section traced the reruns of
+       release 1.2 (c08e70b, ba401a4, f6a0d7e), and what was closed stood in
+       one long sentence, so a reader could not find what is signed off.
+     - low
+     - The README keeps to what the design is, the picture, the targets
+       table, what each release signs off by commit and run, and what is
+       open. The history of the runs stands in the run records.
+     - The README of release 1.3
+   * - DR-57
+     - The metal netlist script kept ``spare_c00_r3_nand2_2`` out by a hand
+       list and named the wrong blocker (an M3 jog). Another start layout,
+       or another cell blocked by held wires, would pass unnoticed.
+     - medium
+     - A query leaves out a spare cell when held M1, V1 and M2 shapes block
+       every access point of one of its pins, or leave two of its pins on
+       one M2 track less than 0.092 um apart. On the peak layout it leaves
+       out ``nand2_2``, whose B and Y pins the held nets ``net18764``,
+       ``_20560_``, ``_20397_`` and ``_20390_`` keep to one track, and the
+       script still takes ``spare_c01_r3`` with the same 11 cells.
+     - ``make metal-spares`` against the expected group and cells, in
+       ``make signoff-metal`` on the peak layout and in CI on the peak
+       outline's CI placement, with a start whose inverters held wires
+       block, on which it must fail. The rebuilt metal layout is DEF
+       dce9667d, as released (``runs/metal.rst``)
+   * - DR-58
+     - The metal revision's SLVT share and its floorplan, pins-on-track and
+       scan-target check were never run on its final layout. Run there, the
+       check failed on its configuration with 126 misses.
+     - low
+     - The check takes the metal revision as the peak outline (the 8 PEAK
+       flops of chain 3 and the spare flops counted apart), and
+       ``make signoff-metal`` runs both checks on its final layout.
+     - ``make signoff-metal``: SLVT 6.0%, the check passes, and a damaged
+       copy fails with 11 misses (``runs/metal.rst``)
+   * - DR-59
+     - The integration guide gave the spares left after the metal revision
+       only as totals, so a fix could be planned on one of the 34 free
+       cells whose pins held wires block.
+     - low
+     - A table by group (centre, tie layer, usable cells by kind, cells left
+       out), made by ``scripts/spare_table.tcl`` from the metal revision's
+       final layout.
+     - ``make spare-table CONFIG=lht_shrink_peak_metal`` (integration guide,
+       section on spare cells)

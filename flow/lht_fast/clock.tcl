@@ -36,6 +36,32 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $swapped clock gates swapped to SLVT"
 
+# Drive the branches behind the entries' clock gates at full strength. The
+# entries hold three quarters of the registers, so their earlier clock moves
+# the mean arrival, which the port budgets count from, ahead, while each
+# gate's own clock stays.
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *u_icg.u_cell]
+set strong [$db findMaster BUFx12f_ASAP7_75t_SL]
+set upsized 0
+foreach name $gates {
+  set work [list [[[$block findInst $name] findITerm GCLK] getNet]]
+  while {[llength $work] > 0} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[$inst getMaster] ne $strong} {
+          $inst swapMaster $strong
+          incr upsized
+        }
+        lappend work [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+puts "clock: $upsized buffers behind the entries' clock gates upsized"
+
 # Clock late the registers that miss setup from their inputs and have time
 # to spare behind them, within the port register skew from the mean
 # arrival. Each round puts a buffer on the clock pins of such registers that

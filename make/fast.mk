@@ -71,12 +71,18 @@ compare-outline-bad: $(BUILD)/$(OUTLINE_STAGE).def
 	@grep -E '^outline: DIFFERS' $(LOGS)/compare_outline_bad.log
 
 # Sign-off of the grade, then its own checks: the netlist simulations, the
-# pins against the record, and the floorplan and threshold checks
+# pins against the record, and the floorplan and threshold checks. The own
+# checks run even where the sign-off fails, and the target fails if any did.
 signoff-fast-judge: finish equiv $(SIGNOFF_VIEWS)
-	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks compare-outline compare-outline-bad utilization
-	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
-	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) scripts/slvt_share.tcl
+	@status=0; \
+	signoff run signoff/$(CONFIG).toml -D layout=$(BUILD) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		|| { echo "signoff-fast-judge: the sign-off failed"; status=1; }; \
+	$(MAKE) checks compare-outline compare-outline-bad utilization || status=1; \
+	LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) \
+		scripts/check_floorplan.tcl || status=1; \
+	LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_CHECK_DB=$(BUILD)/6_final.odb $(PNR) $(PNR_FLAGS) \
+		scripts/slvt_share.tcl || status=1; \
+	exit $$status
 
 endif
 

@@ -124,9 +124,14 @@ $(VIEWS)/work/$(TOP)_func_damaged.sdc: $(VIEWS)/$(TOP)_func.sdc
 # block's rows for the comparison, in OpenSTA from the views alone: the
 # netlist, the corner's parasitics and libraries, and these constraints.
 
-$(VIEWS)/work/func_model.sdc: $(FUNC_SDC) $(SDC_FILES) scripts/inline_sdc.awk
+# The stamp takes the file's name too, so that the copy is remade when an
+# outline names other functional constraints than those it was made from
+$(VIEW_STAMPS)/views-func-model-sdc: $(FUNC_SDC) $(SDC_FILES) scripts/inline_sdc.awk FORCE
+	$(call update-stamp,$(FUNC_SDC))
+
+$(VIEWS)/work/func_model.sdc: $(VIEW_STAMPS)/views-func-model-sdc
 	@mkdir -p $(@D)
-	@awk -v drop='^set_driving_cell' -f scripts/inline_sdc.awk $< > $@
+	@awk -v drop='^set_driving_cell' -f scripts/inline_sdc.awk $(FUNC_SDC) > $@
 
 $(VIEW_STAMPS)/views-router-model-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc \
 		scripts/views/router_model.tcl $(VIEW_MODEL_TOOL) FORCE

@@ -279,7 +279,7 @@ SIGNOFF_VIEWS ?= views
 
 # The target that judges each outline
 signoff-judge-target = $(if $(filter lht lht_shrink,$1),signoff-outline,$(if $(filter lht_shrink_peak,$1),signoff-peak,\
-	$(if $(filter lht_shrink_peak_metal,$1),signoff-metal,signoff-fast-judge compare-pins-chip)))
+	$(if $(filter lht_shrink_peak_metal,$1),signoff-metal,compare-pins-chip signoff-fast-judge)))
 
 # The layouts in order; each outline's views after its layout and the views
 # before it ($4, else the layout before it); its judgement after its layout

@@ -42,6 +42,9 @@ set dont_use_until_recovery {*_ASAP7_75t_R}
 # Setup repair by sizing and buffering alone, which keeps each cell's threshold
 set setup_repair_moves {-sequence "unbuffer,sizeup,swap,buffer"}
 
+# Input ports whose buffer a setup repair took out get a new one
+set port_buffer_repair 0
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7

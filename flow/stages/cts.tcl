@@ -3,6 +3,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/corners.tcl
 source $flow_root/lib/read_design.tcl
+source $flow_root/lib/port_buffers.tcl
 
 # Read the placement at the slow and fast corners
 read_stage_design $build_dir/3_place.odb -corners both -constraints ideal -routing_layers 1
@@ -26,6 +27,9 @@ report_checks -path_delay min -corner fast -digits 1 > $report_dir/4_cts_hold_be
 set hold_margin 10
 repair_design
 repair_timing -setup {*}$setup_repair_moves
+if {$port_buffer_repair} {
+  buffer_bare_inputs BUFx2_ASAP7_75t_L {clk hclk scan_en scan_mode}
+}
 
 # Pad hold with the delay cells, which need far fewer cells than buffers on
 # the scan paths between branches of the tree

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/read_design.tcl
+source $flow_root/lib/port_buffers.tcl
 source $flow_root/lib/scan_swap.tcl
 source $flow_root/lib/scan_stitch.tcl
 source $flow_root/lib/place_reports.tcl
@@ -40,6 +41,9 @@ foreach port [get_ports *] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup {*}$setup_repair_moves
+if {$port_buffer_repair} {
+  buffer_bare_inputs BUFx2_ASAP7_75t_L {clk hclk scan_en scan_mode}
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,6 +3,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/corners.tcl
 source $flow_root/lib/read_design.tcl
+source $flow_root/lib/port_buffers.tcl
 
 # Read the clock tree at the slow and fast corners
 read_stage_design $build_dir/4_cts.odb -corners both -constraints propagated \
@@ -22,6 +23,9 @@ puts [read [set file [open $report_dir/5_global_route_summary.rpt]]][close $file
 global_route -start_incremental
 repair_design
 repair_timing -setup {*}$setup_repair_moves
+if {$port_buffer_repair} {
+  buffer_bare_inputs BUFx2_ASAP7_75t_L {clk hclk scan_en scan_mode}
+}
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10

@@ -1,0 +1,23 @@
+# Port buffers
+
+# Put a buffer back on every input port whose net reaches logic, where a
+# setup repair that rebuilds logic took the port's own buffer out, and keep
+# it through later repairs
+proc buffer_bare_inputs {cell skip} {
+  set buffered 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $skip} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    set cells [get_cells -quiet -of_objects $net]
+    if {[llength $cells] == 0 || ([llength $cells] == 1 && [string match BUF* [get_property $cells ref_name]])} {
+      continue
+    }
+    insert_buffer -buffer_cell $cell -net $net -buffer_name port_buffer -net_name port_buffered
+    set_dont_touch [get_cells -of_objects [get_nets -of_objects $port]]
+    incr buffered
+  }
+  puts "ports: $buffered input ports buffered again"
+}

@@ -711,3 +711,140 @@ Review of release 1.2
        final layout.
      - ``make spare-table CONFIG=lht_shrink_peak_metal`` (integration guide,
        section on spare cells)
+
+Review of the 1 GHz plan
+------------------------
+
+The plan's section Timing budget of the 1 GHz grade was reviewed against
+the specification and the grade's limits alone, after runs f01 and f02 had
+been laid out, with cases worked through its budgets at SS and FF. The RTL
+change that the section weighs for the pointers and counts was not made,
+so the findings on it stand as conditions for any later change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-60
+     - The RTL change's gain of about +100 ps holds for the registered accept
+       flag alone. The mispredict versions of the pointers and counts still
+       add and compare ``mp_tag`` modulo 132 in the same cycle, and the drain
+       staging keeps about 112 ps for its compare and select after its fixed
+       port, buffer and wire terms.
+     - high
+     - Time the mispredict versions before adopting the change, precompute
+       the terms that do not depend on the tag a cycle ahead, and state each
+       family's figure as the worst of the flag and the versions.
+     - Not covered: the change was not made. The grade's runs keep the
+       released logic (``runs/fast.rst``)
+   * - DR-61
+     - Every reader of a doubled register would pay a select (about 33 ps)
+       and the accept flag's fanout to about 200 more selects. On the
+       section's own figures the tightest reader, ``retire_q`` to
+       ``d1_valid_q``, would go from +56.6 ps to between -15 and -99 ps, and
+       the section gives that family elsewhere as +4.6 ps.
+     - high
+     - Copy the accept flag so that no copy drives more than about 20
+       selects, place each select beside its reader, and reconcile the two
+       figures.
+     - Not covered: the change was not made
+   * - DR-62
+     - The change would route ``bu_inflight``, ``bu_oldest_tag``,
+       ``up0_tag`` and ``up1_tag`` through a select, while the specification
+       drives every output from a register. ``up0_ready`` and ``up1_ready``
+       are missing from the section's list.
+     - medium
+     - Keep output registers fed from the next-state logic.
+     - Not covered: the change was not made
+   * - DR-63
+     - The clock-gate remedy's +35 ps holds for the five ICGx8DC gates
+       alone. The other gates gain only from the tree, and a gate stays about
+       100 ps ahead of the mean arrival even one level lower.
+     - high
+     - Swap every gate to the SLVT gate of its drive after the tree, build
+       the tree of SLVT buffers and drive the entries' branches at full
+       strength. Cloning gates and cutting the buffer behind each gate were
+       tried and lost.
+     - Runs f02 and f05 and the tree experiments of ``runs/fast.rst``; the
+       gate enables remain the worst paths, and the grade misses
+   * - DR-64
+     - The expected gains add worst-path figures to an OpenSTA baseline that
+       reads 6 to 8 ps better than the flow on the same layout, so the
+       family figures are optimistic.
+     - medium
+     - Judge each change by the family's worst endpoint in the flow and in
+       sign-off.
+     - The run table of ``runs/fast.rst``, which gives the flow's and
+       sign-off's figures of each run
+   * - DR-65
+     - The stage aims contradict the records. f01 lost 63 ps from placement
+       to its final layout and 23 ps from the tree, so a placement at -50 ps
+       cannot reach +30 ps before detailed routing.
+     - medium
+     - Aim at the tree rather than at placement, where the port budgets
+       first count from the mean arrival, and read the families there.
+     - Runs f02 to f05 (``runs/fast.rst``): the tree stage is where each
+       change was judged
+   * - DR-66
+     - The skew remedies rest on hold at FF from release 1.2 and on FF clock
+       delays of 0.56 of SS. At one to one, moving the pointer registers 53
+       ps later would break their hold by 17 ps.
+     - medium
+     - Clock late only the registers whose launched paths keep the time,
+       by at most 40 ps at SS, and repair hold after the tree at both
+       corners.
+     - Sign-off's hold at SS, TT and FF in both modes on f02 (+5.1 ps at FF)
+       and on the release run
+   * - DR-67
+     - The section says the budgets count from the mean arrival, while the
+       constraints name the register nearest the mean, whose derated late
+       arrival lies about 20 ps after it.
+     - medium
+     - None in the project: the reference comes from the sign-off command's
+       own helper, which the constraints use as the specification's limits
+       require. The section states the term that this costs.
+     - The plan's section (clock term of about 39 ps)
+   * - DR-68
+     - ``scan_en`` and ``scan_mode`` in functional mode, the ``hclk``
+       domain with its 75 ps hold uncertainty, the crossings and the output
+       budgets are not budgeted in the section.
+     - medium
+     - ``scan_en`` and ``scan_mode`` are held at 0 by case analysis in
+       functional mode, so they have no functional path. The ``hclk``
+       domain, outputs and crossings keep the constraints of the 900 MHz
+       grade.
+     - Sign-off's slack, crossings and constraints checks on f02 and on the
+       release run
+   * - DR-69
+     - The routing argument is qualitative: 25.7% of the die asks for more
+       than detailed routing can give, against 17.8% in lht_shrink.
+     - low
+     - Route the grade and read the congestion and the router's violations.
+     - f02 routed with no overflow and no violations, and sign-off's DRC
+       (``runs/fast.rst``)
+   * - DR-70
+     - The 3% IR drop is not addressed, although current grows with the
+       clock and the SLVT share.
+     - low
+     - Judge it on the grade's layout at 1 GHz.
+     - Sign-off's IR drop on the release run (README)
+   * - DR-71
+     - The section's figures mix conventions (a 45 ps data derate in one
+       row and not in others, the worst enable on an ICGx8DC called SLVT,
+       two hold figures of ``retire_q``).
+     - low
+     - Use one convention and correct the text.
+     - The section as released: the hold figure of ``retire_q`` is given
+       once, and the worst enable's gate is named by its cell. The
+       register-to-register row keeps the derate term of the 900 MHz table
+   * - DR-72
+     - The SRAMs' early clock of about 50 ps is not delivered in the grade's
+       tree (at most 19 ps), and the SRAMs' setup takes the 10% derate.
+     - low
+     - Judge the drain into the SRAM pins at sign-off.
+     - Sign-off's slack on f02 and the release run; the drain family passes

@@ -1044,159 +1044,68 @@ has 114 ps of wire to bank 7 at the east end. The bank read and merge spends
 268 ps on wire from the bank's read pins and keeps about 300 ps at 1,000 ps.
 Its SRAM access of 239.8 ps is the 218 ps of the view with the 10% derate.
 
-State of lht_fast
-~~~~~~~~~~~~~~~~~
-
-================================= ============================ =============================
-Figure                            First synthesis and          Second run (commit 9e44424)
-                                  placement
-================================= ============================ =============================
-synthesized cells, cell area      43,865, 7,226 um2            46,947, 7,374 um2
-SLVT share of the synthesis       5.3%                         5.0%
-synthesis estimate                -133.4 ps                    -63.7 ps
-placement: worst, total           -43.4 ps, -442.8 ps          +6.8 ps, 0.0 ps
-placed cells, area, SLVT share    51,482, 8,413 um2, 13.6%     55,021, 8,418 um2, 13.8%
-clock tree: worst                 not run                      -33.4 ps
-global routing: worst             not run                      -117.3 ps, -66.9 ps after
-                                                               repair
-final layout: worst, total, hold  not run                      -56.6 ps, -10,812 ps, +5.3 ps
-final cells, area, SLVT share     not run                      61,655, 9,090 um2, 14.0%
-================================= ============================ =============================
-
-Slacks are the flow's at SS on its own estimates or extraction, with ideal
-clocks at placement. The second run bars the full adder in synthesis and lets
-the repair of every stage change thresholds, rebuild logic and move cells.
-The first placement's worst path ran from ``retire_q[1]`` to ``d1_valid_q``
-through a full adder (FAx1, 207 ps with 258 ps of output slew), followed by
-the south inputs into the pointers at -33.4 ps. The second run's final layout
-fails by up to 56.6 ps, on 463 endpoints that all lie in the south families
-above, and the search follows at +7.1 ps.
-
 What gives each family its time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lower threshold
-  At SS an SLVT cell is 17% to 19% faster than its LVT twin in every kind on
-  these paths, read from the Liberty tables at 20 ps of input slew and
-  2.88 fF: INVx2 14.5 and 11.9 ps, BUFx4f 23.5 and 19.5 ps, NAND2x1 23.1 and
-  19.0 ps, AO21x2 32.3 and 26.3 ps, AO32x1 42.3 and 34.6 ps, AO332x1 53.9 and
-  43.8 ps. A swap thus gives about 18% of the LVT time on a path. In the
-  second run's final layout the worst paths of the four south families have
-  no LVT cell left. Swapping the LVT cells of a worst path there gives the
-  search +34.6 ps (7 cells), the retirement +31.3 ps (5), the update counts
-  +9.2 ps (4) and the drain valid flags +62.5 ps (16). The final layout has
-  8,640 SLVT cells of 61,655 (14.0%), so the ceiling of 25% leaves about 6,800
-  cells to swap.
-
-Sizing and buffering
-  The repair has sized these paths already. The buffers left on the south
-  paths carry one tag bit to several hundred loads (39 to 123 ps in the second
-  run), which sizing does not remove.
+The grade keeps the released logic and takes its time from synthesis, the
+repair's moves and the clock. The run records of ``runs/fast.rst`` give the
+figures of each step.
 
 Synthesis at the new clock
-  After the pin, the worst path of the south inputs into the pointers took
-  469.5 ps in r21's placement, 425.3 ps in the first placement of
-  ``lht_fast`` and 381.8 ps in the second, and 395.4 ps in the second run's
-  final layout. Synthesis at 1,000 ps and the repair of every stage have given
-  about 75 ps, and what is left is logic.
+  Synthesis at 1,000 ps with the full adder barred (its sum output took
+  207 ps into 7 fF on the drain counts) gives 46,947 cells, 3,082 more than
+  the first synthesis. After the pin, the worst south path into the pointers
+  took 469.5 ps in r21's placement and 381.8 ps in the grade's.
 
-Placement
-  The south paths have 10 to 35 ps of wire. That is close to the best wire for
-  their distance (record r14), so a region beside the south pins gives little.
-  The wire to the end banks (71 to 114 ps on the drain, 268 to 400 ps on the
-  read) follows from the banks' places, and both paths have slack.
+Lower threshold
+  At SS an SLVT cell is 17% to 19% faster than its LVT twin in every kind on
+  these paths (INVx2 14.5 and 11.9 ps, AO21x2 32.3 and 26.3 ps, AO332x1 53.9
+  and 43.8 ps at 20 ps of input slew and 2.88 fF). The placement, tree and
+  routing repairs of the grade may swap thresholds and rebuild logic, where
+  lht's only size and buffer. The final layouts hold 14% to 16% SLVT, inside
+  the ceiling of 25%, and the worst paths of the south families hold no LVT
+  cell.
 
 Port registers
-  The capture registers of the south families stand up to 18 ps ahead of the
-  mean in the second run, and moving them to the mean gives that much. Moving
-  them later is bounded by hold at FF (35.6 ps into ``retire_q``, 50.3 ps into
-  the masks and 29.9 ps into the search's ``s1_row_q`` in s08) and by the
-  paths that they launch, which in the second run keep 56.6 ps from
-  ``retire_q``, 69.1 ps from ``accepted_q``, 86.8 ps from ``occupancy_q``,
-  165.7 ps from the masks and 467 ps from ``s0_row_q`` and ``s1_row_q``. About
-  35 ps behind the mean is safe for the pointers and 40 ps for the masks.
+  The tree builder balances every register to about the mean arrival, and
+  placed the pointer registers up to 46 ps ahead of it. After the tree, the
+  registers that miss setup from their inputs and keep the time on the paths
+  they launch are clocked later behind buffers, at most 40 ps after the mean,
+  which stays inside the 50 ps that sign-off allows and leaves hold at FF to
+  the repair.
 
 Clock gates
-  Each entry's gate sits above three levels of buffers, which in the second
-  run take 39, 62 and 39 ps with their wires. Building the entry's branch one
-  level shallower lets the gate be clocked that much later. Five of the 66
-  gates of the second run are ICGx8DC cells, whose enable needs 85.0 ps of
-  setup at SS in LVT against 40.6 ps for ICGx2 in SLVT, and one of them
-  carries the worst enable. The gate cell and one level give 44 and 39 ps,
-  which bring the -48.2 ps of the second run to about +35 ps without an RTL
-  change.
+  Each entry's gate sits about 140 ps ahead of the mean, above the levels
+  that feed its 76 flops, so its enable from the mispredict port has that
+  much less time than a path into a register. The tree builder also picks
+  gates of any threshold, ICGx8DC among them, whose enable needs 85 ps of
+  setup against 41 ps for ICGx2 in SLVT. After the tree every gate takes the
+  SLVT cell of its drive, the tree is built of SLVT buffers, and the branches
+  behind the entries' gates are driven by the strongest SLVT buffer. The
+  entries hold three quarters of the registers, so this brings the mean
+  arrival ahead while the gates' own clocks stay. Clocking a gate later with
+  its entry moves the mean with it and gains nothing.
 
 SRAM clocks
   The flow hangs each SRAM on the tree net that arrives about 50 ps ahead of
-  the mean. At the pins of s08 only bank 4 is that early (47 ps ahead of the
-  mean). Banks 0 to 3 are 10 to 13 ps ahead and banks 5 to 7 up to 10 ps
-  behind, and in the second run no bank is more than about 19 ps ahead. The
-  early clock helps the bank read, which keeps 225 ps at 1,000 ps, and costs
-  the drain into the SRAM pins, which keeps 86.8 ps. The SRAM clocks can stay
-  where the tree puts them as long as their inputs keep hold (25.9 ps at the
-  least in s08 at FF).
+  the mean, which helps the bank read (225 ps to spare at 1,000 ps) and costs
+  the drain into the SRAM pins (87 ps to spare). The SRAM inputs keep hold at
+  FF with the tree of the grade.
 
-============================ ========== ============================================= ========
-Family                       Second run Remedy                                        Expected
-                             (ps)                                                     (ps)
-============================ ========== ============================================= ========
-pointers and counts          -48.7      RTL change (below), capture registers at the  +100 (1)
-                                        mean
-drain staging                -40.8      the same RTL change                           +100 (1)
-gate enables                 -48.2      ICGx2 or ICGx3 in SLVT, one tree level less   +35
-                                        below each gate
-entries' masks               -37.4      capture registers from 15 ps ahead of the     +18
-                                        mean to 40 ps behind it
-update counts                -1.3       SLVT on four gates, capture registers at the  +26
-                                        mean (18 ps ahead now)
-retirement into kept masks   +7.5       SLVT on three gates                           +39
-overlay search               +13.5      SLVT on the LVT gates of its worst paths      +50
-                                        (+9.7 ps over its 20 worst), capture
-                                        registers 30 ps later
-drain valid flags            +4.6       SLVT on 16 gates                              +67
-============================ ========== ============================================= ========
+The gate enables stay the worst paths of every routed layout of the grade.
+Their logic after the pin is the decode of the tag for 66 entries and its
+spread over the die, all SLVT, and the gates' early clock is set by the depth
+of the entries' branches. No layout of the runs gives them the last 10 to 20
+ps, and the grade is not signed off (README).
 
-The expected figures add the measured gain of each remedy to the second run's
-slack, and none of the remedies has been run. The masks stay 12 ps short of
-the aim of +30 ps, which the routed repair has to find.
-
-1. At the registered accept flag. The mispredict versions of the registers
-   have no legality check on their paths and were not timed.
-
-RTL change
-~~~~~~~~~~
-
-The pointers, counts and drain staging need an RTL change, because no layout
-gives them their time. Their logic after the pin takes 395 ps in the second
-run, all of it SLVT, against the 354 ps that the south budget leaves with the
-capture register at the mean. The clock gives about 10 ps at the mean and
-about 35 ps more before hold at FF or the path from ``retire_q`` binds, which
-leaves them near -5 ps against an aim of +30 ps.
-
-In the second run these paths share their first 241 ps after the input delay,
-the decode of the tag and the legality check, and the select by the accept and
-its fanout to the registers take the other 144 to 154 ps. The masks already
-avoid that select. Since record r08 the overlay holds each mask that a
-mispredict changes both with and without it, picked in the next cycle by a
-registered accept flag (``accepted_q``, four copies). The change extends this
-to every register that the accept selects for: the pointers, the counts, the
-epoch, the pending drop and entry counts, the error bits and the drain staging.
-Each keeps a mispredict version and a kept version, and the value that the rest
-of the block sees in the next cycle is the select of the two by the flag. The
-state in every cycle is the same, so the ports keep their behaviour cycle for
-cycle, and a lookup keeps its three cycles.
-
-The south inputs into these registers then end at the flag, about 100 ps
-inside the budget, and at the mispredict versions, whose paths have no
-legality check and were not timed. Every reader of these registers pays one
-AO22 (32.9 ps in SLVT at SS) and the flag's fanout at the start of the next
-cycle. The tightest reader in the second run is ``retire_q`` into
-``d1_valid_q`` with 56.6 ps, which the swaps of the drain valid flags raise.
-The flag's copies already reach the search with 69.1 ps and need more copies
-for the new loads. The outputs ``bu_inflight``, ``bu_oldest_tag``, ``up0_tag``
-and ``up1_tag`` keep 118 ps and more, and then leave through a select of two
-registers, so still no input reaches an output. The change adds about 200
-flops with their selects, about 100 um2 or 0.7 points of utilization.
+A change that this release does not make would hold each register that the
+accept selects for in a mispredict version and a kept version, picked in the
+next cycle by the registered accept flag, as the masks are since record r08.
+The ports would keep their behaviour cycle for cycle. Before it is adopted,
+the mispredict versions, which still add and compare the tag modulo 132, and
+every reader, which pays the select and the flag's fanout, must be timed, and
+the outputs must stay driven from registers (design review, section Review of
+the 1 GHz plan). It does not reach the gate enables.
 
 Utilization and routing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1219,24 +1128,19 @@ and 40%. Routing therefore holds at this density with less reserve, and the
 Margins for the flow
 ~~~~~~~~~~~~~~~~~~~~
 
-lht's records lose about 28 ps from placement to sign-off (r12, +29.4 ps placed
-and +1.4 ps signed off), and 19.7 ps in r21 (+27.8 ps and +8.1 ps). A placement
-of ``lht_fast`` is timed with ideal clocks and so misses two clock terms, about
-50 ps on the south inputs and 150 to 175 ps on the gate enables. The second run
-went from +6.8 ps at placement to -33.4 ps at the clock tree, the gate enables
-first. When you read a placement of ``lht_fast``, take those terms off the
-families that they concern.
+lht's records lose about 28 ps from placement to sign-off (r12, +29.4 ps
+placed and +1.4 ps signed off), and 19.7 ps in r21. A placement of
+``lht_fast`` is timed with ideal clocks and misses the clock terms, about
+50 ps on the south inputs and 150 to 175 ps on the gate enables, so the
+grade is judged at the clock tree, where the port budgets first count from
+the mean arrival. From the tree to sign-off the grade lost 7.6 ps in run f02.
 
 ================================== ============================================
 Stage                              Aim
 ================================== ============================================
-placement                          worst slack within 5% of the period (-50 ps)
-                                   before a clock tree is built, with the south
-                                   inputs read 50 ps lower and the gate enables
-                                   150 ps lower
-clock tree and global routing      about +30 ps and no overflow before detailed
+placement                          within 5% of the period (-50 ps) with ideal
+                                   clocks
+clock tree                         about +10 ps, the gate enables included
+global routing after repair        about 0 ps and no overflow before detailed
                                    routing
 ================================== ============================================
-
-Not measured: sign-off of any layout of ``lht_fast``, hold at FF in the second
-run, and the effect of the remedies, which are estimates from the paths above.

@@ -1,0 +1,154 @@
+Runs of the 1 GHz grade
+=======================
+
+``lht_fast`` is the function of the metal revision implemented anew for a
+1,000 ps core clock on the shrunk outline (plan, section Timing budget of
+the 1 GHz grade). Each run is ``make ... CONFIG=lht_fast`` from a fresh
+synthesis, in a build folder of its own. Slack is at SS with 5% derates and
+35 ps of setup uncertainty, hold at FF with 8 ps. Placement times with ideal
+clocks, the later stages with the tree and with the port budgets counted
+from the mean clock arrival. Rows marked "flow" read the flow's own
+extraction, the row marked "sign-off" the sign-off command's.
+
+=== ======== ============= ========= ========= ======= ======== ===== ========= ======
+Run Flow     Stage         WNS (ps)  TNS (ps)  Hold    Overflow DRC   Area um2  Cells
+=== ======== ============= ========= ========= ======= ======== ===== ========= ======
+f01 9e44424  placement     +6.8      0.0       n/a     not run  n/r   14,112    n/k
+f01 9e44424  tree          -33.4     -4,273    +10.0   not run  n/r   14,573    n/k
+f01 9e44424  GDS, flow     -56.6     -10,812   +5.3    0        0     14,784    n/k
+f02 d0d8da9  tree          -10.8     -214      +10.0   not run  n/r   14,546    n/k
+f02 d0d8da9  gl. route     -28.5     -1,678    +10.2   0        n/r   n/k       n/k
+f02 d0d8da9  GDS, flow     -17.1     -728      +7.9    0        0     14,753    62,171
+f02 d0d8da9  GDS, sign-off -18.4     see below +5.1    0        0     14,753    62,171
+f03 (1)      tree          -35.2     -7,442    +10.0   not run  n/r   n/k       n/k
+f04 02ade02  tree          -7.8      -48       +9.4    not run  n/r   14,635    n/k
+=== ======== ============= ========= ========= ======= ======== ===== ========= ======
+
+Area is the design area that the flow reports, taps and spare cells
+included. n/a: not applicable, n/r: not reached, n/k: not kept. Every run
+synthesized 46,947 cells at 56.1% utilization by the plan's definition,
+and placed them the same, byte for byte, since the netlist and placement
+scripts did not change after f01.
+
+1. The skew step of d0d8da9 extended to the entries' clock gates, stopped
+   at global routing.
+
+f01: synthesis at 1,000 ps and every repair move
+------------------------------------------------
+
+The first synthesis at 1,000 ps, with the flow of lht, placed at -43.4 ps.
+The worst path ran from ``u_overlay.retire_q[1]`` to ``d1_valid_q`` through
+a full adder of the drain count, whose sum output took 207 ps into 7 fF at
+SS::
+
+  _56170_/SN (FAx1_ASAP7_75t_L)          207.0   526.8
+  ...
+  u_overlay.d1_valid_q$_DFF_P_/D                 984.1
+                                  -43.4   slack (VIOLATED)
+
+Synthesis with the full adder barred gave 46,947 cells in place of 43,865,
+and placement at -32.6 ps, now on the mispredict inputs into the pointers,
+where many gates were still LVT: lht's placement repairs by sizing and
+buffering alone and keeps each cell's threshold. f01 lets setup repair use
+every move, threshold swaps and rebuilt logic among them, and placed at
++6.8 ps with 13.8% SLVT.
+
+The tree then lost 40 ps. Every failing path came from ``mp_tag`` into an
+entry's clock-gate enable or into the overlay's pointers and counts. The
+entries hold three quarters of the registers, behind gates with two or
+three tree levels each, so the mean arrival that the input budgets count
+from lies about 160 ps after the gates' own clock pins, and the tree
+builder had placed the pointer registers up to 46 ps ahead of the mean.
+Some gates were ICGx8DC and RVT cells, with 69 to 90 ps of enable setup
+against 40 ps in SLVT, since the tree builder picks gates of any kind.
+f01 ended at -56.6 ps on the flow's extraction. Its whole sign-off run was
+stopped once f02 was laid out; placement, size, grid, structure, macros,
+LVS, equivalence and crossings had passed.
+
+Experiments on f01's placement, each one clock tree stage:
+
+================================================ ========= =========
+Tree stage of f01's placement                    WNS (ps)  TNS (ps)
+================================================ ========= =========
+f01 as built                                     -33.4     -4,273
+clock gates copied by the tree builder           -56.6     -12,488
+sink clusters of 80 pins and 120 um              -33.5     -3,375
+gates swapped to SLVT                            -32.1     -4,088
+gates in SLVT, skew buffers                      -18.2     -888
+gates in SLVT, skew buffers, SLVT tree (f02)     -10.8     -214
+f02 with the single buffer behind each gate cut  -13.0     -346
+================================================ ========= =========
+
+f02: clock gates, skew buffers and an SLVT tree
+-----------------------------------------------
+
+f02 swaps every clock gate to the SLVT gate of its drive after the tree,
+clocks late the registers that miss setup from their inputs and have time
+behind them, in two rounds of buffers on their clock pins, each register at
+most 40 ps after the mean, and builds the tree of SLVT buffers, which
+shortens the levels behind each gate. It placed as f01, reached -10.8 ps at
+the tree and -28.5 ps at global routing, routed with no overflow and no
+violations, and ended at -17.1 ps on the flow's extraction after the ECO
+stage. Sign-off read -18.4 ps at SS and +5.1 ps of hold at FF, with SLVT at
+16.0% of the cells (9,936 of 62,171).
+
+The worst path is still a gate enable. The gate's clock pin is three levels
+from the root and its registers five, so the enable from the mispredict port
+has about 158 ps less than a path into a register::
+
+  clkbuf_leaf_0__007306_/Y (BUFx8_ASAP7_75t_SL)               0.2425
+  u_overlay.g_entry[16].u_entry.index_q[5]$_DFF_P_/CLK         0.2456
+                              0.5500    0.7956 ^ input external delay
+  ...
+  u_overlay.g_entry[63].u_entry.u_icg.u_cell/ENA (ICGx3_ASAP7_75t_SL)   1.0294
+  u_overlay.g_entry[63].u_entry.u_icg.u_cell/CLK (ICGx3_ASAP7_75t_SL)   1.0875
+                                       -0.0184   slack (VIOLATED)
+
+The failing endpoints are the entries' gate enables and the pointer and
+count registers behind ``mp_tag``. Every cell on these paths is SLVT.
+
+.. image:: f02_place.png
+
+.. image:: f02_final.png
+
+The pictures are f02's placement and its routed layout, colored by unit as
+lht's. The overlay's pointers and pick logic (magenta) lie west of the
+south pins, between the west bank pairs and the entries.
+
+f03: the gates clocked late with their entries
+----------------------------------------------
+
+f03 extended the skew step to an entry's gate and its 76 registers, where
+the enable missed setup and every register behind the gate had time to
+spare. The first round moved 41 clock pins, most of them gates, and the
+mean arrival rose from 217.8 ps to 247.6 ps, since the entries hold three
+quarters of the registers. The gates gained little against the later mean,
+and every register that was not moved fell behind it: the tree stage read
+-35.2 ps (TNS -7,442 ps) against f02's -10.8 ps, and global routing
+-193.2 ps before repair. The run was stopped there.
+
+f04: the entries' branches at full strength
+-------------------------------------------
+
+f04 drives every buffer behind the entries' gates with BUFx12f in SLVT
+(720 buffers). The entries' registers come earlier, and with them the mean
+arrival, by about 9 ps (217.8 ps to 208.5 ps at the tree), while the gates'
+own clocks stay. The tree stage read -7.8 ps (TNS -48 ps) against f02's
+-10.8 ps (TNS -214 ps). The experiment before it, which took out the single
+buffer behind each gate and drove the branches from an ICGx5, read -13.0 ps,
+since the gate drove its seven leaf buffers over long wires. f04 was stopped
+at global routing, at -145.5 ps before repair, when the release run started:
+its ``lht_fast`` lane builds the same flow, with the input ports buffered
+again after each repair (f05).
+
+Best layout
+-----------
+
+f02 is the best layout. Its failing paths all start at the south inputs,
+whose 550 ps budget does not scale with the period, so each gains what the
+period gains, and the layout meets a period of 1,018.4 ps (982 MHz). The grade is not signed off, and the miss is listed in
+``signoff/pending``. What limits it is the early clock of the entries'
+gates, which lie two tree levels above the registers that set the mean
+arrival, against a mispredict enable that must be decoded for 66 entries
+across the die. The plan's section names the RTL change that would give
+these paths a cycle stage without changing the ports.

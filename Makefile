@@ -30,10 +30,14 @@ SYNTH_INPUTS ?= design.json $(RTL_FILES)
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
-include make/shrink.mk make/views.mk
+include make/shrink.mk
 include make/peak.mk make/peak_eco.mk
 include make/metal.mk make/metal_eco.mk
 include make/fast.mk
+
+# The views come last, because their rules take FUNC_SDC and SDC_FILES as
+# an outline's own file sets them (make/fast.mk for lht_fast)
+include make/views.mk
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs

@@ -108,9 +108,11 @@ $(VIEWS)/work/timing_%.txt: $(VIEW_STAMPS)/views-timing-%
 		LHT_VIEW_ENDPOINTS=$(VIEW_ENDPOINTS) $(PNR) $(PNR_FLAGS) scripts/views/block_timing.tcl 2>&1 | tee $(VIEW_LOGS)/timing_$*.log
 	$(call check-log,$(VIEW_LOGS)/timing_$*.log)
 
-# The functional constraints with one exception taken out, the crossing bound
-# from the fabric registers to the core registers, on which the read-back must
-# fail
+# The functional constraints with their first set_max_delay taken out, on
+# which the read-back must fail. It is the crossing bound from the fabric
+# registers to the core registers in lht and lht_shrink, and the reverse bound
+# in the outlines with spare flops, where the written constraints list that
+# one first.
 $(VIEWS)/work/$(TOP)_func_damaged.sdc: $(VIEWS)/$(TOP)_func.sdc
 	@mkdir -p $(@D)
 	@awk '!done && /^set_max_delay/ { cut = 1 } cut { if ($$0 !~ /\\$$/) { cut = 0; done = 1 } next } { print }' $< > $@
@@ -124,9 +126,15 @@ $(VIEWS)/work/$(TOP)_func_damaged.sdc: $(VIEWS)/$(TOP)_func.sdc
 # block's rows for the comparison, in OpenSTA from the views alone: the
 # netlist, the corner's parasitics and libraries, and these constraints.
 
-$(VIEWS)/work/func_model.sdc: $(FUNC_SDC) $(SDC_FILES) scripts/inline_sdc.awk
+# The stamp also takes the file's name, so that the copy is remade when an
+# outline names other functional constraints than the ones it was made from
+$(VIEW_STAMPS)/views-func-model-sdc: $(FUNC_SDC) $(SDC_FILES) scripts/inline_sdc.awk FORCE
+	$(call update-stamp,$(FUNC_SDC))
+
+$(VIEWS)/work/func_model.sdc: $(VIEW_STAMPS)/views-func-model-sdc
 	@mkdir -p $(@D)
-	@awk -v drop='^set_driving_cell' -f scripts/inline_sdc.awk $< > $@
+	@echo "views: functional constraints of the models from $(FUNC_SDC)"
+	@awk -v drop='^set_driving_cell' -f scripts/inline_sdc.awk $(FUNC_SDC) > $@
 
 $(VIEW_STAMPS)/views-router-model-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/work/func_model.sdc \
 		scripts/views/router_model.tcl $(VIEW_MODEL_TOOL) FORCE

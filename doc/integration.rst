@@ -4,16 +4,18 @@ Talakmau-LHT integration guide
 Talakmau-LHT is the speculative local branch-history table of the core's
 front end. Every core carries one instance, with fetch and the direction
 predictor to its north and the branch unit to its south. It is a hard block
-in ASAP7 with a 900 MHz core clock, an AHB-Lite slave on a 400 MHz fabric
-clock, eight SRAM banks along its south edge and nine scan chains. The die is
-the core, with no margin, so every pin lies on the outline.
+in ASAP7 with a 900 MHz core clock (1 GHz in its faster grade), an AHB-Lite
+slave on a 400 MHz fabric clock, eight SRAM banks along its south edge and
+nine scan chains. The die is the core, with no margin, so every pin lies on
+the outline.
 
 Outlines
 --------
 
 The frozen design is laid out in two outlines of the same width, a third
 outline adds one register to the shrunk one, and a fourth changes the third
-in metal alone.
+in metal alone. A fifth is a faster grade that can take the place of the
+fourth.
 
 ========================= ================ ====================================
 Outline                   Size (um)        Stepping
@@ -25,6 +27,8 @@ Outline                   Size (um)        Stepping
                                            branch unit grows
 ``lht_shrink_peak_metal`` 288.52 x 68.04   the metal revision of the next
                                            stepping, on its base layers
+``lht_fast``              288.52 x 68.04   the next stepping at 1 GHz, in the
+                                           place of ``lht_shrink_peak_metal``
 ========================= ================ ====================================
 
 ``lht_shrink`` is ``lht`` with 18 rows (4.86 um) taken off the south edge for
@@ -58,8 +62,25 @@ interface specification, section AHB-Lite slave, states it, and software
 that touches those offsets now takes a bus error. The change uses 11 spare
 cells of one group (below).
 
+``lht_fast`` is the 1 GHz grade of the next stepping. It has the function of
+``lht_shrink_peak_metal``, with PEAK and the ERROR response at offsets
+without a register, and the same AHB-Lite map, but it is not an ECO. Its
+netlist is synthesized anew from the metal revision's sources with a core
+clock of 1,000 ps and laid out afresh on the outline of ``lht_shrink``. Every
+pin lies where ``lht_shrink_peak_metal`` has it, on the same layer and with
+the same shape, and so do the banks and the M4 tracks. They are recorded from
+the metal revision's final layout in ``flow/lht_fast/outline.tsv``, and
+``scripts/record_outline.py`` compares every layout of ``lht_fast`` with that
+record. The chip can therefore take either grade wherever the next stepping
+takes ``lht_shrink_peak_metal``, and at the boundary it sees the same block
+but for the core clock. ``lht_fast`` does not fit the place of ``lht``, whose
+outline is 4.86 um taller. Its cells, clock trees, scan chains and spare
+groups are its own, so its power, timing models, test patterns and spare
+cells differ from those of the metal revision, as the sections below give.
+
 Every outline delivers a cell named ``lht`` under the same file names, so each
-stepping takes the views of one outline only.
+stepping takes the views of one outline only. A chip of the next stepping
+takes those of one grade.
 
 Signal pins
 -----------
@@ -101,13 +122,19 @@ run north to south, 1.6 um wide, with a VDD and a VSS strap in every 21.6 um.
 M1 to M7 hold the block's own grid and no supply pin. The grid of each outline
 starts from its own south-west corner, so the M9 straps of the two outlines
 keep their x-positions, but the M8 straps of ``lht_shrink`` lie 4.86 um higher
-than those of ``lht``. Take the supply pins of each outline from its own
-abstract.
+than those of ``lht``. The straps of ``lht_fast`` lie where those of
+``lht_shrink_peak_metal`` lie (run f01). Take the supply pins of each outline
+from its own abstract.
 
 The specification gives the block 3% of 0.7 V (21 mV) per rail of static IR
 drop at the typical corner, measured from its own M8 and M9 pins. This share
 adds to the drop of the chip's grid up to those pins, which the chip must
 budget on its own.
+
+``lht_fast`` clocks its core logic 11% faster and has a netlist of its own,
+so its power and IR drop are not those of ``lht_shrink_peak_metal``. The
+README gives them by run, as it gives those of the other outlines, and the
+same share of 3% applies.
 
 Clocks and port budgets
 -----------------------
@@ -115,8 +142,9 @@ Clocks and port budgets
 ========= ============================ ======================= =====================================
 Clock     Pin                          Frequency               Registers
 ========= ============================ ======================= =====================================
-``clk``   north edge, centre, M5       900 MHz (1,111 ps)      core registers, SRAM clock pins,
-                                                               chains 0 to 7
+``clk``   north edge, centre, M5       900 MHz (1,111 ps),     core registers, SRAM clock pins,
+                                       1 GHz (1,000 ps) in     chains 0 to 7
+                                       ``lht_fast``
 ``hclk``  west edge, M4                400 MHz (2,500 ps)      AHB-Lite slave and its side of the
                                                                bridge, chain 8
 ========= ============================ ======================= =====================================
@@ -127,7 +155,8 @@ them asynchronous at the top. The ``clk`` tree starts at its pin at the north
 centre and also drives the SRAM clock pins, which are never gated. ``hclk``
 has a small tree at the west end. The block was closed with a clock
 uncertainty of 35 ps for setup and 8 ps for hold on ``clk``, and 75 ps for
-both on ``hclk``.
+both on ``hclk``. ``lht_fast`` keeps these uncertainties at its faster
+clock, because jitter and skew do not shrink with the period.
 
 Each port budget counts from the mean clock arrival at the block's registers,
 not from the clock pin. The functional constraints take that reference from
@@ -148,12 +177,14 @@ Ports                                            Clock    Input         Output
 every port, shift mode                           both     4,000 ps      4,000 ps
 ================================================ ======== ============= =============
 
-The scan budgets are 40% of the period of their clock, and ``scan_en`` and
-``scan_mode`` are timed against both clocks. ``ahb_hresetn`` is timed as an
-AHB-Lite input. In functional mode ``rst_n`` is bounded by one
-``clk`` period and has no hold check, because it is asynchronous. The timing
-models give it the recovery and removal of its synchronizer instead (see
-Hand-off views).
+``lht_fast`` has the same budgets, because the neighbours' delays do not
+shrink with its clock, except those that follow the ``clk`` period. The scan
+budgets are 40% of the period of their clock, so those against ``clk`` are
+400 ps in ``lht_fast``. ``scan_en`` and ``scan_mode`` are timed against both
+clocks. ``ahb_hresetn`` is timed as an AHB-Lite input. In functional mode
+``rst_n`` is bounded by one ``clk`` period (1,000 ps in ``lht_fast``) and has
+no hold check, because it is asynchronous. The timing models give it the
+recovery and removal of its synchronizer instead (see Hand-off views).
 
 Resets
 ------
@@ -221,6 +252,15 @@ capture logic of two ``hclk`` flops (``u_ahb_slave.ahb_hresp`` and
 test patterns made for ``lht_shrink_peak`` do not fit it. Make the patterns
 again from its final netlist. This project makes no test patterns.
 
+``lht_fast`` has chains of its own, stitched by placement from its own
+netlist, with the PEAK flops among the others. Chain 0 holds 832 flops and
+chains 1 to 7 hold 831 each, as its placement logs in
+``build/lht_fast/logs/place.log`` (run f01). Chain 0 then returns its input
+uninverted, and your shift sequence must run 832 ``clk`` shifts to unload
+every chain. Its spare flops lie on no chain either. Test patterns of the
+other outlines do not fit ``lht_fast``, so make its own from its final
+netlist.
+
 For shift, set ``scan_mode`` and ``scan_en`` to 1 and run both clocks at
 10 ns. ``scan_mode`` bypasses the core reset synchronizer, so ``rst_n`` acts
 directly, and holds every bank's chip enable low, so the banks are neither
@@ -274,6 +314,20 @@ up to M5, so a fix there changes a mask above M4, and ``nand2_2`` of
 ``c08_r1``, ``c09_r3``, ``c10_r0``, ``c11_r2``, ``c11_r3`` and ``c12_r2``
 have a tie on M4, and ``c09_r1``, ``c10_r3`` and ``c12_r1`` one on M5.
 
+``lht_fast`` carries spare groups of its own, placed on the same grid by the
+same script (``flow/lht_shrink_peak/spares.tcl``), which its clock tree stage
+runs once the tree is built. The six grid points on banks are left out again,
+so it has 50 groups with the cells of the table, tied and held in the same
+way. Eleven groups have no ungated ``clk`` leaf within 20 um and so no flop
+(``c06_r0``, ``c07_r0``, ``c09_r0``, ``c09_r1``, ``c10_r0``, ``c10_r1``,
+``c10_r2``, ``c12_r0``, ``c12_r1``, ``c13_r2`` and ``c13_r3``), which leaves
+739 cells (72.6 um2) with 39 flops. Every group is free. Its netlist was
+synthesized with PEAK, so it has no retired cells of an old read multiplexer.
+The groups stand in a layout of their own, so a fix in metal made for
+``lht_shrink_peak_metal`` does not carry over and must be made again on the
+final layout of ``lht_fast``. The figures are those of run f01, as its clock
+tree stage logs them in ``build/lht_fast/logs/cts.log``.
+
 Corners and estimates
 ---------------------
 
@@ -290,10 +344,11 @@ Hand-off views
 --------------
 
 Build the views of an outline with ``make -j 3 views CONFIG=`` and its name
-(``lht``, ``lht_shrink``, ``lht_shrink_peak`` or ``lht_shrink_peak_metal``);
-``-j 3`` times the three corners' models side by side. The target first brings the layout up to date and writes
-everything to ``build/<config>/views/``. The views are build outputs and are
-never committed. A view set is complete when ``read_back.pass`` is written.
+(``lht``, ``lht_shrink``, ``lht_shrink_peak``, ``lht_shrink_peak_metal`` or
+``lht_fast``). ``-j 3`` times the three corners' models side by side. The
+target first brings the layout up to date and writes everything to
+``build/<config>/views/``. The views are build outputs and are never
+committed. A view set is complete when ``read_back.pass`` is written.
 
 ================================================== ===================================== ==========================================
 View                                               Content                               Read back with
@@ -322,6 +377,18 @@ plain SDC, with no sourced file and no ``at_mean_arrival``, and each port
 budget in them refers (as ``-reference_pin``) to the register nearest the mean
 clock arrival at SS. Each Liberty file holds the cell ``lht`` in a library
 named after its corner (``lht_ss``, ``lht_tt``, ``lht_ff``).
+
+The views of ``lht_fast`` are made by the same scripts from its own layout
+and its own functional constraints (``constraints/lht_fast_func.sdc``, which
+sets the ``clk`` period to 1,000 ps and then reads ``lht_func.sdc``). Its
+models at SS, TT and FF are timed at that clock, and its ``lht_func.sdc``
+view declares it. For ``lht_fast`` the target also makes its patched copy of
+the sources and synthesizes it, where they are out of date. The Liberty files
+of the two grades of the next stepping hold the same cell in libraries of the
+same names, so nothing in a model tells its grade. Take the three corners'
+models, the netlist, the SPEF and the constraints from one grade's folder,
+and never mix the models of ``lht_fast`` with those of
+``lht_shrink_peak_metal``.
 
 Each timing model is made in a session that loads only its own corner,
 because with several corners loaded the fast model takes the slow
@@ -439,7 +506,8 @@ slacks agree within 2 ps (``compare_sdc_<mode>_<corner>.txt``), and the
 read-back fails on the functional view without its first ``set_max_delay``. At
 FF the committed constraints refer the port budgets to the register nearest
 the FF mean arrival, not to the view's, which the ``clk`` tree reaches 1.6 to
-1.9 ps (``lht``) or 3.0 ps (``lht_shrink``) later at FF, and the ``hclk`` tree
-within 0.3 ps. The comparison corrects the block's slack on paths from or to a
-port by that difference (for hold, early arrivals at a launch and late ones at a
-capture), and the view's port budgets at FF stand that much from the FF mean.
+1.9 ps (``lht``) or 3.0 ps (``lht_shrink``) later at FF, or 2.8 to 3.1 ps
+earlier (``lht_fast``, run f01), and the ``hclk`` tree within 0.3 ps. The
+comparison corrects the block's slack on paths from or to a port by that
+difference (for hold, early arrivals at a launch and late ones at a capture),
+and the view's port budgets at FF stand that much from the FF mean.

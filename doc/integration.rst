@@ -382,13 +382,14 @@ The views of ``lht_fast`` are made by the same scripts from its own layout
 and its own functional constraints (``constraints/lht_fast_func.sdc``, which
 sets the ``clk`` period to 1,000 ps and then reads ``lht_func.sdc``). Its
 models at SS, TT and FF are timed at that clock, and its ``lht_func.sdc``
-view declares it. For ``lht_fast`` the target also makes its patched copy of
-the sources and synthesizes it, where they are out of date. The Liberty files
-of the two grades of the next stepping hold the same cell in libraries of the
-same names, so nothing in a model tells its grade. Take the three corners'
-models, the netlist, the SPEF and the constraints from one grade's folder,
-and never mix the models of ``lht_fast`` with those of
-``lht_shrink_peak_metal``.
+view declares it. Its abstract has the signal and supply pins of the metal
+revision's abstract, shape for shape (run f01). For ``lht_fast`` the target
+also makes its patched copy of the sources and synthesizes it, where they are
+out of date. The Liberty files of the two grades of the next stepping hold
+the same cell in libraries of the same names, so nothing in a model tells its
+grade. Take the three corners' models, the netlist, the SPEF and the
+constraints from one grade's folder, and never mix the models of
+``lht_fast`` with those of ``lht_shrink_peak_metal``.
 
 Each timing model is made in a session that loads only its own corner,
 because with several corners loaded the fast model takes the slow

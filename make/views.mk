@@ -108,9 +108,11 @@ $(VIEWS)/work/timing_%.txt: $(VIEW_STAMPS)/views-timing-%
 		LHT_VIEW_ENDPOINTS=$(VIEW_ENDPOINTS) $(PNR) $(PNR_FLAGS) scripts/views/block_timing.tcl 2>&1 | tee $(VIEW_LOGS)/timing_$*.log
 	$(call check-log,$(VIEW_LOGS)/timing_$*.log)
 
-# The functional constraints with one exception taken out, the crossing bound
-# from the fabric registers to the core registers, on which the read-back must
-# fail
+# The functional constraints with their first set_max_delay taken out, on
+# which the read-back must fail. It is the crossing bound from the fabric
+# registers to the core registers in lht and lht_shrink, and the reverse bound
+# in the outlines with spare flops, where the written constraints list that
+# one first.
 $(VIEWS)/work/$(TOP)_func_damaged.sdc: $(VIEWS)/$(TOP)_func.sdc
 	@mkdir -p $(@D)
 	@awk '!done && /^set_max_delay/ { cut = 1 } cut { if ($$0 !~ /\\$$/) { cut = 0; done = 1 } next } { print }' $< > $@

@@ -398,15 +398,16 @@ all                              195 91    96   48    48    48    44    36   39 
 same script (``flow/lht_shrink_peak/spares.tcl``), which its clock tree stage
 runs once the tree is built. The six grid points on banks are left out again,
 so it has 50 groups with the cells of the table, tied and held in the same
-way. Eleven groups have no ungated ``clk`` leaf within 20 um and so no flop
-(``c06_r0``, ``c07_r0``, ``c09_r0``, ``c09_r1``, ``c10_r0``, ``c10_r1``,
-``c10_r2``, ``c12_r0``, ``c12_r1``, ``c13_r2`` and ``c13_r3``), which leaves
-739 cells (72.6 um2) with 39 flops. Every group is free. Its netlist was
+way. Ten groups have no ungated ``clk`` leaf within 20 um and so no flop
+(``c05_r0``, ``c07_r0``, ``c09_r0``, ``c10_r0``, ``c10_r1``, ``c10_r2``,
+``c12_r0``, ``c12_r1``, ``c13_r2`` and ``c13_r3``), which leaves 740 cells
+(72.9 um2) with 40 flops. Every group is free. Its netlist was
 synthesized with PEAK, so it has no retired cells of an old read multiplexer.
 The groups stand in a layout of their own, so a fix in metal made for
 ``lht_shrink_peak_metal`` does not carry over and must be made again on the
-final layout of ``lht_fast``. The figures are those of run f01, as its clock
-tree stage logs them in ``build/lht_fast/logs/cts.log``.
+final layout of ``lht_fast``. The figures are those of run f05, the release
+1.3 layout, as its clock tree stage logs them in
+``build/lht_fast/logs/cts.log``.
 
 Corners and estimates
 ---------------------

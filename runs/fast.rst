@@ -22,6 +22,10 @@ f02 d0d8da9  GDS, flow     -17.1     -728      +7.9    0        0     14,753    
 f02 d0d8da9  GDS, sign-off -18.4     see below +5.1    0        0     14,753    62,171
 f03 (1)      tree          -35.2     -7,442    +10.0   not run  n/r   n/k       n/k
 f04 02ade02  tree          -7.8      -48       +9.4    not run  n/r   14,635    n/k
+f05 f2ad6ac  tree          -3.7      -19       +9.7    not run  n/r   14,559    n/k
+f05 f2ad6ac  gl. route     -18.1     -1,086    +10.0   0        n/r   n/k       n/k
+f05 f2ad6ac  GDS, flow     -5.7      -60       +5.4    0        0     14,778    n/k
+f05 f2ad6ac  GDS, sign-off -5.0      -27.8     +4.4    0        @DRC@ 14,778    @CELLS@
 === ======== ============= ========= ========= ======= ======== ===== ========= ======
 
 Area is the design area that the flow reports, taps and spare cells
@@ -141,14 +145,48 @@ at global routing, at -145.5 ps before repair, when the release run started:
 its ``lht_fast`` lane builds the same flow, with the input ports buffered
 again after each repair (f05).
 
+f05: the release run
+--------------------
+
+f05 is ``lht_fast`` as ``make signoff SIGNOFF_FLAGS=--release`` built it
+from a clean checkout of f2ad6ac, in its own lane beside the four released
+outlines: f04's flow with every input port buffered again after each
+setup repair (16 ports at placement, 27 at global routing). It reached
+-3.7 ps at the tree and -18.1 ps at global routing after repair, routed with
+186 violations that the ECO stage cleared, and ended at -5.7 ps on the
+flow's extraction. Sign-off reads -5.0 ps at SS, with 16 of 14,151
+endpoints missing by 27.8 ps in all, and +4.4 ps of hold at FF::
+
+  u_overlay.g_entry[19].u_entry.row_q[18]$_DFF_P_/CLK          0.2429
+                              0.5500    0.7929 ^ input external delay
+  u_overlay.g_entry[39].u_entry.u_icg.u_cell/ENA (ICGx2_ASAP7_75t_SL)   1.0237
+  u_overlay.g_entry[39].u_entry.u_icg.u_cell/CLK (ICGx2_ASAP7_75t_SL)   1.0970
+                             -0.0433    1.0187   library setup time
+                                       -0.0050   slack (VIOLATED)
+
+The report lists the worst of them: the enables of the gates of entries 39,
+49 and 57 (-5.0, -4.1 and -2.6 ps) and ``epoch_copy_q[8]`` and ``[4]``
+(-2.5 and -2.4 ps), all behind ``mp_tag``. On the flow's extraction the
+misses also take in ``retire_q``, ``alloc_next_q`` and the pending entry
+counts. The electrical check, which failed f02
+on ``mp_row[58]``, passes.
+
+.. image:: f05_place.png
+
+.. image:: f05_final.png
+
+The pictures are f05's placement and its routed layout, colored by unit as
+lht's.
+
 Best layout
 -----------
 
-f02 is the best layout. Its failing paths all start at the south inputs,
+f05 is the best layout. Its failing paths all start at the south inputs,
 whose 550 ps budget does not scale with the period, so each gains what the
-period gains, and the layout meets a period of 1,018.4 ps (982 MHz). The grade is not signed off, and the miss is listed in
-``signoff/pending``. What limits it is the early clock of the entries'
-gates, which lie two tree levels above the registers that set the mean
-arrival, against a mispredict enable that must be decoded for 66 entries
-across the die. The plan's section names the RTL change that would give
-these paths a cycle stage without changing the ports.
+period gains, and the layout meets a period of 1,005 ps (995 MHz). The grade
+is not signed off, and the miss is listed in ``signoff/pending``. What
+limits it is the early clock of the entries' gates, which lie two tree
+levels above the registers that set the mean arrival, against a mispredict
+enable that must be decoded for 66 entries across the die. The plan's
+section names the RTL change that the pointers would need, which does not
+reach the gate enables.

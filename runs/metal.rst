@@ -16,6 +16,7 @@ m01     p04        GDS       +11.1     +6.5    0        0     8,869     57,383
 m02     p05        GDS       +11.1     +6.5    0        0     8,869     57,383
 m03     p06        GDS       +11.1     +6.5    0        0     8,869     57,383
 m04     p07        GDS       +11.1     +6.5    0        0     8,869     57,383
+m05     p08        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 m01: the first metal layout
@@ -237,3 +238,21 @@ Not run: ``make signoff`` and ``make signoff-metal`` as a whole (the
 sign-off command, the views, the netlist simulations and the pin
 comparisons), and ``bash .ci/run`` as a whole (the benches, the early
 sign-offs, and CI's placements at its 6 threads).
+
+m05: release 1.3
+----------------
+
+m05 is the metal revision's part of the release 1.3 run of commit f2ad6ac
+(``runs/runs.rst``, record of r22 and s09). The query of the spare pins
+chose ``spare_c01_r3`` with the same 11 cells, the final DEF is dce9667d
+again, and ``make signoff-metal`` ran the spare comparison, the floorplan
+check and the SLVT count on the final layout for the first time in a
+release::
+
+  spares: PASS, group spare_c01_r3 and its 11 cells as in tests/cases/metal_spares.tsv
+  check: utilization 55.0% as planned, 63.3% placed, 2623 taps
+  check: PASS
+  slvt share: 3449 of 57383 cells (6.0%), LVT 53934, RVT 0, limit 25%
+  SIGNOFF PASS lht_shrink_peak_metal: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure equals m04's.

@@ -18,6 +18,7 @@ p04     s05        GDS       +11.1     +6.5    0        0     8,869     57,383
 p05     s06        GDS       +11.1     +6.5    0        0     8,869     57,383
 p06     s07        GDS       +11.1     +6.5    0        0     8,869     57,383
 p07     s08        GDS       +11.1     +6.5    0        0     8,869     57,383
+p08     s09        GDS       +11.1     +6.5    0        0     8,869     57,383
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 p01: the first ECO layout
@@ -306,3 +307,12 @@ p07 is the peak outline's part of the release 1.2 run of commit f6a0d7e
 of p06, its final DEF equals p06's byte for byte (``aadd59ed``), its own
 checks passed as in p06, and its models were read back with 0 of 2,574 arcs
 off at each corner. Its picture is p01's.
+
+p08: release 1.3
+----------------
+
+p08 is the peak outline's part of the release 1.3 run of commit f2ad6ac
+(``runs/runs.rst``, record of r22 and s09). Its final DEF is aadd59ed again,
+and every figure equals p07's::
+
+  SIGNOFF PASS lht_shrink_peak: 31 passed; not applicable: antenna, rebuilt, levels

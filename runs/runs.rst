@@ -34,6 +34,7 @@ r18 68cbbb4 (14) 66    GDS       +8.1      0.0        +3.3    0        0     8,8
 r19 68cbbb4 (15) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r20 68cbbb4 (16) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 r21 68cbbb4 (17) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
+r22 68cbbb4 (18) 66    GDS       +8.1      0.0        +3.3    0        0     8,843     56,663
 === ============ ===== ========= ========= ========== ======= ======== ===== ========= ======
 
 n/r: not reached. n/k: not kept (the build folder was overwritten before the
@@ -69,6 +70,8 @@ every figure of its row is read from that folder.
     OpenSTA and the views made in a lane of their own.
 17. Release 1.2, commit f6a0d7e: the same, with the finishing stages'
     reports and the patch loops shared, rebuilt from a clean checkout.
+18. Release 1.3, commit f2ad6ac: the same, with lht_fast in a lane of its
+    own (``runs/fast.rst``, f05).
 
 Rows for r11 give hold and area at the clock tree and placement, the last
 databases of that run. The runs of the shrunk outline have a table of their
@@ -460,6 +463,7 @@ s05     r18        GDS       +9.4      +6.4    0        0     8,782     56,505
 s06     r19        GDS       +9.4      +6.4    0        0     8,782     56,505
 s07     r20        GDS       +9.4      +6.4    0        0     8,782     56,505
 s08     r21        GDS       +9.4      +6.4    0        0     8,782     56,505
+s09     r22        GDS       +9.4      +6.4    0        0     8,782     56,505
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 1. Slack of the flow on the global routes, before detailed routing.
@@ -781,3 +785,37 @@ committed). Excerpt of the run's log::
   signoff: 198 minutes
 
 The layouts, and so their pictures, are those of r19's run.
+
+r22 and s09: release 1.3
+------------------------
+
+Release 1.3 adds lht_fast. One ``make signoff SIGNOFF_FLAGS=--release`` ran
+on a clean checkout of f2ad6ac with an empty build folder (HOME empty),
+from 15:41, with lht_fast laid out in a lane of its own beside lht from the
+start. The four 900 MHz layouts were done by 16:52 and equal release 1.2's
+byte for byte::
+
+  ad6ed3a9...  build/lht/6_final.def
+  e5913085...  build/lht_shrink/6_final.def
+  aadd59ed...  build/lht_shrink_peak/6_final.def
+  dce9667d...  build/lht_shrink_peak_metal/6_final.def
+
+The four ended SIGNOFF PASS under the release bars, with every own check
+and view passing, and each figure equal to release 1.2's::
+
+  signoff: lht judged at 17:33: pass
+  signoff: lht_shrink judged at 17:37: pass
+  signoff: lht_shrink_peak judged at 18:55: pass
+  signoff: lht_shrink_peak_metal judged at 19:01: pass
+  signoff: views of lht_shrink_peak_metal made at 18:45: pass
+
+A CI run shared the machine from 15:47 to 16:24, and lht_fast's lane took
+one of the four jobs from the start, so the peak outline's layout waited
+for a free job until 16:26. The views lane would have reached lht_fast
+after about 18:45 and its judgement after the peak outline's, so both were
+started by hand in the same checkout and build folder beside the run, with
+the same commands: its views from 17:57, which the lane then found up to
+date (``views of lht_fast made at 18:45: pass``), and its sign-off from 18:28
+(``--out build/signoff/lht_fast-early``). The lane's own judgement of
+lht_fast started at 18:55. lht_fast's results are recorded in
+``runs/fast.rst`` (f05).

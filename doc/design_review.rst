@@ -798,15 +798,17 @@ so the findings on it stand as conditions for any later change.
      - Clock late only the registers whose launched paths keep the time,
        by at most 40 ps at SS, and repair hold after the tree at both
        corners.
-     - Sign-off's hold at SS, TT and FF in both modes on f02 (+5.1 ps at FF)
-       and on the release run
+     - Sign-off on f05: hold passes at SS, TT and FF in both modes (+4.4 ps
+       at FF), but 22 port registers stand up to 59.0 ps after the mean, over
+       the 50 ps limit, and 18 clock pins behind the skew buffers see 67.5 ps
+       of slew at TT. Both stand in ``signoff/pending``
    * - DR-67
      - The section says the budgets count from the mean arrival, while the
        constraints name the register nearest the mean, whose derated late
        arrival lies about 20 ps after it.
      - medium
      - None in the project: the reference comes from the sign-off command's
-       own helper, which the constraints use as the specification's limits
+       own procedure, which the constraints use as the specification's limits
        require. The section states the term that this costs.
      - The plan's section (clock term of about 39 ps)
    * - DR-68
@@ -818,21 +820,21 @@ so the findings on it stand as conditions for any later change.
        functional mode, so they have no functional path. The ``hclk``
        domain, outputs and crossings keep the constraints of the 900 MHz
        grade.
-     - Sign-off's slack, crossings and constraints checks on f02 and on the
-       release run
+     - Sign-off's slack, crossings and constraints checks on f02 and f05,
+       which pass but for setup at SS
    * - DR-69
      - The routing argument is qualitative: 25.7% of the die asks for more
        than detailed routing can give, against 17.8% in lht_shrink.
      - low
      - Route the grade and read the congestion and the router's violations.
-     - f02 routed with no overflow and no violations, and sign-off's DRC
-       (``runs/fast.rst``)
+     - f02 and f05 routed with no overflow, the ECO stage left no violation,
+       and sign-off's DRC and LVS of f05 are clean (``runs/fast.rst``)
    * - DR-70
      - The 3% IR drop is not addressed, although current grows with the
        clock and the SLVT share.
      - low
      - Judge it on the grade's layout at 1 GHz.
-     - Sign-off's IR drop on the release run (README)
+     - Sign-off's IR drop on f05: 1.14% (8.0 mV) at 36.5 mW
    * - DR-71
      - The section's figures mix conventions (a 45 ps data derate in one
        row and not in others, the worst enable on an ICGx8DC called SLVT,
@@ -847,4 +849,4 @@ so the findings on it stand as conditions for any later change.
        tree (at most 19 ps), and the SRAMs' setup takes the 10% derate.
      - low
      - Judge the drain into the SRAM pins at sign-off.
-     - Sign-off's slack on f02 and the release run; the drain family passes
+     - Sign-off's slack on f02 and f05; the drain family passes

@@ -1070,9 +1070,12 @@ Port registers
   The tree builder balances every register to about the mean arrival, and
   placed the pointer registers up to 46 ps ahead of it. After the tree, the
   registers that miss setup from their inputs and keep the time on the paths
-  they launch are clocked later behind buffers, at most 40 ps after the mean,
-  which stays inside the 50 ps that sign-off allows and leaves hold at FF to
-  the repair.
+  they launch are clocked later behind buffers, at most 40 ps after the mean
+  on placement estimates, and hold at FF is left to the repair. Routing
+  moved 22 of them up to 59 ps after the mean in run f05, past the 50 ps that
+  sign-off allows, and the BUFx2 buffers gave 18 clock pins 67.5 ps of slew
+  at TT, over the 60 ps limit, so the step needs a stronger buffer and a
+  limit with room for routing.
 
 Clock gates
   Each entry's gate sits about 140 ps ahead of the mean, above the levels

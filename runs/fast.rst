@@ -25,7 +25,7 @@ f04 02ade02  tree          -7.8      -48       +9.4    not run  n/r   14,635    
 f05 f2ad6ac  tree          -3.7      -19       +9.7    not run  n/r   14,559    n/k
 f05 f2ad6ac  gl. route     -18.1     -1,086    +10.0   0        n/r   n/k       n/k
 f05 f2ad6ac  GDS, flow     -5.7      -60       +5.4    0        0     14,778    n/k
-f05 f2ad6ac  GDS, sign-off -5.0      -27.8     +4.4    0        @DRC@ 14,778    @CELLS@
+f05 f2ad6ac  GDS, sign-off -5.0      -27.8     +4.4    0        0     14,778    61,716
 === ======== ============= ========= ========= ======= ======== ===== ========= ======
 
 Area is the design area that the flow reports, taps and spare cells
@@ -164,7 +164,30 @@ endpoints missing by 27.8 ps in all, and +4.4 ps of hold at FF::
                              -0.0433    1.0187   library setup time
                                        -0.0050   slack (VIOLATED)
 
-The report lists the worst of them: the enables of the gates of entries 39,
+Its whole sign-off (``--release``, beside the release run, in its
+checkout and build folder) ended FAIL on these checks, each listed in
+``signoff/pending``::
+
+  FAIL  slack        41 of 42 items passed
+        fail setup/func/SS: -0.005008 ns (at least 0), mp_tag[2] to u_overlay.g_entry[39].u_entry.u_icg.u_cell/ENA; 16 of 14151 endpoints miss, by 0.02777 ns in all
+  FAIL  clocks       13 of 16 items passed
+        fail port_skew/func/SS/clk: 0.058969 ns (at most 0.05), u_overlay.inflight_q[4]$_DFF_P_/CLK at 0.2844, mean 0.2255; 22 of 6167 port registers over
+        fail slew/func/TT: 67.517 ps (at most 60), u_overlay.retire_q[0]$_DFFE_PP_/CLK; 18 of 6788 pins over
+  FAIL  bench        15 of 16 items passed
+        fail run/test=peak: BENCH FAIL, after: ERROR 1220850 ns: the timed write needs clk at 1.111 ns, not 1.000 ns
+  ERROR coverage, mutants (the same run); FAIL gatesim (synth/test=peak, final/test=peak)
+  ERROR record       runs/signoff.csv has no row for lht_fast
+  SIGNOFF FAIL lht_fast (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, slack, clocks, record
+
+Power at the workload is 36.5 mW (e), the static IR drop 1.14% (8.0 mV),
+DRC and LVS are clean, and the views and every own check pass. The skew
+step breaks two clock targets: it places the late registers at most 40 ps
+after the mean on placement estimates, and routing moved 22 of them up to
+59.0 ps after it, and its BUFx2 buffers give 18 clock pins up to 67.5 ps of
+slew at TT. A stronger buffer and a limit with room for routing would mend
+both, at a cost in setup that no run has measured.
+
+The report lists the worst setup paths: the enables of the gates of entries 39,
 49 and 57 (-5.0, -4.1 and -2.6 ps) and ``epoch_copy_q[8]`` and ``[4]``
 (-2.5 and -2.4 ps), all behind ``mp_tag``. On the flow's extraction the
 misses also take in ``retire_q``, ``alloc_next_q`` and the pending entry
@@ -183,8 +206,9 @@ Best layout
 
 f05 is the best layout. Its failing paths all start at the south inputs,
 whose 550 ps budget does not scale with the period, so each gains what the
-period gains, and the layout meets a period of 1,005 ps (995 MHz). The grade
-is not signed off, and the miss is listed in ``signoff/pending``. What
+period gains, and the layout meets a period of 1,005 ps (995 MHz), but only
+with its port registers up to 59.0 ps from the mean. The grade is not
+signed off, and the misses are listed in ``signoff/pending``. What
 limits it is the early clock of the entries' gates, which lie two tree
 levels above the registers that set the mean arrival, against a mispredict
 enable that must be decoded for 66 entries across the die. The plan's

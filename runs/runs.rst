@@ -817,5 +817,14 @@ started by hand in the same checkout and build folder beside the run, with
 the same commands: its views from 17:57, which the lane then found up to
 date (``views of lht_fast made at 18:45: pass``), and its sign-off from 18:28
 (``--out build/signoff/lht_fast-early``). The lane's own judgement of
-lht_fast started at 18:55. lht_fast's results are recorded in
-``runs/fast.rst`` (f05).
+lht_fast started at 18:55 and its sign-off was stopped at 19:26, after
+which the target ran lht_fast's own checks, which passed. The run ended at
+19:27 after 225 minutes::
+
+  signoff: lht pass, views pass
+  signoff: lht_shrink pass, views pass
+  signoff: lht_shrink_peak pass, views pass
+  signoff: lht_shrink_peak_metal pass, views pass
+  signoff: lht_fast fail, views pass
+
+lht_fast's results are recorded in ``runs/fast.rst`` (f05).

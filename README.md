@@ -38,23 +38,26 @@ folder (runs r22, s09, p08, m05 and f05).
 
 - **lht, lht_shrink, lht_shrink_peak and lht_shrink_peak_metal are signed
   off** at 900 MHz: SIGNOFF PASS under the release bars, every own check and
-  view passing@FOUR_NOTE@. Their final layouts are those of release 1.2 byte for
+  view passing. Their final layouts are those of release 1.2 byte for
   byte (DEF ad6ed3a9, e5913085, aadd59ed and dce9667d), and their figures
   equal its.
 - **lht_fast, the 1 GHz grade, is not signed off.** Its layout (f05, DEF
-  8ff52672) misses setup at SS by 5.0 ps on 16 of 14,151 endpoints and
-  meets a period of 1,005 ps (995 MHz). The locked testbench's peak run
+  8ff52672) misses setup at SS by 5.0 ps on 16 of 14,151 endpoints, and
+  the skew buffers that bring it that close leave 22 port registers up to
+  59.0 ps from the mean arrival (limit 50 ps) and 18 clock pins at up to
+  67.5 ps of slew at TT (limit 60 ps). The locked testbench's peak run
   cannot run at 1 GHz, which fails its bench, coverage, mutant and netlist
-  simulation checks on that run. Both stand in `signoff/pending`, and every
-  other check and own check @FAST_REST@.
+  simulation checks on that run. Each miss stands in `signoff/pending`.
+  Every other check of the sign-off command, every own check and the views
+  pass.
 
 Figures marked (e) rest on the SRAM's typical-only timing and power views:
 paths through the banks, the power and the IR drop.
 
 | Target | Limit | lht (r22) | lht_shrink (s09) | lht_shrink_peak (p08) | lht_shrink_peak_metal (m05) | lht_fast (f05) |
 |---|---|---|---|---|---|---|
-| Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 | @F_OPS@ |
-| Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 | @F_LAT@ |
+| Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 | 6 |
+| Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 | 3 |
 | Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met; lht_fast 1,000 ps | +8.1 ps (e) | +9.4 ps (e) | +11.1 ps (e) | +11.1 ps (e) | **-5.0 ps (e)**, meets 1,005 ps |
 | Hold at SS, TT and FF, both modes | met | +3.3 ps at FF | +6.4 ps at FF | +6.5 ps at FF | +6.5 ps at FF | +4.4 ps at FF |
 | Fabric clock and scan shift | 2,500 ps, 10 ns | met | met | met | met | met |
@@ -63,10 +66,10 @@ paths through the banks, the power and the IR drop.
 | Planned size | about 50,000 cells | 43,859 synthesized, 56,663 routed | 56,505 routed | 43,955 in the ECO netlist, 57,383 routed | 57,383 routed | 46,947 synthesized, 61,716 routed |
 | Size ceiling | 150,000 synthesized; lht_fast 100,000 | 43,859 | 43,859 | 43,955 | 57,383 | 46,947 |
 | SLVT share | at most 25% of cells | 4.8% | 6.1% | 6.0% | 6.0% | 15.3% |
-| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean | clean | clean | clean | @F_DRC@ |
-| Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | @F_IR@ |
-| Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps | 34.2 ps | 34.2 ps | @F_SLEW@ |
-| Port register skew from the mean arrival | 5% of the period (55.6 ps; lht_fast 50 ps) | 22.3 ps | 21.7 ps | 21.7 ps | 21.7 ps | @F_SKEW@ |
+| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean | clean | clean | clean | clean |
+| Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 1.14%, 8.0 mV, at 36.5 mW (e) |
+| Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps | 34.2 ps | 34.2 ps | **67.5 ps**, 18 pins over |
+| Port register skew from the mean arrival | 5% of the period (55.6 ps; lht_fast 50 ps) | 22.3 ps | 21.7 ps | 21.7 ps | 21.7 ps | **59.0 ps**, 22 registers over |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not judged at 1 GHz (1) |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 99.8%, 99.6% (2) | not judged at 1 GHz (1) |
 | Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree | ports, pins, base layers, clock tree, V4 to Pad; 0 cells changed, 23 nets rerouted | a new implementation |
@@ -74,27 +77,30 @@ paths through the banks, the power and the IR drop.
 | Scan shift through the nine chains | own check | pass | pass | pass | pass | pass |
 | No control output unknown after reset | own check | pass | pass | pass | pass | pass |
 | Floorplan, pins on track, scan targets | own check | pass | pass | pass | pass | pass |
-| Timing models timed in OpenSTA, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass | pass | pass | @F_VIEWS@ |
+| Timing models timed in OpenSTA, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass | pass | pass | pass, 0 of 2,574 arcs off |
 
 Every figure comes from the sign-off command's reports of the release 1.3
 runs of commit f2ad6ac, or from the own checks and views that `make signoff`
-made in the same run on the same layouts. The bench, mutant and coverage
+made in the same run on the same layouts. lht_fast's sign-off and views ran
+by hand beside that run, with its commands, in its checkout and build folder
+(`runs/runs.rst`, record of r22 and s09). The bench, mutant and coverage
 figures of the metal column come from the metal copy. The four 900 MHz
 columns equal release 1.2's, figure for figure.
 
 1. The locked testbench's peak run stops at any clock but 1.111 ns, so the
    bench, coverage and mutant checks cannot pass at 1 GHz. lht_fast's RTL is
    the metal copy's, byte for byte, and its figures at 1.111 ns stand in the
-   metal column. @F_BENCHNOTE@
+   metal column. At 1.000 ns the other 15 runs of the bench pass, and so do the netlist simulations of those runs.
 2. The register unit's default read branch, which no input reaches, is
    counted as a miss.
 
 What is open or weak, with its reason:
 
-- lht_fast is not signed off. Setup at SS misses by @FAST_WNS@ ps in run f05, on the paths from the mispredict port (`mp_tag`) into the entries' clock-gate enables and the overlay's pointers and counts. Every path that misses starts at a south input, so the layout meets a period of @FAST_PERIOD@ ps (@FAST_MHZ@ MHz). Each entry's gate is clocked about 140 ps ahead of the mean arrival that the port budgets count from, and the decode of the tag for 66 entries across the die leaves it no time. The runs f01 to f05 and their records (`runs/fast.rst`) give the attempts: synthesis at the new clock with every repair move, SLVT gates and tree with skew buffers on the port registers, gates clocked late with their entries (lost), and strong entry branches. The plan (section Timing budget of the 1 GHz grade) names the RTL change that the pointers would need, and its review (design review, section Review of the 1 GHz plan) the conditions on it. The miss stands in `signoff/pending`.
+- lht_fast is not signed off. Setup at SS misses by 5.0 ps in run f05, on the paths from the mispredict port (`mp_tag`) into the entries' clock-gate enables and the overlay's pointers and counts. Every path that misses starts at a south input, so the layout meets a period of 1,005 ps (995 MHz), but only with the skew below. Each entry's gate is clocked about 140 ps ahead of the mean arrival that the port budgets count from, and the decode of the tag for 66 entries across the die leaves it no time. The runs f01 to f05 and their records (`runs/fast.rst`) give the attempts: synthesis at the new clock with every repair move, SLVT gates and tree with skew buffers on the port registers, gates clocked late with their entries (lost), and strong entry branches. The plan (section Timing budget of the 1 GHz grade) names the RTL change that the pointers would need, and its review (design review, section Review of the 1 GHz plan) the conditions on it. The miss stands in `signoff/pending`.
+- The flow's skew step for lht_fast breaks two clock targets in f05. It clocks late, behind BUFx2 buffers, the registers that miss setup from their inputs, to at most 40 ps after the mean arrival on placement estimates; after routing 22 port registers stand up to 59.0 ps after the mean (limit 50 ps), and 18 clock pins behind those buffers see up to 67.5 ps of slew at TT (limit 60 ps). A stronger skew buffer and a limit with room for routing would mend both, at a cost in setup that no run has measured. The rows stand in `signoff/pending`.
 - The locked testbench cannot run the peak test at 1 GHz: it times a write of PEAK by a fixed phase of 1,111 `hclk` cycles to 2,500 `clk` cycles and stops at any other clock ("the timed write needs clk at 1.111 ns, not 1.000 ns"). At 1.000 ns the other 15 runs pass, and the bench, coverage, mutant and netlist simulation checks of lht_fast fail on that run alone. Its RTL is the metal copy's, byte for byte, whose bench at 1.111 ns passes with every mutant caught and the coverage of the table. The rows stand in `signoff/pending`.
 - lht_fast has no row in `runs/signoff.csv`, which is written with `--record` once a layout is signed off.
-- In `make signoff` the layout lane of lht_fast takes one of the four jobs from the start, so the peak outline's layout waited for it (the release run took @REL_MIN@ minutes).
+- `make signoff` with lht_fast took 225 minutes for release 1.3 (a CI run shared the machine for its first 37). lht_fast's layout lane holds one of the four jobs from the start, its views come after the metal revision's, and its judgement after the peak outline's, so its views and its sign-off were started by hand beside the run, in the same checkout and build folder, and the run's own judgement of lht_fast was stopped (`runs/runs.rst`, record of r22 and s09). Three whole sign-offs side by side came within 3 GB of the machine's 48 GB.
 - One crossing is taken on its reason: `rst_n` reaches the core registers through the consensus term of the reset bypass multiplexer (plan, section Clocks, resets and modes).
 - The mutant of the bridge's `request_before` register is caught only by a test that stops `hclk` during a waiting access, which AHB-Lite does not allow (`tb/README.rst`).
 - The model comparison of the views reads back each model at its closing point only.

@@ -22,11 +22,14 @@ LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# Sources
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Sources: the copy of make/base.mk, which the outlines after lht_shrink
+# patch further. The stamp of its patches stands for the sources, which exist
+# only once they are applied.
+include make/base.mk
+RTL_FILES = $(base-rtl)
 SDC_FILES := constraints/lht_func.sdc constraints/lht_common.sdc constraints/lht_shift.sdc
 FUNC_SDC ?= constraints/lht_func.sdc
-SYNTH_INPUTS ?= design.json $(RTL_FILES)
+SYNTH_INPUTS ?= $(BASE_STAMP) $(BASE_SRC)/.applied
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
 include tools/tools.mk
@@ -246,12 +249,12 @@ ci-flows:
 # The benches run beside the flows. The patched copies, which both read,
 # are made first.
 ci:
-	$(MAKE) peak-src metal-src fast-src
+	$(MAKE) base-src peak-src metal-src fast-src
 	$(MAKE) -j 2 --output-sync=target ci-bench ci-flows
 
 # Sign-off, testbench and models
 
-bench:
+bench: $(BASE_SRC)/.applied
 	signoff run signoff/lht.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff-bench
 
 model:

@@ -35,8 +35,9 @@ set_output_delay {*}$core -max 500 [get_ports -filter "direction == output" $sou
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" $south]
 
 # AHB-Lite slave, west edge
-# ahb_hresetn is released by the fabric in step with hclk and is timed as an
-# AHB-Lite input, with the same budget as the address phase.
+# ahb_hresetn may assert asynchronously and is released by the fabric in step
+# with hclk. It is timed as an AHB-Lite input, with the same budget as the
+# address phase, for its release.
 set_input_delay {*}$fabric -max 1250 [get_ports -filter "direction == input" ahb_*]
 set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$fabric -max 1250 [get_ports -filter "direction == output" ahb_*]

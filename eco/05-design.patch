@@ -9,20 +9,20 @@ Design description of the patched copy: patched register unit, model, bench and 
 -    "rtl/lht_regs.sv",
 +    "build/lht_shrink_peak/src/rtl/lht_regs.sv",
      "rtl/lht_bridge_core.sv",
-     "rtl/lht_ahb_slave.sv",
-     "rtl/lht.sv"
+     "build/lht/src/rtl/lht_ahb_slave.sv",
+     "build/lht/src/rtl/lht.sv"
 @@ -45,8 +45,8 @@
      "top": "lht_tb",
      "files": [
        "tb/fakeram_256x64.sv",
 -      "tb/lht_model.sv",
--      "tb/lht_tb.sv"
+-      "build/lht/src/tb/lht_tb.sv"
 +      "build/lht_shrink_peak/src/tb/lht_model.sv",
 +      "build/lht_shrink_peak/src/tb/lht_tb.sv"
      ],
      "inc": [],
      "data": [],
-@@ -63,11 +63,12 @@
+@@ -64,11 +64,12 @@
        "+test=random +seed=1",
        "+test=random +seed=2",
        "+test=random +seed=3",

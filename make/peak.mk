@@ -1,25 +1,23 @@
-# Peak register, as patches against release 1.0
+# Peak register, as patches against the sources of every outline
 
 PEAK_SRC := build/lht_shrink_peak/src
 PEAK_STAMP := build/lht_shrink_peak/stamps/eco-patches
 PEAK_PATCHES := $(sort $(wildcard eco/*.patch))
-PEAK_INPUTS := $(PEAK_PATCHES) $(wildcard rtl/* tb/*) doc/interface.rst design.json
 
 .PHONY: peak-src bench-peak peak-patches-bad
 
 peak-src: $(PEAK_SRC)/.applied
 
-$(PEAK_STAMP): $(PEAK_INPUTS) make/peak.mk FORCE
+# The base stamp stands for the release sources and the patches of every outline
+$(PEAK_STAMP): $(BASE_STAMP) $(PEAK_PATCHES) make/peak.mk FORCE
 	$(call update-stamp,$(PEAK_PATCHES))
 
-# Copy the release sources and apply every patch in name order, with no fuzz
-$(PEAK_SRC)/.applied: $(PEAK_STAMP)
-	@echo "peak: copying the release sources to $(PEAK_SRC)"
+# Copy the sources of every outline and apply every peak patch in name order, with no fuzz
+$(PEAK_SRC)/.applied: $(PEAK_STAMP) $(BASE_SRC)/.applied
+	@echo "peak: copying the sources of every outline to $(PEAK_SRC)"
 	@rm -rf $(PEAK_SRC)
-	@mkdir -p $(PEAK_SRC)/doc
-	@cp -r rtl tb $(PEAK_SRC)/
-	@cp doc/interface.rst $(PEAK_SRC)/doc/
-	@cp design.json $(PEAK_SRC)/
+	@mkdir -p $(PEAK_SRC)
+	@cp -r $(BASE_SRC)/rtl $(BASE_SRC)/tb $(BASE_SRC)/doc $(BASE_SRC)/design.json $(PEAK_SRC)/
 	$(call apply-patches,$(PEAK_SRC),$(PEAK_PATCHES),peak)
 
 # Testbench, coverage and mutants of the patched copy

@@ -2,7 +2,7 @@
 include = ["signoff/lht.limits.toml", "signoff/lht.shared.toml"]
 
 [vars]
-design = "design.json"
+design = "build/lht/src/design.json"
 func_sdc = "constraints/lht_func.sdc"
 layout = "build/lht"
 

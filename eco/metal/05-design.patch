@@ -9,9 +9,9 @@ Design description of the metal copy: patched slave, register unit, model, bench
 -    "build/lht_shrink_peak/src/rtl/lht_regs.sv",
 +    "build/lht_shrink_peak_metal/src/rtl/lht_regs.sv",
      "rtl/lht_bridge_core.sv",
--    "rtl/lht_ahb_slave.sv",
+-    "build/lht/src/rtl/lht_ahb_slave.sv",
 +    "build/lht_shrink_peak_metal/src/rtl/lht_ahb_slave.sv",
-     "rtl/lht.sv"
+     "build/lht/src/rtl/lht.sv"
    ],
    "inc": [],
 @@ -45,8 +45,8 @@
@@ -25,7 +25,7 @@ Design description of the metal copy: patched slave, register unit, model, bench
      ],
      "inc": [],
      "data": [],
-@@ -67,8 +67,8 @@
+@@ -68,8 +68,8 @@
        "+test=peak"
      ]
    },

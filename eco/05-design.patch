@@ -22,7 +22,7 @@ Design description of the patched copy: patched register unit, model, bench and 
      ],
      "inc": [],
      "data": [],
-@@ -64,11 +64,12 @@
+@@ -63,11 +63,12 @@
        "+test=random +seed=1",
        "+test=random +seed=2",
        "+test=random +seed=3",

@@ -1,4 +1,4 @@
-Testbench: the readies of a cycle that ends with rst_n low are 0, and the reset_fall run drops rst_n inside a ready cycle with every port offered, 142 ps before the edge and at nine other phases
+Testbench: the readies of a cycle that ends with rst_n low are 0, and the core_reset run begins by dropping rst_n inside a ready cycle with every port offered, 142 ps before the edge and at nine other phases
 
 --- a/tb/lht_tb.sv
 +++ b/tb/lht_tb.sv
@@ -29,7 +29,17 @@ Testbench: the readies of a cycle that ends with rst_n low are 0, and the reset_
          keep.push_back(message == "");
          if (i == 0) first = message;
        end
-@@ -2214,6 +2225,73 @@
+@@ -2010,6 +2021,9 @@
+     longint functional_edges;
+     bit [10:0] kept [8];
+ 
++    // rst_n falling inside ready cycles
++    test_reset_fall();
++
+     // Reset in the wait states of a read, then of a write
+     $display("core_reset: reset during the wait states of a read");
+     agents(RANDOM, RANDOM, RANDOM);
+@@ -2214,6 +2228,73 @@
      index_span = 2048;
    endtask
  
@@ -103,11 +113,3 @@ Testbench: the readies of a cycle that ends with rst_n low are 0, and the reset_
    // Directed fills with consecutive row indices, so that neighbours sit in
    // different banks and no two entries of a full queue share a row
    bit [10:0] fill_next = 0;
-@@ -2467,6 +2545,7 @@
- 
-     case (test_name)
-       "workload":     test_workload();
-+      "reset_fall":   test_reset_fall();
-       "conflicts":    test_conflicts();
-       "mispredicts":  test_mispredicts();
-       "limits":       test_limits();

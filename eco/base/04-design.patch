@@ -1,4 +1,4 @@
-Design description of the mended copy: its top, slave and bench, and the reset_fall run
+Design description of the mended copy: its top, slave and bench
 
 --- a/design.json
 +++ b/design.json
@@ -22,11 +22,3 @@ Design description of the mended copy: its top, slave and bench, and the reset_f
      ],
      "inc": [],
      "data": [],
-@@ -54,6 +54,7 @@
-     "timescale": "1ns/1ps",
-     "plusargs": [
-       "+test=workload",
-+      "+test=reset_fall",
-       "+test=conflicts",
-       "+test=mispredicts",
-       "+test=limits",

@@ -25,7 +25,7 @@ Design description of the metal copy: patched slave, register unit, model, bench
      ],
      "inc": [],
      "data": [],
-@@ -68,8 +68,8 @@
+@@ -67,8 +67,8 @@
        "+test=peak"
      ]
    },

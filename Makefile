@@ -228,6 +228,7 @@ ci-flow-checks: place equiv-place
 		$(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "ci-flow: the floorplan check passed a damaged layout"; exit 1; fi
 	@grep -E '^check: (MISS|FAIL)' $(LOGS)/check_floorplan_bad.log
+	$(MAKE) held-fields CHECK_NETLIST=$(BUILD)/3_place.v
 
 ci-early: place
 	@echo "ci-early: early sign-off of the placed design of $(CONFIG)"
@@ -243,7 +244,7 @@ ci-bench:
 # The flows: each outline's placement starts as soon as the one it starts
 # from is placed, and the early sign-offs and the proofs run beside them
 ci-flows:
-	$(MAKE) -j 4 --output-sync=target peak-patches-bad metal-patches-bad ci-flow ci-flow-fast ci-flow-shrink \
+	$(MAKE) -j 4 --output-sync=target peak-patches-bad metal-patches-bad held-fields-bad ci-flow ci-flow-fast ci-flow-shrink \
 		ci-early-shrink ci-outline-shrink ci-flow-peak ci-early-peak ci-flow-metal ci-early-fast
 
 # The benches run beside the flows. The patched copies, which both read,
@@ -360,13 +361,40 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_place.v)
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_ENV = LHT_BUILD=$(BUILD) LHT_SIMULATE=$(SIM_GATES) SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" NUM_THREADS=$(NUM_THREADS)
 
-checks: scan-shift xstate
+checks: scan-shift xstate held-fields
 
 scan-shift:
 	$(CHECK_ENV) scripts/scan_shift_sim.sh $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift
 
 xstate:
 	$(CHECK_ENV) scripts/xstate_sim.sh $(CHECK_NETLIST) $(CHECK_DIR)/xstate
+
+# No path from ahb_hresetn may reach the slave's held fields, which a fabric
+# reset that meets their registers and the request register at different
+# edges would otherwise keep from loading under a rising request
+.PHONY: held-fields held-fields-bad
+HELD_BAD := build/held_fields_bad
+
+held-fields:
+	@mkdir -p $(CHECK_DIR)
+	@LHT_CHECK_NETLIST=$(CHECK_NETLIST) LHT_LIBERTY="$(LIBERTY)" $(PNR) $(PNR_FLAGS) scripts/held_fields.tcl \
+		2>&1 | tee $(CHECK_DIR)/held_fields.log
+
+# The check must fail on a netlist of the release sources, whose held fields
+# load on request_rise & ahb_hresetn
+$(HELD_BAD)/synth.v: $(wildcard rtl/*) design.json $(SDC_FILES) $(SYNTH_SCRIPT)
+	@echo "held fields: synthesizing the release sources"
+	@mkdir -p $(HELD_BAD)/logs
+	@LHT_BUILD=$(HELD_BAD) LHT_PLATFORM=$(PLATFORM_DIR) LHT_THRESHOLDS="$(THRESHOLDS)" LHT_THREADS=$(NUM_THREADS) \
+		LHT_TOP=$(TOP) LHT_SDC=constraints/lht_func.sdc \
+		LHT_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" \
+		$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) > $(HELD_BAD)/logs/synth.log 2>&1
+
+held-fields-bad: $(HELD_BAD)/synth.v
+	@echo "held fields: the check must fail on the release sources"
+	@if LHT_CHECK_NETLIST=$< LHT_LIBERTY="$(LIBERTY)" $(PNR) $(PNR_FLAGS) scripts/held_fields.tcl \
+		> $(HELD_BAD)/check.log 2>&1; then echo "held fields: the check passed the release sources"; exit 1; fi
+	@grep -E '^held fields: FAIL' $(HELD_BAD)/check.log
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench

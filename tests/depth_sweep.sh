@@ -10,17 +10,20 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/depth_sweep}
 depths=${DEPTHS:-"48 64 80"}
-tests=${TESTS:-"conflicts mispredicts limits registers core_reset rewrites random"}
-period=1.111
+tests=${TESTS:-"reset_fall conflicts mispredicts limits registers core_reset rewrites random"}
+period=${PERIOD:-1.111}
 threads=${THREADS:-4}
 
+# Sources of every outline, which make base-src copies and patches
+src=${SOURCES:-build/lht/src}
+
 cd "$root"
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$src/design.json")
 extra=${EXTRA_SOURCES:-tests/cases/icg_cell_model.sv}
 
 # Make the instance follow DEPTH
 mkdir -p "$build"
-sed 's/^\(\s*\)lht dut (/\1lht #(.OVERLAY_DEPTH(DEPTH)) dut (/' tb/lht_tb.sv > "$build/lht_tb.sv"
+sed 's/^\(\s*\)lht dut (/\1lht #(.OVERLAY_DEPTH(DEPTH)) dut (/' "$src/tb/lht_tb.sv" > "$build/lht_tb.sv"
 grep -q 'OVERLAY_DEPTH(DEPTH)' "$build/lht_tb.sv"
 
 failed=0

@@ -26,8 +26,9 @@ Cycles are cycles of ``clk`` unless ``hclk`` is named. "In cycle t" means the
 values on the ports between two rising edges. A transfer on a valid/ready
 port happens in the cycle in which both are 1, and its effect is in the
 registers after the rising edge that ends that cycle. Every output is driven
-from a register, except where a table says otherwise. A row is opaque to the
-block: it stores and returns 64 bits and never looks inside them.
+from a register, except where a table says otherwise, and the five readies
+also fall with ``rst_n`` (see Resets). A row is opaque to the block: it
+stores and returns 64 bits and never looks inside them.
 
 Ports
 -----
@@ -99,7 +100,8 @@ AHB-Lite slave (west edge, hclk)
 Port                Dir Description
 =================== === =======================================================
 hclk                in  fabric clock, 2.5 ns, asynchronous to clk
-ahb_hresetn         in  fabric reset, active low, released in step with hclk
+ahb_hresetn         in  fabric reset, active low, may assert asynchronously,
+                        released in step with hclk
 ahb_hsel            in  slave select
 ahb_haddr[11:0]     in  byte address
 ahb_htrans[1:0]     in  transfer type
@@ -284,14 +286,14 @@ where ``w_k`` is 1 if it lost its bank once and 0 otherwise (it never loses
 twice). The response is in cycle ``s_k + 2``. A lookup that neither waited
 nor queued behind one that did returns in cycle ``t_k + 3``, a latency of 3.
 
-``lkN_req_ready`` comes from a register. It is 1 in a cycle when, at the
-start of that cycle, the pipe is enabled (CTRL bit N), the block is ready,
-the pipe holds at most one lookup that has not won its bank (its head), and
-for pipe 1 no drain hold is in force (see Bank arbitration). A lookup that
-loses its bank therefore costs its pipe one cycle of ready when a second
-lookup is already queued behind it. A write to CTRL acts on the readies from
-the cycle after the core clock edge at which it is made. A pipe that is
-disabled finishes the lookups that it holds.
+``lkN_req_ready`` is 1 in a cycle when, at the start of that cycle, the
+pipe is enabled (CTRL bit N), the block is ready, the pipe holds at most one
+lookup that has not won its bank (its head), and for pipe 1 no drain hold is
+in force (see Bank arbitration). A lookup that loses its bank therefore
+costs its pipe one cycle of ready when a second lookup is already queued
+behind it. A write to CTRL acts on the readies from the cycle after the core
+clock edge at which it is made. A pipe that is disabled finishes the lookups
+that it holds.
 
 Bank arbitration
 ----------------
@@ -422,6 +424,11 @@ synchronizer and the clearing sweep has ended. While it is not ready,
 ``lk0_req_ready``, ``lk1_req_ready``, ``up0_ready``, ``up1_ready`` and
 ``bu_ready`` are 0, ``mp_`` and ``rt_`` inputs are ignored, and no
 ``rsp_valid`` is 1.
+
+Each of these five readies is gated by the output of the synchronizer, which
+``rst_n`` clears at once. A ready therefore falls as soon as ``rst_n`` falls,
+also within a cycle, and no port takes a transfer at the ``clk`` edge that
+resets the logic behind it.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

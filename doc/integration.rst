@@ -194,8 +194,9 @@ Reset           Clock    Behaviour
 =============== ======== ===================================================
 ``rst_n``       ``clk``  core reset, active low, asserts asynchronously and
                          is released through a two-stage synchronizer
-``ahb_hresetn`` ``hclk`` fabric reset, active low, released by the fabric in
-                         step with ``hclk`` and used directly
+``ahb_hresetn`` ``hclk`` fabric reset, active low, may assert
+                         asynchronously, is released by the fabric in step
+                         with ``hclk`` and is used directly
 =============== ======== ===================================================
 
 Every register but the two synchronizer stages resets synchronously, so the
@@ -212,8 +213,10 @@ inputs are ignored, and every AHB-Lite access ends with an ERROR response.
 
 Each reset can also be applied alone. ``rst_n`` alone empties the overlay and
 the pipes, returns every register and counter to its reset value and clears
-the banks again. Lookups in flight are lost, and an AHB-Lite access that waits
-for the core ends with ERROR. ``ahb_hresetn`` alone, for one or more ``hclk``
+the banks again. The lookup, update and branch-unit readies fall with
+``rst_n``, at once and also within a cycle, so no port takes a transfer at the
+``clk`` edge that resets the logic behind it. Lookups in flight are lost, and
+an AHB-Lite access that waits for the core ends with ERROR. ``ahb_hresetn`` alone, for one or more ``hclk``
 cycles, resets the slave and its side of the bridge and leaves core traffic
 and the core registers untouched. An access in the first ``hclk`` cycle after
 the release is served within 22 ``hclk`` cycles. The interface specification,

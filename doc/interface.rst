@@ -379,14 +379,15 @@ Offset  Name       Access Reset       Fields
                                       23:16 bu_inflight
 ======= ========== ====== =========== =====================================
 
-Unused bits read 0. A write of more than D - 2 to HWM stores D - 2, so
-that the queue is above the mark whenever the update readies are low and the
-drain hold can act. The counters add the events of cycle t at the end of
-cycle t+1, counted when their enable was 1 in cycle t. A write to CONFLICTS
-or SQUASHED loads the written value, and the events that would have been
-added at the same edge are lost. The counter then counts on from the written
-value. A counter stops at 0xFFFFFFFF. A
-counter with its enable at 0 holds its value. An error bit is set in the
+Unused bits read 0. A write to HWM stores bits 7:0 of the written value, or
+D - 2 where they are more than D - 2, so that the queue is above the mark
+whenever the update readies are low and the drain hold can act. The counters
+add the events of cycle t at the end of cycle t+1, counted when their enable
+was 1 in cycle t. A write to CONFLICTS or SQUASHED loads the written value,
+and the events that would have been added at the same edge are lost. The
+counter then counts on from the written value. A counter stops at
+0xFFFFFFFF. A counter with its enable at 0 does not count, and a write still
+loads it. An error bit is set in the
 cycle of its event and cleared by writing 1 to it; an event in the same
 cycle as the clearing write wins. Other offsets below 0x1000 read 0 and
 ignore writes, with an OKAY response.

@@ -2,7 +2,7 @@ Interface specification: PEAK at offset 0x018, its timing, and its behaviour in 
 
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -375,6 +375,8 @@
+@@ -377,6 +377,8 @@
                                        updates, saturating
  0x014   STATUS     RO     see fields  7:0 D, 15:8 occupancy,
                                        23:16 bu_inflight
@@ -10,8 +10,8 @@ Interface specification: PEAK at offset 0x018, its timing, and its behaviour in 
 +                                      core reset or the last write
  ======= ========== ====== =========== =====================================
  
- Unused bits read 0. A write of more than D - 2 to HWM stores D - 2, so
-@@ -389,6 +391,16 @@
+ Unused bits read 0. A write to HWM stores bits 7:0 of the written value, or
+@@ -392,6 +394,16 @@
  cycle as the clearing write wins. Other offsets below 0x1000 read 0 and
  ignore writes, with an OKAY response.
  
@@ -28,7 +28,7 @@ Interface specification: PEAK at offset 0x018, its timing, and its behaviour in 
  AHB-Lite slave
  --------------
  
-@@ -438,6 +450,13 @@
+@@ -446,6 +458,13 @@
  After the reset, the core side acts only on a request that rises while it
  is ready, so a request left high from before the reset is not served.
  
@@ -42,7 +42,7 @@ Interface specification: PEAK at offset 0x018, its timing, and its behaviour in 
  Fabric reset alone
  ~~~~~~~~~~~~~~~~~~
  
-@@ -453,6 +472,12 @@
+@@ -461,6 +480,12 @@
  access from before the reset has risen and fallen before a new request
  rises. Such an access ends within 22 hclk cycles of its address phase.
  

@@ -2,7 +2,7 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
 
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -359,8 +359,8 @@
+@@ -361,8 +361,8 @@
  -----------------
  
  The registers sit in the core domain and are reached from the AHB-Lite
@@ -13,9 +13,9 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
  
  ======= ========== ====== =========== =====================================
  Offset  Name       Access Reset       Fields
-@@ -388,8 +388,11 @@
- value. A counter stops at 0xFFFFFFFF. A
- counter with its enable at 0 holds its value. An error bit is set in the
+@@ -391,8 +391,11 @@
+ 0xFFFFFFFF. A counter with its enable at 0 does not count, and a write still
+ loads it. An error bit is set in the
  cycle of its event and cleared by writing 1 to it; an event in the same
 -cycle as the clearing write wins. Other offsets below 0x1000 read 0 and
 -ignore writes, with an OKAY response.
@@ -27,7 +27,7 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
  
  PEAK holds the largest occupancy (STATUS bits 15:8) seen at a core clock
  edge since the core reset ended or PEAK was last written. At the edge that
-@@ -405,21 +408,62 @@
+@@ -408,21 +411,62 @@
  --------------
  
  A transfer starts in an address phase with ``ahb_hsel``, ``ahb_htrans[1]``
@@ -102,7 +102,7 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
  
  The bridge is one four-phase request and acknowledgement. The address,
  write data and direction that it holds have no reset and load only when a
-@@ -450,6 +494,10 @@
+@@ -458,6 +502,10 @@
  After the reset, the core side acts only on a request that rises while it
  is ready, so a request left high from before the reset is not served.
  
@@ -113,7 +113,7 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
  PEAK is 0 from the first ``clk`` edge of a core reset and compares from the
  edge after the second stage of the synchronizer rises. The overlay stays
  empty until the core is ready, so PEAK stays 0 until an update is taken. An
-@@ -466,11 +514,18 @@
+@@ -474,11 +522,18 @@
  the core side has already started is finished there, and its acknowledgement
  falls when the request falls. Its result is not returned.
  

@@ -251,6 +251,9 @@ therefore go in age order, one per cycle.
 Lookups
 -------
 
+The pipe takes the address on the port in the cycle of the transfer. A
+lookup that has not been taken may be withdrawn or changed.
+
 A lookup taken in cycle t enters its pipe's two-entry input buffer. It is at
 the head of the pipe in cycle t+1 if the pipe has nothing older waiting. At
 the head it arbitrates for its bank (``index[2:0]``). In the cycle s in which
@@ -267,12 +270,13 @@ of cycle s-1, with ``rsp_hit`` 0 and ``rsp_tag`` 0. This means:
 
 - an update or a mispredict taken in cycle s-1 or earlier is seen; one taken
   in cycle s is not,
-- an entry that drains at the end of cycle s is still in the overlay in s,
 - a lookup taken in cycle t sees every update taken up to cycle t, because
   its search cycle is t+1 at the earliest.
 
 With the overlay search disabled (CTRL bit 2 = 0) every lookup returns the
-bank's row with ``rsp_hit`` 0 and ``rsp_tag`` 0.
+bank's row with ``rsp_hit`` 0 and ``rsp_tag`` 0. A lookup takes SEARCH_EN in
+its search cycle, so a write to CTRL acts on every lookup that searches after
+the core clock edge at which the write is made.
 
 Latency
 ~~~~~~~
@@ -341,7 +345,10 @@ Case                                               Outcome
 ================================================== ===========================
 lookup and update on one row, same cycle t         the lookup sees the update
 lookup searching in s, update taken in s           not seen
-lookup searching in s, drain of that row at end s  hit on the entry in s
+lookup that loses its bank to the drain of its row searches in the next cycle
+                                                   without the drained entry
+                                                   and reads the bank with
+                                                   its row
 two updates to one row, same cycle                 port 1's row is the younger
 mispredict and updates, same cycle                 updates dropped
 illegal mispredict and updates, same cycle         updates handled normally
@@ -352,7 +359,12 @@ mispredict naming the oldest speculative entry     entry kept and rewritten,
 two lookups on one bank, neither waited            lookup 0 wins
 two drains on one bank                             drain 0 first
 lookup and drain on one bank                       rules 1 to 3
-two pipes looking up one row                       both may hit; order free
+two pipes looking up one row                       searched in the order of
+                                                   rules 1 to 3 (lookup 0
+                                                   first unless lookup 1
+                                                   waited), each returning
+                                                   the youngest entry of its
+                                                   own search cycle
 update ready and slots freed in the same cycle     ready follows the count at
                                                    the start of the next cycle
 ================================================== ===========================

@@ -88,7 +88,8 @@ mp_tag[TAG_W-1:0]       in  entry of the mispredicted branch
 mp_row[63:0]            in  corrected row for that entry
 rt_valid                in  retire the oldest speculative entry
 rt_two                  in  with rt_valid, retire the second oldest as well
-bu_ready                out the block acts on mp\_ and rt\_ in this cycle
+bu_ready                out the block acts on mp\_ and rt\_ in this cycle,
+                            1 in every cycle in which the core is ready
 bu_oldest_tag[TAG_W-1]  out tag of the oldest speculative entry
 bu_inflight[COUNT_W-1]  out number of speculative entries
 ======================= === ==================================================

@@ -422,8 +422,10 @@ and ``ahb_hready`` all 1. IDLE and BUSY transfers get a zero-wait OKAY.
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` 0 and
 ``ahb_hresp`` 1, the second with both 1. An OKAY response has ``ahb_hresp``
-0. With the core ready and no fabric reset shortly before, an access ends
-within 16 hclk cycles of its address phase.
+0. Outside its own data phases the slave drives ``ahb_hreadyout`` 1 and
+``ahb_hresp`` 0. With the core ready, a served access has at most 16 hclk
+cycles of data phase, or 22 if its address phase falls in the first six hclk
+cycles after ``ahb_hresetn`` rises.
 
 The bridge is one four-phase request and acknowledgement. The address,
 write data and direction that it holds have no reset and load only when a
@@ -472,7 +474,8 @@ An access in the first hclk cycle after ``ahb_hresetn`` rises is served.
 The slave keeps the bridge request low for six hclk cycles after the reset,
 holding such an access in wait states, so that an acknowledgement of an
 access from before the reset has risen and fallen before a new request
-rises. Such an access ends within 22 hclk cycles of its address phase.
+rises. A served access whose address phase falls in these six cycles has at
+most 22 hclk cycles of data phase.
 
 Error bits
 ----------

@@ -2,7 +2,7 @@ Interface specification: PEAK at offset 0x018, its timing, and its behaviour in 
 
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -377,6 +377,8 @@
+@@ -390,6 +390,8 @@
                                        updates, saturating
  0x014   STATUS     RO     see fields  7:0 D, 15:8 occupancy,
                                        23:16 bu_inflight
@@ -11,7 +11,7 @@ Interface specification: PEAK at offset 0x018, its timing, and its behaviour in 
  ======= ========== ====== =========== =====================================
  
  Unused bits read 0. A write to HWM stores bits 7:0 of the written value, or
-@@ -392,6 +394,16 @@
+@@ -405,6 +407,16 @@
  cycle as the clearing write wins. Other offsets below 0x1000 read 0 and
  ignore writes, with an OKAY response.
  
@@ -28,7 +28,7 @@ Interface specification: PEAK at offset 0x018, its timing, and its behaviour in 
  AHB-Lite slave
  --------------
  
-@@ -446,6 +458,13 @@
+@@ -461,6 +473,13 @@
  After the reset, the core side acts only on a request that rises while it
  is ready, so a request left high from before the reset is not served.
  
@@ -42,9 +42,9 @@ Interface specification: PEAK at offset 0x018, its timing, and its behaviour in 
  Fabric reset alone
  ~~~~~~~~~~~~~~~~~~
  
-@@ -461,6 +480,12 @@
- access from before the reset has risen and fallen before a new request
- rises. Such an access ends within 22 hclk cycles of its address phase.
+@@ -477,6 +496,12 @@
+ rises. A served access whose address phase falls in these six cycles has at
+ most 22 hclk cycles of data phase.
  
 +PEAK keeps its value and follows the occupancy through a fabric reset. A
 +write of PEAK that the core side has already started is made, although its

@@ -2,7 +2,7 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
 
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -361,8 +361,8 @@
+@@ -374,8 +374,8 @@
  -----------------
  
  The registers sit in the core domain and are reached from the AHB-Lite
@@ -13,7 +13,7 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
  
  ======= ========== ====== =========== =====================================
  Offset  Name       Access Reset       Fields
-@@ -391,8 +391,11 @@
+@@ -404,8 +404,11 @@
  0xFFFFFFFF. A counter with its enable at 0 does not count, and a write still
  loads it. An error bit is set in the
  cycle of its event and cleared by writing 1 to it; an event in the same
@@ -27,7 +27,7 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
  
  PEAK holds the largest occupancy (STATUS bits 15:8) seen at a core clock
  edge since the core reset ended or PEAK was last written. At the edge that
-@@ -408,21 +411,62 @@
+@@ -421,24 +424,65 @@
  --------------
  
  A transfer starts in an address phase with ``ahb_hsel``, ``ahb_htrans[1]``
@@ -59,15 +59,16 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
  
  An ERROR response takes two cycles, the first with ``ahb_hreadyout`` 0 and
 -``ahb_hresp`` 1, the second with both 1. An OKAY response has ``ahb_hresp``
--0. With the core ready and no fabric reset shortly before, an access ends
--within 16 hclk cycles of its address phase.
+-0. Outside its own data phases the slave drives ``ahb_hreadyout`` 1 and
 +``ahb_hresp`` 1, the second with both 1. An access that is not served gets
 +it in the two cycles after its address phase, with no wait states. A served
 +access that is still waiting when the core-ready bit falls also ends with
-+ERROR (see Core reset alone). An OKAY response has ``ahb_hresp`` 0. With the
-+core ready and no fabric reset shortly before, an access ends within 16 hclk
-+cycles of its address phase.
-+
++ERROR (see Core reset alone). An OKAY response has ``ahb_hresp`` 0.
++Outside its own data phases the slave drives ``ahb_hreadyout`` 1 and
+ ``ahb_hresp`` 0. With the core ready, a served access has at most 16 hclk
+ cycles of data phase, or 22 if its address phase falls in the first six hclk
+ cycles after ``ahb_hresetn`` rises.
+ 
 +``ahb_hrdata`` changes only when an access ends with OKAY, which loads the
 +register's value at the core clock edge of the access (for a write, the
 +value before the write), and in a fabric reset, which sets it to 0. During
@@ -99,10 +100,11 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
 +IDLE or BUSY at any offset, also in the second    zero-wait OKAY
 +cycle of an ERROR response
 +================================================= ============================
- 
++
  The bridge is one four-phase request and acknowledgement. The address,
  write data and direction that it holds have no reset and load only when a
-@@ -458,6 +502,10 @@
+ new request rises while the acknowledgement is low, so they never change
+@@ -473,6 +517,10 @@
  After the reset, the core side acts only on a request that rises while it
  is ready, so a request left high from before the reset is not served.
  
@@ -113,7 +115,7 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
  PEAK is 0 from the first ``clk`` edge of a core reset and compares from the
  edge after the second stage of the synchronizer rises. The overlay stays
  empty until the core is ready, so PEAK stays 0 until an update is taken. An
-@@ -474,11 +522,18 @@
+@@ -489,12 +537,18 @@
  the core side has already started is finished there, and its acknowledgement
  falls when the request falls. Its result is not returned.
  
@@ -121,19 +123,20 @@ Interface specification: ERROR at offsets without a register, ahb_hrdata during 
 -The slave keeps the bridge request low for six hclk cycles after the reset,
 -holding such an access in wait states, so that an acknowledgement of an
 -access from before the reset has risen and fallen before a new request
--rises. Such an access ends within 22 hclk cycles of its address phase.
+-rises. A served access whose address phase falls in these six cycles has at
+-most 22 hclk cycles of data phase.
 +An access to a register in the first hclk cycle after ``ahb_hresetn``
 +rises is served. The slave keeps the bridge request low for six hclk cycles
 +after the reset, holding such an access in wait states, so that an
 +acknowledgement of an access from before the reset has risen and fallen
-+before a new request rises. Such an access ends within 22 hclk cycles of its
-+address phase.
++before a new request rises. A served access whose address phase falls in
++these six cycles has at most 22 hclk cycles of data phase.
 +
 +An access in that first cycle that is not served, such as one to an offset
 +without a register, is not held. It gets its ERROR response in the two
 +cycles after its address phase, with ``ahb_hrdata`` 0. A register access
 +whose address phase falls in the second cycle of that response is held as
-+above and ends within 22 hclk cycles of its own address phase.
++above, with at most 22 hclk cycles of data phase.
  
  PEAK keeps its value and follows the occupancy through a fabric reset. A
  write of PEAK that the core side has already started is made, although its

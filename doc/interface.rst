@@ -438,8 +438,9 @@ Resets
 The core is ready when ``rst_n`` has been released through its two-stage
 synchronizer and the clearing sweep has ended. While it is not ready,
 ``lk0_req_ready``, ``lk1_req_ready``, ``up0_ready``, ``up1_ready`` and
-``bu_ready`` are 0, ``mp_`` and ``rt_`` inputs are ignored, and no
-``rsp_valid`` is 1.
+``bu_ready`` are 0, and the ``mp_`` and ``rt_`` inputs are ignored. A
+response already on its port when ``rst_n`` falls stays there until the next
+``clk`` edge. After that edge no ``rsp_valid`` is 1 until the core is ready.
 
 Each of these five readies is gated by the output of the synchronizer, which
 ``rst_n`` clears at once. A ready therefore falls as soon as ``rst_n`` falls,
@@ -450,10 +451,12 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_n`` low empties the overlay and the pipes, returns every register and
-counter to its reset value, sets the epoch to 0 and drops every ready. On
-release, all eight banks write zeros to words 0 to 255, one word a cycle
-for 256 cycles, and the core is ready after that. Lookups in flight when the
-reset asserts are lost, and their responses never appear.
+counter to its reset value, sets the epoch to 0 and drops every ready. From
+the first ``clk`` edge of a core reset until an update is taken, ``up0_tag``
+is 0, ``up1_tag`` 1, ``bu_oldest_tag`` 0 and ``bu_inflight`` 0. On release,
+all eight banks write zeros to words 0 to 255, one word a cycle for 256
+cycles, and the core is ready after that. Lookups in flight when the reset
+asserts are lost, and their responses never appear.
 
 The core-ready bit crosses to the fabric side through a two-stage
 synchronizer. While it reads 0 there, every AHB-Lite access gets an ERROR

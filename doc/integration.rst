@@ -199,8 +199,9 @@ Reset           Clock    Behaviour
                          with ``hclk`` and is used directly
 =============== ======== ===================================================
 
-Every register but the two synchronizer stages resets synchronously, so the
-clock of each reset must run while the reset is low. The synchronizer holds
+Every register but the two synchronizer stages resets synchronously.
+``hclk`` must run while ``ahb_hresetn`` is low. In functional mode a pulse on
+``rst_n`` of any length resets the core fully, because the synchronizer holds
 the core in reset for two ``clk`` edges after ``rst_n`` rises.
 
 At power-up, hold both resets low with both clocks running, then release
@@ -215,12 +216,17 @@ Each reset can also be applied alone. ``rst_n`` alone empties the overlay and
 the pipes, returns every register and counter to its reset value and clears
 the banks again. The lookup, update and branch-unit readies fall with
 ``rst_n``, at once and also within a cycle, so no port takes a transfer at the
-``clk`` edge that resets the logic behind it. Lookups in flight are lost, and
-an AHB-Lite access that waits for the core ends with ERROR. ``ahb_hresetn`` alone, for one or more ``hclk``
-cycles, resets the slave and its side of the bridge and leaves core traffic
-and the core registers untouched. An access in the first ``hclk`` cycle after
-the release is served within 22 ``hclk`` cycles. The interface specification,
-section Resets, states both cases in full.
+``clk`` edge that resets the logic behind it. A response already on its port
+when ``rst_n`` falls stays there until the next ``clk`` edge. After that edge
+no ``rsp_valid`` is 1 until the core is ready. Lookups in flight are lost, and
+an AHB-Lite access that waits for the core ends with ERROR.
+
+``ahb_hresetn`` alone, for one or more ``hclk`` cycles, resets the slave and
+its side of the bridge and leaves core traffic and the core registers
+untouched. A served access whose address phase falls in the first six
+``hclk`` cycles after the release has at most 22 ``hclk`` cycles of data
+phase. The interface specification, section Resets, states both cases in
+full.
 
 Scan and test mode
 ------------------

@@ -26,8 +26,9 @@ Cycles are cycles of ``clk`` unless ``hclk`` is named. "In cycle t" means the
 values on the ports between two rising edges. A transfer on a valid/ready
 port happens in the cycle in which both are 1, and its effect is in the
 registers after the rising edge that ends that cycle. Every output is driven
-from a register, except where a table says otherwise. A row is opaque to the
-block: it stores and returns 64 bits and never looks inside them.
+from a register, except where a table says otherwise, and the five readies
+also fall with ``rst_n`` (see Resets). A row is opaque to the block: it
+stores and returns 64 bits and never looks inside them.
 
 Ports
 -----
@@ -87,7 +88,8 @@ mp_tag[TAG_W-1:0]       in  entry of the mispredicted branch
 mp_row[63:0]            in  corrected row for that entry
 rt_valid                in  retire the oldest speculative entry
 rt_two                  in  with rt_valid, retire the second oldest as well
-bu_ready                out the block acts on mp\_ and rt\_ in this cycle
+bu_ready                out the block acts on mp\_ and rt\_ in this cycle,
+                            1 in every cycle in which the core is ready
 bu_oldest_tag[TAG_W-1]  out tag of the oldest speculative entry
 bu_inflight[COUNT_W-1]  out number of speculative entries
 ======================= === ==================================================
@@ -99,7 +101,8 @@ AHB-Lite slave (west edge, hclk)
 Port                Dir Description
 =================== === =======================================================
 hclk                in  fabric clock, 2.5 ns, asynchronous to clk
-ahb_hresetn         in  fabric reset, active low, released in step with hclk
+ahb_hresetn         in  fabric reset, active low, may assert asynchronously,
+                        released in step with hclk
 ahb_hsel            in  slave select
 ahb_haddr[11:0]     in  byte address
 ahb_htrans[1:0]     in  transfer type
@@ -249,6 +252,9 @@ therefore go in age order, one per cycle.
 Lookups
 -------
 
+The pipe takes the address on the port in the cycle of the transfer. A
+lookup that has not been taken may be withdrawn or changed.
+
 A lookup taken in cycle t enters its pipe's two-entry input buffer. It is at
 the head of the pipe in cycle t+1 if the pipe has nothing older waiting. At
 the head it arbitrates for its bank (``index[2:0]``). In the cycle s in which
@@ -265,12 +271,13 @@ of cycle s-1, with ``rsp_hit`` 0 and ``rsp_tag`` 0. This means:
 
 - an update or a mispredict taken in cycle s-1 or earlier is seen; one taken
   in cycle s is not,
-- an entry that drains at the end of cycle s is still in the overlay in s,
 - a lookup taken in cycle t sees every update taken up to cycle t, because
   its search cycle is t+1 at the earliest.
 
 With the overlay search disabled (CTRL bit 2 = 0) every lookup returns the
-bank's row with ``rsp_hit`` 0 and ``rsp_tag`` 0.
+bank's row with ``rsp_hit`` 0 and ``rsp_tag`` 0. A lookup takes SEARCH_EN in
+its search cycle, so a write to CTRL acts on every lookup that searches after
+the core clock edge at which the write is made.
 
 Latency
 ~~~~~~~
@@ -284,14 +291,14 @@ where ``w_k`` is 1 if it lost its bank once and 0 otherwise (it never loses
 twice). The response is in cycle ``s_k + 2``. A lookup that neither waited
 nor queued behind one that did returns in cycle ``t_k + 3``, a latency of 3.
 
-``lkN_req_ready`` comes from a register. It is 1 in a cycle when, at the
-start of that cycle, the pipe is enabled (CTRL bit N), the block is ready,
-the pipe holds at most one lookup that has not won its bank (its head), and
-for pipe 1 no drain hold is in force (see Bank arbitration). A lookup that
-loses its bank therefore costs its pipe one cycle of ready when a second
-lookup is already queued behind it. A write to CTRL acts on the readies from
-the cycle after the core clock edge at which it is made. A pipe that is
-disabled finishes the lookups that it holds.
+``lkN_req_ready`` is 1 in a cycle when, at the start of that cycle, the
+pipe is enabled (CTRL bit N), the block is ready, the pipe holds at most one
+lookup that has not won its bank (its head), and for pipe 1 no drain hold is
+in force (see Bank arbitration). A lookup that loses its bank therefore
+costs its pipe one cycle of ready when a second lookup is already queued
+behind it. A write to CTRL acts on the readies from the cycle after the core
+clock edge at which it is made. A pipe that is disabled finishes the lookups
+that it holds.
 
 Bank arbitration
 ----------------
@@ -339,7 +346,10 @@ Case                                               Outcome
 ================================================== ===========================
 lookup and update on one row, same cycle t         the lookup sees the update
 lookup searching in s, update taken in s           not seen
-lookup searching in s, drain of that row at end s  hit on the entry in s
+lookup that loses its bank to the drain of its row searches in the next cycle
+                                                   without the drained entry
+                                                   and reads the bank with
+                                                   its row
 two updates to one row, same cycle                 port 1's row is the younger
 mispredict and updates, same cycle                 updates dropped
 illegal mispredict and updates, same cycle         updates handled normally
@@ -350,7 +360,12 @@ mispredict naming the oldest speculative entry     entry kept and rewritten,
 two lookups on one bank, neither waited            lookup 0 wins
 two drains on one bank                             drain 0 first
 lookup and drain on one bank                       rules 1 to 3
-two pipes looking up one row                       both may hit; order free
+two pipes looking up one row                       searched in the order of
+                                                   rules 1 to 3 (lookup 0
+                                                   first unless lookup 1
+                                                   waited), each returning
+                                                   the youngest entry of its
+                                                   own search cycle
 update ready and slots freed in the same cycle     ready follows the count at
                                                    the start of the next cycle
 ================================================== ===========================
@@ -377,14 +392,15 @@ Offset  Name       Access Reset       Fields
                                       23:16 bu_inflight
 ======= ========== ====== =========== =====================================
 
-Unused bits read 0. A write of more than D - 2 to HWM stores D - 2, so
-that the queue is above the mark whenever the update readies are low and the
-drain hold can act. The counters add the events of cycle t at the end of
-cycle t+1, counted when their enable was 1 in cycle t. A write to CONFLICTS
-or SQUASHED loads the written value, and the events that would have been
-added at the same edge are lost. The counter then counts on from the written
-value. A counter stops at 0xFFFFFFFF. A
-counter with its enable at 0 holds its value. An error bit is set in the
+Unused bits read 0. A write to HWM stores bits 7:0 of the written value, or
+D - 2 where they are more than D - 2, so that the queue is above the mark
+whenever the update readies are low and the drain hold can act. The counters
+add the events of cycle t at the end of cycle t+1, counted when their enable
+was 1 in cycle t. A write to CONFLICTS or SQUASHED loads the written value,
+and the events that would have been added at the same edge are lost. The
+counter then counts on from the written value. A counter stops at
+0xFFFFFFFF. A counter with its enable at 0 does not count, and a write still
+loads it. An error bit is set in the
 cycle of its event and cleared by writing 1 to it; an event in the same
 cycle as the clearing write wins. Other offsets below 0x1000 read 0 and
 ignore writes, with an OKAY response.
@@ -406,8 +422,10 @@ and ``ahb_hready`` all 1. IDLE and BUSY transfers get a zero-wait OKAY.
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` 0 and
 ``ahb_hresp`` 1, the second with both 1. An OKAY response has ``ahb_hresp``
-0. With the core ready and no fabric reset shortly before, an access ends
-within 16 hclk cycles of its address phase.
+0. Outside its own data phases the slave drives ``ahb_hreadyout`` 1 and
+``ahb_hresp`` 0. With the core ready, a served access has at most 16 hclk
+cycles of data phase, or 22 if its address phase falls in the first six hclk
+cycles after ``ahb_hresetn`` rises.
 
 The bridge is one four-phase request and acknowledgement. The address,
 write data and direction that it holds have no reset and load only when a
@@ -420,17 +438,25 @@ Resets
 The core is ready when ``rst_n`` has been released through its two-stage
 synchronizer and the clearing sweep has ended. While it is not ready,
 ``lk0_req_ready``, ``lk1_req_ready``, ``up0_ready``, ``up1_ready`` and
-``bu_ready`` are 0, ``mp_`` and ``rt_`` inputs are ignored, and no
-``rsp_valid`` is 1.
+``bu_ready`` are 0, and the ``mp_`` and ``rt_`` inputs are ignored. A
+response already on its port when ``rst_n`` falls stays there until the next
+``clk`` edge. After that edge no ``rsp_valid`` is 1 until the core is ready.
+
+Each of these five readies is gated by the output of the synchronizer, which
+``rst_n`` clears at once. A ready therefore falls as soon as ``rst_n`` falls,
+also within a cycle, and no port takes a transfer at the ``clk`` edge that
+resets the logic behind it.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_n`` low empties the overlay and the pipes, returns every register and
-counter to its reset value, sets the epoch to 0 and drops every ready. On
-release, all eight banks write zeros to words 0 to 255, one word a cycle
-for 256 cycles, and the core is ready after that. Lookups in flight when the
-reset asserts are lost, and their responses never appear.
+counter to its reset value, sets the epoch to 0 and drops every ready. From
+the first ``clk`` edge of a core reset until an update is taken, ``up0_tag``
+is 0, ``up1_tag`` 1, ``bu_oldest_tag`` 0 and ``bu_inflight`` 0. On release,
+all eight banks write zeros to words 0 to 255, one word a cycle for 256
+cycles, and the core is ready after that. Lookups in flight when the reset
+asserts are lost, and their responses never appear.
 
 The core-ready bit crosses to the fabric side through a two-stage
 synchronizer. While it reads 0 there, every AHB-Lite access gets an ERROR
@@ -451,7 +477,8 @@ An access in the first hclk cycle after ``ahb_hresetn`` rises is served.
 The slave keeps the bridge request low for six hclk cycles after the reset,
 holding such an access in wait states, so that an acknowledgement of an
 access from before the reset has risen and fallen before a new request
-rises. Such an access ends within 22 hclk cycles of its address phase.
+rises. A served access whose address phase falls in these six cycles has at
+most 22 hclk cycles of data phase.
 
 Error bits
 ----------

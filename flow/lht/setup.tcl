@@ -43,7 +43,7 @@ set dont_use_until_recovery {*_ASAP7_75t_R}
 set setup_repair_moves {-sequence "unbuffer,sizeup,swap,buffer"}
 
 # Input ports whose buffer a setup repair took out get a new one
-set port_buffer_repair 0
+set port_buffer_repair 1
 
 # Layers
 set signal_layers M2-M7

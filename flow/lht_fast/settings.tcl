@@ -2,7 +2,6 @@
 
 # Let setup repair use every move, threshold swaps and rebuilt logic among them
 set setup_repair_moves {}
-set port_buffer_repair 1
 
 # Build the clock trees of SLVT buffers. With LVT, the two or three levels
 # behind each entry's clock gate took about 100 ps, so the gate's clock came

@@ -3,6 +3,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lht setup.tcl]
 source $flow_root/lib/read_design.tcl
 source $flow_root/lib/place_reports.tcl
+source $flow_root/lib/port_buffers.tcl
 
 # Read the floorplan
 read_stage_design $build_dir/2_floorplan.odb -constraints ideal \
@@ -21,6 +22,7 @@ unset_dont_touch $scan_enable_net
 estimate_parasitics -placement
 repair_design
 repair_timing -setup {*}$setup_repair_moves
+repair_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

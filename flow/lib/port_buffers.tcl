@@ -21,3 +21,11 @@ proc buffer_bare_inputs {cell skip} {
   }
   puts "ports: $buffered input ports buffered again"
 }
+
+# Buffer the bare input ports again after a setup repair, where the outline
+# asks for it, with neither clock nor scan control among them
+proc repair_port_buffers {} {
+  if {$::port_buffer_repair} {
+    buffer_bare_inputs BUFx2_ASAP7_75t_L {clk hclk scan_en scan_mode}
+  }
+}

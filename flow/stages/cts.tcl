@@ -27,9 +27,7 @@ report_checks -path_delay min -corner fast -digits 1 > $report_dir/4_cts_hold_be
 set hold_margin 10
 repair_design
 repair_timing -setup {*}$setup_repair_moves
-if {$port_buffer_repair} {
-  buffer_bare_inputs BUFx2_ASAP7_75t_L {clk hclk scan_en scan_mode}
-}
+repair_port_buffers
 
 # Pad hold with the delay cells, which need far fewer cells than buffers on
 # the scan paths between branches of the tree

@@ -41,9 +41,7 @@ foreach port [get_ports *] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup {*}$setup_repair_moves
-if {$port_buffer_repair} {
-  buffer_bare_inputs BUFx2_ASAP7_75t_L {clk hclk scan_en scan_mode}
-}
+repair_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -23,9 +23,7 @@ puts [read [set file [open $report_dir/5_global_route_summary.rpt]]][close $file
 global_route -start_incremental
 repair_design
 repair_timing -setup {*}$setup_repair_moves
-if {$port_buffer_repair} {
-  buffer_bare_inputs BUFx2_ASAP7_75t_L {clk hclk scan_en scan_mode}
-}
+repair_port_buffers
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10

@@ -17,6 +17,10 @@ set south_band_height 5.0
 set pin_window_height 20.0
 set pin_clearance_shrunk 5.0
 set overlay_patterns {u_overlay.*}
+
+# Keep release 1.0's outline, which the chip is planned on, rather than size a
+# new one from a netlist that later mends have grown (width and full height)
+set frozen_outline {288.522 72.90}
 set north_band_patterns {u_lookup*}
 
 source $flow_root/lib/floorplan_lib.tcl
@@ -48,12 +52,16 @@ set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set macro_area [expr {8 * $macro_width * $macro_height}]
 
-# Size the core from the cell area
+# Size the core from the cell area, unless the outline is frozen
 set cell_area [planned_cell_area [$block getInsts] $scan_master $scan_keep_plain]
-set core_area [expr {$cell_area / $target_utilization + $macro_area}]
-set full_rows [expr {int([snap_up [expr {sqrt($core_area / $aspect_ratio) / $row_height}] 2])}]
-set full_height [expr {$full_rows * $row_height}]
-set core_width [snap_up [expr {$core_area / $full_height}] $site_width]
+if {[llength $frozen_outline]} {
+  lassign $frozen_outline core_width full_height
+} else {
+  set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+  set full_rows [expr {int([snap_up [expr {sqrt($core_area / $aspect_ratio) / $row_height}] 2])}]
+  set full_height [expr {$full_rows * $row_height}]
+  set core_width [snap_up [expr {$core_area / $full_height}] $site_width]
+}
 
 # Take the shrink strip off the south edge
 set strip_rows [expr {int([snap_up [expr {$shrink_strip_share * $full_height / $row_height}] 2])}]

@@ -7,8 +7,9 @@
 # alone, wrapped in a top with the block's ports, and timed at the same
 # condition. The pessimism of an arc is how much more the model asks or
 # promises than the block: model - block for setup, recovery, hold, removal,
-# the late clock-to-output and the late clock latency, block - model for the
-# early clock-to-output and the early clock latency. An arc passes when its
+# the late clock-to-output, the late arc from rst_n and the late clock
+# latency, block - model for the early clock-to-output, the early arc from
+# rst_n and the early clock latency. An arc passes when its
 # pessimism, rounded to 0.01 ps, lies from 0 to the tolerance: the model is
 # never optimistic and at most that much pessimistic.
 
@@ -23,10 +24,11 @@ set kinds [expr {[info exists ::env(LHT_COMPARE_ARCS)] ? $::env(LHT_COMPARE_ARCS
 
 # Arcs of each kind, and the groups of ports that the chip uses
 set arcs_of_kind {
-  late {setup recovery max_clock_to_output max_clock_latency}
-  early {hold removal min_clock_to_output min_clock_latency}
+  late {setup recovery max_clock_to_output max_reset_to_output max_clock_latency}
+  early {hold removal min_clock_to_output min_reset_to_output min_clock_latency}
 }
-set early_arrivals {min_clock_to_output min_clock_latency}
+set early_arrivals {min_clock_to_output min_reset_to_output min_clock_latency}
+set reset_port rst_n
 set port_groups {lk0_ lk1_ up0_ up1_ mp_ rt_ bu_ ahb_ rst_n}
 
 proc port_group {port} {
@@ -97,6 +99,19 @@ if {[catch {
     }
   }
 
+  # Time the arcs of rst_n last, since it also reaches the readies and is
+  # given its input delay only for its own arcs
+  set reset_rows {}
+  set other_rows {}
+  foreach row $rows {
+    if {[lindex $row 0] eq $reset_port || [string match *reset_to_output [lindex $row 1]]} {
+      lappend reset_rows $row
+    } else {
+      lappend other_rows $row
+    }
+  }
+  set rows [concat $other_rows $reset_rows]
+
   # Constrain the ports as the block's rows were timed. The clocks are
   # propagated, or OpenSTA leaves out the model's clock tree paths.
   foreach {clock period} [array get periods] {
@@ -110,7 +125,10 @@ if {[catch {
       continue
     }
     dict set constrained $port 1
-    if {[string match *clock_to_output $arc]} {
+    if {$port eq $reset_port} {
+      continue
+    }
+    if {[string match *_to_output $arc]} {
       set_output_delay 0 -clock $clock [get_ports $port]
       set_load $output_load [get_ports $port]
     } elseif {![string match *clock_latency $arc]} {
@@ -138,16 +156,27 @@ if {[catch {
   lappend lines [format "%-22s %-20s %-5s %10s %10s %10s" port arc edge model block pessimism]
   set failures {}
   set summary {}
+  set index 0
   foreach row $rows {
     lassign $row port arc edge clock period block
+    if {$index == [llength $other_rows]} {
+      set_input_delay 0 -clock $clock [get_ports $reset_port]
+    }
+    incr index
     if {[string match *clock_latency $arc]} {
       set path latency
+    } elseif {[string match *reset_to_output $arc]} {
+      set delay [string range $arc 0 2]
+      set path [find_timing_paths -from [get_ports $reset_port] -${edge}_to [get_ports $port] -path_delay $delay]
     } elseif {[string match *clock_to_output $arc]} {
       set delay [string range $arc 0 2]
       set path [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay]
     } else {
+      # rst_n's recovery and removal end at its own pin, and its arcs to the
+      # readies start there too
       set delay [expr {$arc in {setup recovery} ? "max" : "min"}]
-      set path [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay]
+      set to [expr {$port eq $reset_port ? [list -to [get_pins model/$port]] : {}}]
+      set path [find_timing_paths -${edge}_from [get_ports $port] {*}$to -path_delay $delay]
     }
     set group [port_group $port]
     if {$path eq ""} {

@@ -75,16 +75,26 @@ proc clock_port {clock} {
   lindex [dict keys [dict filter $::clock_of_port value $clock]] 0
 }
 
-# Ports with arcs in the router's model, each with its one clock
+# Ports with arcs in the router's model, each with its one clock, and the
+# outputs with arcs from rst_n
 set reset_port rst_n
 set inputs {}
 set outputs {}
+set reset_timings {}
 dict for {name id} $model_pins {
   if {$name in $clock_ports || $name eq $reset_port} {
     continue
   }
-  set related [lsort -unique [lmap timing [liberty::children $groups timing $id] {
-    liberty::attribute $groups $timing related_pin}]]
+  set related {}
+  foreach timing [liberty::children $groups timing $id] {
+    set pin [liberty::attribute $groups $timing related_pin]
+    if {$pin eq $reset_port} {
+      dict lappend reset_timings $name $timing
+    } else {
+      lappend related $pin
+    }
+  }
+  set related [lsort -unique $related]
   if {![llength $related]} {
     continue
   }
@@ -96,6 +106,16 @@ dict for {name id} $model_pins {
 }
 if {![dict exists $model_pins $reset_port]} {
   error "model: the router's model has no $reset_port"
+}
+dict for {name timings} $reset_timings {
+  if {![dict exists $outputs $name]} {
+    error "model: $name has arcs from $reset_port but no clock-to-output arc"
+  }
+  foreach timing $timings {
+    if {[liberty::attribute $groups $timing timing_type] ne "combinational"} {
+      error "model: the arc from $reset_port to $name is not combinational"
+    }
+  }
 }
 
 # Time the ports as the model is used: each port's delay is 0 against its
@@ -185,6 +205,9 @@ proc rounded {value side} {
 set clock_slews {}
 dict for {name clock} $outputs {
   foreach timing [liberty::children $groups timing [dict get $model_pins $name]] {
+    if {[liberty::attribute $groups $timing related_pin] eq $reset_port} {
+      continue
+    }
     foreach table [liberty::children $groups cell_rise $timing] {
       set slews [liberty::table_index $groups $table 1]
       if {![llength $clock_slews] || [lindex $slews end] > [lindex $clock_slews end]} {
@@ -200,24 +223,27 @@ set slew_count [llength $clock_slews]
 set edits {}
 set table_rows {}
 
-# Clock-to-output arcs, in place of the router's tables. A load is the output
-# net's whole capacitance, of which the model's pin capacitance lies in the
-# block, and the closing load is added to each index.
+# Clock-to-output arcs and the arcs from rst_n, in place of the router's
+# tables. A load is the output net's whole capacitance, of which the model's
+# pin capacitance lies in the block, and the closing load is added to each
+# index.
 set output_tables {}
+set reset_tables {}
 dict for {name clock} $outputs {
   set id [dict get $model_pins $name]
   set pin_load [liberty::attribute $groups $id capacitance 0]
   set loads [list [expr {$output_load + $pin_load}]]
   foreach timing [liberty::children $groups timing $id] {
     set type [liberty::attribute $groups $timing timing_type]
-    if {$type ne "rising_edge"} {
+    set reset [expr {[liberty::attribute $groups $timing related_pin] eq $reset_port}]
+    if {$type ne "rising_edge" && !$reset} {
       error "model: $name has a $type arc, which this script does not make"
     }
     set delay [router_model_group_delay [dict get [lindex $groups $timing] attributes]]
     foreach edge {rise fall} {
       foreach table [liberty::children $groups cell_$edge $timing] {
         lappend loads {*}[liberty::table_index $groups $table 2]
-        lappend output_tables [list $name $clock $delay $edge $table]
+        lappend [expr {$reset ? "reset_tables" : "output_tables"}] [list $name $clock $delay $edge $table]
       }
     }
   }
@@ -243,8 +269,10 @@ foreach clock [all_clocks] {
     }
   }
 }
+# rst_n also reaches the readies, which the synchronizer's output gates, so
+# it is given its input delay only while its own arcs are timed, and never
+# starts a clock-to-output path
 unset_path_exceptions -from [get_ports $reset_port]
-set_input_delay 0 -clock $reset_clock [get_ports $reset_port]
 set check_ports [concat [dict keys $inputs] $reset_port]
 
 # Clock tree arcs, in place of the router's: the earliest early and the
@@ -311,6 +339,7 @@ for {set slew 0} {$slew < $slew_count} {incr slew} {
   }
 
   # Checks at each input slew
+  set_input_delay 0 -clock $reset_clock [get_ports $reset_port]
   for {set input_slew 0} {$input_slew < $slew_count} {incr input_slew} {
     set_input_transition [lindex $clock_slews $input_slew] [get_ports $check_ports]
     dict for {name arcs} [pin_checks $inputs] {
@@ -363,8 +392,50 @@ for {set slew 0} {$slew < $slew_count} {incr slew} {
     }
   }
   set_input_transition 0 [get_ports $check_ports]
+  unset_input_delay -clock $reset_clock [get_ports $reset_port]
 }
 set_input_transition 0 [get_ports $clock_ports]
+
+# Arcs from rst_n to the readies at each input slew and load, the block's rows
+# at no slew and the closing load
+set reset_names [dict keys $reset_timings]
+set reset_measured {}
+if {[llength $reset_names]} {
+  puts "model: arcs from $reset_port to [llength $reset_names] outputs, [clock format [clock seconds] -format %T]"
+  set_input_delay 0 -clock $reset_clock [get_ports $reset_port]
+  for {set input_slew 0} {$input_slew < $slew_count} {incr input_slew} {
+    set_input_transition [lindex $clock_slews $input_slew] [get_ports $reset_port]
+    set last [expr {$input_slew == 0 ? $load_count : $load_count - 1}]
+    for {set load 0} {$load <= $last} {incr load} {
+      foreach name $reset_names {
+        lassign [dict get $output_loads $name] pin_load loads
+        set value [expr {$load == $load_count ? $output_load
+          : max(0.0, [lindex $loads [expr {min($load, [llength $loads] - 1)}]] - $pin_load)}]
+        set_load $value [get_ports $name]
+      }
+      foreach delay {max min} {
+        foreach edge {rise fall} {
+          foreach path [find_timing_paths -from [get_ports $reset_port] -${edge}_to [get_ports $reset_names] \
+                          -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+            set name [get_full_name [get_property $path endpoint]]
+            set arrival [get_property [lindex [get_property $path points] end] arrival]
+            if {$load < $load_count} {
+              dict set reset_measured $name $delay $edge $input_slew,$load $arrival
+            } else {
+              lappend table_rows [list $name ${delay}_reset_to_output $edge $reset_clock \
+                [get_property [get_clocks $reset_clock] period] $arrival]
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach name $reset_names {
+    set_load $output_load [get_ports $name]
+  }
+  set_input_transition 0 [get_ports $reset_port]
+  unset_input_delay -clock $reset_clock [get_ports $reset_port]
+}
 
 # Clock-to-output tables, in place of the router's
 foreach entry $output_tables {
@@ -382,6 +453,29 @@ foreach entry $output_tables {
         error "model: the $delay $edge path to $name starts at $start_clock, the router's arc at $clock"
       }
       lappend row [rounded $arrival [expr {$delay eq "max" ? "up" : "down"}]]
+    }
+    lappend rows $row
+  }
+  set group [lindex $groups $table]
+  regexp {^(\s*)} [lindex $lines [dict get $group start]] -> indent
+  lappend edits [list [dict get $group start] [dict get $group end] [join [liberty::table_lines \
+    [dict get $group type] [dict get $group name] $clock_slews $loads $rows $indent] \n]]
+}
+
+# Tables of the arcs from rst_n, in place of the router's, over its input
+# slews and the output's loads
+foreach entry $reset_tables {
+  lassign $entry name clock delay edge table
+  set loads [lindex [dict get $output_loads $name] 1]
+  set rows {}
+  for {set input_slew 0} {$input_slew < $slew_count} {incr input_slew} {
+    set row {}
+    for {set load 0} {$load < [llength $loads]} {incr load} {
+      if {![dict exists $reset_measured $name $delay $edge $input_slew,$load]} {
+        error "model: the block has no $delay $edge path from $reset_port to $name"
+      }
+      lappend row [rounded [dict get $reset_measured $name $delay $edge $input_slew,$load] \
+        [expr {$delay eq "max" ? "up" : "down"}]]
     }
     lappend rows $row
   }
@@ -478,7 +572,7 @@ lappend edits [list [expr {$library_start + 1}] $library_start [join [list \
   "  /* Made by scripts/views/model.tcl from the router's model: the arcs of the ports and" \
   "     the clock tree arcs are timed by OpenSTA from $top.v, ${top}_$corner.spef and the" \
   "     functional constraints, with the block's derates, and rst_n has the recovery and" \
-  "     removal of the reset synchronizer. */"] \n]]
+  "     removal of the reset synchronizer and its combinational arcs to the readies. */"] \n]]
 liberty::write_file $views_dir/${top}_$corner.lib $lines $edits
 
 set table [open $views_dir/work/block_$corner.txt w]
@@ -487,5 +581,6 @@ foreach row $table_rows {
   puts $table [join $row \t]
 }
 close $table
-puts "model: [llength $output_tables] clock-to-output tables and the checks of [dict size $inputs] inputs\
-  and $reset_port made, [llength $table_rows] arcs timed by OpenSTA at $corner"
+puts "model: [llength $output_tables] clock-to-output tables, [llength $reset_tables] tables from $reset_port\
+  and the checks of [dict size $inputs] inputs and $reset_port made, [llength $table_rows] arcs timed by OpenSTA\
+  at $corner"

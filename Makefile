@@ -267,9 +267,9 @@ model:
 # each at NUM_THREADS and each by a make call of one job, as in release 1.1,
 # so that they repeat byte for byte. Each outline is judged while the next
 # ones are built, and two judgements may run side by side, each with
-# SIGNOFF_JOBS cores. The views, which no judgement reads, are made one
-# outline at a time in a lane of their own, each with VIEW_JOBS jobs (the
-# three corners' timing models side by side). A judgement or view set that
+# SIGNOFF_JOBS cores. The views, which no judgement reads, are made in two
+# lanes of their own, one outline at a time in each, each with VIEW_JOBS jobs
+# (the three corners' timing models side by side). A judgement or view set that
 # fails does not stop the others, and the status of each is printed at the
 # end. SIGNOFF_FLAGS can add --record and --release.
 SIGNOFF_FLAGS ?=
@@ -286,8 +286,8 @@ signoff-judge-target = $(if $(filter lht lht_shrink,$1),signoff-outline,$(if $(f
 	$(if $(filter lht_shrink_peak_metal,$1),signoff-metal,compare-pins-chip signoff-fast-judge)))
 
 # The layouts in order; each outline's views after its layout and the views
-# before it ($4, else the layout before it); its judgement after its layout
-# and the judgement two places before it
+# before it in their lane ($4); its judgement after its layout and the
+# judgement two places before it
 define signoff-outline-rules
 .PHONY: signoff-layout-$1 signoff-views-$1 signoff-judge-$1
 signoff-layout-$1: $(if $2,signoff-layout-$2)
@@ -295,7 +295,7 @@ signoff-layout-$1: $(if $2,signoff-layout-$2)
 	$$(MAKE) -j 1 CONFIG=$1 BUILD=build/$1 finish equiv $(if $(filter lht_shrink_peak_metal,$1),build/$1/reports/start_timing.rpt)
 	@echo "signoff: $1 built at $$$$(date -u +%H:%M)"
 
-signoff-views-$1: signoff-layout-$1 $(if $(or $4,$2),signoff-views-$(or $4,$2))
+signoff-views-$1: signoff-layout-$1 $(if $4,signoff-views-$4)
 	@mkdir -p $(SIGNOFF_STATUS)
 	@echo "signoff: views of $1 from $$$$(date -u +%H:%M)"
 	@if $$(MAKE) -j $$(VIEW_JOBS) CONFIG=$1 BUILD=build/$1 views; then echo pass > $(SIGNOFF_STATUS)/$1.views; \
@@ -311,13 +311,13 @@ signoff-judge-$1: signoff-layout-$1 $(if $3,signoff-judge-$3)
 endef
 $(eval $(call signoff-outline-rules,lht,,))
 $(eval $(call signoff-outline-rules,lht_shrink,lht,))
-$(eval $(call signoff-outline-rules,lht_shrink_peak,lht_shrink,lht))
-$(eval $(call signoff-outline-rules,lht_shrink_peak_metal,lht_shrink_peak,lht_shrink))
+$(eval $(call signoff-outline-rules,lht_shrink_peak,lht_shrink,lht,lht))
+$(eval $(call signoff-outline-rules,lht_shrink_peak_metal,lht_shrink_peak,lht_shrink,lht_shrink))
 
 # lht_fast is laid out from the start, beside the others. It is judged after
 # the peak outline, so that two judgements run at most, and once lht and the
 # metal revision are laid out, since its pins are compared with theirs.
-$(eval $(call signoff-outline-rules,lht_fast,,lht_shrink_peak,lht_shrink_peak_metal))
+$(eval $(call signoff-outline-rules,lht_fast,,lht_shrink_peak,lht_shrink_peak))
 signoff-judge-lht_fast: signoff-layout-lht_shrink_peak_metal
 
 .PHONY: signoff signoff-outline signoff-all signoff-fast
@@ -328,7 +328,7 @@ signoff-fast:
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
-	@start=$$(date +%s); $(MAKE) -j 4 --output-sync=target signoff-all; \
+	@start=$$(date +%s); $(MAKE) -j 6 --output-sync=target signoff-all; \
 		echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 		result=$$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null || echo "not judged"); \

@@ -506,7 +506,8 @@ writes the result in place of the router's arcs:
 - the latest late and the earliest early arrival of each clock at the
   registers and banks (``max_clock_tree_path`` and ``min_clock_tree_path``),
   on the clock slews,
-- the recovery and removal of ``rst_n`` (below).
+- the recovery and removal of ``rst_n``, and its combinational arcs to the
+  five readies, on the same input slews by the output's loads (below).
 
 Each time counts from the clock edge at the clock pin, and is rounded to
 0.001 ps toward pessimism: late arrivals and every check up, early arrivals
@@ -516,10 +517,14 @@ applies.
 ``rst_n`` clears the two flops of the reset synchronizer ``u_reset_sync``
 (``DFFASRHQNx1``, with ``rst_n`` on their ``RESETN`` pins) at once, and in
 functional mode no other register takes it: the paths behind the
-synchronizer are false. So its arcs in the models are ``recovery_rising``
+synchronizer are false. So its checks in the models are ``recovery_rising``
 and ``removal_rising`` to ``clk``, the checks of those two reset pins for a
 rising ``rst_n``, and it has no setup or hold arc. Its assertion has no
-check. For ``lht`` at SS, with no slews, they say that a rising ``rst_n``
+check. The synchronizer's output also gates the five readies, so each model
+has a ``combinational`` arc from ``rst_n`` to ``lk0_req_ready``,
+``lk1_req_ready``, ``up0_ready``, ``up1_ready`` and ``bu_ready``, with an early
+and a late table. Time these arcs at the top within the one-period limit that
+the block's own constraints give ``rst_n``. For ``lht`` at SS, with no slews, they say that a rising ``rst_n``
 must not reach the pin from 188 to 233 ps after a rising ``clk``
 edge at the ``clk`` pin. Time them at the top where ``rst_n`` is released by
 logic on ``clk``. A release with no relation to ``clk`` is what the
@@ -533,8 +538,9 @@ synchronizer; the models are of the functional mode only.
 The read-back compares every arc of each model with the block's derated
 timing, at each of SS, TT and FF, late and early arcs alike: the setup and
 hold of each input and the late and early clock-to-output of each output,
-for a rise and a fall, the recovery and removal of ``rst_n``, and the late
-and early clock latency of ``clk`` and ``hclk``. Every group that the chip
+for a rise and a fall, the recovery and removal of ``rst_n`` and its arcs
+to the readies, and the late and early clock latency of ``clk`` and
+``hclk``. Every group that the chip
 uses (``lk0_``, ``lk1_``, ``up0_``, ``up1_``, ``mp_``, ``rt_``, ``bu_``,
 ``ahb_`` and ``rst_n``) must have arcs, and the scan ports are compared too.
 The block is timed in OpenSTA from the views, in the session that times the

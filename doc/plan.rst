@@ -154,9 +154,12 @@ north outputs                626 ps  1,111 - 450 - 35: clock to output of
 south outputs                576 ps  1,111 - 500 - 35
 ============================ ======= ===========================================
 
-Every core-side output comes from a register, and no input reaches an output
-through logic, so the port budgets of the neighbours and of this block do not
-add up in one cycle. The 450 ps and 500 ps output budgets are measured from
+Every core-side output comes from a register, and no input but ``rst_n``
+reaches an output through logic, so the port budgets of the neighbours and of
+this block do not add up in one cycle. The five readies are each gated by the
+output of the reset synchronizer, so that they fall as soon as ``rst_n``
+asserts. That path from ``rst_n`` is bounded by its one-period limit less the
+output budget. The 450 ps and 500 ps output budgets are measured from
 the mean clock arrival at the port registers, so the tree must place them
 near that mean.
 

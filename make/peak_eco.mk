@@ -69,12 +69,11 @@ $(PEAK_START):
 # Layout: the ECO's placement as the floorplan stage, then the stages of the
 # flow, whose repairs reach only the new cells and nets
 FLOORPLAN_STAGE := flow/lht_shrink_peak/floorplan.tcl
-FLOORPLAN_INPUTS := $(PEAK_START) $(PEAK_BUILD)/eco_patch.tsv $(PEAK_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc
+FLOORPLAN_INPUTS := $(PEAK_START) $(PEAK_BUILD)/eco_patch.tsv $(NETLIST_BUILD)/synth.sdc
 PLACE_STAGE := flow/lht_shrink_peak/place.tcl
 
 $(BUILD)/2_floorplan.odb: export LHT_START = $(PEAK_START)
 $(BUILD)/2_floorplan.odb: export LHT_ECO_PATCH = $(PEAK_BUILD)/eco_patch.tsv
-$(BUILD)/2_floorplan.odb: export LHT_ECO_NETLIST = $(PEAK_BUILD)/synth.v
 
 $(addprefix $(BUILD)/stamps/,floorplan place cts route eco finish): flow/lht/setup.tcl flow/lht_shrink_peak/eco_lib.tcl
 

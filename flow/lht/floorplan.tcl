@@ -14,13 +14,14 @@ set channel_density 0.60
 set hold_buffers_per_input 5
 set north_band_density 0.60
 set south_band_height 5.0
-set pin_window_height 20.0
-set pin_clearance_shrunk 5.0
 set overlay_patterns {u_overlay.*}
 
-# Keep release 1.0's outline, which the chip is planned on, rather than size a
-# new one from a netlist that later mends have grown (width and full height)
+# Keep release 1.0's outline and pins, which the chip is planned on, rather
+# than size and place them anew for a netlist that later mends have grown.
+# The outline is its width and full height, and the pins are those of the
+# shrunk outlines' record, raised by the strip off the south edge.
 set frozen_outline {288.522 72.90}
+set pin_record $flow_root/lht_fast/outline.tsv
 set north_band_patterns {u_lookup*}
 
 source $flow_root/lib/floorplan_lib.tcl
@@ -128,28 +129,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 source $flow_root/lib/pdn.tcl
 
-# Place the pins by interface and edge
-set middle [expr {$core_width / 2.0}]
-set third [expr {$core_width / 3.0}]
-set macro_top [expr {$macro_height + $macro_halo}]
-set side_bottom [expr {max($full_height - $pin_window_height,
-                           $macro_top + $strip_height + $pin_clearance_shrunk) - $chip_offset}]
-set side_top [expr {$core_height - 1.0}]
-set north_west [get_ports -quiet {lk0_* up0_*}]
-set north_east [get_ports -quiet {lk1_* up1_*}]
-set south [get_ports -quiet {mp_* rt_* bu_*}]
-set west [get_ports -quiet {ahb_* hclk}]
-set east [get_ports -quiet {scan_*}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$middle - 0.48}] $core_height] \
-  -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$middle + 0.48}] $core_height] \
-  -force_to_die_boundary
-set_io_pin_constraint -pin_names $north_west -region top:[format %.3f 2.0]-[format %.3f [expr {$middle - 2.0}]]
-set_io_pin_constraint -pin_names $north_east -region top:[format %.3f [expr {$middle + 2.0}]]-[format %.3f [expr {$core_width - 2.0}]]
-set_io_pin_constraint -pin_names $south -region bottom:[format %.3f $third]-[format %.3f [expr {2 * $third}]]
-set_io_pin_constraint -pin_names $west -region left:[format %.3f $side_bottom]-[format %.3f $side_top]
-set_io_pin_constraint -pin_names $east -region right:[format %.3f $side_bottom]-[format %.3f $side_top]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+# Place the pins where the record has them, on the full outline above the strip
+place_recorded_pins $block [read_outline_record $pin_record $dbu] [dbu [expr {$strip_height - $chip_offset}]]
 
 # Fence the lookup logic in the north band
 lassign [group_cells $north_band_patterns $scan_master $scan_keep_plain] north_cells north_area

@@ -18,18 +18,7 @@ set north_band_patterns {u_lookup*}
 # Read the outline, the M4 tracks, the banks and the pins of the next
 # stepping's place, which the shrunk outlines hold
 set record_path $flow_root/lht_fast/outline.tsv
-set record {}
-set file [open $record_path]
-foreach line [split [read $file] "\n"] {
-  if {$line ne "" && ![string match #* $line]} {
-    lappend record [split $line "\t"]
-  }
-}
-close $file
-set record_units [lindex [lsearch -inline -index 0 $record units] 1]
-if {$record_units != $dbu} {
-  error "floorplan: $record_path is in $record_units units a micron, the database in $dbu"
-}
+set record [read_outline_record $record_path $dbu]
 
 # Outline, rows and tracks
 lassign [lrange [lsearch -inline -index 0 $record die] 1 end] die_x0 die_y0 die_x1 die_y1
@@ -87,24 +76,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source $flow_root/lib/pdn.tcl
 
 # Place each signal pin on its recorded shape
-set placed 0
-foreach entry [lsearch -all -inline -index 0 $record pin] {
-  lassign $entry kind name layer x0 y0 x1 y1
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "floorplan: the netlist has no port $name"
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
-  $bpin setPlacementStatus FIRM
-  incr placed
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
-    error "floorplan: port [$bterm getName] has no recorded pin"
-  }
-}
-puts "floorplan: $placed pins placed"
+place_recorded_pins $block $record 0
 
 # Fence the lookup logic in the north band
 set scan_master [$db findMaster $scan_cell]

@@ -114,3 +114,48 @@ proc make_region {name boxes cells} {
   }
   puts "floorplan: region $name holds [llength $cells] cells"
 }
+
+# Lines of an outline record (scripts/record_outline.py), each a list of its
+# fields, in the database's units
+proc read_outline_record {path dbu} {
+  set record {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {$line ne "" && ![string match #* $line]} {
+      lappend record [split $line "\t"]
+    }
+  }
+  close $file
+  set units [lindex [lsearch -inline -index 0 $record units] 1]
+  if {$units != $dbu} {
+    error "floorplan: $path is in $units units a micron, the database in $dbu"
+  }
+  return $record
+}
+
+# Place each signal pin on its recorded shape, every pin off the south edge
+# raised by rise (database units)
+proc place_recorded_pins {block record rise} {
+  set placed 0
+  foreach entry [lsearch -all -inline -index 0 $record pin] {
+    lassign $entry kind name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the netlist has no port $name"
+    }
+    if {$y0 > 0} {
+      incr y0 $rise
+      incr y1 $rise
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "floorplan: port [$bterm getName] has no recorded pin"
+    }
+  }
+  puts "floorplan: $placed pins placed"
+}

@@ -97,15 +97,16 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEW_STAMPS)/views-sdc-%
 # constraints read on the routed layout, one corner a session, as the sign-off
 # does, with the reference registers of the view's port budgets
 
-$(VIEW_STAMPS)/views-timing-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef $(SDC_FILES) \
+$(VIEW_STAMPS)/views-timing-%: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef $(SDC_FILES) \
 		$(addprefix $(VIEWS)/$(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) scripts/views/block_timing.tcl \
-		scripts/views/endpoints.tcl $(VIEW_PNR_COMMANDS) FORCE
+		scripts/views/endpoints.tcl FORCE
 	$(call update-stamp,$(PLATFORM_DIR) $(VIEW_ENDPOINTS))
 
 $(VIEWS)/work/timing_%.txt: $(VIEW_STAMPS)/views-timing-%
 	@echo "views: the block's own timing, $(subst _, mode at ,$*)"
 	@$(VIEW_ENV) LHT_VIEW_MODE=$(word 1,$(subst _, ,$*)) LHT_VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-		LHT_VIEW_ENDPOINTS=$(VIEW_ENDPOINTS) $(PNR) $(PNR_FLAGS) scripts/views/block_timing.tcl 2>&1 | tee $(VIEW_LOGS)/timing_$*.log
+		LHT_VIEW_ENDPOINTS=$(VIEW_ENDPOINTS) LHT_LIBERTY="$(LIBERTY)" \
+		sta -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/views/block_timing.tcl 2>&1 | tee $(VIEW_LOGS)/timing_$*.log
 	$(call check-log,$(VIEW_LOGS)/timing_$*.log)
 
 # The functional constraints with their first set_max_delay taken out, on

@@ -1,29 +1,48 @@
 # The block's own timing of one mode at one corner, which the read-back of the
 # constraint view is compared with: the committed constraints read on the
-# routed layout with its parasitics, one corner a session, as the sign-off does
+# routed netlist with its parasitics, one corner a session, in OpenSTA as the
+# sign-off does. The router's timer takes no common clock path out of a
+# port's budget against its reference register, so it read up to 40 ps less
+# slack than OpenSTA on paths to and from ports.
 
-source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow lht setup.tcl]
+set project_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source [file join [file dirname [file normalize [info script]]] endpoints.tcl]
 set views_dir $::env(LHT_VIEWS)
 set mode $::env(LHT_VIEW_MODE)
 set corner $::env(LHT_VIEW_CORNER)
 set count $::env(LHT_VIEW_ENDPOINTS)
+set top lht
 # Setup is closed at SS and hold at FF
 set min_max [dict get {ss max tt max ff min} $corner]
 
-foreach liberty $liberty_files {
+foreach liberty $::env(LHT_LIBERTY) {
   read_liberty [string map [list _SS_ _[string toupper $corner]_] $liberty]
 }
-read_db $build_dir/6_final.odb
+read_verilog $views_dir/$top.v
+link_design $top
 read_spef $views_dir/${top}_$corner.spef
-
-# Leave out what the router's timer has and the sign-off's lacks
-source $::env(LHT_PNR_VIEWS)
-views_time_as_signoff
 
 set ::clock_tree_built 1
 read_sdc $project_root/[expr {$mode eq "func" ? $::env(LHT_FUNC_SDC) : "constraints/lht_$mode.sdc"}]
 set_propagated_clock [all_clocks]
+
+# The register that at_mean_arrival gave each clock's port budgets as the
+# constraints were read
+set own_sdc $views_dir/work/block_${mode}_$corner.sdc
+write_sdc -no_timestamp -digits 4 $own_sdc
+set own_text [read [set file [open $own_sdc]]]
+close $file
+
+# Let the clock gates that the mode's constants hold open (ENA or SE at 1, as
+# scan_en in shift) pass the rising edge, as the view's constraints do, since
+# OpenSTA passes none through them
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![sta::is_clock $pin] && [sta::pin_sim_logic_value $pin] eq "1"} {
+      set_logic_dc $pin
+    }
+  }
+}
 report_worst_slack -$min_max -digits 1
 
 # The register that the view refers each clock's port budgets to, and the one
@@ -31,10 +50,19 @@ report_worst_slack -$min_max -digits 1
 # the view's budgets stand from the block's at this corner.
 set text [read [set file [open $views_dir/${top}_$mode.sdc]]]
 close $file
+proc reference_pin {text clock source} {
+  set pattern [format {-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+  set pins [lsort -unique [lmap {all pin} [regexp -all -inline -- $pattern $text] { set pin }]]
+  if {[llength $pins] != 1} {
+    error "$source refers $clock to [llength $pins] pins rather than one: $pins"
+  }
+  lindex $pins 0
+}
 proc rise_arrival {pin clock} {
-  sta::with_output_to_variable text { report_arrival -digits 4 $pin }
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no rising $clock arrival at [get_full_name $pin]: $text"
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "no rising $clock arrival at [get_full_name $pin]"
   }
   list $early $late
 }
@@ -42,17 +70,8 @@ set table [open $views_dir/work/timing_${mode}_$corner.txt w]
 puts $table "# The block's own timing, $mode mode at [string toupper $corner], [dict get {max setup min hold} $min_max], $count worst endpoints of each clock"
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set words [at_mean_arrival $name]
-  if {[lsearch -exact $words -reference_pin] < 0} {
-    error "at_mean_arrival gives no reference pin for $name"
-  }
-  set own_pin [get_full_name [lindex $words end]]
-  set pattern [format {-clock \[get_clocks \{%s\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $name]
-  set view_pins [lsort -unique [lmap {all pin} [regexp -all -inline -- $pattern $text] { set pin }]]
-  if {[llength $view_pins] != 1} {
-    error "${top}_$mode.sdc refers $name to [llength $view_pins] pins rather than one: $view_pins"
-  }
-  set view_pin [lindex $view_pins 0]
+  set own_pin [reference_pin $own_text $name "the committed constraints"]
+  set view_pin [reference_pin $text $name ${top}_$mode.sdc]
   lassign [rise_arrival [get_pins $own_pin] $name] own_early own_late
   lassign [rise_arrival [get_pins $view_pin] $name] view_early view_late
   puts $table [join [list ref $name $own_pin $own_early $own_late $view_pin $view_early $view_late] \t]

@@ -46,29 +46,28 @@ proc read_block {file_name} {
 }
 
 # What the view's reference register adds to the slack of a block's path:
-# at SS it is the block's own register; at FF at_mean_arrival may pick another
-# one, and the view's budgets then stand by the difference of the two arrivals
-# (early for the launch of a hold path and the capture of a setup path)
-#
-# A path from an input to an output (rst_n to the readies in shift mode) is
-# launched and captured at the same reference register. The router's timer
-# takes its late arrival at one end and its early arrival at the other, and
-# OpenSTA removes that spread as common to both, so the block's slack gains it.
+# at_mean_arrival may pick another register in the view than in the block's
+# own session, and the view's budgets then stand by the difference of the two
+# arrivals (early for the launch of a hold path and the capture of a setup
+# path). A later launch takes setup slack and gives hold slack, and a later
+# capture the reverse. A path from an input to an output has the reference
+# register at both ends, and OpenSTA removes the spread of its early and late
+# arrival as common to both, so there the two choices time alike.
 proc correction {refs row end_clock min_max} {
   lassign $row pin slack start start_is_input start_clock end_is_output
-  set side [dict create launch [expr {$min_max eq "min" ? 0 : 1}] capture [expr {$min_max eq "min" ? 1 : 0}]]
+  set sign [expr {$min_max eq "min" ? 1 : -1}]
   set total 0.0
   if {$start_is_input && [dict exists $refs $start_clock]} {
     lassign [dict get $refs $start_clock] own_pin own_early own_late view_pin view_early view_late
-    set total [expr {$total + ([dict get $side launch] ? $view_late - $own_late : $view_early - $own_early)}]
+    set total [expr {$total + $sign * ($min_max eq "min" ? $view_early - $own_early : $view_late - $own_late)}]
   }
   if {$end_is_output && [dict exists $refs $end_clock]} {
     lassign [dict get $refs $end_clock] own_pin own_early own_late view_pin view_early view_late
-    set total [expr {$total - ([dict get $side capture] ? $view_late - $own_late : $view_early - $own_early)}]
+    set total [expr {$total - $sign * ($min_max eq "min" ? $view_late - $own_late : $view_early - $own_early)}]
   }
   if {$start_is_input && $end_is_output && $start_clock eq $end_clock && [dict exists $refs $end_clock]} {
     lassign [dict get $refs $end_clock] own_pin own_early own_late view_pin view_early view_late
-    set total [expr {$total + $view_late - $view_early}]
+    set total [expr {$total + ($view_late - $view_early) - ($own_late - $own_early)}]
   }
   return $total
 }
@@ -187,8 +186,7 @@ if {[catch {
     }
     lappend lines "" "$failures of $compared slacks differ by more than $tolerance ps" \
       "The block's slack is corrected (column correct) by the arrival of the view's reference register against" \
-      "the block's own at this corner, on paths from an input or to an output port, and on a path from an" \
-      "input to an output by the spread of that register's early and late arrival, which OpenSTA removes."
+      "the block's own at this corner, on paths from an input or to an output port."
     if {$report ne ""} {
       set file [open $report w]
       puts $file [join $lines \n]

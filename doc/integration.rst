@@ -596,15 +596,16 @@ OpenSTA passes no rising edge through an ASAP7 clock gate that is held open and
 would leave the registers behind the gates without a clock. Each view was read
 back in OpenSTA with the netlist and the parasitics, at SS for setup and at FF
 for hold, and compared with the block's own timing: the committed constraints
-read by the router on the routed layout with the same parasitics, one corner a
-session as the sign-off reads them, with each gate input timed alone as
-OpenSTA does. At the ten worst endpoints of each clock, and rank by rank, the
-slacks agree within 2 ps (``compare_sdc_<mode>_<corner>.txt``), and the
-read-back fails on the functional view without its first ``set_max_delay``. At
-FF the committed constraints refer the port budgets to the register nearest
-the FF mean arrival, not to the view's, which the ``clk`` tree reaches 1.6 to
-1.9 ps (``lht``) or 3.0 ps (``lht_shrink``) later at FF, or 2.8 to 3.1 ps
-earlier (``lht_fast``, run f01), and the ``hclk`` tree within 0.3 ps. The
-comparison corrects the block's slack on paths from or to a port by that
-difference (for hold, early arrivals at a launch and late ones at a capture),
-and the view's port budgets at FF stand that much from the FF mean.
+read in OpenSTA on the same netlist and parasitics, one corner a session as
+the sign-off reads them, with the same don't-cares on the held clock gates.
+At the ten worst endpoints of each clock, and rank by rank, the slacks agree
+within 2 ps (``compare_sdc_<mode>_<corner>.txt``), and the read-back fails on
+the functional view without its first ``set_max_delay``. The committed
+constraints refer the port budgets to the register nearest the mean arrival
+of that session, which can be another register than the view's, a few ps
+from it. The comparison corrects the block's slack on paths from or to a port
+by that difference (early arrivals at the launch of a hold path and the
+capture of a setup path, late ones otherwise), and the view's port budgets
+stand that much from the session's mean. A path from an input to an output
+(``rst_n`` to the readies in shift mode) refers both ends to the register, so
+it needs no correction.

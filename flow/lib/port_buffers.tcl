@@ -2,7 +2,8 @@
 
 # Put a buffer back on every input port whose net reaches logic, where a
 # setup repair that rebuilds logic took the port's own buffer out, and keep
-# it through later repairs
+# it through later repairs. A hold delay cell on the port serves as its
+# buffer.
 proc buffer_bare_inputs {cell skip} {
   set buffered 0
   foreach port [get_ports -filter "direction == input"] {
@@ -12,7 +13,7 @@ proc buffer_bare_inputs {cell skip} {
     }
     set net [get_nets -quiet -of_objects $port]
     set cells [get_cells -quiet -of_objects $net]
-    if {[llength $cells] == 0 || ([llength $cells] == 1 && [string match BUF* [get_property $cells ref_name]])} {
+    if {[llength $cells] == 0 || ([llength $cells] == 1 && [regexp {^(BUF|HB)} [get_property $cells ref_name]])} {
       continue
     }
     insert_buffer -buffer_cell $cell -net $net -buffer_name port_buffer -net_name port_buffered
@@ -23,9 +24,11 @@ proc buffer_bare_inputs {cell skip} {
 }
 
 # Buffer the bare input ports again after a setup repair, where the outline
-# asks for it, with neither clock nor scan control among them
+# asks for it, with neither clock nor scan control among them. The buffer is
+# a strong SLVT one, since it stays dont_touch and unsized: a BUFx2 took
+# 48 ps on mp_tag[4], whose path into the occupancy count then missed setup.
 proc repair_port_buffers {} {
   if {$::port_buffer_repair} {
-    buffer_bare_inputs BUFx2_ASAP7_75t_L {clk hclk scan_en scan_mode}
+    buffer_bare_inputs BUFx4_ASAP7_75t_SL {clk hclk scan_en scan_mode}
   }
 }

@@ -39,8 +39,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* DHL*
 # Keep RVT for leakage recovery after routing
 set dont_use_until_recovery {*_ASAP7_75t_R}
 
-# Setup repair by sizing and buffering alone, which keeps each cell's threshold
-set setup_repair_moves {-sequence "unbuffer,sizeup,swap,buffer"}
+# Setup repair by sizing, buffering and threshold swaps, which keep each cell
+# of the netlist under its own name for the ECOs that start from the layout
+set setup_repair_moves {-sequence "unbuffer,sizeup,swap,buffer,vt_swap"}
 
 # Input ports whose buffer a setup repair took out get a new one
 set port_buffer_repair 1

@@ -315,10 +315,10 @@ $(eval $(call signoff-outline-rules,lht_shrink_peak,lht_shrink,lht,lht))
 $(eval $(call signoff-outline-rules,lht_shrink_peak_metal,lht_shrink_peak,lht_shrink,lht_shrink))
 
 # lht_fast is laid out from the start, beside the others. It is judged after
-# the peak outline, so that two judgements run at most, and once lht and the
-# metal revision are laid out, since its pins are compared with theirs.
+# the peak outline, so that two judgements run at most, and once lht and
+# lht_shrink are laid out, since its pins are compared with theirs.
 $(eval $(call signoff-outline-rules,lht_fast,,lht_shrink_peak,lht_shrink_peak))
-signoff-judge-lht_fast: signoff-layout-lht_shrink_peak_metal
+signoff-judge-lht_fast: signoff-layout-lht_shrink
 
 .PHONY: signoff signoff-outline signoff-all signoff-fast
 

@@ -89,14 +89,14 @@ endif
 ifeq ($(CONFIG),lht_fast)
 
 # Pins against lht's in the chip frame, as the shrink's are, and the record
-# against the metal revision's final layout, whose pins it holds
+# against the shrink's final layout, whose pins it holds
 .PHONY: compare-pins-chip
 
 compare-pins-chip: $(BUILD)/6_final.def
 	@mkdir -p $(LOGS)
 	@python3 scripts/compare_pins.py build/lht/6_final.def $< 2>&1 | tee $(LOGS)/compare_pins.log
-	@python3 scripts/record_outline.py --def build/lht_shrink_peak_metal/6_final.def --compare $(FAST_RECORD) \
-		2>&1 | tee $(LOGS)/compare_outline_metal.log
+	@python3 scripts/record_outline.py --def build/lht_shrink/6_final.def --compare $(FAST_RECORD) \
+		2>&1 | tee $(LOGS)/compare_outline_shrink.log
 
 endif
 

@@ -43,11 +43,8 @@ set dont_use_until_recovery {*_ASAP7_75t_R}
 # of the netlist under its own name for the ECOs that start from the layout
 set setup_repair_moves {-sequence "unbuffer,sizeup,swap,buffer,vt_swap"}
 
-# Input ports whose buffer a setup repair took out get a new one, a strong
-# SLVT buffer, since it stays dont_touch and unsized: a BUFx2 took 48 ps on
-# mp_tag[4], whose path into the occupancy count then missed setup
+# Input ports whose buffer a setup repair took out get a new one
 set port_buffer_repair 1
-set port_buffer_cell BUFx4_ASAP7_75t_SL
 
 # Layers
 set signal_layers M2-M7

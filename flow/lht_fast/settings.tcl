@@ -3,10 +3,6 @@
 # Let setup repair use every move, threshold swaps and rebuilt logic among them
 set setup_repair_moves {}
 
-# Port buffers as in run f05, whose layout routed clean; with BUFx4 SLVT
-# buffers the grade's run f06 left 5,565 routing violations
-set port_buffer_cell BUFx2_ASAP7_75t_L
-
 # Build the clock trees of SLVT buffers. With LVT, the two or three levels
 # behind each entry's clock gate took about 100 ps, so the gate's clock came
 # that much ahead of the mean arrival that the mispredict's input budget

@@ -24,9 +24,11 @@ proc buffer_bare_inputs {cell skip} {
 }
 
 # Buffer the bare input ports again after a setup repair, where the outline
-# asks for it, with neither clock nor scan control among them
+# asks for it, with neither clock nor scan control among them. The buffer is
+# a strong SLVT one, since it stays dont_touch and unsized: a BUFx2 took
+# 48 ps on mp_tag[4], whose path into the occupancy count then missed setup.
 proc repair_port_buffers {} {
   if {$::port_buffer_repair} {
-    buffer_bare_inputs $::port_buffer_cell {clk hclk scan_en scan_mode}
+    buffer_bare_inputs BUFx4_ASAP7_75t_SL {clk hclk scan_en scan_mode}
   }
 }

@@ -26,6 +26,10 @@ f05 f2ad6ac  tree          -3.7      -19       +9.7    not run  n/r   14,559    
 f05 f2ad6ac  gl. route     -18.1     -1,086    +10.0   0        n/r   n/k       n/k
 f05 f2ad6ac  GDS, flow     -5.7      -60       +5.4    0        0     14,778    n/k
 f05 f2ad6ac  GDS, sign-off -5.0      -27.8     +4.4    0        0     14,778    61,716
+f06 346e81f  tree          -38.4     -3,751    +9.7    not run  n/r   14,642    n/k
+f06 346e81f  GDS, flow     -98.2     -18,940   +8.2    4,938    5,565 14,868    n/k
+f06 346e81f  GDS, sign-off -72.4     -14,720   +3.8    4,938    5,565 14,868    63,132
+f07 65844fc  tree          -41.3     -7,015    n/k     not run  n/r   n/k       n/k
 === ======== ============= ========= ========= ======= ======== ===== ========= ======
 
 Area is the design area that the flow reports, taps and spare cells
@@ -214,3 +218,33 @@ levels above the registers that set the mean arrival, against a mispredict
 enable that must be decoded for 66 entries across the die. The plan's
 section names the RTL change that the pointers would need, which does not
 reach the gate enables.
+
+f06 and f07: the mended sources at 1 GHz
+----------------------------------------
+
+f06 is lht_fast in the record run of 346e81f (``runs/runs.rst``, record of
+r25): the metal copy's function with the two reset mends of ``eco/base``,
+synthesized again at 1,000 ps (47,499 cells, 552 more than f05). Its flow
+differs from f05's in the mends and in the BUFx4 SLVT buffer that the
+port-buffer step now puts back. The tree stage ended at -38.4 ps, against
+-3.7 ps in f05, global routing ended at 11 tracks of overflow and the
+incremental routing after the routing stage's repair at 4,938, and the ECO
+stage left 5,565 routing violations::
+
+  eco: worst setup slack -98.2 ps, worst hold slack 8.2 ps, 23 slew and load violations
+  eco: 5565 routing violations left
+
+Sign-off failed setup by 72.4 ps at SS (499 of 14,151 endpoints, from
+``mp_tag`` into the overlay's pointers), routing, DRC (330 spacing faults on
+M4, 108 on M6), LVS (196 shorts), slew (58 pins, up to 414 ps at SS) and the
+clock targets (port registers up to 63.9 ps from the mean, clock pins up to
+82.8 ps at TT); the views stopped at the extraction (``RCX-0577``, 1,282
+faults of the layout). Scan shift, the four-state check, the held-field
+trace, the floorplan check (56.2% of the plan's utilization, 16.8% SLVT)
+and the outline record (668 lines equal) passed.
+
+f07 took back f05's BUFx2 port buffers (65844fc) to see whether the buffer
+broke the routing. Its tree ended at -41.3 ps and detailed routing left
+2,771 violations, and the ECO stage 4,060 after its second round, so the run
+was stopped and the setting taken back (b181ee3). The cause of the
+congestion, which f05 of the release sources did not have, is not found.

@@ -256,3 +256,20 @@ release::
   SIGNOFF PASS lht_shrink_peak_metal: 31 passed; not applicable: antenna, rebuilt, levels
 
 Every figure equals m04's.
+
+No run of the mended sources
+----------------------------
+
+The metal revision is a change in metal alone on release 1.1's peak layout
+(DEF ``aadd59ed``), whose base layers the wafers carry. The peak outline
+carries the reset mends of ``eco/base`` from 346e81f on and is a new layout
+(p09), so the metal flow stops at its start check, as it must::
+
+  start: FAIL, build/lht_shrink_peak/6_final.def has sha256 a74b6116..., not aadd59ed...
+
+m05, of release 1.3, stays the metal revision's latest layout, without the
+mends. Giving them to it needs an ECO on spare cells of release 1.1's peak
+layout (five AND gates on the readies and the held fields' enable joined to
+``request_rise``), which no run has made. The row stands in
+``signoff/pending``.
+

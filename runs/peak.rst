@@ -19,6 +19,7 @@ p05     s06        GDS       +11.1     +6.5    0        0     8,869     57,383
 p06     s07        GDS       +11.1     +6.5    0        0     8,869     57,383
 p07     s08        GDS       +11.1     +6.5    0        0     8,869     57,383
 p08     s09        GDS       +11.1     +6.5    0        0     8,869     57,383
+p09     s12        GDS       +2.5      +6.8    0        0     8,945     59,086
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 p01: the first ECO layout
@@ -316,3 +317,29 @@ p08 is the peak outline's part of the release 1.3 run of commit f2ad6ac
 and every figure equals p07's::
 
   SIGNOFF PASS lht_shrink_peak: 31 passed; not applicable: antenna, rebuilt, levels
+
+p09: the peak register on the mended sources
+--------------------------------------------
+
+p09 is the peak outline in the record run of 346e81f (``runs/runs.rst``,
+record of r25), on s12. The ECO netlist is the mended frozen netlist of lht
+with the cones of the changed registers (133 cells added and 29 swept, 44,404
+cells). All 29 swept gates were retired in the layout. In a run of 9635aae's
+parent the shrink's timing repair had made one of them, ``_54134_``, the
+second stage of an inverter pair feeding live cells, and the ECO placement
+now keeps such a gate in place rather than stop. 38 spare flops found a
+clock leaf.
+
+Sign-off passed every check but the slew limit: three pins at SS, up to
+417 ps against 320 ps, on ``scan_mode_buffered9459``, the net of the
+``scan_mode`` port's BUFx2 buffer, which the ECO joins to two gates of the
+new read cone 153 um away. The net is a start net, held ``dont_touch``, and
+the flow's own extraction saw no slew miss, so the ECO stage's routed repair
+left it. A buffer beside the cone's gates for such an input would mend it;
+no run has made one, and the rows stand in ``signoff/pending``. Setup at SS
+is +2.5 ps, hold +6.8 ps at FF, the IR drop 0.73% (5.1 mV at 32.3 mW, an
+estimate), and the frozen check, the views (0 of 2,594 arcs off) and the own
+checks passed.
+
+.. image:: p09_final.png
+

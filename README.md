@@ -10,7 +10,7 @@ holds the enables and the conflict and squash counters. The block sustains
 two lookups, two updates and two retirements a cycle, and returns a lookup in
 3 cycles.
 
-![Routed layout of lht](runs/r15_final.png)
+![Routed layout of lht](runs/r25_final.png)
 
 The picture is the routed layout of lht: the eight banks (blue) in mirrored
 pairs along the south edge, the overlay entries (yellow) over the centre and
@@ -32,87 +32,126 @@ There are five outlines of the one design. The integration guide
 
 ## Status
 
-The latest release is **release 1.3**, built from commit f2ad6ac by one `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout with an empty build
-folder (runs r22, s09, p08, m05 and f05).
+The outlines carry two reset mends (`eco/base`, applied to a copy of the
+release sources that every other copy starts from): the five readies fall
+with `rst_n`, and the AHB-Lite slave's held fields load on a rising request
+alone, so `ahb_hresetn` may assert asynchronously. The latest sign-off is of
+commit 346e81f, by one `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout with an empty build folder (runs r25, s12, p09 and f06), with the
+peak outline's and lht_fast's judgements and views started in the same
+checkout after the metal lane stopped (`runs/runs.rst`, record of r25).
+The latest release is still release 1.3 (commit f2ad6ac), whose layouts
+lack the mends.
 
-- **lht, lht_shrink, lht_shrink_peak and lht_shrink_peak_metal are signed
-  off** at 900 MHz: SIGNOFF PASS under the release bars, every own check and
-  view passing. Their final layouts are those of release 1.2 byte for
-  byte (DEF ad6ed3a9, e5913085, aadd59ed and dce9667d), and their figures
-  equal its.
-- **lht_fast, the 1 GHz grade, is not signed off.** Its layout (f05, DEF
-  8ff52672) misses setup at SS by 5.0 ps on 16 of 14,151 endpoints, and
-  the skew buffers that bring it that close leave 22 port registers up to
-  59.0 ps from the mean arrival (limit 50 ps) and 18 clock pins at up to
-  67.5 ps of slew at TT (limit 60 ps). The locked testbench's peak run
-  cannot run at 1 GHz, which fails its bench, coverage, mutant and netlist
-  simulation checks on that run. Each miss stands in `signoff/pending`.
-  Every other check of the sign-off command, every own check and the views
-  pass.
+- **lht and lht_shrink are signed off** at 900 MHz: SIGNOFF PASS with
+  every own check and view passing. Their figures are
+  recorded in `runs/signoff.csv`. No run under the release bars
+  (`--release`) has been made of these layouts: the sign-off command compares
+  a release with the record, which it writes only in a run of its own.
+- **lht_shrink_peak is not signed off.** Sign-off fails only its slew
+  limit, at 3 pins at SS (up to 417 ps against 320 ps), where the ECO joins
+  two gates of its new read cone to the 153 um net of the `scan_mode` port's
+  buffer, which the flow's own extraction did not find too slow.
+- **lht_shrink_peak_metal is not rebuilt.** It is a change in metal alone on
+  release 1.1's peak layout, whose base layers the wafers carry, and the
+  mended peak outline is a new layout, so the metal flow stops at its start
+  check. Its layout of release 1.3 (m05) lacks the reset mends; giving them
+  to it needs an ECO on spare cells of that layout, which no run has made.
+- **lht_fast is not signed off.** Run f06 of the mended sources left 5,565
+  routing violations and missed setup at SS by 72.4 ps. Run f07 with f05's
+  port buffers routed no better and was stopped (`runs/fast.rst`).
 
 Figures marked (e) rest on the SRAM's typical-only timing and power views:
 paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r22) | lht_shrink (s09) | lht_shrink_peak (p08) | lht_shrink_peak_metal (m05) | lht_fast (f05) |
+| Target | Limit | lht (r25) | lht_shrink (s12) | lht_shrink_peak (p09) | lht_shrink_peak_metal (m05, release 1.3) | lht_fast (f06) |
 |---|---|---|---|---|---|---|
+| Reset mends | every outline | carried | carried | carried | **not carried** | carried |
 | Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 | 3 |
-| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met; lht_fast 1,000 ps | +8.1 ps (e) | +9.4 ps (e) | +11.1 ps (e) | +11.1 ps (e) | **-5.0 ps (e)**, meets 1,005 ps |
-| Hold at SS, TT and FF, both modes | met | +3.3 ps at FF | +6.4 ps at FF | +6.5 ps at FF | +6.5 ps at FF | +4.4 ps at FF |
+| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met; lht_fast 1,000 ps | +3.7 ps (e) | +2.7 ps (e) | +2.5 ps (e) | +11.1 ps (e) | **-72.4 ps (e)** |
+| Hold at SS, TT and FF, both modes | met | +6.2 ps at FF | +6.8 ps at FF | +6.8 ps at FF | +6.5 ps at FF | +3.8 ps at FF |
 | Fabric clock and scan shift | 2,500 ps, 10 ns | met | met | met | met | met |
 | Outline (die area) | at most 21,100 um2; shrink and lht_fast 19,632 um2 | 288.52 x 72.90 um, 21,033 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 |
-| Utilization, the plan's definition | 50%; shrink 55%; lht_fast as its netlist gives | 50.0% | 55.0% | 55.1% | 55.1% | 56.1% |
-| Planned size | about 50,000 cells | 43,859 synthesized, 56,663 routed | 56,505 routed | 43,955 in the ECO netlist, 57,383 routed | 57,383 routed | 46,947 synthesized, 61,716 routed |
-| Size ceiling | 150,000 synthesized; lht_fast 100,000 | 43,859 | 43,859 | 43,955 | 57,383 | 46,947 |
-| SLVT share | at most 25% of cells | 4.8% | 6.1% | 6.0% | 6.0% | 15.3% |
-| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean | clean | clean | clean | clean |
-| Static IR drop per rail, at the workload's power | at most 3% | 1.10%, 7.7 mV, at 32.1 mW (e) | 0.75%, 5.3 mV, at 31.9 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 1.14%, 8.0 mV, at 36.5 mW (e) |
-| Clock pin slew at TT | at most 60 ps | 35.0 ps | 32.6 ps | 34.2 ps | 34.2 ps | **67.5 ps**, 18 pins over |
-| Port register skew from the mean arrival | 5% of the period (55.6 ps; lht_fast 50 ps) | 22.3 ps | 21.7 ps | 21.7 ps | 21.7 ps | **59.0 ps**, 22 registers over |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not judged at 1 GHz (1) |
+| Utilization, the plan's definition | 50%; shrink 55%; lht_fast as its netlist gives | 50.1% | 55.1% | 55.1% | 55.1% | 56.2% |
+| Planned size | about 50,000 cells | 44,292 synthesized, 58,196 routed | 58,072 routed | 44,396 in the ECO netlist, 59,086 routed | 57,383 routed | 47,499 synthesized, 63,132 routed |
+| Size ceiling | 150,000 synthesized; lht_fast 100,000 | 44,292 | 44,292 | 44,396 | 57,383 | 47,499 |
+| SLVT share | at most 25% of cells | 10.5% | 10.8% | 10.6% | 6.0% | 16.8% |
+| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean | clean | clean | clean | **not clean**: 5,565 routing faults, 196 shorts |
+| Slew at every pin | at most 320 ps | met | met | **417 ps at SS, 3 pins** | met | **414 ps at SS, 58 pins** |
+| Static IR drop per rail, at the workload's power | at most 3% | 0.80%, 5.6 mV, at 32.2 mW (e) | 0.68%, 4.8 mV, at 32.2 mW (e) | 0.73%, 5.1 mV, at 32.3 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 0.66%, 4.6 mV, at 36.8 mW (e) |
+| Clock pin slew at TT | at most 60 ps | 34.8 ps | 43.2 ps | 43.2 ps | 34.2 ps | **82.8 ps**, 89 pins over |
+| Port register skew from the mean arrival | 5% of the period (55.6 ps; lht_fast 50 ps) | 24.0 ps | 26.0 ps | 25.8 ps | 21.7 ps | **63.9 ps**, 124 registers over |
+| Mutants caught | 26 of 30, 14 of 20 | 100%, 100% | 100%, 100% | 100%, 100% | 30 of 30, 20 of 20 | not judged at 1 GHz (1) |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 99.8%, 99.6% (2) | not judged at 1 GHz (1) |
-| Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree | ports, pins, base layers, clock tree, V4 to Pad; 0 cells changed, 23 nets rerouted | a new implementation |
-| Pins in place on the chip | own check | | pass, 656 pins | equal to lht_shrink's | equal to lht_shrink_peak's | pass against lht, and equal to the metal revision's |
+| Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree | ports, pins, base layers, clock tree, V4 to Pad | a new implementation |
+| Pins in place on the chip | own check | release 1.0's, from the record | pass, 656 pins | pass, equal to lht_shrink's | equal to release 1.1's peak outline | equal to the record (668 lines) |
+| No path from `ahb_hresetn` into the held fields | own check | pass | pass | pass | not mended | pass |
 | Scan shift through the nine chains | own check | pass | pass | pass | pass | pass |
 | No control output unknown after reset | own check | pass | pass | pass | pass | pass |
 | Floorplan, pins on track, scan targets | own check | pass | pass | pass | pass | pass |
-| Timing models timed in OpenSTA, 0 to 2 ps pessimistic | own check | pass, 0 of 2,574 arcs off | pass | pass | pass | pass, 0 of 2,574 arcs off |
-
-Every figure comes from the sign-off command's reports of the release 1.3
-runs of commit f2ad6ac, or from the own checks and views that `make signoff`
-made in the same run on the same layouts. lht_fast's sign-off and views ran
-by hand beside that run, with its commands, in its checkout and build folder
-(`runs/runs.rst`, record of r22 and s09). The bench, mutant and coverage
-figures of the metal column come from the metal copy. The four 900 MHz
-columns equal release 1.2's, figure for figure.
+| Timing models timed in OpenSTA, 0 to 2 ps pessimistic | own check | pass, 0 of 2,594 arcs off | pass, 0 of 2,594 arcs off | pass, 0 of 2,594 arcs off | pass, 0 of 2,574 arcs off | not made: the layout's shorts stop the extraction |
 
 1. The locked testbench's peak run stops at any clock but 1.111 ns, so the
    bench, coverage and mutant checks cannot pass at 1 GHz. lht_fast's RTL is
-   the metal copy's, byte for byte, and its figures at 1.111 ns stand in the
-   metal column. At 1.000 ns the other 15 runs of the bench pass, and so do the netlist simulations of those runs.
+   the metal copy's, whose bench at 1.111 ns passes with every mutant caught
+   (`make bench-metal`).
 2. The register unit's default read branch, which no input reaches, is
    counted as a miss.
 
+Every figure comes from the sign-off command's reports of the record run of
+commit 346e81f, or from the own checks and views that `make signoff` made in
+the same run on the same layouts. The commits after it change lht_fast's
+flow and the documents; lht's outlines were not laid out again from them.
+
 What is open or weak, with its reason:
 
-- lht_fast is not signed off. Setup at SS misses by 5.0 ps in run f05, on the paths from the mispredict port (`mp_tag`) into the entries' clock-gate enables and the overlay's pointers and counts. Every path that misses starts at a south input, so the layout meets a period of 1,005 ps (995 MHz), but only with the skew below. Each entry's gate is clocked about 140 ps ahead of the mean arrival that the port budgets count from, and the decode of the tag for 66 entries across the die leaves it no time. The runs f01 to f05 and their records (`runs/fast.rst`) give the attempts: synthesis at the new clock with every repair move, SLVT gates and tree with skew buffers on the port registers, gates clocked late with their entries (lost), and strong entry branches. The plan (section Timing budget of the 1 GHz grade) names the RTL change that the pointers would need, and its review (design review, section Review of the 1 GHz plan) the conditions on it. The miss stands in `signoff/pending`.
-- The flow's skew step for lht_fast breaks two clock targets in f05. It clocks late, behind BUFx2 buffers, the registers that miss setup from their inputs, to at most 40 ps after the mean arrival on placement estimates; after routing 22 port registers stand up to 59.0 ps after the mean (limit 50 ps), and 18 clock pins behind those buffers see up to 67.5 ps of slew at TT (limit 60 ps). A stronger skew buffer and a limit with room for routing would mend both, at a cost in setup that no run has measured. The rows stand in `signoff/pending`.
-- The locked testbench cannot run the peak test at 1 GHz: it times a write of PEAK by a fixed phase of 1,111 `hclk` cycles to 2,500 `clk` cycles and stops at any other clock ("the timed write needs clk at 1.111 ns, not 1.000 ns"). At 1.000 ns the other 15 runs pass, and the bench, coverage, mutant and netlist simulation checks of lht_fast fail on that run alone. Its RTL is the metal copy's, byte for byte, whose bench at 1.111 ns passes with every mutant caught and the coverage of the table. The rows stand in `signoff/pending`.
-- lht_fast has no row in `runs/signoff.csv`, which is written with `--record` once a layout is signed off.
-- `make signoff` with lht_fast took 225 minutes for release 1.3 (a CI run shared the machine for its first 37). lht_fast's layout lane holds one of the four jobs from the start, its views come after the metal revision's, and its judgement after the peak outline's, so its views and its sign-off were started by hand beside the run, in the same checkout and build folder, and the run's own judgement of lht_fast was stopped (`runs/runs.rst`, record of r22 and s09). Three whole sign-offs side by side came within 3 GB of the machine's 48 GB.
-- One crossing is taken on its reason: `rst_n` reaches the core registers through the consensus term of the reset bypass multiplexer (plan, section Clocks, resets and modes).
-- The mutant of the bridge's `request_before` register is caught only by a test that stops `hclk` during a waiting access, which AHB-Lite does not allow (`tb/README.rst`).
-- The model comparison of the views reads back each model at its closing point only.
-- The metal revision's bench cannot look inside the slave; the ECO netlist proof covers what crosses the bridge. CI builds the metal ECO netlist on the peak outline's CI placement, which has no hold delay cells, and the routing of the changed nets is judged only by `make signoff`.
+- The metal revision lacks the reset mends, and the peak outline misses
+  its slew limit, as above; the rows stand in `signoff/pending`.
+- lht_fast is not signed off (`runs/fast.rst`, records of f05 to f07). In
+  f05, of the release sources, setup at SS missed by 5.0 ps on the paths
+  from the mispredict port (`mp_tag`) into the entries' clock-gate enables
+  and the overlay's pointers and counts, each entry's gate clocked about
+  140 ps ahead of the mean arrival that the port budgets count from. The plan
+  (section Timing budget of the 1 GHz grade) names the RTL change that the
+  pointers would need. The flow's skew step leaves port registers up to
+  59.0 ps from the mean (limit 50 ps) and clock pins at up to 67.5 ps of slew
+  (limit 60 ps). The rows stand in `signoff/pending`.
+- The locked testbench cannot run the peak test at 1 GHz: it times a write
+  of PEAK by a fixed phase of 1,111 `hclk` cycles to 2,500 `clk` cycles and
+  stops at any other clock. The bench, coverage, mutant and netlist
+  simulation checks of lht_fast fail on that run alone. The rows stand in
+  `signoff/pending`.
+- The held fields' fault needs a skew between flops, which a zero-delay
+  simulation cannot show, so its test is the own check `make held-fields`
+  on each netlist, not a run of the testbench. The reset_fall test runs
+  inside the core_reset run, since sign-off takes at most twelve runs.
+- lht's outline and pins are frozen at release 1.0's (`flow/lht/floorplan.tcl`,
+  pins from `flow/lht_fast/outline.tsv`), so the mended netlist, 433 cells
+  larger, sits at 50.1% of the plan's utilization.
+- One crossing is taken on its reason: `rst_n` reaches the core registers
+  through the consensus term of the reset bypass multiplexer (plan, section
+  Clocks, resets and modes). It now also reaches the five readies, bounded
+  by its one-period limit less the output budget.
+- The mutant of the bridge's `request_before` register is caught only by a
+  test that stops `hclk` during a waiting access, which AHB-Lite does not
+  allow (`tb/README.rst`).
+- The model comparison of the views reads back each model at its closing
+  point only.
 - No test patterns are made for the metal revision or lht_fast.
-- The metal copy's coverage misses the register unit's default read branch, which no input reaches; it is counted as a miss.
-- CI's placement of the peak ECO holds 1 spare flop, where the routed layout holds 40, since a group gets its flop only near a clock leaf.
-- `scripts/eco_room.tcl` keeps its own copy of the spare grid and counts a group about 5% large.
-- lht_shrink's M8 straps lie 4.86 um higher on the chip than lht's, because its grid is built from its own south edge.
-- The four-state reset check leaves out `scan_out`, which in functional mode carries each chain's last flop.
-- The planted stall fault fails the workload run rather than the goal on operations a cycle, since the sign-off command plants no faults against goals.
-- The port clock skew target has no script of the project's own; the sign-off command's clocks check measures it.
+- CI's placement of the peak ECO holds 1 spare flop, where the routed
+  layout holds 38 (p09), since a group gets its flop only near a clock leaf.
+- `scripts/eco_room.tcl` keeps its own copy of the spare grid and counts a
+  group about 5% large.
+- lht_shrink's M8 straps lie 4.86 um higher on the chip than lht's, because
+  its grid is built from its own south edge.
+- The four-state reset check leaves out `scan_out`, which in functional mode
+  carries each chain's last flop.
+- The planted stall fault fails the workload run rather than the goal on
+  operations a cycle, since the sign-off command plants no faults against
+  goals.
+- The port clock skew target has no script of the project's own; the
+  sign-off command's clocks check measures it.
 
 ## Using the repository
 
@@ -120,7 +159,8 @@ What is open or weak, with its reason:
 |---|---|
 | `bash .ci/run` | CI: the benches of the release, the PEAK copy and the metal copy; synthesis through placement of every outline, with the proofs, the pin comparisons and the early sign-offs of the placed layouts |
 | `make ci` | the test command that CI runs |
-| `make bench`, `make bench-peak`, `make bench-metal`, `make bench-fast` | the sign-off testbench, coverage and mutants of the release and of each patched copy |
+| `make base-src` | the sources of every outline: the release sources with the patches of `eco/base`, in `build/lht/src` |
+| `make bench`, `make bench-peak`, `make bench-metal`, `make bench-fast` | the sign-off testbench, coverage and mutants of the mended sources and of each patched copy |
 | `make synth`, `make floorplan`, `make place` | the flow, one stage at a time |
 | `make cts route eco finish` | clock trees, routing, ECO round, GDS and pictures |
 | `make ... CONFIG=NAME` | the same for another outline (`lht_shrink`, `lht_shrink_peak`, `lht_shrink_peak_metal`, `lht_fast`) |
@@ -131,7 +171,8 @@ What is open or weak, with its reason:
 | `make signoff-fast` | lht_fast alone, with its views |
 | `make compare-pins CONFIG=lht_shrink` | pins of the shrunk outline against lht's in the chip frame |
 | `make equiv`, `make equiv-place` | equivalence of the netlists with the RTL |
-| `make checks` | scan shift and four-state simulations of the latest netlist |
+| `make checks` | scan shift and four-state simulations of the latest netlist, and the trace of the held fields' fan-in |
+| `make held-fields-bad` | the held-field trace on a netlist of the release sources, where it must fail |
 | `make model` | the Murphi models (outside CI) |
 
 The project needs the machine's `signoff` command, which is the sign-off of
@@ -144,7 +185,7 @@ cache folder.
 CI (`bash .ci/run`) runs the three benches beside the flows. Each outline
 is placed as soon as the one it starts from is placed, lht_fast from its own
 synthesis, and the early sign-offs of the placed layouts and the ECO proofs
-run beside them. On commit f2ad6ac it passed in 37 minutes with the release
+run beside them. On commit 346e81f it passed in 10 minutes with the record
 run beside it (HOME empty, a fresh clone).
 
 ## Documents

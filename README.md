@@ -101,8 +101,9 @@ paths through the banks, the power and the IR drop.
 
 Every figure comes from the sign-off command's reports of the record run of
 commit 346e81f, or from the own checks and views that `make signoff` made in
-the same run on the same layouts. The commits after it change lht_fast's
-flow and the documents; lht's outlines were not laid out again from them.
+the same run on the same layouts. The commits after it change how lht_fast's
+pins are compared and when it is judged, the record and the documents; the
+flow and the sources are those of 346e81f.
 
 What is open or weak, with its reason:
 
@@ -114,9 +115,11 @@ What is open or weak, with its reason:
   and the overlay's pointers and counts, each entry's gate clocked about
   140 ps ahead of the mean arrival that the port budgets count from. The plan
   (section Timing budget of the 1 GHz grade) names the RTL change that the
-  pointers would need. The flow's skew step leaves port registers up to
+  pointers would need. The flow's skew step left port registers up to
   59.0 ps from the mean (limit 50 ps) and clock pins at up to 67.5 ps of slew
-  (limit 60 ps). The rows stand in `signoff/pending`.
+  (limit 60 ps) in f05, and 63.9 ps and 82.8 ps in f06. The routing of the
+  mended sources at 1 GHz does not close, for a cause not yet found. The rows
+  stand in `signoff/pending`.
 - The locked testbench cannot run the peak test at 1 GHz: it times a write
   of PEAK by a fixed phase of 1,111 `hclk` cycles to 2,500 `clk` cycles and
   stops at any other clock. The bench, coverage, mutant and netlist

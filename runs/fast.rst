@@ -248,3 +248,5 @@ broke the routing. Its tree ended at -41.3 ps and detailed routing left
 2,771 violations, and the ECO stage 4,060 after its second round, so the run
 was stopped and the setting taken back (b181ee3). The cause of the
 congestion, which f05 of the release sources did not have, is not found.
+
+.. image:: f06_final.png

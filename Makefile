@@ -58,6 +58,20 @@ define update-stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(@F) changed"; fi
 endef
 
+# The RTL files that the design description of the copy $1 names, read once
+# the copy exists
+design-rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$1/design.json)
+
+# Copy the patched copy $1 to $2 and apply the patches $3 of the series $4
+define copy-and-patch
+@echo "$4: copying $1 to $2"
+@rm -rf $2
+@mkdir -p $2
+@cp -r $1/rtl $1/tb $1/doc $1/design.json $2/
+$(call apply-patches,$2,$3,$4)
+endef
+
 # Apply the patches $2 in name order to the copy $1 with no fuzz, naming the
 # series $3 on each line, and mark the copy applied
 define apply-patches

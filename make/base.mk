@@ -7,8 +7,7 @@ BASE_PATCHES := $(sort $(wildcard eco/base/*.patch))
 BASE_INPUTS := $(BASE_PATCHES) $(wildcard rtl/* tb/*) doc/interface.rst design.json
 
 # RTL of the copy, read once the patches are applied
-base-rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	$(BASE_SRC)/design.json)
+base-rtl = $(call design-rtl,$(BASE_SRC))
 
 .PHONY: base-src
 

@@ -6,8 +6,7 @@ FAST_STAMP := $(FAST_BUILD)/stamps/fast-patches
 FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
 
 # RTL of the patched copy, read once the patches are applied
-fast-rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	$(FAST_SRC)/design.json)
+fast-rtl = $(call design-rtl,$(FAST_SRC))
 
 .PHONY: fast-src bench-fast
 
@@ -19,11 +18,7 @@ $(FAST_STAMP): $(METAL_STAMP) $(FAST_PATCHES) FORCE
 
 # Copy the patched metal sources and apply every patch of the grade in name order, with no fuzz
 $(FAST_SRC)/.applied: $(FAST_STAMP) $(METAL_SRC)/.applied
-	@echo "fast: copying the metal sources to $(FAST_SRC)"
-	@rm -rf $(FAST_SRC)
-	@mkdir -p $(FAST_SRC)
-	@cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/doc $(METAL_SRC)/design.json $(FAST_SRC)/
-	$(call apply-patches,$(FAST_SRC),$(FAST_PATCHES),fast)
+	$(call copy-and-patch,$(METAL_SRC),$(FAST_SRC),$(FAST_PATCHES),fast)
 
 # Testbench, coverage and mutants of the grade's copy, at its own clock
 bench-fast: $(FAST_SRC)/.applied

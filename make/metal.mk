@@ -14,11 +14,7 @@ $(METAL_STAMP): $(PEAK_STAMP) $(METAL_PATCHES) make/metal.mk FORCE
 
 # Copy the patched peak sources and apply every metal patch in name order, with no fuzz
 $(METAL_SRC)/.applied: $(METAL_STAMP) $(PEAK_SRC)/.applied
-	@echo "metal: copying the peak sources to $(METAL_SRC)"
-	@rm -rf $(METAL_SRC)
-	@mkdir -p $(METAL_SRC)
-	@cp -r $(PEAK_SRC)/rtl $(PEAK_SRC)/tb $(PEAK_SRC)/doc $(PEAK_SRC)/design.json $(METAL_SRC)/
-	$(call apply-patches,$(METAL_SRC),$(METAL_PATCHES),metal)
+	$(call copy-and-patch,$(PEAK_SRC),$(METAL_SRC),$(METAL_PATCHES),metal)
 
 # Testbench, coverage and mutants of the metal copy
 bench-metal: $(METAL_SRC)/.applied

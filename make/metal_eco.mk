@@ -9,8 +9,7 @@ METAL_FILES := flow/lht_shrink_peak_metal/patch.tcl flow/lht_shrink_peak_metal/s
 METAL_REGISTERS := u_ahb_slave.ahb_hresp[0] u_ahb_slave.waiting[0]
 
 # RTL of the patched copy, read once the patches are applied
-metal-rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	$(METAL_SRC)/design.json)
+metal-rtl = $(call design-rtl,$(METAL_SRC))
 
 .PHONY: metal-netlist metal-equiv
 

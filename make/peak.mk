@@ -14,11 +14,7 @@ $(PEAK_STAMP): $(BASE_STAMP) $(PEAK_PATCHES) make/peak.mk FORCE
 
 # Copy the sources of every outline and apply every peak patch in name order, with no fuzz
 $(PEAK_SRC)/.applied: $(PEAK_STAMP) $(BASE_SRC)/.applied
-	@echo "peak: copying the sources of every outline to $(PEAK_SRC)"
-	@rm -rf $(PEAK_SRC)
-	@mkdir -p $(PEAK_SRC)
-	@cp -r $(BASE_SRC)/rtl $(BASE_SRC)/tb $(BASE_SRC)/doc $(BASE_SRC)/design.json $(PEAK_SRC)/
-	$(call apply-patches,$(PEAK_SRC),$(PEAK_PATCHES),peak)
+	$(call copy-and-patch,$(BASE_SRC),$(PEAK_SRC),$(PEAK_PATCHES),peak)
 
 # Testbench, coverage and mutants of the patched copy
 bench-peak: $(PEAK_SRC)/.applied

@@ -7,8 +7,7 @@ PEAK_START ?= build/lht_shrink/6_final.odb
 PEAK_REGISTERS := u_regs.peak[*] $(foreach bit,0 1 2 3 4 5 6 7,u_bridge_core.read_data[$(bit)])
 
 # RTL of the patched copy, read once the patches are applied
-peak-rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	$(PEAK_SRC)/design.json)
+peak-rtl = $(call design-rtl,$(PEAK_SRC))
 
 .PHONY: peak-netlist peak-equiv ci-flow-peak
 

@@ -194,6 +194,16 @@ proc pin_checks {ports} {
   return $found
 }
 
+# Edit that replaces one of the router's tables with the same group over new
+# indices and values, at the table's own indent
+proc replace_table {table index_1 index_2 rows} {
+  global groups lines edits
+  set group [lindex $groups $table]
+  regexp {^(\s*)} [lindex $lines [dict get $group start]] -> indent
+  lappend edits [list [dict get $group start] [dict get $group end] [join [liberty::table_lines \
+    [dict get $group type] [dict get $group name] $index_1 $index_2 $rows $indent] \n]]
+}
+
 # Values at 0.001 ps, rounded to the pessimistic side: up for late arrivals
 # and every check, down for early arrivals
 proc rounded {value side} {
@@ -456,10 +466,7 @@ foreach entry $output_tables {
     }
     lappend rows $row
   }
-  set group [lindex $groups $table]
-  regexp {^(\s*)} [lindex $lines [dict get $group start]] -> indent
-  lappend edits [list [dict get $group start] [dict get $group end] [join [liberty::table_lines \
-    [dict get $group type] [dict get $group name] $clock_slews $loads $rows $indent] \n]]
+  replace_table $table $clock_slews $loads $rows
 }
 
 # Tables of the arcs from rst_n, in place of the router's, over its input
@@ -479,10 +486,7 @@ foreach entry $reset_tables {
     }
     lappend rows $row
   }
-  set group [lindex $groups $table]
-  regexp {^(\s*)} [lindex $lines [dict get $group start]] -> indent
-  lappend edits [list [dict get $group start] [dict get $group end] [join [liberty::table_lines \
-    [dict get $group type] [dict get $group name] $clock_slews $loads $rows $indent] \n]]
+  replace_table $table $clock_slews $loads $rows
 }
 
 # Clock tree tables, in place of the router's
@@ -498,10 +502,7 @@ foreach port $clock_ports {
       foreach table [liberty::children $groups cell_$edge $timing] {
         set row [lmap slew [lsort -integer [dict keys [dict get $latencies $port]]] {
           rounded [dict get $latencies $port $slew $delay $edge] [expr {$delay eq "max" ? "up" : "down"}]}]
-        set group [lindex $groups $table]
-        regexp {^(\s*)} [lindex $lines [dict get $group start]] -> indent
-        lappend edits [list [dict get $group start] [dict get $group end] [join [liberty::table_lines \
-          [dict get $group type] [dict get $group name] $clock_slews {} [list $row] $indent] \n]]
+        replace_table $table $clock_slews {} [list $row]
         lappend table_rows [list $port ${delay}_clock_latency $edge $clock [get_property [get_clocks $clock] period] \
           [dict get $latencies $port 0 $delay $edge]]
         lappend found $delay$edge

@@ -22,11 +22,7 @@ VIEW_THREADS ?= 4
 # worst endpoints of each clock, for setup at SS and hold at FF
 VIEW_ENDPOINTS ?= 10
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(VIEWS)/work/timing_$(mode)_ss.txt $(VIEWS)/work/timing_$(mode)_ff.txt)
-# The router's own commands that the view scripts use
-VIEW_PNR_COMMANDS := tools/views.tcl
-
-VIEW_ENV = LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_VIEWS=$(VIEWS) LHT_FUNC_SDC=$(FUNC_SDC) \
-	LHT_PNR_VIEWS=$(VIEW_PNR_COMMANDS)
+VIEW_ENV = LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_VIEWS=$(VIEWS) LHT_FUNC_SDC=$(FUNC_SDC)
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_STAMPS := $(BUILD)/stamps
 
@@ -85,7 +81,7 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 # Constraints of each mode, written once the tree is built
 
 $(VIEW_STAMPS)/views-sdc-%: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_ss.spef $(SDC_FILES) scripts/views/constraints.tcl \
-		$(VIEW_PNR_COMMANDS) FORCE
+		scripts/views/held_gates.tcl FORCE
 	$(call update-stamp,$(PLATFORM_DIR))
 
 $(VIEWS)/$(TOP)_%.sdc: $(VIEW_STAMPS)/views-sdc-%
@@ -99,7 +95,7 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEW_STAMPS)/views-sdc-%
 
 $(VIEW_STAMPS)/views-timing-%: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef $(SDC_FILES) \
 		$(addprefix $(VIEWS)/$(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) scripts/views/block_timing.tcl \
-		scripts/views/endpoints.tcl FORCE
+		scripts/views/endpoints.tcl scripts/views/held_gates.tcl FORCE
 	$(call update-stamp,$(PLATFORM_DIR) $(VIEW_ENDPOINTS))
 
 $(VIEWS)/work/timing_%.txt: $(VIEW_STAMPS)/views-timing-%

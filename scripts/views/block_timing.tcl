@@ -7,6 +7,7 @@
 
 set project_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source [file join [file dirname [file normalize [info script]]] endpoints.tcl]
+source [file join [file dirname [file normalize [info script]]] held_gates.tcl]
 set views_dir $::env(LHT_VIEWS)
 set mode $::env(LHT_VIEW_MODE)
 set corner $::env(LHT_VIEW_CORNER)
@@ -33,15 +34,10 @@ write_sdc -no_timestamp -digits 4 $own_sdc
 set own_text [read [set file [open $own_sdc]]]
 close $file
 
-# Let the clock gates that the mode's constants hold open (ENA or SE at 1, as
-# scan_en in shift) pass the rising edge, as the view's constraints do, since
-# OpenSTA passes none through them
-foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {![sta::is_clock $pin] && [sta::pin_sim_logic_value $pin] eq "1"} {
-      set_logic_dc $pin
-    }
-  }
+# Let the clock gates that the mode's constants hold open pass the rising
+# edge, as the view's constraints do
+foreach name [held_gate_pins] {
+  set_logic_dc [get_pins $name]
 }
 report_worst_slack -$min_max -digits 1
 

@@ -102,8 +102,11 @@ paths through the banks, the power and the IR drop.
 Every figure comes from the sign-off command's reports of the record run of
 commit 346e81f, or from the own checks and views that `make signoff` made in
 the same run on the same layouts. The commits after it change how lht_fast's
-pins are compared and when it is judged, the record and the documents; the
-flow and the sources are those of 346e81f.
+pins are compared and when it is judged, the record, the documents, and
+make functions and view scripts that now share code; the flow and the
+sources are those of 346e81f. From the last of them lht's layout and views
+were made again, and its final DEF, constraints, block timing and timing
+models equal the run's byte for byte.
 
 What is open or weak, with its reason:
 

@@ -115,6 +115,7 @@ set new_cells {}
 set new_flops {}
 set clock_pins {}
 set occupancy_loads [dict create]
+set cone_loads [dict create]
 foreach fields $lines {
   set fields [lassign $fields kind]
   switch $kind {
@@ -150,6 +151,8 @@ foreach fields $lines {
         touch $net
         if {$source eq "pin" && [string match u_overlay.occupancy_q* [lindex $fields 3]]} {
           dict lappend occupancy_loads [lindex $fields 3] $iterm
+        } else {
+          dict lappend cone_loads $net $iterm
         }
       }
       $iterm connect $net
@@ -228,6 +231,58 @@ for {set round 0} {$round < 4} {incr round} {
       $inst setLocation [dbu $x] [dbu $y]
     }
   }
+}
+
+# Buffer the new loads of a start net that lie far from its own pins. The
+# net's driver is held, and the flow's timer reads such a branch faster than
+# sign-off does (run p09: the scan_mode port's BUFx2 drove 153 um to two cone
+# gates, 282 ps here and 417 ps at sign-off), so a BUFx4f beside the pin
+# nearest the loads takes them all and drives the long wire.
+set far_reach 40.0
+set far_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set far_buffers 0
+dict for {net loads} $cone_loads {
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $loads} {
+      lappend own [inst_center [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend own [box_center [$bterm getBBox]]
+  }
+  set places [lmap iterm $loads {inst_center [$iterm getInst]}]
+  set reach 0.0
+  foreach place $places {
+    set reach [expr {max($reach, [tcl::mathfunc::min {*}[lmap point $own {manhattan $place $point}]])}]
+  }
+  if {$reach <= $far_reach} {
+    continue
+  }
+
+  # Tap the start net at its pin nearest the centre of the new loads
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}] \
+    [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]]
+  set tap [lindex $own 0]
+  foreach point $own {
+    if {[manhattan $centre $point] < [manhattan $centre $tap]} {
+      set tap $point
+    }
+  }
+  set buffer [odb::dbInst_create $block $far_master "peak_far_buffer_$far_buffers"]
+  set far_net [odb::dbNet_create $block "peak_far_$far_buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation [dbu [lindex $tap 0]] [dbu [lindex $tap 1]]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  puts [format "eco: %s takes the %d new loads of %s, %.1f um from its pins, at %.1f %.1f um" \
+    [$buffer getName] [llength $loads] [$net getName] $reach {*}$tap]
+  incr far_buffers
 }
 
 # Legalize the new cells around the locked start cells

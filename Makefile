@@ -29,6 +29,8 @@ include make/base.mk
 RTL_FILES = $(base-rtl)
 SDC_FILES := constraints/lht_func.sdc constraints/lht_common.sdc constraints/lht_shift.sdc
 FUNC_SDC ?= constraints/lht_func.sdc
+# Constraints of synthesis, which an outline may extend beyond those of its layout
+SYNTH_SDC ?= $(FUNC_SDC)
 SYNTH_INPUTS ?= $(BASE_STAMP) $(BASE_SRC)/.applied
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
@@ -97,7 +99,7 @@ $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc &: $(NETLIST_BUILD)/stamps/s
 	@rm -f $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc
 	@LHT_BUILD=$(NETLIST_BUILD) LHT_PLATFORM=$(PLATFORM_DIR) LHT_THRESHOLDS="$(THRESHOLDS)" \
 		LHT_DONT_USE="$(SYNTH_DONT_USE)" LHT_SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
-		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=$(FUNC_SDC) \
+		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=$(SYNTH_SDC) \
 		$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) 2>&1 | tee $(NETLIST_BUILD)/logs/synth.log
 	@echo "synth: writing $(NETLIST_BUILD)/synth.sdc"
 	@awk -f scripts/inline_sdc.awk $(FUNC_SDC) > $(NETLIST_BUILD)/synth.sdc

@@ -33,7 +33,11 @@ NETLIST_BUILD := $(FAST_BUILD)
 RTL_FILES = $(fast-rtl)
 SYNTH_INPUTS := $(FAST_STAMP) $(FAST_SRC)/.applied
 FUNC_SDC := constraints/lht_fast_func.sdc
-SDC_FILES += constraints/lht_fast_func.sdc scripts/inline_sdc.awk
+SDC_FILES += constraints/lht_fast_func.sdc constraints/lht_fast_synth.sdc scripts/inline_sdc.awk
+
+# Synthesis clocks the entries' gates as early as the tree will, and the
+# layout reads the functional constraints alone
+SYNTH_SDC := constraints/lht_fast_synth.sdc
 
 # Bar the full adder, whose sum output took 207 ps into a load of 7 fF at
 # the slow corner on the drain count paths of the first placement

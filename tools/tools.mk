@@ -10,8 +10,10 @@ NUM_THREADS ?= 4
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_FLAGS :=
-# Options of the synthesis command that an outline may add
-SYNTH_OPTIONS ?=
+# Options of the synthesis command that an outline may add. The 1 GHz grade
+# keeps the best of four draws by the estimate, which its synthesis
+# constraints let see the clock gates' early clock (run f08).
+SYNTH_OPTIONS ?= $(if $(filter lht_fast,$(CONFIG)),-tries 4)
 
 # Place and route, one stage script a run
 PNR_FLAGS := -exit -no_splash -threads $(NUM_THREADS)

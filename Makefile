@@ -34,6 +34,11 @@ SYNTH_SDC ?= $(FUNC_SDC)
 SYNTH_INPUTS ?= $(BASE_STAMP) $(BASE_SRC)/.applied
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
 
+# The views that the judging targets build first; make signoff builds them
+# in the views lane instead. It is set ahead of the outlines' make files,
+# whose judging targets name it in their prerequisites.
+SIGNOFF_VIEWS ?= views
+
 include tools/tools.mk
 include make/shrink.mk
 include make/peak.mk make/peak_eco.mk
@@ -293,9 +298,6 @@ SIGNOFF_JOBS ?= 4
 VIEW_JOBS ?= 3
 SIGNOFF_CONFIGS := lht lht_shrink lht_shrink_peak lht_shrink_peak_metal lht_fast
 SIGNOFF_STATUS := build/signoff/status
-# The views that the judging targets build first; make signoff builds them
-# in the views lane instead
-SIGNOFF_VIEWS ?= views
 
 # The target that judges each outline
 signoff-judge-target = $(if $(filter lht lht_shrink,$1),signoff-outline,$(if $(filter lht_shrink_peak,$1),signoff-peak,\

@@ -29,8 +29,15 @@ include make/base.mk
 RTL_FILES = $(base-rtl)
 SDC_FILES := constraints/lht_func.sdc constraints/lht_common.sdc constraints/lht_shift.sdc
 FUNC_SDC ?= constraints/lht_func.sdc
+# Constraints of synthesis, which an outline may extend beyond those of its layout
+SYNTH_SDC ?= $(FUNC_SDC)
 SYNTH_INPUTS ?= $(BASE_STAMP) $(BASE_SRC)/.applied
 FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(CONFIG)/*.tcl)
+
+# The views that the judging targets build first; make signoff builds them
+# in the views lane instead. It is set ahead of the outlines' make files,
+# whose judging targets name it in their prerequisites.
+SIGNOFF_VIEWS ?= views
 
 include tools/tools.mk
 include make/shrink.mk
@@ -97,7 +104,7 @@ $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc &: $(NETLIST_BUILD)/stamps/s
 	@rm -f $(NETLIST_BUILD)/synth.v $(NETLIST_BUILD)/synth.sdc
 	@LHT_BUILD=$(NETLIST_BUILD) LHT_PLATFORM=$(PLATFORM_DIR) LHT_THRESHOLDS="$(THRESHOLDS)" \
 		LHT_DONT_USE="$(SYNTH_DONT_USE)" LHT_SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
-		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=$(FUNC_SDC) \
+		LHT_THREADS=$(NUM_THREADS) LHT_TOP=$(TOP) LHT_RTL="$(RTL_FILES)" LHT_SDC=$(SYNTH_SDC) \
 		$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_FLAGS) 2>&1 | tee $(NETLIST_BUILD)/logs/synth.log
 	@echo "synth: writing $(NETLIST_BUILD)/synth.sdc"
 	@awk -f scripts/inline_sdc.awk $(FUNC_SDC) > $(NETLIST_BUILD)/synth.sdc
@@ -291,9 +298,6 @@ SIGNOFF_JOBS ?= 4
 VIEW_JOBS ?= 3
 SIGNOFF_CONFIGS := lht lht_shrink lht_shrink_peak lht_shrink_peak_metal lht_fast
 SIGNOFF_STATUS := build/signoff/status
-# The views that the judging targets build first; make signoff builds them
-# in the views lane instead
-SIGNOFF_VIEWS ?= views
 
 # The target that judges each outline
 signoff-judge-target = $(if $(filter lht lht_shrink,$1),signoff-outline,$(if $(filter lht_shrink_peak,$1),signoff-peak,\

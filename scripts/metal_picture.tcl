@@ -42,7 +42,7 @@ foreach name $nets {
 }
 puts "picture: [llength $used] spare cells used, [llength $nets] changed nets"
 
-# Frame the west part of the die that the change reaches, with a legend
+# Frame the part of the die that the change reaches, with a legend
 set dbu [$block getDbUnitsPerMicron]
 lassign [split $::env(LAYOUT_AREA)] x_min y_min x_max y_max
 set margin 4

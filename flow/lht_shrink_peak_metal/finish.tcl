@@ -15,7 +15,7 @@ write_final_views
 report_final_timing
 
 # Time the paths through the patch at both corners
-set patch_pins [get_pins -of_objects [get_nets unmapped_*]]
+set patch_pins [get_pins -of_objects [get_nets {unmapped_* ready_*}]]
 report_checks -path_delay max -corner slow -through $patch_pins -digits 1 > $report_dir/6_final_patch_setup.rpt
 report_checks -path_delay min -corner fast -through $patch_pins -digits 1 > $report_dir/6_final_patch_hold.rpt
 report_clock_slacks $report_dir/6_final_timing.rpt

@@ -6,7 +6,8 @@
 # of every net that the fix holds (all nets but the changed ones and the
 # cell's own, the supply included) block an access point when they come
 # closer than the layer's spacing to the via's shape on the pin's layer, on
-# the cut layer or on the layer above. A cell is blocked when
+# the cut layer or on the layer above, or on a routing layer closer along its
+# direction than the end-to-end space of line ends. A cell is blocked when
 #
 #  - held wires block every access point of one of its signal pins, or
 #  - they leave two of its pins access points on one track only, all closer
@@ -33,7 +34,41 @@ proc spare_access::overlaps {a b} {
 proc spare_access::near {a b spacing} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
-  expr {max($ax0 - $bx1, $bx0 - $ax1) < $spacing && max($ay0 - $by1, $by0 - $ay1) < $spacing}
+  lassign $spacing spacing_x spacing_y
+  expr {max($ax0 - $bx1, $bx0 - $ax1) < $spacing_x && max($ay0 - $by1, $by0 - $ay1) < $spacing_y}
+}
+
+# Spacing of a layer in x and y. Along a routing layer's direction two line
+# ends need the end-to-end space of its end-of-line rules, which is larger
+# than the plain spacing (31 nm against 18 on M2). The database of the
+# router keeps no such rule, so it is read from the LEF58_SPACING property
+# of the technology LEF.
+proc spare_access::spacing {layer} {
+  variable end_to_end
+  if {![info exists end_to_end]} {
+    set end_to_end [dict create]
+    set dbu [[$layer getTech] getDbUnitsPerMicron]
+    set file [open $::tech_lef]
+    set name ""
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+        continue
+      }
+      if {[regexp {ENDTOEND\s+([0-9.]+)} $line -> value] && $name ne ""} {
+        set space [expr {round($value * $dbu)}]
+        if {![dict exists $end_to_end $name] || [dict get $end_to_end $name] < $space} {
+          dict set end_to_end $name $space
+        }
+      }
+    }
+    close $file
+  }
+  set space [$layer getSpacing]
+  if {[$layer getType] ne "ROUTING" || ![dict exists $end_to_end [$layer getName]]} {
+    return [list $space $space]
+  }
+  set along [expr {max($space, [dict get $end_to_end [$layer getName]])}]
+  expr {[$layer getDirection] eq "HORIZONTAL" ? [list $along $space] : [list $space $along]}
 }
 
 proc spare_access::shifted {box x y} {
@@ -244,8 +279,11 @@ proc spare_access::held_shapes {block boxes layers free_nets} {
 
 # Judge the cells insts for a fix routed on the layers of range (such as
 # M2-M4), with the wires of changed_nets (a list of net names) not held.
-# Returns a dict from each blocked cell's name to the reason.
-proc spare_access::blocked_cells {block insts range changed_nets} {
+# With own_free, the cells' own nets are routed again too, as a spare's are.
+# A list of pin names in only_pins judges those pins alone, for a cell whose
+# other pins keep their wires. Returns a dict from each blocked cell's name
+# to the reason.
+proc spare_access::blocked_cells {block insts range changed_nets {own_free 1} {only_pins {}}} {
   set tech [[$block getDb] getTech]
   set route_layers [layer_range $tech $range]
   set free_nets [dict create]
@@ -264,6 +302,9 @@ proc spare_access::blocked_cells {block insts range changed_nets} {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[llength $only_pins] && [$mterm getName] ni $only_pins} {
         continue
       }
       set points {}
@@ -289,7 +330,7 @@ proc spare_access::blocked_cells {block insts range changed_nets} {
           }
           dict for {name via_box} [dict get $info boxes] {
             foreach value $via_box {
-              set margin [expr {max($margin, abs($value) + [[$tech findLayer $name] getSpacing])}]
+              set margin [expr {max($margin, abs($value) + [tcl::mathfunc::max {*}[spacing [$tech findLayer $name]]])}]
             }
           }
           set rect [odb::Rect]
@@ -319,7 +360,7 @@ proc spare_access::blocked_cells {block insts range changed_nets} {
     # The cell's own nets, the group's tie among them, are routed again
     set own [dict create]
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
+      if {$own_free && [$iterm getNet] ne "NULL"} {
         dict set own [[$iterm getNet] getName] 1
       }
     }
@@ -338,7 +379,7 @@ proc spare_access::blocked_cells {block insts range changed_nets} {
           if {[dict exists $own $net] || ![dict exists $info boxes $layer]} {
             continue
           }
-          if {[near [shifted [dict get $info boxes $layer] $x $y] [lrange $entry 2 5] [[$tech findLayer $layer] getSpacing]]} {
+          if {[near [shifted [dict get $info boxes $layer] $x $y] [lrange $entry 2 5] [spacing [$tech findLayer $layer]]]} {
             lappend hits $net
           }
         }

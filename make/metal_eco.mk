@@ -3,10 +3,40 @@
 
 METAL_BUILD ?= build/lht_shrink_peak_metal
 METAL_SRC ?= build/lht_shrink_peak_metal/src
-METAL_START ?= build/lht_shrink_peak/6_final.odb
-METAL_FROZEN ?= build/lht_shrink_peak/synth.v
 METAL_FILES := flow/lht_shrink_peak_metal/patch.tcl flow/lht_shrink_peak_metal/spare_access.tcl flow/lht/setup.tcl
-METAL_REGISTERS := u_ahb_slave.ahb_hresp[0] u_ahb_slave.waiting[0]
+METAL_REGISTERS := u_ahb_slave.ahb_hresp[0] u_ahb_slave.waiting[0] u_ahb_slave.held_address[*] u_ahb_slave.held_write[0] \
+	u_ahb_slave.held_wdata[*]
+METAL_OUTPUTS := lk0_req_ready lk1_req_ready up0_ready up1_ready bu_ready
+
+# The start is the peak layout of release 1.1, whose base layers the wafers
+# carry. The sources and flow of release 1.3 (commit f2ad6ac) make it byte for
+# byte, so a tree of that commit builds it, and the CI placement too.
+METAL_START_COMMIT := f2ad6ac
+METAL_TREE := build/metal_start
+METAL_START ?= $(METAL_TREE)/build/lht_shrink_peak/6_final.odb
+METAL_FROZEN ?= $(METAL_TREE)/build/lht_shrink_peak/synth.v
+METAL_CI_START := $(METAL_TREE)/build/lht_shrink_peak/ci/3_place.odb
+METAL_SDC := $(METAL_TREE)/build/lht/synth.sdc
+metal-tree-make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(METAL_TREE) NUM_THREADS=6
+
+$(METAL_TREE)/.extracted:
+	@git cat-file -e $(METAL_START_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "metal: commit $(METAL_START_COMMIT) is not in this clone, so the start cannot be built"; exit 1; }
+	@rm -rf $(METAL_TREE)
+	@mkdir -p $(METAL_TREE)
+	git archive $(METAL_START_COMMIT) | tar -x -C $(METAL_TREE)
+	@touch $@
+
+$(METAL_TREE)/build/lht_shrink_peak/6_final.odb: $(METAL_TREE)/.extracted
+	@echo "metal: building the start layout in $(METAL_TREE)"
+	$(metal-tree-make) CONFIG=lht_shrink_peak finish
+
+$(METAL_CI_START): $(METAL_TREE)/.extracted
+	@echo "metal: building the start's CI placement in $(METAL_TREE)"
+	$(metal-tree-make) ci-place-peak
+
+# The start's netlist comes with either start
+$(METAL_FROZEN): | $(METAL_START) ;
 
 # RTL of the patched copy, read once the patches are applied
 metal-rtl = $(call design-rtl,$(METAL_SRC))
@@ -23,7 +53,7 @@ $(METAL_BUILD)/stamps/netlist: $(METAL_START) flow/lht_shrink_peak_metal/netlist
 $(METAL_BUILD)/synth.v $(METAL_BUILD)/eco_patch.tsv $(METAL_BUILD)/1_eco.odb &: $(METAL_BUILD)/stamps/netlist
 	@echo "metal: connecting the patch on the spare cells of $(METAL_START)"
 	@mkdir -p $(METAL_BUILD)/logs
-	@LHT_CONFIG=lht_shrink_peak_metal LHT_BUILD=$(METAL_BUILD) LHT_THREADS=$(NUM_THREADS) LHT_START=$(METAL_START) \
+	@LHT_CONFIG=lht_shrink_peak_metal LHT_BUILD=$(METAL_BUILD) LHT_THREADS=$(NUM_THREADS) LHT_START=$(METAL_START) LHT_SDC=$(METAL_SDC) \
 		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/netlist.tcl 2>&1 | tee $(METAL_BUILD)/logs/netlist.log
 
 # The script must refuse a group whose tie is high, on which the patch would
@@ -35,7 +65,7 @@ metal-tie-bad: $(METAL_START)
 	@rm -rf $(METAL_BUILD)/tie_bad
 	@mkdir -p $(METAL_BUILD)/tie_bad
 	@if LHT_CONFIG=lht_shrink_peak_metal LHT_BUILD=$(METAL_BUILD)/tie_bad LHT_THREADS=$(NUM_THREADS) \
-		LHT_START=$(METAL_START) LHT_CHECK_EDIT=tests/cases/metal_tie_high.tcl \
+		LHT_START=$(METAL_START) LHT_SDC=$(METAL_SDC) LHT_CHECK_EDIT=tests/cases/metal_tie_high.tcl \
 		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/netlist.tcl > $(METAL_BUILD)/tie_bad/netlist.log 2>&1; then \
 		echo "metal-tie-bad: the ECO netlist was built on a tie-high group"; exit 1; fi
 	@grep -E 'is not driven by one TIELO' $(METAL_BUILD)/tie_bad/netlist.log
@@ -54,7 +84,7 @@ metal-spares: $(METAL_BUILD)/eco_patch.tsv
 	@rm -rf $(METAL_BUILD)/spares_bad
 	@mkdir -p $(METAL_BUILD)/spares_bad
 	@LHT_CONFIG=lht_shrink_peak_metal LHT_BUILD=$(METAL_BUILD)/spares_bad LHT_THREADS=$(NUM_THREADS) \
-		LHT_START=$(METAL_START) LHT_CHECK_EDIT=tests/cases/metal_spare_blocked.tcl \
+		LHT_START=$(METAL_START) LHT_SDC=$(METAL_SDC) LHT_CHECK_EDIT=tests/cases/metal_spare_blocked.tcl \
 		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/netlist.tcl > $(METAL_BUILD)/spares_bad/netlist.log 2>&1
 	@grep -E -m 1 '_inv_1 left out, every access point of A is blocked' $(METAL_BUILD)/spares_bad/netlist.log
 	@if python3 scripts/compare_spares.py $(METAL_SPARES_EXPECTED) $(METAL_BUILD)/spares_bad/eco_patch.tsv \
@@ -72,22 +102,40 @@ $(METAL_BUILD)/equiv/eco/pass: $(METAL_BUILD)/synth.v $(METAL_SRC)/.applied $(EQ
 	$(call run-equiv,$<,$(@D))
 	@touch $@
 
+# Only registers and outputs whose cone in the ECO netlist holds a pin that
+# the patch connects may differ. The ECO netlist's proof covers every other
+# one, since its cone is the start's, so the start's proof may leave it
+# undecided: that proof reports every point that differs, but decides the
+# others only in the time left after the first difference.
+METAL_CONES := --cones $(METAL_BUILD)/synth.v $(METAL_BUILD)/eco_patch.tsv
+metal-frozen-check = python3 scripts/eco_equiv_fails.py $(@D)/report.json $(@D)/inputs/ref.v --exact $(METAL_CONES) \
+	$(foreach register,$1,--allow '$(register)')
+
 $(METAL_BUILD)/equiv/frozen/fails: private RTL_FILES = $(metal-rtl)
-$(METAL_BUILD)/equiv/frozen/fails: $(METAL_FROZEN) $(METAL_SRC)/.applied $(EQUIV_JOB) scripts/eco_equiv_fails.py
+$(METAL_BUILD)/equiv/frozen/fails: $(METAL_FROZEN) $(METAL_SRC)/.applied $(EQUIV_JOB) scripts/eco_equiv_fails.py \
+		$(METAL_BUILD)/equiv/eco/pass
 	@rm -f $@
 	$(call run-equiv,$<,$(@D)) || echo "equiv: the proof of the start netlist ended with exit code $$?"
-	@python3 scripts/eco_equiv_fails.py $(@D)/report.json $(@D)/inputs/ref.v --exact \
-		$(foreach register,$(METAL_REGISTERS),--allow '$(register)') 2>&1 | tee $(@D)/check.log
+	@$(call metal-frozen-check,$(METAL_REGISTERS) $(METAL_OUTPUTS)) 2>&1 | tee $(@D)/check.log
 	@echo "equiv: the check must fail when one changed register may not differ"
-	@if python3 scripts/eco_equiv_fails.py $(@D)/report.json $(@D)/inputs/ref.v --exact \
-		--allow '$(firstword $(METAL_REGISTERS))' > $(@D)/check_bad.log 2>&1; then \
+	@if $(call metal-frozen-check,$(filter-out $(firstword $(METAL_REGISTERS)),$(METAL_REGISTERS) $(METAL_OUTPUTS))) \
+		> $(@D)/check_bad.log 2>&1; then \
 		echo "equiv: the check passed a change outside its registers"; exit 1; fi
 	@grep -E '^frozen proof: FAIL' $(@D)/check_bad.log
 	@echo "equiv: the check must fail when a register that should differ does not"
-	@if python3 scripts/eco_equiv_fails.py $(@D)/report.json $(@D)/inputs/ref.v --exact \
-		$(foreach register,$(METAL_REGISTERS) u_ahb_slave.request,--allow '$(register)') > $(@D)/check_missing.log 2>&1; then \
+	@if $(call metal-frozen-check,$(METAL_REGISTERS) $(METAL_OUTPUTS) u_ahb_slave.request) \
+		> $(@D)/check_missing.log 2>&1; then \
 		echo "equiv: the check passed with a changed register that does not differ"; exit 1; fi
 	@grep -E '^frozen proof: FAIL' $(@D)/check_missing.log
+	@echo "equiv: the check must fail when the patch list connects the data pin of every register"
+	@cp $(METAL_BUILD)/eco_patch.tsv $(@D)/patch_damaged.tsv
+	@grep -oE '^ *[A-Z]*DF[A-Za-z0-9_]+ +\\?[^ ]+' $(METAL_BUILD)/synth.v \
+		| awk '{ sub(/^\\/, "", $$2); print "make\t" $$2 "\tD\tdamaged" }' >> $(@D)/patch_damaged.tsv
+	@if python3 scripts/eco_equiv_fails.py $(@D)/report.json $(@D)/inputs/ref.v --exact \
+		--cones $(METAL_BUILD)/synth.v $(@D)/patch_damaged.tsv \
+		$(foreach register,$(METAL_REGISTERS) $(METAL_OUTPUTS),--allow '$(register)') > $(@D)/check_cones.log 2>&1; then \
+		echo "equiv: the check passed a patch list that changes registers outside the change"; exit 1; fi
+	@grep -E '^frozen proof: FAIL' $(@D)/check_cones.log
 	@touch $@
 
 ifeq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
@@ -99,8 +147,8 @@ ifeq ($(filter $(CONFIG),lht_shrink_peak lht_shrink_peak_metal),)
 # routed layout, the routing and the frozen masks are left to make signoff.
 .PHONY: ci-flow-metal
 
-ci-flow-metal: ci-place-peak metal-src
-	$(MAKE) -j 2 --output-sync=target METAL_BUILD=$(METAL_BUILD)/ci METAL_START=$(PEAK_BUILD)/ci/3_place.odb \
+ci-flow-metal: $(METAL_CI_START) metal-src
+	$(MAKE) -j 2 --output-sync=target METAL_BUILD=$(METAL_BUILD)/ci METAL_START=$(METAL_CI_START) \
 		METAL_SPARES_EXPECTED=tests/cases/metal_spares_ci.tsv \
 		$(METAL_BUILD)/ci/equiv/eco/pass $(METAL_BUILD)/ci/equiv/frozen/fails metal-tie-bad metal-spares
 	@echo "ci-flow-metal: passed"
@@ -108,10 +156,6 @@ ci-flow-metal: ci-place-peak metal-src
 endif
 
 ifeq ($(CONFIG),lht_shrink_peak_metal)
-
-# The start layout, when it is missing
-$(METAL_START):
-	$(MAKE) CONFIG=lht_shrink_peak BUILD=$(patsubst %/,%,$(dir $@)) $@
 
 # Layout: the patch's nets routed on the start layout, every other wire held
 ECO_STAGE := flow/lht_shrink_peak_metal/route.tcl
@@ -143,15 +187,15 @@ scan-shift: export LHT_SCAN_RECORD = $(dir $(METAL_START))logs/floorplan.log
 # The timing of the start layout, for the record's comparison
 $(BUILD)/reports/start_timing.rpt: $(METAL_START) flow/lht_shrink_peak_metal/timing.tcl
 	@mkdir -p $(@D) $(LOGS)
-	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_SDC=$(NETLIST_BUILD)/synth.sdc \
+	@LHT_CONFIG=$(CONFIG) LHT_BUILD=$(BUILD) LHT_THREADS=$(NUM_THREADS) LHT_SDC=$(METAL_SDC) \
 		LHT_TIMING_DB=$(METAL_START) LHT_TIMING_REPORT=$@ \
 		$(PNR) $(PNR_FLAGS) flow/lht_shrink_peak_metal/timing.tcl 2>&1 | tee $(LOGS)/start_timing.log
 
-# The routed picture of the west part of the die, with the used spares and
-# the changed nets marked
+# The routed picture of the die, with the used spares and the changed nets
+# marked
 $(BUILD)/6_metal.png: $(BUILD)/6_final.def $(BUILD)/eco_patch.tsv scripts/metal_picture.tcl scripts/read_layout.tcl
 	@echo "picture: drawing $@"
-	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PATCH=$(BUILD)/eco_patch.tsv LAYOUT_AREA="0 46 46 68.04" LAYOUT_PNG=$@ \
+	@LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_PATCH=$(BUILD)/eco_patch.tsv LAYOUT_AREA="0 0 288.522 68.04" LAYOUT_PNG=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads 2 scripts/metal_picture.tcl > $(LOGS)/metal_picture.log 2>&1
 
 # The spare cells left for later fixes, by group, from the final layout

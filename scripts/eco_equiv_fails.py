@@ -26,11 +26,81 @@ def register_names(reference):
 
 
 def register_of(point, names):
-    """RTL register and bit of a point such as _13309_[4]:data."""
+    """RTL register and bit of a point such as _13309_[4]:data, or an output port."""
     found = re.fullmatch(r"(_\d+_)\[(\d+)\](:\w+)?", point)
-    if not found or found.group(1) not in names:
-        raise CheckError(f"unreadable point {point}")
-    return f"{names[found.group(1)]}[{found.group(2)}]"
+    if found and found.group(1) in names:
+        return f"{names[found.group(1)]}[{found.group(2)}]"
+    if re.fullmatch(r"[A-Za-z]\w*(\[\d+\])?", point):
+        return point
+    raise CheckError(f"unreadable point {point}")
+
+
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "H", "L", "GCLK"}
+
+
+def changed_points(netlist, patch):
+    """Registers and output ports of an ECO netlist whose fan-in cone the patch changes.
+
+    A cone runs back from a register's input pins, or an output port's net,
+    through the cells with a Y output to registers, macros and ports. The
+    ECO netlist is the start netlist with the connections that the patch
+    list makes, so every other point keeps the start's own cone. Returns a
+    dict from each point's name (RTL register with its bit, or port) to the
+    made pins in its cone.
+    """
+    with open(netlist) as handle:
+        text = handle.read()
+    cells = {}
+    drivers = {}
+    for cell_type, name, body in re.findall(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S):
+        if cell_type in ("module", "input", "output", "wire", "inout"):
+            continue
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*?)\)", body))
+        name = name.lstrip("\\")
+        cells[name] = (cell_type, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+    outputs = [name.strip().lstrip("\\") for name in re.findall(r"\n\s*output\s+(?:\[[^]]*\]\s*)?([^;]+);", text)]
+    made = set()
+    with open(patch) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "make":
+                made.add((fields[1], fields[2]))
+    if not cells or not made:
+        raise CheckError(f"{netlist} or {patch} gives no cells or no made pins")
+
+    def cone(pins):
+        found = []
+        seen = set()
+        queue = list(pins)
+        while queue:
+            name, pin = queue.pop()
+            if (name, pin) in made:
+                found.append(f"{name}/{pin}")
+            driver = drivers.get(cells[name][1][pin])
+            if driver is None or driver in seen or "Y" not in cells[driver][1]:
+                continue
+            seen.add(driver)
+            queue += [(driver, other) for other in cells[driver][1] if other not in OUTPUT_PINS]
+        return found
+
+    changed = {}
+    for name, (cell_type, pins) in cells.items():
+        register = re.fullmatch(r"(.*?)(\[\d+\])?\$\w+", name)
+        if "Y" in pins or not register or not ({"Q", "QN"} & set(pins)):
+            continue
+        found = cone([(name, pin) for pin in pins if pin not in OUTPUT_PINS and pin != "CLK"])
+        if found:
+            changed[register.group(1) + (register.group(2) or "[0]")] = found
+    for port in outputs:
+        driver = drivers.get(port)
+        if driver is not None:
+            found = cone([(driver, pin) for pin in cells[driver][1] if pin not in OUTPUT_PINS])
+            if found:
+                changed[port] = found
+    return changed
 
 
 def main():
@@ -41,6 +111,10 @@ def main():
                         help="registers that may differ or lack a partner, with [*] for every bit")
     parser.add_argument("--exact", action="store_true",
                         help="each allowed register must also differ or lack a partner")
+    parser.add_argument("--cones", nargs=2, metavar=("NETLIST", "PATCH"),
+                        help="an ECO netlist proved equal to the RTL and its patch list: every register and output "
+                             "whose cone there holds a pin that the patch connects must be allowed, and the proof "
+                             "may leave the others undecided, since they keep the start's cones")
     arguments = parser.parse_args()
     patterns = [re.compile(re.escape(name).replace(r"\*", r"\d+")) for name in arguments.allow]
 
@@ -58,6 +132,10 @@ def main():
         points += [("has no partner", entry["register"]) for entry in diagnosis.get("unmatched", [])
                    if entry.get("design") == "golden"]
         points += [("is not decided", entry["point"]) for entry in diagnosis.get("open", [])]
+        undecided = diagnosis.get("undecided")
+        if not arguments.cones and undecided != len(diagnosis.get("open", [])):
+            raise CheckError(f"the proof left {undecided} points undecided and names {len(diagnosis.get('open', []))}")
+        changed = changed_points(*arguments.cones) if arguments.cones else None
         for entry in diagnosis.get("unmatched", []):
             if entry.get("design") != "golden":
                 raise CheckError(f"register {entry.get('register')} of the netlist has no partner in the RTL")
@@ -78,8 +156,19 @@ def main():
             continue
         reached.append(register)
         allowed = any(pattern.fullmatch(register) for pattern in patterns)
+        if not allowed and kind == "is not decided" and changed is not None and register not in changed:
+            print(f"frozen proof: {register} {kind}, and keeps the start's cone")
+            continue
         print(f"frozen proof: {register} {kind}{'' if allowed else ', which the change does not allow'}")
         failures += not allowed
+    if changed is not None:
+        for register, pins in sorted(changed.items()):
+            if not any(pattern.fullmatch(register) for pattern in patterns):
+                print(f"frozen proof: the patch changes the cone of {register}, which the change does not allow "
+                      f"({', '.join(pins[:4])})")
+                failures += 1
+        print(f"frozen proof: the patch changes the cones of {len(changed)} registers and outputs, "
+              f"the proof left {undecided} points undecided")
     if arguments.exact:
         for name, pattern in zip(arguments.allow, patterns):
             if not any(pattern.fullmatch(register) for register in reached):

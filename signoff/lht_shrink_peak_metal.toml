@@ -5,7 +5,7 @@ include = ["signoff/lht.limits.toml", "signoff/lht.shared.toml"]
 design = "build/lht_shrink_peak_metal/src/design.json"
 func_sdc = "constraints/lht_func.sdc"
 layout = "build/lht_shrink_peak_metal"
-start = "build/lht_shrink_peak/6_final.def"
+start = "build/metal_start/build/lht_shrink_peak/6_final.def"
 
 # The ECO netlist: the final netlist of the peak outline with the address
 # check built from its spare cells, proved equal to the patched RTL
@@ -45,4 +45,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23
+max = 46

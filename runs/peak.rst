@@ -343,3 +343,25 @@ checks passed.
 
 .. image:: p09_final.png
 
+
+p10: a buffer for a far start net
+---------------------------------
+
+In p09 the held BUFx2 of the ``scan_mode`` port drove 153 um to two gates of
+the new read cone, 417 ps at SS against the 320 ps limit. The ECO placement
+now gives the new loads of a start net a BUFx4f of their own when one lies
+more than 40 um from the net's pins (commit 8545e22). p10 is the peak outline
+built from commit 2d0843c with that change. Its judgement
+(``make signoff-peak``, views first) passed every check but ``electrical``,
+which failed only because the six slew rows of ``signoff/pending`` had
+nothing left under them::
+
+  FAIL  electrical   13 of 19 items passed
+        fail pending/slew/func/SS: nothing fails under the pending row lht_shrink_peak:electrical:slew/func/SS: remove the row
+  figures: setup_slack_ns=0.003478 hold_slack_ns=0.006826 power_mw=32.319 synth_cells=44396
+
+The rows are removed. No run since has given SIGNOFF PASS, and the own
+checks that follow the judgement (scan shift, four-state, floorplan) did not
+run, since the judgement stopped them.
+
+.. image:: p10_final.png

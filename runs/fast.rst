@@ -30,13 +30,19 @@ f06 346e81f  tree          -38.4     -3,751    +9.7    not run  n/r   14,642    
 f06 346e81f  GDS, flow     -98.2     -18,940   +8.2    4,938    5,565 14,868    n/k
 f06 346e81f  GDS, sign-off -72.4     -14,720   +3.8    4,938    5,565 14,868    63,132
 f07 65844fc  tree          -41.3     -7,015    n/k     not run  n/r   n/k       n/k
+f08 2d0843c  placement     -8.7      -28.2     n/a     not run  n/r   n/k       n/k
+f08 2d0843c  tree          +6.4      0.0       +9.6    not run  n/r   14,655    n/k
+f08 2d0843c  gl. route     +3.2      0.0       +10.1   0        n/r   n/k       n/k
+f08 2d0843c  GDS, flow     +3.0      0.0       +5.2    0        0     14,923    n/k
+f08 2d0843c  GDS, sign-off -15.5     -184.6    +0.7    0        0     14,923    62,109
 === ======== ============= ========= ========= ======= ======== ===== ========= ======
 
 Area is the design area that the flow reports, taps and spare cells
-included. n/a: not applicable, n/r: not reached, n/k: not kept. Every run
-synthesized 46,947 cells at 56.1% utilization by the plan's definition,
-and placed them the same, byte for byte, since the netlist and placement
-scripts did not change after f01.
+included. n/a: not applicable, n/r: not reached, n/k: not kept. Runs f01
+to f05 synthesized 46,947 cells at 56.1% utilization by the plan's
+definition, and placed them the same, byte for byte, since the netlist and
+placement scripts did not change after f01. f06 and f07 synthesized the
+mended sources into 47,499 cells, and f08 into 46,545 (56.1%).
 
 1. The skew step of d0d8da9 extended to the entries' clock gates, stopped
    at global routing.
@@ -250,3 +256,79 @@ was stopped and the setting taken back (b181ee3). The cause of the
 congestion, which f05 of the release sources did not have, is not found.
 
 .. image:: f06_final.png
+
+f08: synthesis for the gates' early clock
+-----------------------------------------
+
+f08 is ``make CONFIG=lht_fast BUILD=build/lht_fast finish`` from a clean
+build folder at 2d0843c. It differs from f06 in synthesis alone: the
+constraints of synthesis clock the entries' gates 130 ps early, as the tree
+does, and synthesis keeps the best of four draws by its estimate
+(``tools/README.rst``, section Settings). The layout scripts are those of
+f06. Synthesis gave 46,545 cells, 954 fewer than f06, and estimated the
+clock missed by 19 ps, on the path from ``mp_tag[3]`` into the gate enable of
+entry 41.
+
+The tree stage reached +6.4 ps with no failing endpoint, against -38.4 ps in
+f06, and with it the routing closed. Global routing read -102.7 ps before
+its repair and +3.2 ps after it. The first routes overflowed and the
+router's own passes cleared them, and the incremental routing after the
+repair left 365 tracks of overflow, which its passes cleared as well (4,938
+in f06). Detailed routing went from 16,434 violations in its first pass to
+none::
+
+  clock: round 1, 134 registers behind 22 skew buffers, mean arrival 215.8 ps
+  clock: round 2, 8 registers behind 7 skew buffers, mean arrival 216.4 ps
+  route: 0 violations after detailed routing
+  eco: worst setup slack -3.8 ps, worst hold slack -0.3 ps, 0 slew and load violations
+  eco: 0 routing violations left
+
+The ECO stage repaired the routed layout to +3.0 ps of setup and +5.2 ps of
+hold on the flow's extraction. Sign-off, run by ``make ...
+signoff-fast-judge SIGNOFF_VIEWS=``, reads -15.5 ps at SS, with 36 of 14,151
+endpoints missing by 184.6 ps in all, and +0.7 ps of hold at FF::
+
+  fail setup/func/SS: -0.015503 ns (at least 0), mp_tag[2] to u_overlay.alloc_next_q[5]$_DFFE_PP_/D; 36 of 14151 endpoints miss, by 0.1846 ns in all
+  fail slew/func/SS: 84 pins over; worst scan_en_buffer_l0_115/A 0.3279 ns (at most 0.32)
+
+The worst paths per group start at ``mp_tag`` and end at
+``alloc_next_q[5]`` (-15.5 ps), ``alloc_q[7]`` (-14.1 ps),
+``occupancy_q[6]`` (-12.0 ps), ``old_mp_q[29]`` (-11.4 ps) and
+``speculative_mp_q[22]`` (-10.9 ps). The flow's extraction reads these paths
+about 18 ps better than sign-off does, so the ECO stage's margin of 2 ps is
+too small for this grade.
+
+=================== ============ ============
+Sign-off            f06          f08
+=================== ============ ============
+Setup at SS         -72.4 ps     -15.5 ps
+Failing endpoints   499          36
+Hold at FF          +3.8 ps      +0.7 ps
+Routing violations  5,565        0
+DRC and LVS         fail         pass
+Slew at SS          58 pins      84 pins
+Port skew           63.9 ps      48.3 ps
+Clock pin slew, TT  82.8 ps      58.3 ps
+Placed cells        63,132       62,109
+=================== ============ ============
+
+Routing, DRC, LVS and the clock targets pass, and their rows in
+``signoff/pending`` go. The slew limit of 320 ps at SS is broken on the scan
+enable's buffer tree, by up to 7.9 ps at ``scan_en_buffer_l0_115/A`` and at
+the SE pins of the entries' registers behind it. Power at the workload is
+36.6 mW, the static IR drop 1.11% (7.8 mV), and SLVT is 19.2% of the cells.
+Scan shift, the four-state check, the held-field trace, the floorplan check
+and the outline record (668 lines equal) pass, and the views were made and
+read back. The record check fails because ``runs/signoff.csv`` still holds
+f06's figures (setup -72.4 ps, 47,499 cells). The peak bench run, coverage,
+mutants and the netlist runs stay open at 1.000 ns, as in f05.
+
+f08 does not show what crowded f06's routing. The two runs share every
+layout script, so the congestion came with f06's netlist, whose tree stage
+missed by 38.4 ps and left the routing stage's repair that much more to do.
+f06's congestion map was not kept, and no run has compared the two
+repairs. The remaining setup miss was not worked on.
+
+.. image:: f08_final.png
+
+The picture is f08's routed layout, colored by unit as lht's.

@@ -17,6 +17,7 @@ m02     p05        GDS       +11.1     +6.5    0        0     8,869     57,383
 m03     p06        GDS       +11.1     +6.5    0        0     8,869     57,383
 m04     p07        GDS       +11.1     +6.5    0        0     8,869     57,383
 m05     p08        GDS       +11.1     +6.5    0        0     8,869     57,383
+m06     p04        GDS       +11.3     +6.5    0        0     n/k       n/k
 ======= ========== ========= ========= ======= ======== ===== ========= ======
 
 m01: the first metal layout
@@ -273,3 +274,48 @@ layout (five AND gates on the readies and the held fields' enable joined to
 ``request_rise``), which no run has made. The row stands in
 ``signoff/pending``.
 
+
+m06: the two reset mends on spare cells
+---------------------------------------
+
+m06 starts again from release 1.1's peak layout (DEF ``aadd59ed``), which a
+tree of release 1.3 rebuilds byte for byte, and adds the two reset mends of
+``eco/base`` as patches on its spare cells. Each ready goes through a spare
+NAND2 and inverter in front of its port's buffer, gated by a net of the core
+reset's buffer tree, and the held fields' enable pin that read
+``ahb_hresetn`` goes to a group's tie. The patch changes 46 nets.
+
+Three causes were found and mended on the way:
+
+- Five of the changed nets are wired above M4, whose masks may not change.
+  The router rewrote their V4 and above when it routed them, so they now keep
+  those wires, lose only the low pieces that led to a moved pin, and gain a
+  pin through a branch net from one of their load pins on M2-M4. Taking off
+  a V3 via left an M4 landing under the minimum area, so the via's M4 metal
+  now stays.
+- A branch from a load pin of a cell whose other wires cover that pin had no
+  access point (``DRT-0073``). The anchor pin is now judged alone, with every
+  other net of its cell held.
+- Choosing the group nearest the port first left ``up1_ready`` at -14.6 ps on
+  the flow's extraction, with 260 ps of slew at the NAND from a tree net 52 um
+  away. The group and the tree net are now chosen together, and the flow's
+  timer gave +16.6 ps. Group ``spare_c03_r2`` made the router leave M2-M4 on
+  three nets, which sign-off's frozen check found as new VIA45 shapes, so the
+  group is barred.
+
+Sign-off was run on m06 with ``--only frozen,routing,slack,electrical,goals``::
+
+  PASS  routing      6 of 6 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  FAIL  frozen       18 of 19 items passed
+        fail pending/*: nothing fails under the pending row lht_shrink_peak_metal:frozen: remove the row
+  figures: period_ns=1.111 setup_slack_ns=0.011273 hold_slack_ns=0.006534
+
+The row is removed, and the goal of rerouted nets is now 46. The ECO netlist
+was proved equal to the patched RTL (``EQUIVALENT``), and the start netlist's
+proof fails on the changed cones alone (50 points). The rest of the sign-off
+run, the views and the own checks were not run on m06, so the revision is not
+signed off. The figures come from the layout of commit 8131c05.
+
+.. image:: m06_final.png

@@ -48,25 +48,31 @@ lack the mends.
   recorded in `runs/signoff.csv`. No run under the release bars
   (`--release`) has been made of these layouts: the sign-off command compares
   a release with the record, which it writes only in a run of its own.
-- **lht_shrink_peak is not signed off.** Sign-off fails only its slew
-  limit, at 3 pins at SS (up to 417 ps against 320 ps), where the ECO joins
-  two gates of its new read cone to the 153 um net of the `scan_mode` port's
-  buffer, which the flow's own extraction did not find too slow.
-- **lht_shrink_peak_metal is not rebuilt.** It is a change in metal alone on
-  release 1.1's peak layout, whose base layers the wafers carry, and the
-  mended peak outline is a new layout, so the metal flow stops at its start
-  check. Its layout of release 1.3 (m05) lacks the reset mends; giving them
-  to it needs an ECO on spare cells of that layout, which no run has made.
-- **lht_fast is not signed off.** Run f06 of the mended sources left 5,565
-  routing violations and missed setup at SS by 72.4 ps. Run f07 with f05's
-  port buffers routed no better and was stopped (`runs/fast.rst`).
+- **lht_shrink_peak is not signed off**, though only a stale list kept it
+  from passing. Run p10 (commit 2d0843c) gives the far loads of the
+  `scan_mode` net a buffer of their own, and its judgement failed only
+  because the six slew rows of `signoff/pending` had nothing left under
+  them. The rows are removed, and no run since has given SIGNOFF PASS
+  (`runs/peak.rst`, p10).
+- **lht_shrink_peak_metal carries the reset mends but is not signed off.**
+  Run m06 (commit 8131c05) builds them from spare cells of release 1.1's
+  peak layout in metal alone. Sign-off's frozen, routing, slack (+11.3 ps at
+  SS, +6.5 ps hold) and electrical checks pass on it, run with `--only`. The
+  rest of the judgement, its views and its own checks were not run
+  (`runs/metal.rst`, m06).
+- **lht_fast is not signed off.** Run f08 (commit 2d0843c), synthesized with
+  the entries' clock gates clocked early as the tree clocks them, routed
+  clean and passed routing, DRC, LVS and the clock targets. It misses setup
+  at SS by 15.5 ps (36 endpoints, from `mp_tag`) and slew at 84 pins, up to
+  327.9 ps behind a scan-enable buffer (`runs/fast.rst`, f08). Its figures
+  are not yet in the table below, which keeps f06's.
 
 Figures marked (e) rest on the SRAM's typical-only timing and power views:
 paths through the banks, the power and the IR drop.
 
 | Target | Limit | lht (r25) | lht_shrink (s12) | lht_shrink_peak (p09) | lht_shrink_peak_metal (m05, release 1.3) | lht_fast (f06) |
 |---|---|---|---|---|---|---|
-| Reset mends | every outline | carried | carried | carried | **not carried** | carried |
+| Reset mends | every outline | carried | carried | carried | carried (m06) | carried |
 | Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 | 3 |
 | Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met; lht_fast 1,000 ps | +3.7 ps (e) | +2.7 ps (e) | +2.5 ps (e) | +11.1 ps (e) | **-72.4 ps (e)** |
@@ -78,7 +84,7 @@ paths through the banks, the power and the IR drop.
 | Size ceiling | 150,000 synthesized; lht_fast 100,000 | 44,292 | 44,292 | 44,396 | 57,383 | 47,499 |
 | SLVT share | at most 25% of cells | 10.5% | 10.8% | 10.6% | 6.0% | 16.8% |
 | Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean | clean | clean | clean | **not clean**: 5,565 routing faults, 196 shorts |
-| Slew at every pin | at most 320 ps | met | met | **417 ps at SS, 3 pins** | met | **414 ps at SS, 58 pins** |
+| Slew at every pin | at most 320 ps | met | met | met (p10) | met (m06) | **414 ps at SS, 58 pins** |
 | Static IR drop per rail, at the workload's power | at most 3% | 0.80%, 5.6 mV, at 32.2 mW (e) | 0.68%, 4.8 mV, at 32.2 mW (e) | 0.73%, 5.1 mV, at 32.3 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 0.66%, 4.6 mV, at 36.8 mW (e) |
 | Clock pin slew at TT | at most 60 ps | 34.8 ps | 43.2 ps | 43.2 ps | 34.2 ps | **82.8 ps**, 89 pins over |
 | Port register skew from the mean arrival | 5% of the period (55.6 ps; lht_fast 50 ps) | 24.0 ps | 26.0 ps | 25.8 ps | 21.7 ps | **63.9 ps**, 124 registers over |
@@ -86,7 +92,7 @@ paths through the banks, the power and the IR drop.
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 99.8%, 99.6% (2) | not judged at 1 GHz (1) |
 | Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree | ports, pins, base layers, clock tree, V4 to Pad | a new implementation |
 | Pins in place on the chip | own check | release 1.0's, from the record | pass, 656 pins | pass, equal to lht_shrink's | equal to release 1.1's peak outline | equal to the record (668 lines) |
-| No path from `ahb_hresetn` into the held fields | own check | pass | pass | pass | not mended | pass |
+| No path from `ahb_hresetn` into the held fields | own check | pass | pass | pass | not run on m06 | pass |
 | Scan shift through the nine chains | own check | pass | pass | pass | pass | pass |
 | No control output unknown after reset | own check | pass | pass | pass | pass | pass |
 | Floorplan, pins on track, scan targets | own check | pass | pass | pass | pass | pass |
@@ -110,8 +116,8 @@ models equal the run's byte for byte.
 
 What is open or weak, with its reason:
 
-- The metal revision lacks the reset mends, and the peak outline misses
-  its slew limit, as above; the rows stand in `signoff/pending`.
+- The peak outline and the metal revision have not had a whole sign-off
+  run since their last changes (p10 and m06), as above.
 - lht_fast is not signed off (`runs/fast.rst`, records of f05 to f07). In
   f05, of the release sources, setup at SS missed by 5.0 ps on the paths
   from the mispredict port (`mp_tag`) into the entries' clock-gate enables
@@ -120,9 +126,11 @@ What is open or weak, with its reason:
   (section Timing budget of the 1 GHz grade) names the RTL change that the
   pointers would need. The flow's skew step left port registers up to
   59.0 ps from the mean (limit 50 ps) and clock pins at up to 67.5 ps of slew
-  (limit 60 ps) in f05, and 63.9 ps and 82.8 ps in f06. The routing of the
-  mended sources at 1 GHz does not close, for a cause not yet found. The rows
-  stand in `signoff/pending`.
+  (limit 60 ps) in f05, and 63.9 ps and 82.8 ps in f06. f08 met both (48.3
+  ps and 58.3 ps at TT) and routed clean, and misses setup by 15.5 ps, where
+  the flow's extraction reads the paths about 18 ps better than sign-off.
+  Why f06's routing congested was not found. The rows stand in
+  `signoff/pending`.
 - The locked testbench cannot run the peak test at 1 GHz: it times a write
   of PEAK by a fixed phase of 1,111 `hclk` cycles to 2,500 `clk` cycles and
   stops at any other clock. The bench, coverage, mutant and netlist

@@ -62,12 +62,13 @@ interface specification, section AHB-Lite slave, states it, and software
 that touches those offsets now takes a bus error. The change uses 11 spare
 cells of one group (below).
 
-Its layout is that of release 1.3, on the base layers of release 1.1's
-``lht_shrink_peak``, and so it lacks the two reset mends that the other
-outlines carry (the readies falling with ``rst_n``, and the held fields
-loading on a rising request alone). On it, keep the readies from being
-taken in the cycle in which ``rst_n`` falls, and release ``ahb_hresetn``
-and assert it in step with ``hclk``. The README gives its status.
+Its layout carries the two reset mends of the other outlines (the readies
+falling with ``rst_n``, and the held fields loading on a rising request
+alone), built from further spare cells on the base layers of release 1.1's
+``lht_shrink_peak``. Release 1.3's layout of this outline lacks them. On
+that layout, keep the readies from being taken in the cycle in which
+``rst_n`` falls, and assert and release ``ahb_hresetn`` in step with
+``hclk``. The README gives each layout's status.
 
 ``lht_fast`` is the 1 GHz grade of the next stepping. It has the function of
 ``lht_shrink_peak_metal``, with PEAK and the ERROR response at offsets

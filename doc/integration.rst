@@ -320,11 +320,14 @@ have no flop. The 34 cells that fed only the old read multiplexer of the
 register unit also stay in place, with their inputs tied low to four cells
 named ``peak_retired_tie_*``. The figures are those of run p01.
 
-``lht_shrink_peak_metal`` uses 11 gates of group ``spare_c01_r3``: two of its
-inverters, both NAND2 and both NOR2, and its AOI21, OAI21, AOI22, OAI22 and
-AO22 cells. Its flop and two inverters stay free, and so do the other 49
-groups, which leaves 639 gates and 40 flops free (every input on the
-group's tie, the output open) for later fixes.
+``lht_shrink_peak_metal`` uses 21 gates of five groups. The unmapped-offset
+check takes 11 of ``spare_c01_r3`` (two of its inverters, both NAND2 and
+both NOR2, and its AOI21, OAI21, AOI22, OAI22 and AO22 cells), and the five
+gated readies take a NAND2 and an inverter each, of ``spare_c01_r2``,
+``spare_c03_r1``, ``spare_c03_r3`` and two of ``spare_c04_r2``. The held
+fields' enable pin goes to the tie of ``spare_c00_r3``. That leaves 629
+gates and 40 flops free (every input on the group's tie, the output open)
+for later fixes.
 
 Not every free cell can be reached in metal alone, because a metal fix
 holds the wires of every other net, and on the final layout some of them
@@ -335,7 +338,7 @@ point, or when two of its pins are left with access points on one M2 track
 only, less than 0.092 um apart, so that no via up to M3 fits between them.
 The router then shorts the two wires, as it did on
 ``spare_c00_r3_nand2_2`` in the metal revision's routing trials. This leaves
-out 34 free cells, 33 gates and one flop, so 606 gates and 39 flops are
+out 42 free cells, 41 gates and one flop, so 588 gates and 39 flops are
 usable. The query judges each pin as if it were on a net of its own, so a
 left-out cell whose two crowded pins a fix puts on one net (both on the tie,
 say) may still serve, after a routing trial.
@@ -343,8 +346,8 @@ say) may still serve, after a routing trial.
 The table gives the usable cells by group. ``scripts/spare_table.tcl``
 made it (``make spare-table CONFIG=lht_shrink_peak_metal``, which writes
 ``build/lht_shrink_peak_metal/reports/spare_table.rst``) from the metal
-revision's final layout of release 1.2 (``6_final.odb`` of run m04, DEF
-``dce9667d``), with the query that the metal revision's netlist script uses
+revision's final layout of run m06 (commit 8131c05), with the query that
+the metal revision's netlist script uses
 (``flow/lht_shrink_peak_metal/spare_access.tcl``). The centre is that of the
 group's cells in the frame of ``lht_shrink_peak``. Tie to is the highest
 layer of the group's tie wires. A fix that takes a cell off its tie routes
@@ -355,26 +358,26 @@ the usable cells of a kind, and Left out names the free cells whose pins held
 wires block. Ten groups have no flop, and the flop of ``spare_c04_r2`` is
 left out.
 
-============ ============ ====== === ===== ==== ===== ===== ===== ===== ==== === =================================
+============ ============ ====== === ===== ==== ===== ===== ===== ===== ==== === ========================================
 Group        Centre (um)  Tie to INV NAND2 NOR2 AOI21 OAI21 AOI22 OAI22 AO22 DFF Left out
-============ ============ ====== === ===== ==== ===== ===== ===== ===== ==== === =================================
+============ ============ ====== === ===== ==== ===== ===== ===== ===== ==== === ========================================
 spare_c00_r0 20.55 8.51   M3     4   2     2    1     1     1     1     1    1   -
 spare_c00_r1 20.30 24.98  M4     4   2     2    1     1     1     1     1    1   -
 spare_c00_r2 18.41 43.74  M5     4   2     2    1     1     1     1     1    1   -
-spare_c00_r3 19.93 59.80  M3     4   1     2    1     1     1     1     1    1   nand2_2
-spare_c01_r2 41.12 43.74  M3     4   2     2    1     1     1     1     1    1   -
+spare_c00_r3 19.93 59.80  M4     4   1     2    1     1     1     1     1    1   nand2_2
+spare_c01_r2 41.12 43.74  M3     3   1     2    1     1     1     1     1    1   -
 spare_c01_r3 41.23 59.80  M4     2   0     0    0     0     0     0     0    1   -
 spare_c02_r0 61.56 8.78   M4     4   2     2    1     1     1     1     1    1   -
 spare_c02_r1 61.42 25.65  M3     4   2     2    1     1     1     1     1    1   -
 spare_c02_r2 61.51 42.52  M3     4   2     2    1     1     1     0     0    1   ao22_1, oai22_1
-spare_c02_r3 61.86 59.53  M3     4   2     2    1     1     1     1     0    1   ao22_1
+spare_c02_r3 61.86 59.53  M3     3   2     2    1     1     1     1     0    1   ao22_1, inv_1
 spare_c03_r0 84.19 8.51   M3     4   2     2    1     1     1     1     1    1   -
-spare_c03_r1 83.48 26.32  M4     4   2     2    1     1     1     1     1    1   -
+spare_c03_r1 83.48 26.32  M3     3   1     2    1     1     1     1     1    1   -
 spare_c03_r2 82.62 42.80  M4     4   1     2    1     1     0     0     0    1   ao22_1, aoi22_1, nand2_2, oai22_1
-spare_c03_r3 82.11 59.67  M3     4   2     2    1     1     1     1     0    1   ao22_1
+spare_c03_r3 82.11 59.67  M4     3   1     2    1     1     1     1     0    1   ao22_1
 spare_c04_r0 103.30 8.64  M3     4   2     2    1     1     1     1     1    1   -
 spare_c04_r1 102.33 25.65 M3     4   2     2    1     1     1     1     0    1   ao22_1
-spare_c04_r2 102.36 42.66 M3     4   2     2    1     1     1     1     1    0   flop_1
+spare_c04_r2 102.36 42.66 M3     2   0     2    1     1     1     0     1    0   flop_1, oai22_1
 spare_c04_r3 102.71 59.53 M3     4   2     2    1     1     1     1     1    1   -
 spare_c05_r0 122.82 8.64  M3     4   2     2    1     1     1     1     1    1   -
 spare_c05_r1 123.63 25.92 M3     4   2     2    1     1     1     1     1    1   -
@@ -382,19 +385,19 @@ spare_c05_r2 122.80 42.52 M4     4   2     2    1     1     1     1     1    1  
 spare_c05_r3 123.74 59.53 M3     4   2     2    1     1     1     1     1    1   -
 spare_c06_r0 143.75 8.64  M3     4   2     2    1     1     1     1     0    1   ao22_1
 spare_c06_r1 142.99 25.38 M3     4   2     2    1     1     1     1     1    1   -
-spare_c06_r2 143.18 42.66 M4     3   0     2    1     1     1     1     0    1   ao22_1, inv_1, nand2_1, nand2_2
+spare_c06_r2 143.18 42.66 M4     3   0     2    1     1     1     0     0    1   ao22_1, inv_1, nand2_1, nand2_2, oai22_1
 spare_c06_r3 143.75 59.67 M3     4   2     2    1     1     1     1     1    1   -
 spare_c07_r0 165.16 8.91  M3     4   2     2    1     1     1     1     1    1   -
-spare_c07_r1 164.78 25.52 M4     4   2     2    1     1     1     1     0    1   ao22_1
+spare_c07_r1 164.78 25.52 M4     3   2     2    1     1     1     1     0    1   ao22_1, inv_1
 spare_c07_r2 163.70 42.66 M4     4   2     1    0     1     1     1     1    1   aoi21_1, nor2_2
 spare_c07_r3 163.92 59.40 M3     4   2     2    1     1     1     1     1    1   -
 spare_c08_r0 184.60 8.78  M3     4   2     2    1     1     1     1     1    0   -
 spare_c08_r1 183.90 25.25 M4     4   2     2    1     1     1     0     1    1   oai22_1
-spare_c08_r2 184.54 42.26 M3     3   1     2    1     1     1     1     0    1   ao22_1, inv_1, nand2_2
+spare_c08_r2 184.54 42.26 M3     2   1     1    1     1     1     1     0    1   ao22_1, inv_1, inv_4, nand2_2, nor2_2
 spare_c08_r3 185.09 59.94 M3     4   2     2    1     1     1     1     1    1   -
 spare_c09_r0 204.61 8.64  M3     4   2     2    1     1     1     1     1    0   -
-spare_c09_r1 204.42 25.65 M5     4   2     2    1     1     1     1     1    1   -
-spare_c09_r2 204.50 42.52 M3     3   2     2    1     0     1     0     1    1   inv_1, oai21_1, oai22_1
+spare_c09_r1 204.42 25.65 M5     4   1     2    1     1     1     1     1    1   nand2_1
+spare_c09_r2 204.50 42.52 M3     3   2     2    1     0     1     0     0    1   ao22_1, inv_1, oai21_1, oai22_1
 spare_c09_r3 205.12 59.80 M4     4   2     2    1     1     1     1     0    1   ao22_1
 spare_c10_r0 225.88 8.51  M4     4   2     2    1     1     1     1     1    0   -
 spare_c10_r1 225.83 25.65 M3     4   2     2    1     1     1     1     1    0   -
@@ -408,8 +411,8 @@ spare_c12_r2 266.98 42.66 M4     4   2     1    1     1     1     1     1    1  
 spare_c12_r3 266.71 59.67 M3     4   2     2    1     1     1     1     0    1   ao22_1
 spare_c13_r2 286.17 43.60 M3     4   2     2    1     1     1     1     1    0   -
 spare_c13_r3 287.23 59.67 M3     4   2     2    1     1     1     1     1    0   -
-all                              195 91    96   48    48    48    44    36   39  34
-============ ============ ====== === ===== ==== ===== ===== ===== ===== ==== === =================================
+all                              187 85    95   48    48    48    42    35   39  42
+============ ============ ====== === ===== ==== ===== ===== ===== ===== ==== === ========================================
 
 ``lht_fast`` carries spare groups of its own, placed on the same grid by the
 same script (``flow/lht_shrink_peak/spares.tcl``), which its clock tree stage

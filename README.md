@@ -107,7 +107,10 @@ paths through the banks, the power and the IR drop.
 
 Every figure comes from the sign-off command's reports of the record run of
 commit 346e81f, or from the own checks and views that `make signoff` made in
-the same run on the same layouts. The commits after it change how lht_fast's
+the same run on the same layouts, except the cells marked p10 or m06. Those
+come from the peak outline's judgement of commit 2d0843c (run p10) and from
+a run limited with `--only` on the metal revision of commit 8131c05 (run
+m06); the other cells of those two columns are still p09's and m05's. The commits after it change how lht_fast's
 pins are compared and when it is judged, the record, the documents, and
 make functions and view scripts that now share code; the flow and the
 sources are those of 346e81f. From the last of them lht's layout and views

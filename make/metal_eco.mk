@@ -17,7 +17,12 @@ METAL_START ?= $(METAL_TREE)/build/lht_shrink_peak/6_final.odb
 METAL_FROZEN ?= $(METAL_TREE)/build/lht_shrink_peak/synth.v
 METAL_CI_START := $(METAL_TREE)/build/lht_shrink_peak/ci/3_place.odb
 METAL_SDC := $(METAL_TREE)/build/lht/synth.sdc
-metal-tree-make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(METAL_TREE) NUM_THREADS=6
+# Variables given on an outer make's command line reach the tree's make through
+# the environment, where its defaults (BUILD ?= build/$(CONFIG) among them)
+# would take them, so they are removed
+METAL_TREE_UNSET := MAKEFLAGS MFLAGS MAKELEVEL CONFIG BUILD NETLIST_BUILD SIGNOFF_JOBS SIGNOFF_FLAGS SIGNOFF_VIEWS \
+	METAL_BUILD METAL_START METAL_SPARES_EXPECTED PEAK_SHRINK_DEF PEAK_START
+metal-tree-make = env $(addprefix -u ,$(METAL_TREE_UNSET)) $(MAKE) -C $(METAL_TREE) NUM_THREADS=6
 
 $(METAL_TREE)/.extracted:
 	@git cat-file -e $(METAL_START_COMMIT)^{commit} 2>/dev/null || \

@@ -319,3 +319,33 @@ run, the views and the own checks were not run on m06, so the revision is not
 signed off. The figures come from the layout of commit 8131c05.
 
 .. image:: m06_final.png
+
+m06 judged whole
+~~~~~~~~~~~~~~~~
+
+At commit 56cb0ee, on a new machine with an empty build folder, the start
+tree of commit f2ad6ac, the metal lane and its views were built again, and
+``make CONFIG=lht_shrink_peak_metal BUILD=build/lht_shrink_peak_metal
+signoff-metal SIGNOFF_VIEWS= SIGNOFF_FLAGS=--record`` judged the layout,
+with ``make -j 3 ... views`` beside it. The rebuilt layout gives m06's slack
+again (+11.3 ps setup, +6.5 ps hold). The run's last lines::
+
+  PASS  frozen       18 of 18 items passed, 246 s
+  PASS  slack        42 of 42 items passed, 755 s
+  PASS  drc          3 of 3 items passed
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lht_shrink_peak_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks that follow passed: scan shift through the nine chains, the
+four-state check, the held-field trace, the pins against lht's and against
+the start layout's, the start check, the spare cells against
+``tests/cases/metal_spares.tsv``, the floorplan check and the SLVT share
+(6.0%). Each check's damaged input failed as it must. The views were made and
+read back. The revision is signed off; its record rows in
+``runs/signoff.csv`` are this run's, which replace m05's (setup 11.07 ps to
+11.27 ps, 10 more excepted endpoints, 0.07% more wire).
+
+The first try of this run stopped before the lane: a make call with
+``BUILD`` on its command line passed it to the start tree's make through the
+environment, and the start layout was built under the wrong folder name.
+Commit 56cb0ee clears those variables for the tree.

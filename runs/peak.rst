@@ -365,3 +365,26 @@ checks that follow the judgement (scan shift, four-state, floorplan) did not
 run, since the judgement stopped them.
 
 .. image:: p10_final.png
+
+p10 judged whole
+~~~~~~~~~~~~~~~~
+
+At commit 56cb0ee, on a new machine with an empty build folder, lht,
+lht_shrink and the peak outline were built again and ``make
+CONFIG=lht_shrink_peak BUILD=build/lht_shrink_peak signoff-peak
+SIGNOFF_VIEWS= SIGNOFF_FLAGS=--record`` judged the layout, with ``make -j 3
+... views`` beside it. The layout gives p10's figures again (setup +3.5 ps,
+hold +6.8 ps, 44,396 synthesized cells). The run's last lines::
+
+  PASS  electrical   13 of 13 items passed, 684 s
+  PASS  slack        42 of 42 items passed, 691 s
+  PASS  gatesim      24 of 24 items passed, 1620 s
+  PASS  mutants      2 of 2 items passed, 1658 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lht_shrink_peak: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks passed: scan shift, the four-state check and its damaged
+copy, the held-field trace, the pins against lht's and lht_shrink's (each
+damaged copy failing as it must), utilization, the floorplan check and the
+SLVT share (10.6%). The views were made and read back. The outline is signed
+off; its record rows are this run's, which replace p09's.

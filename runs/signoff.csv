@@ -46,31 +46,31 @@ lht_shrink,timed_endpoints,28763
 lht_shrink,wire_length_um,763532
 lht_shrink_peak,bench_lookup_latency_cycles,3
 lht_shrink_peak,bench_ops_per_cycle,6
-lht_shrink_peak,cell_area_um2,8945.34
+lht_shrink_peak,cell_area_um2,8945.46
 lht_shrink_peak,core_area_um2,19631
 lht_shrink_peak,die_area_um2,19631
 lht_shrink_peak,excepted_endpoints,2472
 lht_shrink_peak,exceptions,12
-lht_shrink_peak,hold_slack_ns,0.006831
+lht_shrink_peak,hold_slack_ns,0.006826
 lht_shrink_peak,max_delays_ns,13.611
 lht_shrink_peak,period_ns,1.111
-lht_shrink_peak,power_mw,32.3185
-lht_shrink_peak,setup_slack_ns,0.002465
+lht_shrink_peak,power_mw,32.3186
+lht_shrink_peak,setup_slack_ns,0.003478
 lht_shrink_peak,synth_cells,44396
 lht_shrink_peak,timed_endpoints,28796
-lht_shrink_peak,wire_length_um,767072
+lht_shrink_peak,wire_length_um,767081
 lht_shrink_peak_metal,bench_lookup_latency_cycles,3
 lht_shrink_peak_metal,bench_ops_per_cycle,6
 lht_shrink_peak_metal,cell_area_um2,8868.82
 lht_shrink_peak_metal,core_area_um2,19631
 lht_shrink_peak_metal,die_area_um2,19631
-lht_shrink_peak_metal,excepted_endpoints,2462
+lht_shrink_peak_metal,excepted_endpoints,2472
 lht_shrink_peak_metal,exceptions,12
-lht_shrink_peak_metal,hold_slack_ns,0.006541
+lht_shrink_peak_metal,hold_slack_ns,0.006534
 lht_shrink_peak_metal,max_delays_ns,13.611
 lht_shrink_peak_metal,period_ns,1.111
-lht_shrink_peak_metal,power_mw,31.9975
-lht_shrink_peak_metal,setup_slack_ns,0.01107
+lht_shrink_peak_metal,power_mw,31.9989
+lht_shrink_peak_metal,setup_slack_ns,0.011273
 lht_shrink_peak_metal,synth_cells,57383
 lht_shrink_peak_metal,timed_endpoints,28796
-lht_shrink_peak_metal,wire_length_um,727295
+lht_shrink_peak_metal,wire_length_um,727805

@@ -43,6 +43,16 @@ set dont_use_until_recovery {*_ASAP7_75t_R}
 # of the netlist under its own name for the ECOs that start from the layout
 set setup_repair_moves {-sequence "unbuffer,sizeup,swap,buffer,vt_swap"}
 
+# Options of the slew and load repair at the tree and on the global routes,
+# and the ports held by case analysis that it lets switch (flow/lib/limits.tcl)
+set repair_design_args {}
+set repair_design_switching_ports {}
+
+# Options of the setup repair on the global routes beside the moves, and the
+# setup slack in ps that the ECO stage aims for on the flow's own extraction
+set route_setup_args {}
+set eco_setup_margin 2.0
+
 # Input ports whose buffer a setup repair took out get a new one
 set port_buffer_repair 1
 

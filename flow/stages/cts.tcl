@@ -4,6 +4,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] l
 source $flow_root/lib/corners.tcl
 source $flow_root/lib/read_design.tcl
 source $flow_root/lib/port_buffers.tcl
+source $flow_root/lib/limits.tcl
 
 # Read the placement at the slow and fast corners
 read_stage_design $build_dir/3_place.odb -corners both -constraints ideal -routing_layers 1
@@ -25,7 +26,7 @@ report_checks -path_delay min -corner fast -digits 1 > $report_dir/4_cts_hold_be
 
 # Repair setup, then hold with a margin for routing, at both corners
 set hold_margin 10
-repair_design
+repair_limits
 repair_timing -setup {*}$setup_repair_moves
 repair_port_buffers
 

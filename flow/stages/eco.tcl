@@ -52,14 +52,16 @@ report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/5_eco_hold_before.rpt
 
 # Repair timing and limits on the flow's own extraction of the routed
-# layout, if setup misses the margin, hold fails or a limit is broken. Sign-off
-# read every endpoint within 100 ps of failing between 0 and 10 ps better than
-# this extraction (run records r13 and r14), so a small setup margin here
-# leaves sign-off with more. The delay cells are free for hold during the
-# repair. Returns whether it repaired.
+# layout, if setup misses the margin (eco_setup_margin of the outline's
+# settings), hold fails or a limit is broken. At 900 MHz sign-off read every
+# endpoint within 100 ps of failing between 0 and 10 ps better than this
+# extraction (run records r13 and r14), so a small margin there leaves
+# sign-off with more; at 1 GHz it read the worst paths about 18 ps worse (run
+# f08). The delay cells are free for hold during the repair. Returns whether
+# it repaired.
 proc repair_routed {} {
   global platform_dir
-  set setup_margin 2.0
+  set setup_margin $::eco_setup_margin
   set hold_margin 5.0
   set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]

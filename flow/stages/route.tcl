@@ -4,6 +4,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] l
 source $flow_root/lib/corners.tcl
 source $flow_root/lib/read_design.tcl
 source $flow_root/lib/port_buffers.tcl
+source $flow_root/lib/limits.tcl
 
 # Read the clock tree at the slow and fast corners
 read_stage_design $build_dir/4_cts.odb -corners both -constraints propagated \
@@ -21,8 +22,8 @@ puts [read [set file [open $report_dir/5_global_route_summary.rpt]]][close $file
 
 # Repair what the global routes broke, and route the changed nets again
 global_route -start_incremental
-repair_design
-repair_timing -setup {*}$setup_repair_moves
+repair_limits
+repair_timing -setup {*}$setup_repair_moves {*}$route_setup_args
 repair_port_buffers
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells

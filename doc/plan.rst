@@ -357,7 +357,9 @@ core cycles) later, when the two clocks are in the same phase again, so that
 it lands at the same offset. The queue drains two entries a cycle across that
 edge, so a design that compares the write cycle reads a value two higher. A
 read of PEAK another 1,111 ``hclk`` cycles later, made while the queue fills,
-must return PEAK without the occupancy of its own cycle.
+must return PEAK without the occupancy of its own cycle. The 1 GHz grade's
+copy of the bench (``eco/fast``) takes 1,110 ``hclk`` cycles (2,775 core
+cycles at 1,000 ps) for that phase.
 
 ============ ================================================================
 Run          PEAK cases

@@ -35,6 +35,13 @@ f08 2d0843c  tree          +6.4      0.0       +9.6    not run  n/r   14,655    
 f08 2d0843c  gl. route     +3.2      0.0       +10.1   0        n/r   n/k       n/k
 f08 2d0843c  GDS, flow     +3.0      0.0       +5.2    0        0     14,923    n/k
 f08 2d0843c  GDS, sign-off -15.5     -184.6    +0.7    0        0     14,923    62,109
+f09 (3)      gl. route     +20.4     0.0       +10.2   0        n/r   n/k       n/k
+f09 (3)      GDS, flow     +4.4      0.0       +5.1    0        0     14,909    n/k
+f09 (3)      GDS, sign-off +6.2      0.0       +3.9    0        0     14,909    n/k
+f10 (2)      gl. route     +21.1     0.0       +10.2   0        n/r   n/k       n/k
+f10 (2)      GDS, flow     -4.1      -4.1      +5.0    0        0     14,927    n/k
+f11 753a34e  GDS, flow     +4.4      0.0       +5.1    0        0     14,909    n/k
+f11 753a34e  GDS, sign-off +5.7      0.0       +3.9    0        0     14,909    62,160
 === ======== ============= ========= ========= ======= ======== ===== ========= ======
 
 Area is the design area that the flow reports, taps and spare cells
@@ -46,6 +53,10 @@ mended sources into 47,499 cells, and f08 into 46,545 (56.1%).
 
 1. The skew step of d0d8da9 extended to the entries' clock gates, stopped
    at global routing.
+2. f10 differed from f09 in its routing stage's list of switching ports,
+   and in its ECO repair's price of area, and was dropped (below).
+3. f09 is commit 753a34e without the ECO stage's last repair, which f11
+   adds.
 
 f01: synthesis at 1,000 ps and every repair move
 ------------------------------------------------
@@ -332,3 +343,85 @@ repairs. The remaining setup miss was not worked on.
 .. image:: f08_final.png
 
 The picture is f08's routed layout, colored by unit as lht's.
+
+f09 to f11: margins for sign-off, and slew with the scan ports switching
+------------------------------------------------------------------------
+
+f08 left two causes, each read from its reports. The ECO stage aimed at
+2 ps of setup on the flow's extraction, where sign-off read the worst
+paths about 18 ps worse. And the flow saw no slew on the scan enable's
+buffer tree, because the functional constraints hold ``scan_en`` at 0 by
+case analysis: on lht's layout the router's timer gave the worst buffer
+input 115 ps with the case and 298 ps without it, and sign-off times the
+tree as switching. Commit 753a34e gives the stages options of the outline,
+whose defaults leave the other outlines' commands as they were (lht's final
+DEF, rebuilt from that commit, equals lht's of 56cb0ee byte for byte). For
+lht_fast the routing stage and the ECO stage aim 20 ps past the clock, and
+the tree and routing stages repair slew and load with ``scan_en`` switching,
+keeping 8% of each slew limit in hand.
+
+f09 reached +20.4 ps at global routing and -7.5 ps after detailed routing.
+The incremental routing after the repair left 456 tracks of overflow, which
+the router's own passes cleared, and detailed routing ended with no
+violation.
+The ECO repair, aiming at 20 ps, stopped at +4.4 ps, where it judged further
+steps to cost more area than they gave (RSZ-9933). The worst slew on the
+scan enable's tree, with ``scan_en`` switching, fell to 242.5 ps. Sign-off,
+run with ``--only slack,electrical``, met setup by 6.2 ps, so the paths read
+1.8 ps better than the flow's extraction here, and found 16 pins over the
+slew limit elsewhere: an INVx1 (``rebuffer3``) drove 15 loads of
+``scan_mode``, the other port held by case analysis, at 335.2 ps::
+
+  fail slew/func/SS: 16 pins over; worst _059593_/A 0.3352 ns (at most 0.32)
+  figures: period_ns=1 setup_slack_ns=0.006198 hold_slack_ns=0.003937
+
+f10 let ``scan_mode`` switch in the routing stage too and gave the ECO
+repair a lower price of area (``set_opt_config -area_per_period 10``). Its
+routing stage went another way, and the ECO stage ended at -4.1 ps on the
+flow's extraction, so the run was dropped and neither change kept.
+
+f11 is f09 with one step after the ECO repair: with ``scan_en`` and
+``scan_mode`` switching, repair slew and load with the same margin, place
+and route the changes, and extract again. Its stages up to that step are
+f09's (the stamps of floorplan to routing were unchanged), and the step
+mended the 16 pins::
+
+  eco: with scan_en and scan_mode switching, 16 slew and load violations, worst slew at the scan enable's buffer inputs 242.5 ps at scan_en_buffer_l0_35/A
+  eco: after the repair with scan_en and scan_mode switching, 0 slew and load violations, worst slew at the scan enable's buffer inputs 242.5 ps at scan_en_buffer_l0_35/A
+
+Commit 8e75ba4 gives the grade's bench a peak run that times its write and
+read of PEAK at 1,110 ``hclk`` cycles (2,775 ``clk`` cycles) when ``clk``
+runs at 1.000 ns, so the bench, coverage, mutant and netlist runs can pass.
+f11 was judged by ``make CONFIG=lht_fast BUILD=build/lht_fast
+compare-pins-chip signoff-fast-judge SIGNOFF_VIEWS= SIGNOFF_FLAGS=--record``,
+with ``signoff/pending`` emptied, and its views were made beside it::
+
+  PASS  bench        16 of 16 items passed, 484 s
+  PASS  electrical   13 of 13 items passed, 527 s
+  PASS  slack        42 of 42 items passed, 527 s
+  PASS  drc          3 of 3 items passed, 867 s
+  PASS  gatesim      24 of 24 items passed, 883 s
+  PASS  mutants      2 of 2 items passed, 921 s
+  PASS  clocks       16 of 16 items passed, 1317 s
+  figures: ... power_mw=36.539 period_ns=1 setup_slack_ns=0.005734 hold_slack_ns=0.003937
+  SIGNOFF PASS lht_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+That run was made in a second checkout of the repository, beside which the
+locked files do not lie, so its ``lock`` check had nothing to compare (N/A);
+the lock check was run again from the main checkout (see the README). Setup
+at SS is met by 5.7 ps and hold at FF by 3.9 ps; port skew is 48.9 ps
+(limit 50 ps), clock pin slew 58.0 ps at TT (limit 60 ps), power 36.5 mW at
+the workload and the static IR drop 1.01% (7.1 mV). The bench covers 99.8%
+of lines and 99.6% of branches, and catches every mutant. 62,160 cells are
+placed, 19.6% of them SLVT, and the plan's utilization is 56.1%. The own
+checks passed: the pins against lht's in the chip frame, the outline record
+(668 lines equal) and its damaged copy, scan shift through the nine chains,
+the four-state check, the held-field trace, the floorplan check and the SLVT
+share. The views were made and read back. Setup is met by a margin that the
+flow's extraction does not predict to within the 18 ps that f08 showed, so a
+later change to the grade's netlist or layout needs a sign-off run, not the
+flow's figures alone.
+
+.. image:: f11_final.png
+
+The picture is f11's routed layout, colored by unit as lht's.

@@ -16,19 +16,19 @@ lht,timed_endpoints,28763
 lht,wire_length_um,802045
 lht_fast,bench_lookup_latency_cycles,3
 lht_fast,bench_ops_per_cycle,6
-lht_fast,cell_area_um2,9173.52
+lht_fast,cell_area_um2,9215.08
 lht_fast,core_area_um2,19631
 lht_fast,die_area_um2,19631
 lht_fast,excepted_endpoints,2470
 lht_fast,exceptions,12
-lht_fast,hold_slack_ns,0.003829
+lht_fast,hold_slack_ns,0.003937
 lht_fast,max_delays_ns,13.5
 lht_fast,period_ns,1
-lht_fast,power_mw,36.7834
-lht_fast,setup_slack_ns,-0.07236
-lht_fast,synth_cells,47499
+lht_fast,power_mw,36.5389
+lht_fast,setup_slack_ns,0.005734
+lht_fast,synth_cells,46545
 lht_fast,timed_endpoints,28795
-lht_fast,wire_length_um,755913
+lht_fast,wire_length_um,758218
 lht_shrink,bench_lookup_latency_cycles,3
 lht_shrink,bench_ops_per_cycle,6
 lht_shrink,cell_area_um2,8850.79

@@ -408,7 +408,14 @@ with ``signoff/pending`` emptied, and its views were made beside it::
 
 That run was made in a second checkout of the repository, beside which the
 locked files do not lie, so its ``lock`` check had nothing to compare (N/A);
-the lock check was run again from the main checkout (see the README). Setup
+the whole judgement was made again from the main checkout at the merge
+commit eee0d6d, on the same layout::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS lht_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and its own checks passed again. Setup
 at SS is met by 5.7 ps and hold at FF by 3.9 ps; port skew is 48.9 ps
 (limit 50 ps), clock pin slew 58.0 ps at TT (limit 60 ps), power 36.5 mW at
 the workload and the static IR drop 1.01% (7.1 mV). The bench covers 99.8%

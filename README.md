@@ -35,114 +35,91 @@ There are five outlines of the one design. The integration guide
 The outlines carry two reset mends (`eco/base`, applied to a copy of the
 release sources that every other copy starts from): the five readies fall
 with `rst_n`, and the AHB-Lite slave's held fields load on a rising request
-alone, so `ahb_hresetn` may assert asynchronously. The latest sign-off is of
-commit 346e81f, by one `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout with an empty build folder (runs r25, s12, p09 and f06), with the
-peak outline's and lht_fast's judgements and views started in the same
-checkout after the metal lane stopped (`runs/runs.rst`, record of r25).
-The latest release is still release 1.3 (commit f2ad6ac), whose layouts
-lack the mends.
+alone, so `ahb_hresetn` may assert asynchronously. The latest release is
+still release 1.3 (commit f2ad6ac), whose layouts lack the mends.
 
-- **lht and lht_shrink are signed off** at 900 MHz: SIGNOFF PASS with
-  every own check and view passing. Their figures are
-  recorded in `runs/signoff.csv`. No run under the release bars
-  (`--release`) has been made of these layouts: the sign-off command compares
-  a release with the record, which it writes only in a run of its own.
-- **lht_shrink_peak is not signed off**, though only a stale list kept it
-  from passing. Run p10 (commit 2d0843c) gives the far loads of the
-  `scan_mode` net a buffer of their own, and its judgement failed only
-  because the six slew rows of `signoff/pending` had nothing left under
-  them. The rows are removed, and no run since has given SIGNOFF PASS
-  (`runs/peak.rst`, p10).
-- **lht_shrink_peak_metal carries the reset mends but is not signed off.**
-  Run m06 (commit 8131c05) builds them from spare cells of release 1.1's
-  peak layout in metal alone. Sign-off's frozen, routing, slack (+11.3 ps at
-  SS, +6.5 ps hold) and electrical checks pass on it, run with `--only`. The
-  rest of the judgement, its views and its own checks were not run
-  (`runs/metal.rst`, m06).
-- **lht_fast is not signed off.** Run f08 (commit 2d0843c), synthesized with
-  the entries' clock gates clocked early as the tree clocks them, routed
-  clean and passed routing, DRC, LVS and the clock targets. It misses setup
-  at SS by 15.5 ps (36 endpoints, from `mp_tag`) and slew at 84 pins, up to
-  327.9 ps behind a scan-enable buffer (`runs/fast.rst`, f08). Its figures
-  are not yet in the table below, which keeps f06's.
+**All five outlines are signed off**: each has a sign-off run that ended
+SIGNOFF PASS, with its own checks and its views passing, and its figures in
+`runs/signoff.csv`.
+
+- lht and lht_shrink (runs r25 and s12): the record run of commit 346e81f,
+  `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+  (`runs/runs.rst`, record of r25).
+- lht_shrink_peak (run p10) and lht_shrink_peak_metal (run m06): rebuilt
+  from an empty build folder at commit 56cb0ee and judged one outline at a
+  time with `--record`, views beside (`runs/peak.rst`, p10 judged whole;
+  `runs/metal.rst`, m06 judged whole).
+- lht_fast (run f11, commit 753a34e): laid out with setup margins of 20 ps
+  after the tree and slew repair with the scan ports switching, and judged
+  with `--record`, views beside (`runs/fast.rst`, f09 to f11). That run was
+  made in a second checkout, where the lock check had nothing to compare;
+  the judgement (`make CONFIG=lht_fast signoff-fast-judge`) was made again
+  from the main checkout at commit eee0d6d on the same layout: SIGNOFF
+  PASS, 30 checks passed, the lock and the record among them, and every own
+  check passing.
+
+No run under the release bars (`--release`) has been made of these
+layouts, and `signoff/pending` is empty.
 
 Figures marked (e) rest on the SRAM's typical-only timing and power views:
 paths through the banks, the power and the IR drop.
 
-| Target | Limit | lht (r25) | lht_shrink (s12) | lht_shrink_peak (p09) | lht_shrink_peak_metal (m05, release 1.3) | lht_fast (f06) |
+| Target | Limit | lht (r25) | lht_shrink (s12) | lht_shrink_peak (p10) | lht_shrink_peak_metal (m06) | lht_fast (f11) |
 |---|---|---|---|---|---|---|
-| Reset mends | every outline | carried | carried | carried | carried (m06) | carried |
+| Reset mends | every outline | carried | carried | carried | carried | carried |
 | Sustained operations a cycle | at least 6.0 | 6 | 6 | 6 | 6 | 6 |
 | Lookup latency without conflict | at most 4 cycles | 3 | 3 | 3 | 3 | 3 |
-| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met; lht_fast 1,000 ps | +3.7 ps (e) | +2.7 ps (e) | +2.5 ps (e) | +11.1 ps (e) | **-72.4 ps (e)** |
-| Hold at SS, TT and FF, both modes | met | +6.2 ps at FF | +6.8 ps at FF | +6.8 ps at FF | +6.5 ps at FF | +3.8 ps at FF |
+| Core clock, setup at SS, 5% OCV, 35 ps uncertainty | 1,111 ps met; lht_fast 1,000 ps | +3.7 ps (e) | +2.7 ps (e) | +3.5 ps (e) | +11.3 ps (e) | +5.7 ps (e) |
+| Hold at SS, TT and FF, both modes | met | +6.2 ps at FF | +6.8 ps at FF | +6.8 ps at FF | +6.5 ps at FF | +3.9 ps at FF |
 | Fabric clock and scan shift | 2,500 ps, 10 ns | met | met | met | met | met |
 | Outline (die area) | at most 21,100 um2; shrink and lht_fast 19,632 um2 | 288.52 x 72.90 um, 21,033 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 | 288.52 x 68.04 um, 19,631 um2 |
-| Utilization, the plan's definition | 50%; shrink 55%; lht_fast as its netlist gives | 50.1% | 55.1% | 55.1% | 55.1% | 56.2% |
-| Planned size | about 50,000 cells | 44,292 synthesized, 58,196 routed | 58,072 routed | 44,396 in the ECO netlist, 59,086 routed | 57,383 routed | 47,499 synthesized, 63,132 routed |
-| Size ceiling | 150,000 synthesized; lht_fast 100,000 | 44,292 | 44,292 | 44,396 | 57,383 | 47,499 |
-| SLVT share | at most 25% of cells | 10.5% | 10.8% | 10.6% | 6.0% | 16.8% |
-| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean | clean | clean | clean | **not clean**: 5,565 routing faults, 196 shorts |
-| Slew at every pin | at most 320 ps | met | met | met (p10) | met (m06) | **414 ps at SS, 58 pins** |
-| Static IR drop per rail, at the workload's power | at most 3% | 0.80%, 5.6 mV, at 32.2 mW (e) | 0.68%, 4.8 mV, at 32.2 mW (e) | 0.73%, 5.1 mV, at 32.3 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 0.66%, 4.6 mV, at 36.8 mW (e) |
-| Clock pin slew at TT | at most 60 ps | 34.8 ps | 43.2 ps | 43.2 ps | 34.2 ps | **82.8 ps**, 89 pins over |
-| Port register skew from the mean arrival | 5% of the period (55.6 ps; lht_fast 50 ps) | 24.0 ps | 26.0 ps | 25.8 ps | 21.7 ps | **63.9 ps**, 124 registers over |
-| Mutants caught | 26 of 30, 14 of 20 | 100%, 100% | 100%, 100% | 100%, 100% | 30 of 30, 20 of 20 | not judged at 1 GHz (1) |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 99.8%, 99.6% (2) | not judged at 1 GHz (1) |
+| Utilization, the plan's definition | 50%; shrink 55%; lht_fast as its netlist gives | 50.1% | 55.1% | 55.1% | 55.0% | 56.1% |
+| Planned size | about 50,000 cells | 44,292 synthesized, 58,196 routed | 58,072 routed | 44,396 in the ECO netlist, 59,087 routed | 57,383 routed | 46,545 synthesized, 62,160 routed |
+| Size ceiling | 150,000 synthesized; lht_fast 100,000 | 44,292 | 44,292 | 44,396 | 57,383 | 46,545 |
+| SLVT share | at most 25% of cells | 10.5% | 10.8% | 10.6% | 6.0% | 19.6% |
+| Signals on M1 to M7, supply on M8 and M9, DRC and LVS | clean | clean | clean | clean | clean | clean |
+| Slew at every pin | at most 320 ps | met | met | met | met | met |
+| Static IR drop per rail, at the workload's power | at most 3% | 0.80%, 5.6 mV, at 32.2 mW (e) | 0.68%, 4.8 mV, at 32.2 mW (e) | 0.73%, 5.1 mV, at 32.3 mW (e) | 0.78%, 5.4 mV, at 32.0 mW (e) | 1.01%, 7.1 mV, at 36.5 mW (e) |
+| Clock pin slew at TT | at most 60 ps | 34.8 ps | 43.2 ps | 43.8 ps | 34.2 ps | 58.0 ps |
+| Port register skew from the mean arrival | 5% of the period (55.6 ps; lht_fast 50 ps) | 24.0 ps | 26.0 ps | 25.8 ps | 21.7 ps | 48.9 ps |
+| Mutants caught | 26 of 30, 14 of 20 | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 99.8%, 99.6% (1) | 99.8%, 99.6% (1) |
 | Frozen against the start layout | kept | | logic, scan order, pin order | ports, pin order, outline, placement, clock tree | ports, pins, base layers, clock tree, V4 to Pad | a new implementation |
 | Pins in place on the chip | own check | release 1.0's, from the record | pass, 656 pins | pass, equal to lht_shrink's | equal to release 1.1's peak outline | equal to the record (668 lines) |
-| No path from `ahb_hresetn` into the held fields | own check | pass | pass | pass | not run on m06 | pass |
+| No path from `ahb_hresetn` into the held fields | own check | pass | pass | pass | pass | pass |
 | Scan shift through the nine chains | own check | pass | pass | pass | pass | pass |
 | No control output unknown after reset | own check | pass | pass | pass | pass | pass |
 | Floorplan, pins on track, scan targets | own check | pass | pass | pass | pass | pass |
-| Timing models timed in OpenSTA, 0 to 2 ps pessimistic | own check | pass, 0 of 2,594 arcs off | pass, 0 of 2,594 arcs off | pass, 0 of 2,594 arcs off | pass, 0 of 2,574 arcs off | not made: the layout's shorts stop the extraction |
+| Timing models timed in OpenSTA, 0 to 2 ps pessimistic | own check | pass, 0 of 2,594 arcs off | pass, 0 of 2,594 arcs off | pass, 0 of 2,594 arcs off | pass, 0 of 2,594 arcs off | pass, 0 of 2,594 arcs off |
 
-1. The locked testbench's peak run stops at any clock but 1.111 ns, so the
-   bench, coverage and mutant checks cannot pass at 1 GHz. lht_fast's RTL is
-   the metal copy's, whose bench at 1.111 ns passes with every mutant caught
-   (`make bench-metal`).
-2. The register unit's default read branch, which no input reaches, is
+1. The register unit's default read branch, which no input reaches, is
    counted as a miss.
 
-Every figure comes from the sign-off command's reports of the record run of
-commit 346e81f, or from the own checks and views that `make signoff` made in
-the same run on the same layouts, except the cells marked p10 or m06. Those
-come from the peak outline's judgement of commit 2d0843c (run p10) and from
-a run limited with `--only` on the metal revision of commit 8131c05 (run
-m06); the other cells of those two columns are still p09's and m05's. The commits after it change how lht_fast's
-pins are compared and when it is judged, the record, the documents, and
-make functions and view scripts that now share code; the flow and the
-sources are those of 346e81f. From the last of them lht's layout and views
-were made again, and its final DEF, constraints, block timing and timing
-models equal the run's byte for byte.
+Every figure comes from the sign-off command's reports, or from the own
+checks and views made with them, of the runs named in the column heads:
+lht and lht_shrink from the record run of commit 346e81f; lht_shrink_peak
+and lht_shrink_peak_metal from their runs of commit 56cb0ee; lht_fast from
+f11 (commit 753a34e, bench of 8e75ba4). The commits after 346e81f leave the
+layouts of lht and lht_shrink as they were: lht's final DEF, rebuilt at
+753a34e, equals that run's byte for byte.
 
 What is open or weak, with its reason:
 
-- The peak outline and the metal revision have not had a whole sign-off
-  run since their last changes (p10 and m06), as above.
-- lht_fast is not signed off (`runs/fast.rst`, records of f05 to f07). In
-  f05, of the release sources, setup at SS missed by 5.0 ps on the paths
-  from the mispredict port (`mp_tag`) into the entries' clock-gate enables
-  and the overlay's pointers and counts, each entry's gate clocked about
-  140 ps ahead of the mean arrival that the port budgets count from. The plan
-  (section Timing budget of the 1 GHz grade) names the RTL change that the
-  pointers would need. The flow's skew step left port registers up to
-  59.0 ps from the mean (limit 50 ps) and clock pins at up to 67.5 ps of slew
-  (limit 60 ps) in f05, and 63.9 ps and 82.8 ps in f06. f08 met both (48.3
-  ps and 58.3 ps at TT) and routed clean, and misses setup by 15.5 ps, where
-  the flow's extraction reads the paths about 18 ps better than sign-off.
-  Why f06's routing congested was not found. The rows stand in
-  `signoff/pending`.
-- The locked testbench cannot run the peak test at 1 GHz: it times a write
-  of PEAK by a fixed phase of 1,111 `hclk` cycles to 2,500 `clk` cycles and
-  stops at any other clock. The bench, coverage, mutant and netlist
-  simulation checks of lht_fast fail on that run alone. The rows stand in
-  `signoff/pending`.
+- lht_fast meets setup by 5.7 ps at sign-off, and the flow's own extraction
+  does not foretell sign-off's slack on its worst paths: sign-off read them
+  18 ps worse than the flow in f08 and 1.3 to 1.8 ps better in f09 and f11.
+  Any later change to the grade's netlist or layout needs a sign-off run.
 - The held fields' fault needs a skew between flops, which a zero-delay
   simulation cannot show, so its test is the own check `make held-fields`
   on each netlist, not a run of the testbench. The reset_fall test runs
   inside the core_reset run, since sign-off takes at most twelve runs.
+- The layout scripts of the metal revision hold three weaknesses found by
+  reading them and not mended, so that its layout would not change:
+  `flow/lht_shrink_peak_metal/route.tcl` has its own copy of `move_pin`,
+  which, unlike the one in `netlist.tcl`, leaves the nets' dont_touch
+  cleared; `netlist.tcl` stores each patch's entry twice, the first store
+  dead; and `route.tcl` judges each anchor candidate by a call that scans
+  every net of the block.
 - lht's outline and pins are frozen at release 1.0's (`flow/lht/floorplan.tcl`,
   pins from `flow/lht_fast/outline.tsv`), so the mended netlist, 433 cells
   larger, sits at 50.1% of the plan's utilization.
@@ -202,8 +179,8 @@ cache folder.
 CI (`bash .ci/run`) runs the three benches beside the flows. Each outline
 is placed as soon as the one it starts from is placed, lht_fast from its own
 synthesis, and the early sign-offs of the placed layouts and the ECO proofs
-run beside them. On commit 346e81f it passed in 10 minutes with the record
-run beside it (HOME empty, a fresh clone).
+run beside them. On commit eee0d6d it passed in 8 minutes with a sign-off
+run of lht_fast beside it (HOME empty, a fresh clone).
 
 ## Documents
 

@@ -179,8 +179,8 @@ cache folder.
 CI (`bash .ci/run`) runs the three benches beside the flows. Each outline
 is placed as soon as the one it starts from is placed, lht_fast from its own
 synthesis, and the early sign-offs of the placed layouts and the ECO proofs
-run beside them. On commit eee0d6d it passed in 8 minutes with a sign-off
-run of lht_fast beside it (HOME empty, a fresh clone).
+run beside them. On commit 21539f4 it passed in 7.5 minutes on a fresh
+clone with HOME empty and an empty cache folder.
 
 ## Documents
 
